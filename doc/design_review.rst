@@ -1,0 +1,136 @@
+Paihia-WMU design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and who had only the requirements and
+the plan. They worked concrete cases through it, recomputed its budgets and reported only the faults they could show,
+each with a failing case. The plan was corrected for every finding, and the specification describes the corrected
+design. A later change to the architecture is reviewed in the same way.
+
+Each serious finding is covered by a testbench run (``+test=NAME``), a Murphi model run by ``make model``, or a flow
+run. None of the covers has run yet, and every cover below is planned. Where the run itself does not exist yet, the row
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Partial write P to line A allocates a line in W2 while write Q to line A is in W1. Q misses the directory, goes
+       direct or takes a second line, and a later fill lays P's older bytes over Q in the bank.
+     - serious
+     - W1 compares and updates the directory in one stage. A hit in the directory or in a live miss entry blocks the
+       direct path.
+     - ``back_to_back``, ``wmu_messages.m`` and ``wmu_pipeline.m``. Planned. The pipeline model is still missing.
+   * - R2
+     - Write N sets its valid bits by a read-modify-write at the edge where write N+1 reads the same word, so N+1 reads
+       an unknown word and completeness or N's bytes are lost.
+     - serious
+     - Valid bits are set through the bit mask with no read. The first write to an empty sector writes the whole field.
+       Completeness is judged at drain or by a full-mask write.
+     - ``back_to_back`` (sectors completed by consecutive writes), with the macro model returning an unknown word on a
+       same-word read and write. Planned.
+   * - R3
+     - A write landing at the edge of F1's read makes the read word unknown, and one reaching F3 is folded after the beat
+       has entered the encoder.
+     - serious
+     - Merge window from ``e1`` to ``e3``. A write meeting a read of its word waits one cycle. Every write landing in
+       the window is folded at its landing edge.
+     - ``merge`` (write offsets from before F1 to after F4) and ``wmu_pipeline.m``. Planned. The pipeline model is
+       still missing.
+   * - R4
+     - A write's valid read in W2 and a beat's read in F1 need the single read port of one valid macro in one cycle,
+       so neither the throughput nor the 7-cycle bound holds.
+     - serious
+     - F1 owns the read ports. Writes need no read. Drain and complete reads use cycles that F1 leaves free.
+     - ``workload`` (ingress and egress figures) and ``back_to_back`` (fills with partial writes to sectors 0 and 1).
+       Planned.
+   * - R5
+     - Both return ports stream four beats each, and round robin behind the skid buffers delays the fourth beat to 9
+       cycles. A stream of direct sectors can also hold a beat at the encoder.
+     - serious
+     - At most one return ready is high per cycle, chosen a cycle ahead. The fill pipeline goes first at F4 and F5. The
+       bound's only condition is a free bank.
+     - ``ports`` (both ports and direct writes streaming), goal ``bench_fill_to_l2_max_cycles`` at most 7. Planned.
+   * - R6
+     - Reset in mid-traffic with readies and ``fill_req_valid`` still high at the reset edge, so transfers are accepted
+       and then cleared. A beat requested before the reset returns into a reused entry.
+     - serious
+     - Ready and valid outputs are held low during reset. The slice resets its return logic with the block. Beats for
+       entries that are not live are dropped.
+     - ``reset`` (each interface busy at reset, and an access in the first cycle after it) and the four-state reset
+       simulation. Planned. The four-state simulation is still missing.
+   * - R7
+     - Registers behind a closed clock gate never see the synchronous reset, so ECC enable stays 0 and stale lines hit.
+     - serious
+     - The synchronized reset is ORed into the enable of every gate whose registers have a reset value.
+     - ``reset`` (configuration changed, reset, reset values checked by the first accesses) and the four-state reset
+       simulation. Planned. The four-state simulation is still missing.
+   * - R8
+     - ECC is turned off while a fill is outstanding. Its beat with a single-bit error is not corrected and is written
+       with fresh check bits.
+     - serious
+     - ECC enable is stored in each miss entry when it is allocated.
+     - ``ecc`` (ECC turned off with fills outstanding and single errors injected) and ``config``. Planned.
+   * - R9
+     - A double error in a word that buffered bytes replace entirely still poisons the word.
+     - serious
+     - Only words with at least one byte from the beat are poisoned.
+     - ``ecc`` (double errors in fully and partly written words). Planned.
+   * - R10
+     - ``l2_bank_free`` and ``fill_req_ready`` registered at the pin. The block learns of a transfer a cycle late,
+       repeats or skips a word, and delivers at most 500 sectors per 1,000 cycles.
+     - serious
+     - Both inputs drive the load enables of their output registers directly, with 518 ps and 483 ps of budget.
+     - ``workload`` (egress figure) and ``bank_toggle`` (both inputs toggling every cycle). Planned.
+   * - R11
+     - The outline sized from the RTL-freeze netlist. Scan flops, taps, hold buffers and the tree add about a third, so
+       the routed layout reads 59 to 68% against 54%.
+     - serious
+     - The outline is fixed at RTL freeze from the routed area of the first full pass. The first floorplan is about
+       201 x 134 um.
+     - First full pass with the utilization script on the routed layout, then the die area goal at RTL freeze. Planned.
+       The full pass and the script are still missing.
+   * - R12
+     - An M9 mesh at the drop-derived pitch of about 30 um misses the 8.4 um supply stripes of some macros.
+     - serious
+     - One VDD and one VSS M9 strap across each macro, found by query, besides the mesh.
+     - CI flow through global placement (unconnected supplies), then the sign-off macro and grid checks on the first
+       full pass. Planned. The first full pass is still missing.
+   * - R13
+     - A hand-built trunk leaves about 100 gated branches unbalanced, and the tree builder puts the macros on a tree of
+       their own, clocked early.
+     - serious
+     - The tree builder builds the whole tree from the pin. Macro clock pins are moved onto the register tree after
+       it.
+     - First clock tree run, with the insertion and skew script over every flop and macro clock pin at each corner.
+       Planned. The run and the script are still missing.
+   * - R14
+     - The B0 limit of 70 ps applies to clock nets, and B0 may not add clock buffers or move the macro clock tap, so a
+       tree built to 90 ps can fail B0 with no legal fix.
+     - serious (raised as minor)
+     - A0 builds every clock net to 70 ps at SS, decides any macro clock tap, and leaves room for B0's hold buffers
+       beside the macro inputs.
+     - First full pass (clock transition at SS in the sign-off electrical check) and the B0 ECO run. Planned. Both are
+       still missing.
+   * - R15
+     - A watermark above 64 with a long timeout stalls a full directory for up to 65,535 cycles, and a packet lowering
+       it waits behind the stall.
+     - minor
+     - Values above 64 act as 64, and a full directory always drains its oldest line.
+     - ``config`` (watermark 0 and 127, timeout 65535, 65 lines). Planned.
+   * - R16
+     - The 760 ps stage budget used a typical clock-to-output. At SS an LVT scan flop gives 73 ps, so about 700 ps
+       remain.
+     - minor
+     - The budget is restated as 700 ps with LVT flops.
+     - Timing at SS after global placement in the CI flow. Planned.
+   * - R17
+     - A W2 write and an F1 read of one sector meet at one edge with no retry stated.
+     - serious, as R3
+     - Fixed by the R3 fix.
+     - As R3.

@@ -1,0 +1,679 @@
+Paihia-WMU specification
+========================
+
+Paihia-WMU is the partial-write merge unit of one L2 slice of a data-center GPU with 96 slices. It sits between the
+crossbar and the slice's data bank. L1 write-backs arrive as masked 32-byte sector writes, one per cycle. A sector
+written whole goes to the bank at once. Partial sectors are collected in a line buffer and, when their line is drained,
+completed with fill data from DRAM or with read data from the bank. The returned beat is SEC-DED corrected, the buffered
+bytes are laid over it, and the check bits are regenerated before the sector is written. This is the ECC
+read-modify-write described in "Методика оптимизации и оценки эффективности кэш-памяти второго уровня" (sections V to
+VII), moved out of the bank pipeline into a unit of its own.
+
+The block accepts one sector write and delivers one merged sector per cycle, which is 36 GB/s each way at 1.125 GHz. It
+is implemented flat as one level, ``wmu``, in ASAP7 at 888.9 ps at the SS corner (0.63 V, 100 C), with about 50,000
+cells and 18 ``fakeregfile_64x64`` macros. There are no partitions, because the 256-bit datapath crosses every unit. The
+B0 stepping, ``wmu_b0``, is an ECO on the routed ``wmu`` database.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 55 23
+
+   * - Module
+     - Function
+     - Main state
+   * - ``wmu``
+     - Top level, wiring only
+     -
+   * - ``wmu_ingress``
+     - Skid buffer, opcode decode, configuration registers
+     - 2 x 326 bits
+   * - ``wmu_line_dir``
+     - 64-line directory: tag compare, allocation, sector state, age, drain choice
+     - 64 x about 50 flops
+   * - ``wmu_line_buffer``
+     - 16 data and 2 byte-valid macros, their input registers and read multiplexers
+     - 18 macros
+   * - ``wmu_miss_table``
+     - Miss entries: line, line index, sectors wanted and merged, issue of fill requests, ordering compares
+     - MISS_ENTRIES x about 50 flops
+   * - ``wmu_return``
+     - Both return ports, their grant, SEC-DED check and correction of four words
+     - 2 x 2 x 298 bits
+   * - ``wmu_merge``
+     - Overlay of buffered bytes, the merge loop, Hsiao encoder
+     - about 4 x 300 bits
+   * - ``wmu_write_buffer``
+     - Two entries in order and the ``l2_wr`` output register
+     - 3 x 323 bits
+   * - ``wmu_sram_64x64``, ``wmu_clock_gate``, ``wmu_reset_sync``
+     - Wrappers for the macro, the ICG cell and the reset synchronizer
+     -
+
+MISS_ENTRIES is 32 and may be set from 24 to 48 after trial synthesis. It changes only the number of outstanding fills.
+The plan's estimate is about 11,000 flops and 50,000 placed cells.
+
+Interfaces
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 30 36
+
+   * - Interface
+     - Edge
+     - Ports
+     - Sender and handshake
+   * - Crossbar requests
+     - west
+     - ``xbar_req_*``
+     - crossbar, registered ready
+   * - Fill requests
+     - east
+     - ``fill_req_*``
+     - block, ``fill_req_ready`` not registered
+   * - DRAM fill returns
+     - east
+     - ``fill_rsp_*``
+     - slice, registered ready
+   * - L2 read returns
+     - north
+     - ``l2_rd_*``
+     - slice, registered ready
+   * - L2 bank writes
+     - north
+     - ``l2_wr_*``, ``l2_bank_free``
+     - block, ``l2_bank_free`` not registered
+   * - Clock, reset, test, status
+     - south
+     - ``clk``, ``rst_n``, ``scan_*``, ``stat_*``
+     -
+
+Every transfer takes place at a rising edge of ``clk`` with valid and ready (or ``l2_bank_free``) high. Data and valid
+inputs are registered at the pins, and outputs come from flops. ``l2_bank_free`` and ``fill_req_ready`` are not
+registered. They drive the load enables of the ``l2_wr`` and ``fill_req`` output registers directly, to load the next
+word in the cycle in which the current one transfers. Because at most one of the two return readies is high in a cycle,
+at most one beat enters the fill pipeline per cycle. Every port, the configuration fields and the outcome wherever
+requests meet are given in the interface specification.
+
+Directory and miss table
+------------------------
+
+The line directory tracks the 64 lines of the line buffer, 128 bytes each. Each line has a valid bit, a 33-bit tag, an
+allocation time stamp and a state for each of its four sectors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Sector state
+     - Meaning
+   * - EMPTY
+     - No bytes buffered. The next write is the first one and writes the whole byte-valid field.
+   * - BUFFERED
+     - Bytes are buffered and the sector has not been drained.
+   * - WANTED
+     - A fill has been requested for the sector and its beat has not been merged.
+   * - COMPLETE_PENDING
+     - Every byte is buffered and the sector's data read has not been issued.
+
+A miss entry holds the line address, the line index, the sectors wanted and merged, the ECC enable sampled when the
+entry was allocated, whether its fill request has been issued, and the merged sectors still between F3 and the
+``l2_wr`` transfer. An entry is live from allocation until the last of its merged sectors has transferred on
+``l2_wr``. A line stays allocated while any sector is BUFFERED, WANTED or COMPLETE_PENDING, while its miss entry has a
+sector still to merge, and until its last read sector has entered the encoder register. The last condition keeps a
+direct write to the line from overtaking a buffered one.
+
+Write pipeline
+--------------
+
+Edges are counted from the edge ``a`` at which the crossbar transfer takes place. The register loaded at an edge holds
+its value until the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Stage
+     - Cycle
+     - Contents
+   * - W0
+     - from ``a``
+     - Pin register and two-entry skid buffer. ``xbar_req_ready`` is registered.
+   * - W1
+     - ``a`` to ``a+1``
+     - Sector address compared with the 64 directory tags and with every live miss entry. The directory is updated in
+       the same stage (hit, or allocation of a free line). Direct-path decision. A configuration packet loads the
+       configuration registers at the edge ending W1.
+   * - W2
+     - ``a+1`` to ``a+2``
+     - Macro input registers, placed in the macro channels. The four data macros of the sector and the byte-valid macro
+       of its sector pair are written at the edge ending W2, which is the write's landing edge.
+
+The stages above assume an empty skid buffer and no stall. Because W1 compares and updates the directory in one cycle,
+the next write sees the new tag and sector state in its own W1. A write that must allocate while the directory is full
+stalls in W1. A write whose landing edge meets a read of the same macro word waits one cycle in W2, and ingress stalls
+for that cycle.
+
+Byte-valid bits are set through the macro's bit mask with no read. The first write to an EMPTY sector
+writes the sector's whole 32-bit valid field with its byte mask as the value. Later writes set only their own bits.
+Byte-valid words are never cleared. A sector is judged complete when its line is drained, from the valid bits read then,
+or at once by a write with all 32 mask bits set.
+
+Direct, drain and complete paths
+--------------------------------
+
+**Direct path.** A write with all 32 mask bits set, to a line that is neither in the directory nor in a live miss entry,
+goes from W1 to the encoder register, the write buffer and ``l2_wr``. It has lower priority than the fill pipeline at
+the encoder and the write buffer, and waits in W1 while a fill sector takes them. With the bank free and no
+fill traffic the direct path carries one sector in and one out per cycle.
+
+**Drain.** A line is drained when its age reaches the merge timeout, when the directory holds at least the drain
+watermark's number of lines (values above 64 act as 64), or when the directory is full. The oldest line that may be
+drained goes first. Age is counted from allocation, and a line that is written again after its fill re-enters at the
+tail. A line with a live miss entry is not drained again until that entry retires. The drain reads the line's two
+byte-valid words in a cycle that F1 leaves free.
+
+**Complete sectors.** A sector with all 32 valid bits is complete. Its data read takes a cycle that F1 leaves free. The
+sector then follows the fill pipeline from F2 on, as a sector whose bytes are all buffered, and is written without a
+fill. A write with all 32 mask bits set to a BUFFERED sector makes it COMPLETE_PENDING at once.
+
+**Fill request.** The partial sectors of a drained line share one miss entry and one fill request, with a bit set in
+``fill_req_sectors`` for each. The entry samples ECC enable when it is allocated. The request is issued only when no
+other live entry has the same line (rule 2) and no write to the line is between W1 and the ``l2_wr`` transfer (rule 3).
+The ``fill_req`` output register loads when it is empty or when ``fill_req_ready`` is high. A drain that needs a miss
+entry waits until one is free.
+
+Fill pipeline
+-------------
+
+Edges are counted from the edge ``e0`` at which the beat is accepted on ``fill_rsp`` or ``l2_rd``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Stage
+     - Cycle
+     - Contents
+   * - F0
+     - loaded at ``e0``
+     - Port register of the granted return port, with a two-entry skid buffer behind each ready.
+   * - F1
+     - ``e0`` to ``e1``
+     - Syndromes of the four words. Miss entry read by id. A beat for an entry that is not live, or for a sector that is
+       not wanted or already merged, is dropped here and issues no read. Otherwise the four data macros of the sector
+       and the valid macro of its pair are addressed with the line index, and capture the read at ``e1``.
+   * - F2
+     - ``e1`` to ``e2``
+     - Correction of the beat, overlay of every valid buffered byte, poison decision for each word. The merge register
+       loads at ``e2``.
+   * - F3
+     - ``e2`` to ``e3``
+     - Merge register. The encoder register loads at ``e3``.
+   * - F4
+     - ``e3`` to ``e4``
+     - Hsiao encoder for the four words. The write buffer loads at ``e4``.
+   * - F5
+     - ``e4`` to ``e5``
+     - Write buffer, two entries in order.
+   * - F6
+     - from ``e5``
+     - ``l2_wr`` register. ``l2_wr_valid`` is high until a cycle with ``l2_bank_free`` high.
+
+F1 owns the read ports of the macros it reads, and F4 and F5 take the fill pipeline first. Drains, complete sectors and
+direct writes wait for the fill pipeline. Without stalls ``l2_wr_valid`` rises at ``e5``. The bound is that a beat
+accepted at an edge reaches ``l2_wr_valid`` within 7 cycles whenever ``l2_bank_free`` is high, whatever the traffic on
+the other ports.
+
+Merge window and merge loop
+---------------------------
+
+A merge is in flight from ``e1``, the edge that captures F1's read, to ``e3``, the edge that passes the merge register
+to the encoder register. Because the macro returns an unknown word when it is read and written at the same address at
+one edge, a write whose landing edge is ``e1`` and whose macro word is read at ``e1`` waits one cycle in W2. This
+applies to a write to the merging sector, and also to a write to the other sector of the pair, whose valid bits share
+the macro word. A write to the merging sector that lands inside the window is laid over the merge at its landing edge:
+
+* landing at ``e2``, it is laid over the F2 overlay result as that enters the merge register,
+* landing at ``e3``, it is laid over the merge register as that enters the encoder register.
+
+Every such write therefore reaches the merge in the next cycle (rule 5). The loop is a 35-bit sector compare and a byte
+multiplexer, and it closes in one cycle. Check bits are regenerated only after it, in F4. A write that lands after
+``e3`` is a new partial write. Its sector becomes BUFFERED again, and it reaches ``l2_wr`` after the merged sector.
+
+The read of a complete sector has the same window, counted from the edge that captures its data read, because the
+sector follows the same F2 and F3 registers.
+
+Ordering rules
+--------------
+
+These rules are the block's protocol.
+
+1. Writes to one sector reach ``l2_wr`` in arrival order, and the bytes of the last write win.
+2. A fill for a line is requested only when no other miss entry for that line is live.
+3. A fill for a line is requested only when no write to that line is between W1 and the ``l2_wr`` transfer, so the bank
+   read never misses an older write.
+4. A complete sector whose line has a live miss entry wanting that sector is not sent directly. It stays in the line
+   buffer and is merged over the fill beat.
+5. A write to a sector whose merge is in flight joins that merge in the next cycle.
+6. No port accepts a transfer while the logic behind it is in reset.
+
+Protocol model
+--------------
+
+.. include:: protocol_model.rst
+
+Configuration
+-------------
+
+A request with op 3 is a configuration packet. It sets ECC enable, the merge timeout and the drain watermark, and
+travels through W0 and W1 in order with the writes. Timeout and watermark act on the drain choice from the cycle after
+the packet leaves W1. ECC enable is sampled into each miss entry when the entry is allocated, and every beat of that
+fill is checked by the stored value. A packet that turns ECC off therefore never leaves an outstanding beat uncorrected.
+The fields and their reset values are in the interface specification.
+
+ECC and poisoning
+-----------------
+
+Each 64-bit word of a sector is protected by eight check bits of a (72,64) Hsiao code, placed as the interface
+specification gives. Data bit ``j`` of a word has the 8-bit column ``h[j]`` below. Columns 0 to 55 are the 56 byte
+values with exactly three ones, ascending. Columns 56 to 63 are the first eight byte values with exactly five ones,
+ascending. Check bit ``i`` is the XOR of the data bits ``j`` whose ``h[j]`` has bit ``i`` set, and its own column is ``1
+<< i``.
+
+.. table:: Column ``h[j]`` in hexadecimal, for ``j`` = row + column
+
+   ====  ====  ====  ====  ====  ====  ====  ====  ====
+   j     +0    +1    +2    +3    +4    +5    +6    +7
+   ====  ====  ====  ====  ====  ====  ====  ====  ====
+   0     07    0B    0D    0E    13    15    16    19
+   8     1A    1C    23    25    26    29    2A    2C
+   16    31    32    34    38    43    45    46    49
+   24    4A    4C    51    52    54    58    61    62
+   32    64    68    70    83    85    86    89    8A
+   40    8C    91    92    94    98    A1    A2    A4
+   48    A8    B0    C1    C2    C4    C8    D0    E0
+   56    1F    2F    37    3B    3D    3E    4F    57
+   ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The syndrome is the recomputed check byte XOR the received one. A zero syndrome means no error. A syndrome equal to
+``h[j]`` is corrected by inverting data bit ``j``. A syndrome with a single one means the check bit was wrong and the
+data is good, which also counts as corrected. Every other syndrome is uncorrectable.
+
+A word with an uncorrectable syndrome is merged as received. If at least one byte of the word comes from the beat, its
+check bits are poisoned, that is the regenerated check byte XOR ``8'h03``. The bank's decoder sees syndrome ``8'h03``,
+which has two ones and is therefore uncorrectable. A word whose bytes all come from the line buffer is written with
+clean check bits, because its data is correct. ``stat_ecc_corrected`` pulses once for a beat with at least one corrected
+word, whether or not the corrected byte survives the overlay. ``stat_ecc_uncorrectable`` pulses once for a beat with at
+least one poisoned word. With ECC disabled in the miss entry, beats are neither checked nor corrected, no pulse is
+given, and check bits are still generated for every sector written.
+
+Reset
+-----
+
+The block has one clock domain, and a reset of the block is a reset of that domain. ``rst_n`` is asserted
+asynchronously and released through ``wmu_reset_sync``, two flops with asynchronous reset. Its output, ``rst_sync``, is
+a synchronous reset for every other flop, because no ASAP7 scan flop has an asynchronous reset. ``rst_sync`` is asserted
+from the fall of ``rst_n`` until the second rising edge after ``rst_n`` rises (the third, if ``rst_n`` rises too close
+to an edge for the first flop). In scan mode it is forced inactive.
+
+Only control state is reset. A reset empties the directory, the miss table, the write buffer, the skid buffers and every
+pipeline valid bit, and returns the configuration to its reset values. Data registers and macro contents are not reset,
+and buffered data is lost. ``rst_sync`` is ORed into the enable of every clock gate whose registers have a reset value,
+so that the reset reaches them while their gate would otherwise be closed.
+
+Every ready and valid output and both status outputs are driven by a flop ANDed with the inverse of ``rst_sync``. They
+fall as soon as ``rst_n`` falls, not at the next edge, and stay low while ``rst_sync`` is asserted. No port accepts or
+offers a transfer while the block is in reset (rule 6). The slice resets its fill and L2 read return logic with the
+block, and no beat requested before a reset returns after it. ``rst_n`` is an asynchronous input with a two-flop
+synchronizer, and its paths are bounded by a maximum delay rather than timed to the clock.
+
+Memories
+--------
+
+All 18 macros are ``fakeregfile_64x64``: 64 words of 64 bits, 8.36 x 28 um, one write and one read port, a write mask
+for each bit, and every signal pin on the west edge on M4. Each is instantiated through ``wmu_sram_64x64``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Wrapper port
+     - Macro pin
+     - Use
+   * - ``clk``
+     - ``rclk``, ``wclk``
+     - both ports on the core clock
+   * - ``read_enable``, ``read_address[5:0]``
+     - ``ren_in``, ``raddr_in``
+     - read, sampled at the rising edge
+   * - ``read_data[63:0]``
+     - ``rdata_out``
+     - valid 218 ps after that edge, held until the next read
+   * - ``write_enable``, ``write_address[5:0]``
+     - ``wen_in``, ``waddr_in``
+     - write, sampled at the rising edge
+   * - ``write_data[63:0]``, ``write_mask[63:0]``
+     - ``wdata_in``, ``wmask_in``
+     - data and mask, 1 writes the bit
+
+Data macro ``u_data_w{w}_s{s}`` holds word ``w`` of sector ``s`` of the 64 lines, addressed by line index. Byte-valid
+macro ``u_valid_s01`` holds the valid bits of sectors 0 (bits 31:0) and 1 (bits 63:32) of each line, and ``u_valid_s23``
+those of sectors 2 and 3. Bit ``b`` of a sector's field is the valid bit of byte ``b``.
+
+A read returns data one cycle after its address. A read and a write of one address at one edge return an unknown word,
+and the project's macro model does the same. The RTL never uses such data. The kit gives the macro a typical view only,
+so timing derates it by 10%, and every figure that rests on that view (read path timing, hold at the macro inputs,
+macro power) is an estimate. Each macro input needs 50 ps of hold at every corner.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 14 52
+
+   * - Mode
+     - Clock
+     - Period
+     - Case analysis
+   * - func
+     - ``core_clk`` on ``clk``
+     - 888.9 ps
+     - ``scan_en`` 0, ``scan_mode`` 0
+   * - shift
+     - ``scan_clk`` on ``clk``
+     - 10 ns
+     - ``scan_en`` 1, ``scan_mode`` 1
+
+Both clocks have 27 ps of setup uncertainty and 5 ps of hold uncertainty (10 ps in B0). Setup is timed at SS and hold at
+SS, TT and FF. Maximum transition is 90 ps (70 ps in B0).
+
+Test
+----
+
+The block has full scan. Every flop except the two synchronizer flops is replaced by a scan flop after floorplanning.
+After global placement the flops are stitched by location into 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, by the
+project's own odb script, about 690 flops a chain by the plan's estimate. ``scan_out`` is tied low in the RTL until
+stitching. Clock gates are instantiated through ``wmu_clock_gate``, one for each register group with a common enable,
+about 100 in all. Each gate's test enable is ``scan_en``, which opens every gate during shift. ``scan_mode`` holds
+``rst_sync`` inactive so that shift reaches every flop. The macros are not in the chains, and memory test is out of
+scope. A scan shift simulation flushes every chain.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle with 54% utilization, counting cells, taps and macros over the core area on the routed
+layout. Scan flops, taps, the clock tree, repair and hold buffers add about a third to the synthesized cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Plan's estimate
+   * - Synthesized cell area
+     - 8,000 um²
+   * - Routed cell area, a third more
+     - about 10,700 um²
+   * - Macros, 18 x 8.36 x 28 um
+     - 4,213 um²
+   * - Core at 54%, (10,700 + 4,213) / 0.54
+     - about 27,600 um²
+   * - 1.5:1 rectangle of that area
+     - about 204 x 136 um
+   * - First outline
+     - 201 x 134 um (26,934 um²)
+
+The first outline holds the same content at 55%, which is within the accuracy of the estimate. At RTL freeze the
+outline is fixed from the routed area of the first full pass (R11).
+
+The datapath is sliced by Hsiao word. Word ``w`` of every sector forms lane ``w``, and lane 0 lies at the west. The
+macros stand in two rows across the middle of the core. The north row holds sectors 0 and 1 and the south row sectors 2
+and 3. Within a lane, the two macros of a row face each other across a channel of about 12 um (MY on the west, R0 on the
+east). The channel holds the lane's macro input registers, their hold buffers and the read multiplexers. A lane is
+therefore about 2 x 8.36 + 12 = 29 um wide, and the lanes meet back to back. Each row's byte-valid macro stands between
+lanes 1 and 2, mirrored so that its pins face a channel of their own. The two rows take 56 um of the 134 um height.
+
+The north band holds the return-port registers, SEC-DED, merge, encoder and write buffer, lane by lane under the lane's
+own ``l2_*`` pins. The south band holds the line directory and the miss table. The ingress skid buffer lies along the
+west edge and the fill ports' registers along the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Edge
+     - Pins
+     - Layer
+   * - west
+     - ``xbar_*``
+     - M4
+   * - east
+     - ``fill_*``
+     - M4
+   * - north
+     - ``l2_*``, ordered by lane
+     - M5
+   * - south
+     - ``clk`` at the west corner, ``rst_n``, ``scan_*``, ``stat_*``
+     - M5
+
+Signals route on M2 to M7. Pins, macros, blockages and the grid are placed by scripts that find their objects by query.
+
+Clock tree
+----------
+
+The clock enters at the south-west corner from the slice spine. The tree is built and balanced by the tree builder from
+the clock pin over every flop and clock gate. A hand-built trunk is not used, because it leaves the gated branches
+unbalanced. Clock wires are estimated on M5, with a double-width, double-spacing rule on the upper levels.
+
+The macros' clock pins are taken off the clock net before the tree is built and are connected to the register tree after
+it (R13). Otherwise the tree builder gives them a tree of their own and clocks them early. Any early tap of the macro
+clocks, used only if hold buffering would exceed its limit and only within the skew limit, is decided in A0, because B0
+may not change the tree.
+
+The targets are 350 ps of insertion delay and 80 ps of skew over every flop and macro clock pin at each corner, with no
+pin left out. The plan's estimate is about 300 ps of insertion at SS, and SLVT clock buffers are the margin. Every clock
+net is built to 70 ps of transition at SS, because the B0 limit applies to clock nets and B0 may not add clock buffers
+(R14). Registers next to the ports are held close to the mean clock arrival, because the port budgets count from it.
+
+Power grid
+----------
+
+Cell rails on M1 and M2 and the macros' M4 supply stripes join vertical M9 straps through via stacks. Horizontal M8
+straps tie the M9 straps into a mesh. The supply pins are the M9 straps. Because a macro's supply stripes are only 8.4
+um long, a mesh at the pitch below can miss them. One VDD and one VSS M9 strap is therefore added across each macro,
+found by query, besides the regular mesh (R12).
+
+The strap pitch comes from the static drop limit of 2% on each rail. The sign-off IR check runs at the typical corner by
+default. The budget is 2% of 0.70 V, 14 mV on VDD and 14 mV on VSS, although the block runs at 0.63 V at SS. The 2% is
+the block's own share, counted from its M9 pins. The drop in the grid above the pins belongs to the top level's budget.
+
+.. list-table:: Assumptions
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Value
+   * - Clock, 11,000 flops at about 1.5 fJ a cycle each with the tree, no gating
+     - 18.6 mW
+   * - Logic, 39,000 cells, 0.2 toggles a cycle, 0.7 fJ a toggle
+     - 6.1 mW
+   * - Leakage at the typical corner, a few nW a cell
+     - under 1 mW
+   * - Macros, 18 x 1.2 mW
+     - 21.6 mW
+   * - Block, rounded up
+     - 50 mW, 71 mA at 0.70 V
+   * - Average current density over 26,934 um²
+     - 2.65 uA/um²
+   * - Cell current density (26 mW over 22,700 um²), doubled for the datapath band
+     - 3.3 uA/um²
+   * - M1 and M2 rails in parallel, 70 and 46 ohm/um by the platform's layer RC
+     - 28 ohm/um
+   * - Single-cut via stack M2 to M9, by the platform's via resistances
+     - 81 ohm
+   * - M9 and M8 sheet resistance
+     - about 0.4 ohm per square
+
+The flop energy is from the LVT scan flop's Liberty at the typical corner (about 1 fJ at the clock pin and inside the
+flop), with half as much again for the tree.
+
+The budget is split as 6 mV for the rails, 2 mV for the via stacks, 4 mV for the straps between feed points and 2 mV of
+margin. Each VDD rail serves 0.54 um of row height and carries 3.3 uA/um² x 0.54 um = 1.8 uA per um of length. A rail is
+fed where it crosses an M9 strap of its own net, and over a span ``s`` fed at both ends the drop is ``j r s² / 8``. For
+6 mV, ``s² = 8 x 6 mV / (1.8 uA/um x 28 ohm/um)``, about 960 um², and ``s`` is 31 um. The M9 pitch for each net is
+therefore **30 um**, with the VSS straps halfway between the VDD straps, which gives 5.5 mV on the rails.
+
+At that pitch each crossing feeds 30 um of rail, 53 uA. With two via stacks per crossing under a 2 um strap the stack
+drop is 53 uA x 40 ohm = 2.1 mV.
+
+The M9 straps are 2 um wide (0.2 ohm/um), matching the M8 straps, for which 2 um is the widest the rules allow. A strap
+collects 2.65 uA/um² x 30 um = 80 uA for each um of its length. Between feed points ``B`` apart the drop is ``80 uA/um x
+0.2 ohm/um x B² / 8``, which stays within 4 mV for ``B`` up to 45 um. Fed only at its two ends (``B`` = 134 um) a strap
+would drop 36 mV. The top level must therefore land its supply on every M9 strap at least every 45 um, by a bump pattern
+or a grid above. The sign-off check feeds each net over its pin shapes on M9. Where those are the whole straps, the
+strap term vanishes.
+
+The total is 5.5 + 2.1 + 4.0 = 11.6 mV, 1.7% of 0.70 V, or 7.6 mV (1.1%) without the strap term. A macro draws 1.7 mA,
+about 95 uA on each of its 18 supply stripes. The stack from each stripe to the added strap, two cuts from M4 to M9 at
+23 ohm, drops about 2.2 mV, and the macros stay well within the budget. These figures are the plan's estimate, and the
+sign-off IR run on the workload's power decides.
+
+Timing budget
+-------------
+
+At SS a stage between LVT scan flops has about 700 ps for logic and wire (R16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 888.9
+   * - Setup uncertainty
+     - 27
+   * - Clock to output, LVT scan flop at SS
+     - 73
+   * - Setup, LVT scan flop at SS
+     - 24
+   * - Clock derate, 5% on the paths after common-path pessimism removal
+     - about 22
+   * - Left before data derate
+     - 742.9
+   * - Left for logic and wire after 5% data derate (742.9 / 1.05)
+     - about 700
+
+The 64-way tag compare, the SEC-DED correction and the Hsiao encoder each fit one stage. The port budgets count from the
+mean clock arrival at the block's registers. The slice must therefore launch and capture the block's port signals on a
+clock in phase with that arrival, which it gets by feeding ``clk`` early by the block's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Interface
+     - Input delay
+     - Input budget
+     - Inside, to pin register
+     - Output delay
+     - Output budget
+     - Inside, from flop
+   * - Crossbar
+     - 480
+     - 409
+     - 358
+     - 445
+     - 444
+     - 344
+   * - Fill
+     - 355
+     - 534
+     - 483
+     - 400
+     - 489
+     - 389
+   * - L2
+     - 320
+     - 569
+     - 518
+     - 355
+     - 534
+     - 434
+
+The budget is the period less the port delay, before uncertainty. An input path inside the block pays 27 ps of
+uncertainty and 24 ps of setup from its budget, and an output path pays the uncertainty and 73 ps of clock to output.
+Both figures are before the 5% data derate. The reset gating of ready and valid outputs sits on the output paths.
+``l2_bank_free`` has 518 ps to the load enable of the 324-flop ``l2_wr`` register, and ``fill_req_ready`` has 483 ps to
+that of the 44-flop ``fill_req`` register. Every other port in func mode has 480 ps in and 445 ps out, and every port in
+shift mode 5 ns.
+
+The long wires are the 256-bit buses from the west and east pins to each lane, about 150 um at most. Each starts at a
+pin register and has a whole stage. The return buses also carry the syndrome trees in F1.
+
+Hold is checked at SS, TT and FF. The 50 ps macro hold sets most of the hold buffering. The plan's estimate is two to
+four buffers on each of about 1,500 macro input nets, 4 to 6% of cell area against the 10% limit. A0 repairs hold to its
+own limits and leaves room beside the macro inputs for the extra hold buffers of B0.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Target
+     - Value
+     - Checked by
+   * - ``core_clk``, ``scan_clk``
+     - 888.9 ps, 10 ns
+     - sign-off timing, every mode and corner
+   * - Uncertainty
+     - setup 27 ps, hold 5 ps (B0 10 ps)
+     - sign-off SDC check
+   * - Maximum transition
+     - 90 ps (B0 70 ps)
+     - sign-off electrical check
+   * - Port budgets
+     - as above
+     - sign-off SDC check
+   * - Insertion delay, skew
+     - 350 ps, 80 ps
+     - own script, every clock pin, each corner
+   * - Hold buffers
+     - under 10% of cell area
+     - own script
+   * - SLVT cells
+     - at most 25%
+     - own script
+   * - Outline
+     - 1.5:1, 54%
+     - own script, then a sign-off goal at RTL freeze
+   * - Static IR drop
+     - 2% on each rail
+     - sign-off IR check
+   * - Throughput
+     - 1,000 sectors in and out per 1,000 cycles
+     - testbench ``FIGURE`` lines in the workload run
+   * - Fill beat to ``l2_wr_valid``
+     - 7 cycles
+     - testbench ``FIGURE`` line
+
+The testbench prints ``FIGURE ingress_sectors_per_kcycle``, ``FIGURE egress_sectors_per_kcycle`` and
+``FIGURE fill_to_l2_max_cycles``.
+
+B0 stepping
+-----------
+
+``wmu_b0`` starts from the routed ``wmu`` database. The outline, pins, macros and the clock tree's topology are frozen.
+A script raises hold uncertainty to 10 ps and cuts maximum transition to 70 ps, then adds and resizes cells with the
+unchanged cells locked, moves at most 2% of instances and reroutes the touched nets. Setup stays clean and hold buffers
+stay under 10% of cell area. It reports the cells added, moved and resized, and the hold and transition slacks before
+and after. A0 keeps local density near the average, so that the ECO's cells legalize with few moves.
+

@@ -1,6 +1,7 @@
 {
   "top": "wmu",
   "files": [
+    "rtl/wmu_pkg.sv",
     "rtl/wmu_clock_gate.sv",
     "rtl/wmu_reset_sync.sv",
     "rtl/wmu_sram_64x64.sv",
@@ -14,21 +15,49 @@
     "rtl/wmu.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "wmu_tb",
-    "files": ["model/wmu_model.sv", "tb/wmu_tb.sv"],
+    "files": [
+      "model/wmu_model.sv",
+      "tb/wmu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 10,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/wmu_model.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -49,4 +49,355 @@ module wmu #(
   output logic [31:0]  l2_wr_check
 );
 
+  import wmu_pkg::*;
+
+  logic rst_sync;
+
+  wmu_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_sync  (rst_sync)
+  );
+
+  // scan chains are stitched in layout
+  assign scan_out = 16'h0000;
+
+  // ingress
+  logic        head_valid;
+  request_t    head;
+  logic        head_pop;
+  logic        ecc_enable;
+  logic [15:0] merge_timeout;
+  logic [6:0]  drain_watermark;
+
+  wmu_ingress u_ingress (
+    .clk             (clk),
+    .rst_sync        (rst_sync),
+    .scan_en         (scan_en),
+    .xbar_req_valid  (xbar_req_valid),
+    .xbar_req_ready  (xbar_req_ready),
+    .xbar_req_op     (xbar_req_op),
+    .xbar_req_addr   (xbar_req_addr),
+    .xbar_req_mask   (xbar_req_mask),
+    .xbar_req_data   (xbar_req_data),
+    .head_valid      (head_valid),
+    .head            (head),
+    .head_pop        (head_pop),
+    .ecc_enable      (ecc_enable),
+    .merge_timeout   (merge_timeout),
+    .drain_watermark (drain_watermark)
+  );
+
+  // line directory
+  logic        entry_match;
+  logic        entry_free;
+  logic        drain_busy;
+  logic [32:0] drain_line_address;
+  logic        allocate_entry;
+  logic [5:0]  allocate_line;
+  logic [3:0]  allocate_wanted;
+  logic        w2_load;
+  logic [5:0]  w2_load_line;
+  logic        w2_load_first;
+  logic        w2_valid;
+  logic [5:0]  w2_line;
+  logic [1:0]  w2_sector;
+  logic [31:0] w2_mask;
+  logic [255:0] w2_data;
+  logic        w2_join;
+  logic        w2_done;
+  logic        w2_write;
+  logic        direct_room;
+  logic        direct_load;
+  logic        drain_read;
+  logic [5:0]  drain_line;
+  logic [63:0] valid_word_low;
+  logic [63:0] valid_word_high;
+  logic        beat_in_f1;
+  logic        complete_request;
+  logic [5:0]  complete_line;
+  logic [1:0]  complete_sector;
+  logic [32:0] complete_line_address;
+  logic        complete_grant;
+  logic        beat_merge;
+  logic        admit_ok;
+  logic        f1_busy;
+  logic        read_enable;
+  logic [5:0]  read_line;
+  logic [1:0]  read_sector;
+  logic        read_byte_valid;
+  logic [1:0][5:0] arrival_id;
+  logic [1:0][5:0] arrival_line;
+  logic [5:0]  lookup_id;
+  logic [1:0]  lookup_sector;
+  logic        lookup_live;
+  logic [32:0] lookup_line_address;
+  logic        lookup_ecc;
+  logic        f2_valid;
+  logic        f2_complete;
+  logic [5:0]  f2_id;
+  logic [1:0]  f2_sector;
+  logic [5:0]  f2_line;
+  logic [32:0] f2_line_address;
+  logic [255:0] f2_data;
+  logic        f2_corrected;
+  logic [3:0]  f2_uncorrectable;
+  logic        f3_valid;
+  logic [5:0]  f3_line;
+  logic [32:0] f3_line_address;
+  logic [32:0] f4_line_address;
+
+  wmu_line_dir u_line_dir (
+    .clk                   (clk),
+    .rst_sync              (rst_sync),
+    .scan_en               (scan_en),
+    .head_valid            (head_valid),
+    .head_op               (head.op),
+    .head_address          (head.address),
+    .head_mask             (head.mask),
+    .head_pop              (head_pop),
+    .merge_timeout         (merge_timeout),
+    .drain_watermark       (drain_watermark),
+    .entry_match           (entry_match),
+    .entry_free            (entry_free),
+    .drain_busy            (drain_busy),
+    .drain_line_address    (drain_line_address),
+    .allocate_entry        (allocate_entry),
+    .allocate_line         (allocate_line),
+    .allocate_wanted       (allocate_wanted),
+    .w2_load               (w2_load),
+    .w2_load_line          (w2_load_line),
+    .w2_load_first         (w2_load_first),
+    .w2_valid              (w2_valid),
+    .w2_line               (w2_line),
+    .w2_sector             (w2_sector),
+    .w2_mask               (w2_mask),
+    .w2_done               (w2_done),
+    .w2_write              (w2_write),
+    .direct_room           (direct_room),
+    .direct_load           (direct_load),
+    .drain_read            (drain_read),
+    .drain_line            (drain_line),
+    .valid_word_low        (valid_word_low),
+    .valid_word_high       (valid_word_high),
+    .beat_in_f1            (beat_in_f1),
+    .complete_request      (complete_request),
+    .complete_line         (complete_line),
+    .complete_sector       (complete_sector),
+    .complete_line_address (complete_line_address),
+    .complete_grant        (complete_grant),
+    .beat_merge            (beat_merge),
+    .beat_line             (read_line),
+    .beat_sector           (read_sector),
+    .f2_valid              (f2_valid),
+    .f2_line               (f2_line),
+    .f3_valid              (f3_valid),
+    .f3_line               (f3_line)
+  );
+
+  // miss table
+  logic                encoder_valid;
+  logic [1:0]          buffer_count;
+  logic                output_valid;
+  logic [2:0]          bank_queue_valid;
+  logic [2:0][32:0]    bank_queue_line_address;
+  logic                retire_valid;
+  logic [5:0]          retire_id;
+  logic [1:0]          retire_sector;
+
+  wmu_miss_table #(
+    .MISS_ENTRIES (MISS_ENTRIES)
+  ) u_miss_table (
+    .clk                     (clk),
+    .rst_sync                (rst_sync),
+    .scan_en                 (scan_en),
+    .ecc_enable              (ecc_enable),
+    .w1_line_address         (head.address[34:2]),
+    .entry_match             (entry_match),
+    .drain_line_address      (drain_line_address),
+    .drain_busy              (drain_busy),
+    .entry_free              (entry_free),
+    .allocate_entry          (allocate_entry),
+    .allocate_line           (allocate_line),
+    .allocate_wanted         (allocate_wanted),
+    .arrival_id              (arrival_id),
+    .arrival_line            (arrival_line),
+    .lookup_id               (lookup_id),
+    .lookup_sector           (lookup_sector),
+    .lookup_live             (lookup_live),
+    .lookup_line_address     (lookup_line_address),
+    .lookup_ecc              (lookup_ecc),
+    .beat_merge              (beat_merge),
+    .retire_valid            (retire_valid),
+    .retire_id               (retire_id),
+    .retire_sector           (retire_sector),
+    .job_valid               (complete_request),
+    .job_line_address        (complete_line_address),
+    .f2_valid                (f2_valid),
+    .f2_line_address         (f2_line_address),
+    .f3_valid                (f3_valid),
+    .f3_line_address         (f3_line_address),
+    .f4_valid                (encoder_valid),
+    .f4_line_address         (f4_line_address),
+    .bank_queue_valid        (bank_queue_valid),
+    .bank_queue_line_address (bank_queue_line_address),
+    .fill_req_valid          (fill_req_valid),
+    .fill_req_ready          (fill_req_ready),
+    .fill_req_id             (fill_req_id),
+    .fill_req_line           (fill_req_line),
+    .fill_req_sectors        (fill_req_sectors)
+  );
+
+  // return ports and F1
+  wmu_return u_return (
+    .clk                   (clk),
+    .rst_sync              (rst_sync),
+    .scan_en               (scan_en),
+    .fill_rsp_valid        (fill_rsp_valid),
+    .fill_rsp_ready        (fill_rsp_ready),
+    .fill_rsp_id           (fill_rsp_id),
+    .fill_rsp_sector       (fill_rsp_sector),
+    .fill_rsp_data         (fill_rsp_data),
+    .fill_rsp_check        (fill_rsp_check),
+    .l2_rd_valid           (l2_rd_valid),
+    .l2_rd_ready           (l2_rd_ready),
+    .l2_rd_id              (l2_rd_id),
+    .l2_rd_sector          (l2_rd_sector),
+    .l2_rd_data            (l2_rd_data),
+    .l2_rd_check           (l2_rd_check),
+    .admit_ok              (admit_ok),
+    .f1_busy               (f1_busy),
+    .beat_in_f1            (beat_in_f1),
+    .complete_request      (complete_request),
+    .complete_line         (complete_line),
+    .complete_sector       (complete_sector),
+    .complete_line_address (complete_line_address),
+    .complete_grant        (complete_grant),
+    .arrival_id            (arrival_id),
+    .arrival_line          (arrival_line),
+    .lookup_id             (lookup_id),
+    .lookup_sector         (lookup_sector),
+    .lookup_live           (lookup_live),
+    .lookup_line_address   (lookup_line_address),
+    .lookup_ecc            (lookup_ecc),
+    .beat_merge            (beat_merge),
+    .read_enable           (read_enable),
+    .read_line             (read_line),
+    .read_sector           (read_sector),
+    .read_byte_valid       (read_byte_valid),
+    .f2_valid              (f2_valid),
+    .f2_complete           (f2_complete),
+    .f2_id                 (f2_id),
+    .f2_sector             (f2_sector),
+    .f2_line               (f2_line),
+    .f2_line_address       (f2_line_address),
+    .f2_data               (f2_data),
+    .f2_corrected          (f2_corrected),
+    .f2_uncorrectable      (f2_uncorrectable)
+  );
+
+  // line buffer
+  logic [255:0] sector_data;
+  logic [31:0]  sector_byte_valid;
+
+  wmu_line_buffer u_line_buffer (
+    .clk               (clk),
+    .rst_sync          (rst_sync),
+    .scan_en           (scan_en),
+    .w2_load           (w2_load),
+    .w2_load_line      (w2_load_line),
+    .w2_load_sector    (head.address[1:0]),
+    .w2_load_first     (w2_load_first),
+    .w2_load_mask      (head.mask),
+    .w2_load_data      (head.data),
+    .w2_valid          (w2_valid),
+    .w2_line           (w2_line),
+    .w2_sector         (w2_sector),
+    .w2_mask           (w2_mask),
+    .w2_data           (w2_data),
+    .w2_join           (w2_join),
+    .w2_done           (w2_done),
+    .w2_write          (w2_write),
+    .f1_busy           (f1_busy),
+    .beat_in_f1        (beat_in_f1),
+    .read_enable       (read_enable),
+    .read_line         (read_line),
+    .read_sector       (read_sector),
+    .read_byte_valid   (read_byte_valid),
+    .drain_read        (drain_read),
+    .drain_line        (drain_line),
+    .f2_sector         (f2_sector),
+    .sector_data       (sector_data),
+    .sector_byte_valid (sector_byte_valid),
+    .valid_word_low    (valid_word_low),
+    .valid_word_high   (valid_word_high)
+  );
+
+  // merge and encode
+  logic        encoder_take;
+  bank_write_t encoder_word;
+
+  wmu_merge u_merge (
+    .clk                    (clk),
+    .rst_sync               (rst_sync),
+    .scan_en                (scan_en),
+    .f2_valid               (f2_valid),
+    .f2_complete            (f2_complete),
+    .f2_id                  (f2_id),
+    .f2_sector              (f2_sector),
+    .f2_line                (f2_line),
+    .f2_line_address        (f2_line_address),
+    .f2_data                (f2_data),
+    .f2_corrected           (f2_corrected),
+    .f2_uncorrectable       (f2_uncorrectable),
+    .sector_data            (sector_data),
+    .sector_byte_valid      (sector_byte_valid),
+    .w2_valid               (w2_valid),
+    .w2_line                (w2_line),
+    .w2_sector              (w2_sector),
+    .w2_mask                (w2_mask),
+    .w2_data                (w2_data),
+    .w2_join                (w2_join),
+    .direct_load            (direct_load),
+    .direct_address         (head.address),
+    .direct_data            (head.data),
+    .f1_busy                (f1_busy),
+    .direct_room            (direct_room),
+    .admit_ok               (admit_ok),
+    .buffer_count           (buffer_count),
+    .output_valid           (output_valid),
+    .encoder_take           (encoder_take),
+    .encoder_word           (encoder_word),
+    .encoder_valid          (encoder_valid),
+    .f3_valid               (f3_valid),
+    .f3_line                (f3_line),
+    .f3_line_address        (f3_line_address),
+    .f4_line_address        (f4_line_address),
+    .stat_ecc_corrected     (stat_ecc_corrected),
+    .stat_ecc_uncorrectable (stat_ecc_uncorrectable)
+  );
+
+  // write buffer and l2_wr register
+  wmu_write_buffer u_write_buffer (
+    .clk                     (clk),
+    .rst_sync                (rst_sync),
+    .scan_en                 (scan_en),
+    .encoder_valid           (encoder_valid),
+    .encoder_word            (encoder_word),
+    .encoder_take            (encoder_take),
+    .buffer_count            (buffer_count),
+    .output_valid            (output_valid),
+    .bank_queue_valid        (bank_queue_valid),
+    .bank_queue_line_address (bank_queue_line_address),
+    .retire_valid            (retire_valid),
+    .retire_id               (retire_id),
+    .retire_sector           (retire_sector),
+    .l2_wr_valid             (l2_wr_valid),
+    .l2_bank_free            (l2_bank_free),
+    .l2_wr_addr              (l2_wr_addr),
+    .l2_wr_data              (l2_wr_data),
+    .l2_wr_check             (l2_wr_check)
+  );
+
 endmodule

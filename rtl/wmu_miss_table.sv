@@ -1,0 +1,286 @@
+module wmu_miss_table #(
+  parameter int MISS_ENTRIES = 32
+) (
+  input  logic             clk,
+  input  logic             rst_sync,
+  input  logic             scan_en,
+  input  logic             ecc_enable,
+
+  // W1 compare
+  input  logic [32:0]      w1_line_address,
+  output logic             entry_match,
+
+  // drain
+  input  logic [32:0]      drain_line_address,
+  output logic             drain_busy,
+  output logic             entry_free,
+  input  logic             allocate_entry,
+  input  logic [5:0]       allocate_line,
+  input  logic [3:0]       allocate_wanted,
+
+  // line index of each arriving beat
+  input  logic [1:0][5:0]  arrival_id,
+  output logic [1:0][5:0]  arrival_line,
+
+  // F1 lookup by beat id
+  input  logic [5:0]       lookup_id,
+  input  logic [1:0]       lookup_sector,
+  output logic             lookup_live,
+  output logic [32:0]      lookup_line_address,
+  output logic             lookup_ecc,
+  input  logic             beat_merge,
+
+  // merged sector leaving on l2_wr
+  input  logic             retire_valid,
+  input  logic [5:0]       retire_id,
+  input  logic [1:0]       retire_sector,
+
+  // writes still on their way to the bank
+  input  logic             job_valid,
+  input  logic [32:0]      job_line_address,
+  input  logic             f2_valid,
+  input  logic [32:0]      f2_line_address,
+  input  logic             f3_valid,
+  input  logic [32:0]      f3_line_address,
+  input  logic             f4_valid,
+  input  logic [32:0]      f4_line_address,
+  input  logic [2:0]       bank_queue_valid,
+  input  logic [2:0][32:0] bank_queue_line_address,
+
+  output logic             fill_req_valid,
+  input  logic             fill_req_ready,
+  output logic [5:0]       fill_req_id,
+  output logic [32:0]      fill_req_line,
+  output logic [3:0]       fill_req_sectors
+);
+
+  logic [MISS_ENTRIES-1:0] entry_valid_q;
+  logic [MISS_ENTRIES-1:0] entry_requested_q;
+  logic [MISS_ENTRIES-1:0] entry_ecc_q;
+  logic [MISS_ENTRIES-1:0][3:0]  entry_wanted_q;
+  logic [MISS_ENTRIES-1:0][3:0]  entry_merged_q;
+  logic [MISS_ENTRIES-1:0][3:0]  entry_pending_q;
+  logic [MISS_ENTRIES-1:0][32:0] entry_line_address_q;
+  logic [MISS_ENTRIES-1:0][5:0]  entry_line_q;
+
+  // line compares
+  always_comb begin
+    entry_match = 1'b0;
+    drain_busy  = 1'b0;
+    for (int k = 0; k < MISS_ENTRIES; k++) begin
+      entry_match = entry_match | (entry_valid_q[k] & (entry_line_address_q[k] == w1_line_address));
+      drain_busy  = drain_busy | (entry_valid_q[k] & (entry_line_address_q[k] == drain_line_address));
+    end
+  end
+
+  // free entry for the next drain
+  logic [5:0] free_id;
+
+  always_comb begin
+    entry_free = 1'b0;
+    free_id    = '0;
+    for (int k = MISS_ENTRIES - 1; k >= 0; k--) begin
+      if (!entry_valid_q[k]) begin
+        entry_free = 1'b1;
+        free_id    = 6'(k);
+      end
+    end
+  end
+
+  // lookups
+  always_comb begin
+    lookup_live         = 1'b0;
+    lookup_line_address = '0;
+    lookup_ecc          = 1'b0;
+    for (int k = 0; k < MISS_ENTRIES; k++) begin
+      if (lookup_id == 6'(k)) begin
+        lookup_live         = entry_valid_q[k] & (|(entry_wanted_q[k] & ~entry_merged_q[k] & (4'b0001 << lookup_sector)));
+        lookup_line_address = entry_line_address_q[k];
+        lookup_ecc          = entry_ecc_q[k];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      arrival_line[p] = '0;
+      for (int k = 0; k < MISS_ENTRIES; k++) begin
+        if (arrival_id[p] == 6'(k)) begin
+          arrival_line[p] = entry_line_q[k];
+        end
+      end
+    end
+  end
+
+  // fill request candidate, lowest unrequested entry
+  logic        pick_found;
+  logic [5:0]  pick_id;
+  logic [32:0] pick_line;
+  logic [3:0]  pick_sectors;
+  logic        candidate_valid_q;
+  logic [5:0]  candidate_id_q;
+  logic [32:0] candidate_line_q;
+  logic [3:0]  candidate_sectors_q;
+  logic        candidate_blocked;
+  logic        candidate_take;
+  logic        candidate_load;
+  logic        candidate_clk;
+
+  always_comb begin
+    pick_found   = 1'b0;
+    pick_id      = '0;
+    pick_line    = '0;
+    pick_sectors = '0;
+    for (int k = MISS_ENTRIES - 1; k >= 0; k--) begin
+      if (entry_valid_q[k] & ~entry_requested_q[k]) begin
+        pick_found   = 1'b1;
+        pick_id      = 6'(k);
+        pick_line    = entry_line_address_q[k];
+        pick_sectors = entry_wanted_q[k];
+      end
+    end
+  end
+
+  // the bank read must see every older write to the line
+  always_comb begin
+    candidate_blocked = (job_valid & (job_line_address == candidate_line_q))
+                      | (f2_valid & (f2_line_address == candidate_line_q))
+                      | (f3_valid & (f3_line_address == candidate_line_q))
+                      | (f4_valid & (f4_line_address == candidate_line_q));
+    for (int q = 0; q < 3; q++) begin
+      candidate_blocked = candidate_blocked | (bank_queue_valid[q] & (bank_queue_line_address[q] == candidate_line_q));
+    end
+  end
+
+  logic fill_valid_q;
+  logic transfer;
+  logic fill_clk;
+
+  assign fill_req_valid = fill_valid_q & ~rst_sync;
+  assign transfer       = fill_req_valid & fill_req_ready;
+  assign candidate_take = candidate_valid_q & ~candidate_blocked & (~fill_valid_q | fill_req_ready);
+  assign candidate_load = pick_found & (~candidate_valid_q | candidate_take);
+
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      candidate_valid_q <= 1'b0;
+      fill_valid_q      <= 1'b0;
+    end else begin
+      candidate_valid_q <= candidate_load | (candidate_valid_q & ~candidate_take);
+      fill_valid_q      <= candidate_take | (fill_valid_q & ~transfer);
+    end
+  end
+
+  wmu_clock_gate u_gate_candidate (
+    .clk         (clk),
+    .enable      (candidate_load),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    candidate_id_q      <= pick_id;
+    candidate_line_q    <= pick_line;
+    candidate_sectors_q <= pick_sectors;
+  end
+
+  wmu_clock_gate u_gate_fill (
+    .clk         (clk),
+    .enable      (candidate_take),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_req_id      <= candidate_id_q;
+    fill_req_line    <= candidate_line_q;
+    fill_req_sectors <= candidate_sectors_q;
+  end
+
+  // entry control
+  logic [MISS_ENTRIES-1:0]      entry_valid_next;
+  logic [MISS_ENTRIES-1:0]      entry_requested_next;
+  logic [MISS_ENTRIES-1:0][3:0] entry_wanted_next;
+  logic [MISS_ENTRIES-1:0][3:0] entry_merged_next;
+  logic [MISS_ENTRIES-1:0][3:0] entry_pending_next;
+
+  always_comb begin
+    for (int k = 0; k < MISS_ENTRIES; k++) begin
+      entry_valid_next[k]     = entry_valid_q[k];
+      entry_requested_next[k] = entry_requested_q[k];
+      entry_wanted_next[k]    = entry_wanted_q[k];
+      entry_merged_next[k]    = entry_merged_q[k];
+      entry_pending_next[k]   = entry_pending_q[k];
+      if (allocate_entry & (free_id == 6'(k))) begin
+        entry_valid_next[k]     = 1'b1;
+        entry_requested_next[k] = 1'b0;
+        entry_wanted_next[k]    = allocate_wanted;
+        entry_merged_next[k]    = '0;
+        entry_pending_next[k]   = '0;
+      end else begin
+        if (entry_valid_q[k] & (entry_merged_q[k] == entry_wanted_q[k]) & (entry_pending_q[k] == 4'd0)) begin
+          entry_valid_next[k] = 1'b0;
+        end
+        if (candidate_load & (pick_id == 6'(k))) begin
+          entry_requested_next[k] = 1'b1;
+        end
+        if (beat_merge & (lookup_id == 6'(k))) begin
+          entry_merged_next[k]  = entry_merged_next[k] | (4'b0001 << lookup_sector);
+          entry_pending_next[k] = entry_pending_next[k] | (4'b0001 << lookup_sector);
+        end
+        if (retire_valid & (retire_id == 6'(k))) begin
+          entry_pending_next[k] = entry_pending_next[k] & ~(4'b0001 << retire_sector);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      entry_valid_q     <= '0;
+      entry_requested_q <= '0;
+      entry_wanted_q    <= '0;
+      entry_merged_q    <= '0;
+      entry_pending_q   <= '0;
+    end else begin
+      entry_valid_q     <= entry_valid_next;
+      entry_requested_q <= entry_requested_next;
+      entry_wanted_q    <= entry_wanted_next;
+      entry_merged_q    <= entry_merged_next;
+      entry_pending_q   <= entry_pending_next;
+    end
+  end
+
+  // ecc enable is taken when the request transfers
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < MISS_ENTRIES; k++) begin
+      if (transfer & (fill_req_id == 6'(k))) begin
+        entry_ecc_q[k] <= ecc_enable;
+      end
+    end
+  end
+
+  // line address and line index
+  for (genvar k = 0; k < MISS_ENTRIES; k++) begin : gen_entry
+    logic entry_clk;
+
+    wmu_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (allocate_entry & (free_id == 6'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [32:0] line_address_q;
+    logic [5:0]  line_q;
+
+    always_ff @(posedge entry_clk) begin
+      line_address_q <= drain_line_address;
+      line_q         <= allocate_line;
+    end
+
+    assign entry_line_address_q[k] = line_address_q;
+    assign entry_line_q[k]         = line_q;
+  end
+
+endmodule

@@ -1,6 +1,3 @@
-Protocol model
-==============
-
 The ordering rules are checked in two Murphi models with rumur before the directory, miss table and merge RTL
 are written. The message model checks the protocol between the directory, the miss table, the slice and the
 write buffer with every unit step atomic. The pipeline model checks one line cycle by cycle, with the stalls and
@@ -15,7 +12,7 @@ never falling from one bank write of the sector to the next (rule 1). Once every
 hold the last write of every byte. Idle record fields are undefined, so a read of a stale field stops the check.
 
 Message model
--------------
+~~~~~~~~~~~~~
 
 ``formal/wmu_messages.m`` has the W1 compare and directory update with the line-buffer write, the drain, the
 complete path, the fill request register, the slice, both return ports with their two-entry skid buffers, the
@@ -55,7 +52,7 @@ directory until its last merged sector has entered the in-order queue, so a dire
 The compare is kept, because the pipeline does not give that order for free.
 
 Pipeline model
---------------
+~~~~~~~~~~~~~~
 
 ``formal/wmu_pipeline.m`` models line A cycle by cycle. One rule is one clock edge, and every decision reads
 the registers as they were before it. It contains W1, the W2 macro input register with the collision stall,

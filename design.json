@@ -35,9 +35,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "seconds": 4,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=hot +seed=3",
+      "+test=ports",
+      "+test=ecc",
+      "+test=config",
+      "+test=merge",
+      "+test=back_to_back",
+      "+test=bank_toggle",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1738 @@
+module wmu_tb;
+
+  import wmu_model_pkg::*;
+
+  localparam int MISS_ENTRIES = 32;
+  localparam longint WATCHDOG_IDLE_CYCLES = 6000;
+
+  localparam int FILL_PORT = 0;
+  localparam int READ_PORT = 1;
+
+  localparam int DRIVE_ALWAYS = 0;
+  localparam int DRIVE_RANDOM = 1;
+  localparam int DRIVE_TOGGLE = 2;
+  localparam int DRIVE_LOW = 3;
+
+  localparam int PORT_EITHER = 0;
+  localparam int PORT_FILL_ONLY = 1;
+  localparam int PORT_READ_ONLY = 2;
+
+  // clock and reset
+  real  period_ns = 0.8889;
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8889;
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // design under test
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic         stat_ecc_corrected;
+  logic         stat_ecc_uncorrectable;
+  logic         xbar_req_valid = 1'b0;
+  logic         xbar_req_ready;
+  logic [1:0]   xbar_req_op = '0;
+  logic [34:0]  xbar_req_addr = '0;
+  logic [31:0]  xbar_req_mask = '0;
+  logic [255:0] xbar_req_data = '0;
+  logic         fill_req_valid;
+  logic         fill_req_ready = 1'b0;
+  logic [5:0]   fill_req_id;
+  logic [32:0]  fill_req_line;
+  logic [3:0]   fill_req_sectors;
+  logic         fill_rsp_valid;
+  logic         fill_rsp_offer = 1'b0;
+  logic         fill_rsp_ready;
+  logic [5:0]   fill_rsp_id = '0;
+  logic [1:0]   fill_rsp_sector = '0;
+  logic [255:0] fill_rsp_data = '0;
+  logic [31:0]  fill_rsp_check = '0;
+  logic         l2_rd_valid;
+  logic         l2_rd_offer = 1'b0;
+  logic         l2_rd_ready;
+  logic [5:0]   l2_rd_id = '0;
+  logic [1:0]   l2_rd_sector = '0;
+  logic [255:0] l2_rd_data = '0;
+  logic [31:0]  l2_rd_check = '0;
+  logic         l2_wr_valid;
+  logic         l2_bank_free = 1'b0;
+  logic [34:0]  l2_wr_addr;
+  logic [255:0] l2_wr_data;
+  logic [31:0]  l2_wr_check;
+
+  // the slice's return logic is reset with the block
+  assign fill_rsp_valid = fill_rsp_offer && rst_n;
+  assign l2_rd_valid = l2_rd_offer && rst_n;
+
+  wmu dut (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .scan_en                (scan_en),
+    .scan_mode              (scan_mode),
+    .scan_in                (scan_in),
+    .scan_out               (scan_out),
+    .stat_ecc_corrected     (stat_ecc_corrected),
+    .stat_ecc_uncorrectable (stat_ecc_uncorrectable),
+    .xbar_req_valid         (xbar_req_valid),
+    .xbar_req_ready         (xbar_req_ready),
+    .xbar_req_op            (xbar_req_op),
+    .xbar_req_addr          (xbar_req_addr),
+    .xbar_req_mask          (xbar_req_mask),
+    .xbar_req_data          (xbar_req_data),
+    .fill_req_valid         (fill_req_valid),
+    .fill_req_ready         (fill_req_ready),
+    .fill_req_id            (fill_req_id),
+    .fill_req_line          (fill_req_line),
+    .fill_req_sectors       (fill_req_sectors),
+    .fill_rsp_valid         (fill_rsp_valid),
+    .fill_rsp_ready         (fill_rsp_ready),
+    .fill_rsp_id            (fill_rsp_id),
+    .fill_rsp_sector        (fill_rsp_sector),
+    .fill_rsp_data          (fill_rsp_data),
+    .fill_rsp_check         (fill_rsp_check),
+    .l2_rd_valid            (l2_rd_valid),
+    .l2_rd_ready            (l2_rd_ready),
+    .l2_rd_id               (l2_rd_id),
+    .l2_rd_sector           (l2_rd_sector),
+    .l2_rd_data             (l2_rd_data),
+    .l2_rd_check            (l2_rd_check),
+    .l2_wr_valid            (l2_wr_valid),
+    .l2_bank_free           (l2_bank_free),
+    .l2_wr_addr             (l2_wr_addr),
+    .l2_wr_data             (l2_wr_data),
+    .l2_wr_check            (l2_wr_check)
+  );
+
+  // run state
+  string  test_name;
+  longint seed;
+  longint cycle = 0;
+  int     error_count = 0;
+  longint max_cycles = 200000;
+  longint progress_cycle = 0;
+  bit     finished = 0;
+
+  wmu_scoreboard model;
+
+  function automatic void error(string message);
+    error_count++;
+    if (error_count <= 40) $display("error: cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("note: cycle %0d: %s", cycle, message);
+  endfunction
+
+  // random source (xorshift64*), independent of the simulator's own
+  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic longint unsigned random64();
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    return random_state * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    if (limit == 0) return 0;
+    return int'((random64() >> 16) % limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_below(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic sector_data_t random_sector();
+    return {random64(), random64(), random64(), random64()};
+  endfunction
+
+  // driver settings, changed by the tests
+  int offer_percent = 100;
+  int fill_ready_mode = DRIVE_ALWAYS;
+  int fill_ready_percent = 100;
+  int bank_free_mode = DRIVE_ALWAYS;
+  int bank_free_percent = 100;
+  int return_valid_percent = 100;
+  int return_delay_min = 1;
+  int return_delay_max = 8;
+  int port_mode = PORT_EITHER;
+  int single_error_percent = 0;
+  int double_error_percent = 0;
+  int spurious_percent = 0;
+  bit hold_beats = 0;
+
+  // crossbar requests
+  typedef struct {
+    logic [1:0]      op;
+    sector_address_t address;
+    byte_mask_t      mask;
+    sector_data_t    data;
+    longint          earliest;
+  } request_t;
+
+  request_t xbar_queue [$];
+  bit       xbar_busy = 0;
+  request_t xbar_current;
+  longint   xbar_transfers = 0;
+  longint   xbar_last_accept = 0;
+  longint   write_accept_cycle [sector_address_t];
+
+  // fills issued by the block, by id
+  typedef struct {
+    int            id;
+    line_address_t line;
+    logic [3:0]    sectors;
+    logic [3:0]    accepted;
+    logic [3:0]    written;
+    bit            ecc;
+    bit            ambiguous;
+    longint        cycle;
+  } fill_record_t;
+
+  fill_record_t live_fill [int];
+  int           live_line [line_address_t];
+  longint       fill_requests = 0;
+  longint       last_fill_cycle = -1;
+  line_address_t last_fill_line;
+  line_address_t fill_log [$];
+
+  // error plans for chosen sectors: bit positions 0..255 data, 256..287 check
+  int forced_error [sector_address_t][$];
+
+  // return beats
+  typedef struct {
+    int            serial;
+    int            id;
+    logic [1:0]    sector;
+    line_address_t line;
+    sector_data_t  data;
+    sector_check_t check;
+    longint        earliest;
+    int            port;
+    bit            spurious;
+    int            after;
+  } beat_t;
+
+  beat_t  beat_pool [$];
+  bit     port_busy [2];
+  beat_t  port_beat [2];
+  bit     beat_done [int];
+  int     beat_serial = 0;
+  longint beats_accepted = 0;
+  longint beat_accept_cycle [sector_address_t];
+  longint spurious_accepted = 0;
+  int     streak_port = -1;
+  int     streak_count = 0;
+
+  // fill to l2 latency
+  typedef struct {
+    sector_address_t address;
+    longint          cycle;
+    bit              free;
+  } latency_t;
+
+  latency_t latency_watch [$];
+  int       bank_free_run = 0;
+  int       fill_to_l2_max = 0;
+  longint   fill_to_l2_count = 0;
+
+  // l2 side
+  longint l2_transfers = 0;
+  longint pulses_corrected = 0;
+  longint pulses_uncorrectable = 0;
+
+  // handshake history
+  bit            previous_fill_valid = 0;
+  bit            previous_fill_transfer = 0;
+  logic [5:0]    previous_fill_id;
+  logic [32:0]   previous_fill_line;
+  logic [3:0]    previous_fill_sectors;
+  longint        fill_valid_rise = 0;
+  bit            previous_wr_valid = 0;
+  bit            previous_wr_transfer = 0;
+  logic [34:0]   previous_wr_addr;
+  logic [255:0]  previous_wr_data;
+  logic [31:0]   previous_wr_check;
+  int            release_edges = 2;
+
+  function automatic bit in_reset();
+    return !rst_n || release_edges < 2;
+  endfunction
+
+  function automatic sector_address_t sector_of(line_address_t line, logic [1:0] sector);
+    return {line, sector};
+  endfunction
+
+  // reset checks
+  function automatic void check_quiet_outputs(string when);
+    if (xbar_req_ready !== 1'b0) error($sformatf("xbar_req_ready is %b %s", xbar_req_ready, when));
+    if (fill_req_valid !== 1'b0) error($sformatf("fill_req_valid is %b %s", fill_req_valid, when));
+    if (fill_rsp_ready !== 1'b0) error($sformatf("fill_rsp_ready is %b %s", fill_rsp_ready, when));
+    if (l2_rd_ready !== 1'b0) error($sformatf("l2_rd_ready is %b %s", l2_rd_ready, when));
+    if (l2_wr_valid !== 1'b0) error($sformatf("l2_wr_valid is %b %s", l2_wr_valid, when));
+    if (stat_ecc_corrected !== 1'b0) error($sformatf("stat_ecc_corrected is %b %s", stat_ecc_corrected, when));
+    if (stat_ecc_uncorrectable !== 1'b0) error($sformatf("stat_ecc_uncorrectable is %b %s", stat_ecc_uncorrectable, when));
+  endfunction
+
+  // fill request: snapshot the bank and queue the beats
+  function automatic beat_t inject_errors(beat_t beat, bit allowed);
+    sector_address_t address;
+    int positions [$];
+    address = sector_of(beat.line, beat.sector);
+    if (forced_error.exists(address)) begin
+      positions = forced_error[address];
+      forced_error.delete(address);
+    end else if (allowed && chance(single_error_percent)) begin
+      positions.push_back(random_below(288));
+    end else if (allowed && chance(double_error_percent)) begin
+      int word;
+      int first;
+      int second;
+      word = random_below(4);
+      first = random_below(72);
+      second = (first + 1 + random_below(71)) % 72;
+      positions.push_back(first < 64 ? 64 * word + first : 256 + 8 * word + first - 64);
+      positions.push_back(second < 64 ? 64 * word + second : 256 + 8 * word + second - 64);
+    end
+    foreach (positions[i]) begin
+      if (positions[i] < 256) beat.data[positions[i]] = ~beat.data[positions[i]];
+      else beat.check[positions[i] - 256] = ~beat.check[positions[i] - 256];
+    end
+    return beat;
+  endfunction
+
+  function automatic int choose_port();
+    if (port_mode == PORT_FILL_ONLY) return FILL_PORT;
+    if (port_mode == PORT_READ_ONLY) return READ_PORT;
+    return random_below(2);
+  endfunction
+
+  function automatic beat_t new_beat(int id, line_address_t line, logic [1:0] sector, bit spurious);
+    beat_t beat;
+    beat.serial = beat_serial++;
+    beat.id = id;
+    beat.line = line;
+    beat.sector = sector;
+    beat.spurious = spurious;
+    beat.after = -1;
+    beat.port = choose_port();
+    beat.earliest = cycle + random_range(return_delay_min, return_delay_max);
+    beat.data = model.read_data(sector_of(line, sector));
+    beat.check = model.read_check(sector_of(line, sector));
+    return beat;
+  endfunction
+
+  function automatic beat_t spurious_errors(beat_t beat);
+    int word;
+    int position;
+    word = random_below(4);
+    position = 64 * word + random_below(64);
+    if (chance(50)) begin
+      beat.data[position] = ~beat.data[position];
+    end else begin
+      beat.data[64 * word + 3] = ~beat.data[64 * word + 3];
+      beat.data[64 * word + 40] = ~beat.data[64 * word + 40];
+    end
+    return beat;
+  endfunction
+
+  function automatic void fill_request_transfer();
+    fill_record_t record;
+    beat_t beats [$];
+    int gate;
+    int id;
+    longint sample_from;
+    id = int'(fill_req_id);
+    record.id = id;
+    record.line = fill_req_line;
+    record.sectors = fill_req_sectors;
+    record.accepted = '0;
+    record.written = '0;
+    record.cycle = cycle;
+    // ecc enable is taken somewhere between the line's oldest pending write and this transfer
+    sample_from = fill_valid_rise - 16;
+    for (int s = 0; s < 4; s++) begin
+      if (fill_req_sectors[s] && model.pending_count(sector_of(fill_req_line, s)) > 0) begin
+        if (model.pending[sector_of(fill_req_line, s)][0].cycle < sample_from) sample_from = model.pending[sector_of(fill_req_line, s)][0].cycle;
+      end
+    end
+    record.ecc = model.request_ecc(sample_from, cycle, record.ambiguous);
+    fill_requests++;
+    last_fill_cycle = cycle;
+    last_fill_line = fill_req_line;
+    fill_log.push_back(fill_req_line);
+
+    if (fill_req_sectors == 4'b0000) error($sformatf("fill request id %0d for line %h wants no sector", id, fill_req_line));
+    if (id >= MISS_ENTRIES) error($sformatf("fill request id %0d is outside the miss table", id));
+    if (live_fill.exists(id)) begin
+      error($sformatf("fill request id %0d for line %h while id %0d is still live for line %h",
+                      id, fill_req_line, id, live_fill[id].line));
+      return;
+    end
+    if (live_line.exists(fill_req_line)) begin
+      error($sformatf("rule 2: fill request id %0d for line %h while id %0d for that line is live",
+                      id, fill_req_line, live_line[fill_req_line]));
+      return;
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (fill_req_sectors[s] && model.pending_count(sector_of(fill_req_line, s)) == 0) begin
+        error($sformatf("fill request id %0d for line %h wants sector %0d, which has no write pending", id, fill_req_line, s));
+      end
+    end
+    live_fill[id] = record;
+    live_line[fill_req_line] = id;
+
+    gate = -1;
+    if (chance(spurious_percent)) begin
+      beat_t extra;
+      int kind;
+      kind = random_below(3);
+      if (kind == 0 || fill_req_sectors == 4'b1111) begin
+        extra = new_beat(MISS_ENTRIES + random_below(64 - MISS_ENTRIES), fill_req_line, random_below(4), 1);
+        extra = spurious_errors(extra);
+        beat_pool.push_back(extra);
+      end else begin
+        logic [1:0] unwanted;
+        do unwanted = random_below(4); while (fill_req_sectors[unwanted]);
+        extra = new_beat(id, fill_req_line, unwanted, 1);
+        extra = spurious_errors(extra);
+        beat_pool.push_back(extra);
+        gate = extra.serial;
+      end
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      if (fill_req_sectors[s]) begin
+        beat_t beat;
+        beat = new_beat(id, fill_req_line, s, 0);
+        beat = inject_errors(beat, !record.ambiguous);
+        beat.after = gate;
+        beats.push_back(beat);
+      end
+    end
+    for (int i = beats.size() - 1; i > 0; i--) begin
+      int j;
+      beat_t swap;
+      j = random_below(i + 1);
+      swap = beats[i];
+      beats[i] = beats[j];
+      beats[j] = swap;
+    end
+
+    // a copy of a merged beat, sent while the entry still waits for another one
+    if (beats.size() >= 2 && chance(spurious_percent)) begin
+      beat_t copy;
+      copy = beats[0];
+      copy.serial = beat_serial++;
+      copy.spurious = 1;
+      copy.after = beats[0].serial;
+      copy = spurious_errors(copy);
+      beats[1].after = copy.serial;
+      beat_pool.push_back(copy);
+    end
+    foreach (beats[i]) beat_pool.push_back(beats[i]);
+  endfunction
+
+  // beat accepted on a return port
+  function automatic void beat_transfer(int port);
+    beat_t beat;
+    sector_address_t address;
+    string message;
+    beat = port_beat[port];
+    port_busy[port] = 0;
+    beat_done[beat.serial] = 1;
+    address = sector_of(beat.line, beat.sector);
+    if (beat.spurious) begin
+      spurious_accepted++;
+      return;
+    end
+    beats_accepted++;
+    if (!beat_accept_cycle.exists(address)) beat_accept_cycle[address] = cycle;
+    if (!live_fill.exists(beat.id)) begin
+      error($sformatf("bench lost track of beat id %0d sector %0d", beat.id, beat.sector));
+      return;
+    end
+    live_fill[beat.id].accepted[beat.sector] = 1;
+    void'(model.beat_accepted(address, beat.data, beat.check, live_fill[beat.id].ecc, cycle, message));
+    if (message != "") error(message);
+    // measure only beats that found the bank free for a while, so no backlog from a busy bank is counted
+    latency_watch.push_back('{address: address, cycle: cycle, free: bank_free_run >= 8});
+  endfunction
+
+  // sector written to the bank
+  function automatic void l2_transfer();
+    string message;
+    line_address_t line;
+    logic [1:0] sector;
+    line = l2_wr_addr[34:2];
+    sector = l2_wr_addr[1:0];
+    if (live_line.exists(line)) begin
+      int id;
+      id = live_line[line];
+      if (live_fill[id].sectors[sector]) begin
+        if (!live_fill[id].accepted[sector]) begin
+          error($sformatf("sector %h written while its fill (id %0d) is outstanding", l2_wr_addr, id));
+        end else if (!live_fill[id].written[sector]) begin
+          live_fill[id].written[sector] = 1;
+          if (live_fill[id].written == live_fill[id].sectors) begin
+            live_fill.delete(id);
+            live_line.delete(line);
+          end
+        end
+      end
+    end
+    message = model.l2_write(l2_wr_addr, l2_wr_data, l2_wr_check);
+    if (message != "") error(message);
+    l2_transfers++;
+  endfunction
+
+  function automatic void latency_update(bit shown, logic [34:0] address, bit free);
+    for (int i = latency_watch.size() - 1; i >= 0; i--) begin
+      if (shown && latency_watch[i].address == address) begin
+        int latency;
+        latency = int'(cycle - 1 - latency_watch[i].cycle);
+        if (latency_watch[i].free) begin
+          fill_to_l2_count++;
+          if (latency > fill_to_l2_max) fill_to_l2_max = latency;
+          if (latency > 7) error($sformatf("beat for sector %h accepted at cycle %0d reached l2_wr after %0d cycles with the bank free",
+                                           address, latency_watch[i].cycle, latency));
+        end
+        latency_watch.delete(i);
+      end
+    end
+    if (!free) begin
+      foreach (latency_watch[i]) latency_watch[i].free = 0;
+    end
+    bank_free_run = free ? bank_free_run + 1 : 0;
+  endfunction
+
+  function automatic bit beat_ready_to_go(beat_t beat, int port);
+    if (beat.port != port || beat.earliest > cycle) return 0;
+    if (hold_beats && !beat.spurious) return 0;
+    if (beat.after >= 0 && !beat_done.exists(beat.after)) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit drive_level(int mode, int percent);
+    case (mode)
+      DRIVE_ALWAYS: return 1'b1;
+      DRIVE_RANDOM: return chance(percent);
+      DRIVE_TOGGLE: return cycle[0];
+      default:      return 1'b0;
+    endcase
+  endfunction
+
+  // per-edge monitor and drivers
+  always @(posedge clk) begin
+    bit fill_transfer;
+    bit wr_transfer;
+    bit transfer [2];
+    bit waiting [2];
+    cycle++;
+
+    if (in_reset()) begin
+      if (cycle > 1) check_quiet_outputs("during reset");
+      if (fill_rsp_valid || l2_rd_valid) error("bench return valid high during reset");
+      previous_fill_valid = 0;
+      previous_wr_valid = 0;
+    end else begin
+      if (scan_out !== 16'h0000) error($sformatf("scan_out is %h in functional use", scan_out));
+      if ($isunknown({xbar_req_ready, fill_req_valid, fill_rsp_ready, l2_rd_ready, l2_wr_valid, stat_ecc_corrected, stat_ecc_uncorrectable})) begin
+        error("control output unknown");
+      end
+      if (fill_rsp_ready && l2_rd_ready) error("fill_rsp_ready and l2_rd_ready both high");
+
+      // fill request port
+      fill_transfer = fill_req_valid && fill_req_ready;
+      if (previous_fill_valid && !previous_fill_transfer) begin
+        if (!fill_req_valid) error("fill_req_valid fell before its transfer");
+        else if (fill_req_id != previous_fill_id || fill_req_line != previous_fill_line || fill_req_sectors != previous_fill_sectors) begin
+          error("fill request payload changed before its transfer");
+        end
+      end
+      if (fill_req_valid && !(previous_fill_valid && !previous_fill_transfer)) fill_valid_rise = cycle;
+      previous_fill_valid = fill_req_valid;
+      previous_fill_transfer = fill_transfer;
+      previous_fill_id = fill_req_id;
+      previous_fill_line = fill_req_line;
+      previous_fill_sectors = fill_req_sectors;
+      if (fill_transfer) begin
+        fill_request_transfer();
+        progress_cycle = cycle;
+      end
+
+      // l2 write port
+      wr_transfer = l2_wr_valid && l2_bank_free;
+      if (previous_wr_valid && !previous_wr_transfer) begin
+        if (!l2_wr_valid) error("l2_wr_valid fell before the bank took the word");
+        else if (l2_wr_addr != previous_wr_addr || l2_wr_data != previous_wr_data || l2_wr_check != previous_wr_check) begin
+          error($sformatf("l2 write payload changed while waiting for the bank (sector %h)", previous_wr_addr));
+        end
+      end
+      latency_update(l2_wr_valid && !(previous_wr_valid && !previous_wr_transfer), l2_wr_addr, l2_bank_free);
+      previous_wr_valid = l2_wr_valid;
+      previous_wr_transfer = wr_transfer;
+      previous_wr_addr = l2_wr_addr;
+      previous_wr_data = l2_wr_data;
+      previous_wr_check = l2_wr_check;
+      if (wr_transfer) begin
+        l2_transfer();
+        progress_cycle = cycle;
+      end
+
+      // return ports
+      transfer[FILL_PORT] = fill_rsp_valid && fill_rsp_ready;
+      transfer[READ_PORT] = l2_rd_valid && l2_rd_ready;
+      waiting[FILL_PORT] = fill_rsp_valid && !fill_rsp_ready;
+      waiting[READ_PORT] = l2_rd_valid && !l2_rd_ready;
+      for (int p = 0; p < 2; p++) begin
+        if (transfer[p]) begin
+          if (waiting[1 - p]) begin
+            if (streak_port == p) streak_count++;
+            else begin
+              streak_port = p;
+              streak_count = 1;
+            end
+            if (streak_count > 2) error($sformatf("return port %0d granted %0d times in a row while the other waits", p, streak_count));
+          end else begin
+            streak_port = -1;
+            streak_count = 0;
+          end
+          beat_transfer(p);
+          progress_cycle = cycle;
+        end
+      end
+
+      // crossbar
+      if (xbar_req_valid && xbar_req_ready) begin
+        if (!xbar_busy) error("bench: crossbar transfer with nothing offered");
+        else begin
+          if (xbar_current.op == 2'd0) begin
+            model.write_accepted(xbar_current.address, xbar_current.mask, xbar_current.data, cycle);
+            write_accept_cycle[xbar_current.address] = cycle;
+          end
+          if (xbar_current.op == 2'd3) model.config_accepted(xbar_current.data, cycle);
+          xbar_busy = 0;
+          xbar_transfers++;
+          xbar_last_accept = cycle;
+          progress_cycle = cycle;
+        end
+      end
+
+      // status pulses
+      if (stat_ecc_corrected) begin
+        pulses_corrected++;
+        model.seen_corrected++;
+      end
+      if (stat_ecc_uncorrectable) begin
+        pulses_uncorrectable++;
+        model.seen_uncorrectable++;
+      end
+      if (model.seen_corrected > model.expected_corrected || model.seen_uncorrectable > model.possible_uncorrectable) begin
+        string problems [$];
+        problems.delete();
+        model.pulse_check(0, problems);
+        foreach (problems[i]) error(problems[i]);
+        model.seen_corrected = model.expected_corrected;
+        model.seen_uncorrectable = model.possible_uncorrectable;
+      end
+    end
+    if (release_edges < 2) release_edges++;
+
+    // next values
+    if (!xbar_busy && xbar_queue.size() > 0 && xbar_queue[0].earliest <= cycle && chance(offer_percent)) begin
+      xbar_current = xbar_queue.pop_front();
+      xbar_busy = 1;
+    end
+    xbar_req_valid <= xbar_busy;
+    if (xbar_busy) begin
+      xbar_req_op <= xbar_current.op;
+      xbar_req_addr <= xbar_current.address;
+      xbar_req_mask <= xbar_current.mask;
+      xbar_req_data <= xbar_current.data;
+    end
+
+    fill_req_ready <= drive_level(fill_ready_mode, fill_ready_percent);
+    l2_bank_free <= drive_level(bank_free_mode, bank_free_percent);
+
+    if (rst_n) begin
+      for (int p = 0; p < 2; p++) begin
+        if (!port_busy[p] && chance(return_valid_percent)) begin
+          int candidates [$];
+          candidates.delete();
+          foreach (beat_pool[i]) begin
+            if (beat_ready_to_go(beat_pool[i], p)) candidates.push_back(i);
+          end
+          if (candidates.size() > 0) begin
+            int pick;
+            pick = candidates[random_below(candidates.size())];
+            port_beat[p] = beat_pool[pick];
+            beat_pool.delete(pick);
+            port_busy[p] = 1;
+          end
+        end
+      end
+    end
+    fill_rsp_offer <= port_busy[FILL_PORT];
+    if (port_busy[FILL_PORT]) begin
+      fill_rsp_id <= port_beat[FILL_PORT].id[5:0];
+      fill_rsp_sector <= port_beat[FILL_PORT].sector;
+      fill_rsp_data <= port_beat[FILL_PORT].data;
+      fill_rsp_check <= port_beat[FILL_PORT].check;
+    end
+    l2_rd_offer <= port_busy[READ_PORT];
+    if (port_busy[READ_PORT]) begin
+      l2_rd_id <= port_beat[READ_PORT].id[5:0];
+      l2_rd_sector <= port_beat[READ_PORT].sector;
+      l2_rd_data <= port_beat[READ_PORT].data;
+      l2_rd_check <= port_beat[READ_PORT].check;
+    end
+
+    if (!finished && cycle > max_cycles) begin
+      error($sformatf("watchdog: run passed %0d cycles", max_cycles));
+      finish_run();
+    end
+    if (!finished && cycle - progress_cycle > WATCHDOG_IDLE_CYCLES && !in_reset()) begin
+      error($sformatf("watchdog: no transfer on any port for %0d cycles (%s)", WATCHDOG_IDLE_CYCLES, state_summary()));
+      finish_run();
+    end
+  end
+
+  // scenario helpers, all run on the falling edge
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic send(logic [1:0] op, sector_address_t address, byte_mask_t mask, sector_data_t data, longint earliest = 0);
+    request_t request;
+    request.op = op;
+    request.address = address;
+    request.mask = mask;
+    request.data = data;
+    request.earliest = earliest;
+    xbar_queue.push_back(request);
+  endtask
+
+  task automatic send_write(sector_address_t address, byte_mask_t mask, sector_data_t data);
+    send(2'd0, address, mask, data);
+  endtask
+
+  function automatic sector_data_t config_data(bit ecc, int unsigned timeout, int unsigned watermark);
+    sector_data_t data;
+    data = random_sector();
+    data[0] = ecc;
+    data[31:16] = timeout[15:0];
+    data[38:32] = watermark[6:0];
+    return data;
+  endfunction
+
+  task automatic send_config(bit ecc, int unsigned timeout, int unsigned watermark);
+    send(2'd3, random_sector(), random64(), config_data(ecc, timeout, watermark));
+  endtask
+
+  task automatic wait_xbar_idle();
+    while (xbar_queue.size() > 0 || xbar_busy) @(negedge clk);
+  endtask
+
+  function automatic bit block_idle();
+    return xbar_queue.size() == 0 && !xbar_busy && live_fill.size() == 0 && beat_pool.size() == 0
+           && !port_busy[0] && !port_busy[1] && !fill_req_valid && !l2_wr_valid;
+  endfunction
+
+  function automatic int unwritten_sectors();
+    int count = 0;
+    foreach (model.pending[address]) begin
+      sector_data_t image;
+      image = model.read_data(address);
+      foreach (model.pending[address][k]) image = overlay(image, model.pending[address][k].mask, model.pending[address][k].data);
+      if (image != model.read_data(address)) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic string state_summary();
+    string text;
+    text = $sformatf("%0d sectors unwritten, %0d fills live, %0d beats queued, %0d requests queued;",
+                     unwritten_sectors(), live_fill.size(), beat_pool.size(), xbar_queue.size() + xbar_busy);
+    text = {text, $sformatf(" xbar valid %b ready %b, fill_req valid %b ready %b, fill_rsp valid %b ready %b, l2_rd valid %b ready %b, l2_wr valid %b free %b",
+                            xbar_req_valid, xbar_req_ready, fill_req_valid, fill_req_ready, fill_rsp_valid, fill_rsp_ready,
+                            l2_rd_valid, l2_rd_ready, l2_wr_valid, l2_bank_free)};
+    foreach (model.pending[address]) begin
+      text = {text, $sformatf("; sector %h unwritten since cycle %0d", address, model.pending[address][0].cycle)};
+      break;
+    end
+    return text;
+  endfunction
+
+  task automatic wait_quiet(int limit);
+    int calm = 0;
+    int waited = 0;
+    while (calm < 24 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+      if (block_idle() && unwritten_sectors() == 0) calm++;
+      else calm = 0;
+    end
+    if (calm < 24) begin
+      error($sformatf("traffic did not drain within %0d cycles (%s)", limit, state_summary()));
+    end
+  endtask
+
+  // drain everything with watermark 0 and check the bank image and pulse counts
+  task automatic drain_and_check(string label, bit ecc = 1);
+    string problems [$];
+    hold_beats = 0;
+    if (fill_ready_mode == DRIVE_LOW) fill_ready_mode = DRIVE_RANDOM;
+    if (bank_free_mode == DRIVE_LOW) bank_free_mode = DRIVE_RANDOM;
+    if (fill_ready_percent < 20) fill_ready_percent = 50;
+    if (bank_free_percent < 20) bank_free_percent = 50;
+    send_config(ecc, 64, 0);
+    wait_quiet(20000);
+    model.final_check(problems);
+    model.pulse_check(1, problems);
+    foreach (problems[i]) error({label, ": ", problems[i]});
+    model.seen_corrected = model.expected_corrected;
+    model.seen_uncorrectable = model.expected_uncorrectable;
+    model.possible_uncorrectable = model.expected_uncorrectable;
+    note($sformatf("%s: drained, %0d writes, %0d sectors written, %0d beats, %0d fills, errors so far %0d",
+                   label, model.writes_accepted, model.sectors_written, beats_accepted, fill_requests, error_count));
+  endtask
+
+  // reset of the block and of the slice's return logic
+  task automatic apply_reset(int low_cycles);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    #(0.010);
+    check_quiet_outputs("just after rst_n fell");
+    beat_pool.delete();
+    port_busy[0] = 0;
+    port_busy[1] = 0;
+    live_fill.delete();
+    live_line.delete();
+    latency_watch.delete();
+    forced_error.delete();
+    model.reset_state(cycle);
+    repeat (low_cycles) @(negedge clk);
+    rst_n = 1'b1;
+    release_edges = 0;
+  endtask
+
+  task automatic wait_reset_done();
+    while (in_reset()) @(negedge clk);
+  endtask
+
+  // addresses
+  line_address_t line_base;
+  int            line_counter = 0;
+
+  function automatic line_address_t fresh_line();
+    line_counter++;
+    return line_base + line_address_t'(line_counter) * 33'd5;
+  endfunction
+
+  function automatic byte_mask_t partial_mask();
+    byte_mask_t mask;
+    mask = random_mask();
+    if (mask == 32'h0 || mask == 32'hFFFF_FFFF) mask = 32'h0000_0002 << random_below(30);
+    return mask;
+  endfunction
+
+  function automatic byte_mask_t random_mask();
+    case (random_below(6))
+      0: return random64();
+      1: return 32'hFF << (8 * random_below(4));
+      2: return 32'h1 << random_below(32);
+      3: begin
+        int first;
+        int length;
+        first = random_below(32);
+        length = random_range(1, 32 - first);
+        return ((33'h1 << length) - 1) << first;
+      end
+      4: return ~(32'h1 << random_below(32));
+      default: return random64() & random64();
+    endcase
+  endfunction
+
+  // random traffic over a pool of lines
+  bit traffic_stop = 0;
+
+  task automatic random_traffic(int count, int line_pool, int full_percent, int config_percent, bit toggle_ecc);
+    line_address_t lines [$];
+    bit ecc;
+    ecc = model.ecc_enable;
+    for (int i = 0; i < line_pool; i++) lines.push_back(fresh_line());
+    for (int i = 0; i < count; i++) begin
+      int kind;
+      sector_address_t address;
+      while (xbar_queue.size() > 3 && !traffic_stop) @(negedge clk);
+      if (traffic_stop) break;
+      address = sector_of(lines[random_below(line_pool)], random_below(4));
+      kind = random_below(100);
+      if (kind < config_percent) begin
+        int unsigned timeouts [6] = '{4, 16, 64, 200, 1024, 65535};
+        int unsigned watermarks [7] = '{0, 8, 32, 48, 63, 64, 127};
+        if (toggle_ecc && chance(30)) ecc = !ecc;
+        send_config(ecc, timeouts[random_below(6)], watermarks[random_below(7)]);
+      end else if (kind < config_percent + 2) begin
+        send(random_range(1, 2), address, random64(), random_sector());
+      end else if (kind < config_percent + 4) begin
+        send_write(address, 32'h0, random_sector());
+      end else if (kind < config_percent + 4 + full_percent) begin
+        send_write(address, 32'hFFFF_FFFF, random_sector());
+      end else begin
+        send_write(address, random_mask(), random_sector());
+      end
+    end
+  endtask
+
+  task automatic wait_fill_request(output bit seen, input int limit);
+    longint start;
+    start = fill_requests;
+    seen = 0;
+    for (int i = 0; i < limit; i++) begin
+      @(negedge clk);
+      if (fill_requests != start) begin
+        seen = 1;
+        return;
+      end
+    end
+  endtask
+
+  // tests
+  task automatic test_random();
+    offer_percent = 70;
+    fill_ready_mode = DRIVE_RANDOM;
+    fill_ready_percent = 60;
+    bank_free_mode = DRIVE_RANDOM;
+    bank_free_percent = 65;
+    return_valid_percent = 70;
+    return_delay_min = 0;
+    return_delay_max = 40;
+    single_error_percent = 8;
+    double_error_percent = 4;
+    spurious_percent = 10;
+    send_config(1, 200, 32);
+    random_traffic(7000, 96, 25, 1, 0);
+    wait_cycles(200);
+    send_config(1, 16, 8);
+    offer_percent = 95;
+    bank_free_percent = 85;
+    fill_ready_percent = 85;
+    random_traffic(7000, 40, 35, 1, 0);
+    drain_and_check("random");
+  endtask
+
+  task automatic test_hot();
+    offer_percent = 90;
+    fill_ready_mode = DRIVE_RANDOM;
+    fill_ready_percent = 70;
+    bank_free_mode = DRIVE_RANDOM;
+    bank_free_percent = 75;
+    return_valid_percent = 80;
+    return_delay_min = 0;
+    return_delay_max = 12;
+    single_error_percent = 5;
+    double_error_percent = 3;
+    spurious_percent = 5;
+    send_config(1, 8, 2);
+    random_traffic(6000, 6, 20, 0, 0);
+    send_config(1, 4, 0);
+    random_traffic(4000, 3, 30, 0, 0);
+    send_config(1, 1024, 64);
+    random_traffic(3000, 70, 10, 0, 0);
+    drain_and_check("hot");
+  endtask
+
+  task automatic test_ports();
+    // one port at a time
+    for (int mode = PORT_FILL_ONLY; mode <= PORT_READ_ONLY; mode++) begin
+      port_mode = mode;
+      offer_percent = 80;
+      fill_ready_mode = DRIVE_RANDOM;
+      fill_ready_percent = 70;
+      bank_free_mode = DRIVE_RANDOM;
+      bank_free_percent = 70;
+      return_valid_percent = 60;
+      return_delay_min = 0;
+      return_delay_max = 20;
+      single_error_percent = 5;
+      double_error_percent = 0;
+      send_config(1, 32, 4);
+      random_traffic(1200, 24, 20, 0, 0);
+      drain_and_check(mode == PORT_FILL_ONLY ? "fill port alone" : "read port alone");
+    end
+
+    // both ports streaming, direct writes alongside, bank free
+    port_mode = PORT_EITHER;
+    bank_free_mode = DRIVE_ALWAYS;
+    fill_ready_mode = DRIVE_ALWAYS;
+    return_valid_percent = 100;
+    return_delay_min = 0;
+    return_delay_max = 0;
+    offer_percent = 100;
+    single_error_percent = 10;
+    for (int round = 0; round < 6; round++) begin
+      line_address_t lines [$];
+      hold_beats = 1;
+      send_config(1, 12, 64);
+      for (int i = 0; i < 12; i++) begin
+        lines.push_back(fresh_line());
+        for (int s = 0; s < 4; s++) send_write(sector_of(lines[i], s), partial_mask(), random_sector());
+      end
+      wait_xbar_idle();
+      for (int wait_count = 0; wait_count < 300 && live_fill.size() < 12; wait_count++) @(negedge clk);
+      for (int i = 0; i < 60; i++) send_write(sector_of(fresh_line(), random_below(4)), 32'hFFFF_FFFF, random_sector());
+      wait_cycles(4);
+      hold_beats = 0;
+      wait_quiet(4000);
+    end
+    drain_and_check("both ports streaming");
+    note($sformatf("fill_to_l2 max %0d over %0d beats", fill_to_l2_max, fill_to_l2_count));
+
+    // every miss entry live, then the directory fills behind them
+    hold_beats = 1;
+    fill_ready_mode = DRIVE_RANDOM;
+    fill_ready_percent = 80;
+    send_config(1, 65535, 0);
+    for (int i = 0; i < 40; i++) send_write(sector_of(fresh_line(), random_below(4)), partial_mask(), random_sector());
+    wait_xbar_idle();
+    for (int wait_count = 0; wait_count < 400 && live_fill.size() < MISS_ENTRIES; wait_count++) @(negedge clk);
+    if (live_fill.size() != MISS_ENTRIES) error($sformatf("%0d fills live with 40 lines drained, expected %0d", live_fill.size(), MISS_ENTRIES));
+    send_config(1, 65535, 127);
+    for (int i = 0; i < 70; i++) send_write(sector_of(fresh_line(), random_below(4)), chance(50) ? 32'hFFFF_FFFF : partial_mask(), random_sector());
+    wait_cycles(300);
+    hold_beats = 0;
+    drain_and_check("miss table full");
+  endtask
+
+  // a partial write and a fill beat with chosen error bits, then check data, check bits and pulses
+  task automatic ecc_case(byte_mask_t mask, int positions [$], int port, string label);
+    sector_address_t address;
+    longint corrected_before;
+    longint uncorrectable_before;
+    address = sector_of(fresh_line(), random_below(4));
+    forced_error[address] = positions;
+    port_mode = port == FILL_PORT ? PORT_FILL_ONLY : PORT_READ_ONLY;
+    corrected_before = pulses_corrected;
+    uncorrectable_before = pulses_uncorrectable;
+    send_write(address, mask, random_sector());
+    wait_xbar_idle();
+    wait_quiet(400);
+    note($sformatf("%s: sector %h, %0d corrected and %0d uncorrectable pulses", label, address,
+                   pulses_corrected - corrected_before, pulses_uncorrectable - uncorrectable_before));
+  endtask
+
+  task automatic test_ecc();
+    offer_percent = 100;
+    fill_ready_mode = DRIVE_ALWAYS;
+    bank_free_mode = DRIVE_ALWAYS;
+    return_valid_percent = 100;
+    return_delay_min = 2;
+    return_delay_max = 6;
+    send_config(1, 65535, 0);
+    wait_cycles(20);
+
+    for (int port = 0; port < 2; port++) begin
+      // single errors
+      ecc_case(32'h0000_000F, '{64 * 0 + 45}, port, "single error, byte kept from the beat");
+      ecc_case(32'h0000_00FF, '{64 * 0 + 5}, port, "single error in a fully written word");
+      ecc_case(32'h0000_0001, '{64 * 0 + 3}, port, "single error in the written byte");
+      ecc_case(32'h0000_0F00, '{256 + 8 * 2 + 6}, port, "single error in a check bit");
+      ecc_case(32'h0000_0100, '{64 * 3 + 60, 64 * 1 + 7}, port, "single errors in two words");
+      // double errors (R9)
+      ecc_case(32'h0000_000F, '{64 * 0 + 40, 64 * 0 + 50}, port, "double error, word partly written");
+      ecc_case(32'h0000_00FF | 32'h0000_0F00, '{64 * 0 + 10, 64 * 0 + 20}, port, "double error, word fully written");
+      ecc_case(32'h0000_00FF, '{64 * 2 + 1, 256 + 8 * 2 + 4}, port, "double error, word not written");
+      ecc_case(32'h00FF_00F0, '{64 * 1 + 9, 64 * 1 + 30, 64 * 3 + 0, 64 * 3 + 63}, port, "double errors in two words");
+      ecc_case(32'hFF00_0000, '{64 * 3 + 2, 64 * 3 + 5, 64 * 2 + 8}, port, "double error written over, single error kept");
+      ecc_case(32'h0000_0000, '{64 * 0 + 1, 64 * 0 + 2}, port, "double error under a write with no bytes");
+    end
+    port_mode = PORT_EITHER;
+    drain_and_check("ecc directed");
+
+    // a poisoned bank word comes back uncorrectable
+    begin
+      sector_address_t address;
+      address = sector_of(fresh_line(), 1);
+      forced_error[address] = '{64 * 1 + 11, 64 * 1 + 12};
+      send_write(address, 32'h0000_0001, random_sector());
+      wait_quiet(400);
+      send_write(address, 32'h0001_0000, random_sector());
+      wait_quiet(400);
+      send_write(address, 32'h0000_FF00, random_sector());
+      wait_quiet(400);
+    end
+    drain_and_check("poisoned word read back");
+
+    // ecc disabled with fills outstanding (R8)
+    begin
+      sector_address_t addresses [$];
+      hold_beats = 1;
+      for (int i = 0; i < 8; i++) begin
+        addresses.push_back(sector_of(fresh_line(), i % 4));
+        forced_error[addresses[i]] = i < 6 ? '{64 * (i % 4) + 17 + i} : '{64 * (i % 4) + 17, 64 * (i % 4) + 18};
+        send_write(addresses[i], 32'h0000_0001 << (8 * (i % 4)), random_sector());
+      end
+      wait_xbar_idle();
+      while (live_fill.size() < 8) @(negedge clk);
+      wait_cycles(24);
+      send_config(0, 65535, 0);
+      wait_xbar_idle();
+      wait_cycles(24);
+
+      // new fills under ecc off, also held
+      for (int i = 0; i < 6; i++) begin
+        sector_address_t address;
+        address = sector_of(fresh_line(), i % 4);
+        forced_error[address] = i < 4 ? '{64 * ((i + 1) % 4) + 33} : '{64 * ((i + 1) % 4) + 1, 64 * ((i + 1) % 4) + 2};
+        send_write(address, 32'h0000_0001 << (8 * (i % 4)), random_sector());
+      end
+      wait_xbar_idle();
+      while (live_fill.size() < 14) @(negedge clk);
+      wait_cycles(24);
+      send_config(1, 65535, 0);
+      wait_xbar_idle();
+      wait_cycles(24);
+      hold_beats = 0;
+      wait_quiet(2000);
+    end
+    drain_and_check("ecc toggled with fills outstanding");
+
+    // random errors and spurious beats
+    offer_percent = 85;
+    fill_ready_mode = DRIVE_RANDOM;
+    fill_ready_percent = 70;
+    bank_free_mode = DRIVE_RANDOM;
+    bank_free_percent = 70;
+    return_valid_percent = 70;
+    return_delay_max = 30;
+    single_error_percent = 25;
+    double_error_percent = 20;
+    spurious_percent = 60;
+    send_config(1, 16, 4);
+    random_traffic(1500, 20, 10, 0, 0);
+    drain_and_check("random errors and spurious beats");
+
+    // ecc disabled throughout: errors pass into the bank with fresh check bits
+    send_config(0, 16, 4);
+    random_traffic(800, 20, 10, 0, 0);
+    drain_and_check("random errors with ecc disabled", 0);
+  endtask
+
+  task automatic test_config();
+    int watermark_values [5] = '{1, 2, 7, 16, 45};
+    bit seen;
+    longint start;
+    line_address_t lines [$];
+
+    // packets in mid-traffic, ecc toggled
+    offer_percent = 85;
+    fill_ready_mode = DRIVE_RANDOM;
+    fill_ready_percent = 60;
+    bank_free_mode = DRIVE_RANDOM;
+    bank_free_percent = 70;
+    return_valid_percent = 70;
+    return_delay_min = 0;
+    return_delay_max = 60;
+    single_error_percent = 15;
+    double_error_percent = 0;
+    random_traffic(2500, 70, 20, 6, 1);
+    drain_and_check("configuration in mid-traffic", 1);
+
+    offer_percent = 100;
+    fill_ready_mode = DRIVE_ALWAYS;
+    bank_free_mode = DRIVE_ALWAYS;
+    return_valid_percent = 100;
+    return_delay_min = 1;
+    return_delay_max = 4;
+    single_error_percent = 0;
+
+    // watermark 0 drains at once
+    send_config(1, 65535, 0);
+    wait_xbar_idle();
+    wait_cycles(8);
+    send_write(sector_of(fresh_line(), 2), 32'h00F0_0000, random_sector());
+    wait_fill_request(seen, 40);
+    if (!seen) error("watermark 0: no fill request within 40 cycles of a partial write");
+    drain_and_check("watermark 0");
+
+    // timeout of 100 cycles
+    send_config(1, 100, 127);
+    wait_xbar_idle();
+    wait_cycles(8);
+    send_write(sector_of(fresh_line(), 1), 32'h0000_F000, random_sector());
+    wait_xbar_idle();
+    start = xbar_last_accept;
+    wait_fill_request(seen, 160);
+    if (!seen) error("timeout 100: no fill request within 160 cycles");
+    else if (last_fill_cycle - start < 95) error($sformatf("timeout 100: fill requested after only %0d cycles", last_fill_cycle - start));
+    else note($sformatf("timeout 100: fill requested %0d cycles after the write", last_fill_cycle - start));
+    drain_and_check("timeout 100");
+
+    // drain delay follows the timeout cycle for cycle
+    begin
+      int unsigned timeouts [5] = '{37, 8, 200, 129, 514};
+      longint delay [5];
+      for (int i = 0; i < 5; i++) begin
+        send_config(1, timeouts[i], 127);
+        wait_xbar_idle();
+        wait_cycles(8);
+        send_write(sector_of(fresh_line(), i % 4), 32'h0000_0F00, random_sector());
+        wait_xbar_idle();
+        start = xbar_last_accept;
+        wait_fill_request(seen, timeouts[i] + 100);
+        delay[i] = seen ? last_fill_cycle - start : -1;
+        if (!seen) error($sformatf("timeout %0d: no fill request", timeouts[i]));
+        else if (i > 0 && (delay[i] - longint'(timeouts[i]) - delay[0] + longint'(timeouts[0]) > 1
+                           || delay[i] - longint'(timeouts[i]) - delay[0] + longint'(timeouts[0]) < -1)) begin
+          error($sformatf("timeout %0d drained after %0d cycles, timeout %0d after %0d", timeouts[i], delay[i], timeouts[0], delay[0]));
+        end
+        wait_quiet(400);
+      end
+      note($sformatf("timeout %0d drains %0d cycles after the write", timeouts[0], delay[0]));
+    end
+
+    // watermark thresholds, and drains oldest first
+    foreach (watermark_values[w]) begin
+      int watermark;
+      longint fills_before;
+      line_address_t order [$];
+      watermark = watermark_values[w];
+      send_config(1, 65535, watermark);
+      wait_xbar_idle();
+      wait_cycles(8);
+      fills_before = fill_requests;
+      for (int i = 0; i < watermark - 1; i++) begin
+        order.push_back(fresh_line());
+        send_write(sector_of(order[i], i % 4), partial_mask(), random_sector());
+      end
+      wait_xbar_idle();
+      wait_cycles(60);
+      if (fill_requests != fills_before) error($sformatf("watermark %0d: drained with %0d lines", watermark, watermark - 1));
+      for (int i = 0; i < 4; i++) begin
+        order.push_back(fresh_line());
+        send_write(sector_of(order[order.size() - 1], i), partial_mask(), random_sector());
+      end
+      wait_xbar_idle();
+      wait_cycles(40);
+      // lines being merged still count, so more than four lines can drain
+      if (fill_requests - fills_before < 4) begin
+        error($sformatf("watermark %0d: %0d drains after %0d lines, expected at least 4", watermark, fill_requests - fills_before, watermark + 3));
+      end
+      for (int i = 0; i < fill_requests - fills_before && i < order.size(); i++) begin
+        if (fill_log[fills_before + i] != order[i]) error($sformatf("watermark %0d: drain %0d took line %h, oldest was %h", watermark, i, fill_log[fills_before + i], order[i]));
+      end
+      drain_and_check($sformatf("watermark %0d", watermark));
+    end
+
+    // timeouts drain in age order
+    send_config(1, 60, 127);
+    wait_xbar_idle();
+    begin
+      longint fills_before;
+      line_address_t order [$];
+      fills_before = fill_requests;
+      for (int i = 0; i < 10; i++) begin
+        order.push_back(fresh_line());
+        send_write(sector_of(order[i], random_below(4)), partial_mask(), random_sector());
+        wait_cycles(random_range(0, 5));
+      end
+      wait_xbar_idle();
+      wait_quiet(600);
+      for (int i = 0; i < 10; i++) begin
+        if (fills_before + i >= fill_log.size() || fill_log[fills_before + i] != order[i]) error($sformatf("timeout drain %0d out of age order", i));
+      end
+    end
+
+    // longest timeout, watermark 127, 65 lines (R15)
+    send_config(1, 65535, 127);
+    wait_xbar_idle();
+    wait_cycles(8);
+    start = fill_requests;
+    for (int i = 0; i < 65; i++) lines.push_back(fresh_line());
+    for (int i = 0; i < 63; i++) send_write(sector_of(lines[i], i % 4), partial_mask(), random_sector());
+    wait_xbar_idle();
+    wait_cycles(300);
+    if (fill_requests != start) error($sformatf("watermark 127: %0d fill requests with 63 lines buffered", fill_requests - start));
+    send_write(sector_of(lines[63], 3), 32'h0000_0003, random_sector());
+    send_write(sector_of(lines[64], 0), 32'hC000_0000, random_sector());
+    wait_xbar_idle();
+    wait_cycles(80);
+    if (fill_requests == start) error("watermark 127: a full directory did not drain");
+    else if (fill_log[start] != lines[0]) error($sformatf("full directory drained line %h, oldest is %h", fill_log[start], lines[0]));
+    wait_cycles(100);
+    send_config(1, 65535, 0);
+    start = cycle;
+    wait_xbar_idle();
+    if (cycle - start > 60) error($sformatf("configuration packet waited %0d cycles behind a full directory", cycle - start));
+    drain_and_check("65 lines, watermark 127, longest timeout");
+
+    // watermark 0 over 65 lines
+    send_config(1, 65535, 0);
+    for (int i = 0; i < 65; i++) send_write(sector_of(fresh_line(), random_below(4)), partial_mask(), random_sector());
+    drain_and_check("65 lines, watermark 0");
+
+    // watermark 64 and 63, values close to the directory size
+    send_config(1, 65535, 64);
+    wait_xbar_idle();
+    wait_cycles(8);
+    start = fill_requests;
+    for (int i = 0; i < 63; i++) send_write(sector_of(fresh_line(), random_below(4)), 32'h0000_0100, random_sector());
+    wait_xbar_idle();
+    wait_cycles(100);
+    if (fill_requests != start) error($sformatf("watermark 64: %0d fill requests with 63 lines buffered", fill_requests - start));
+    send_config(1, 65535, 63);
+    wait_xbar_idle();
+    wait_fill_request(seen, 60);
+    if (!seen) error("watermark 63 with 63 lines buffered: no drain");
+    drain_and_check("watermark 63 and 64");
+
+    // reserved opcodes have no effect
+    for (int i = 0; i < 40; i++) send(random_range(1, 2), sector_of(fresh_line(), random_below(4)), random64(), random_sector());
+    for (int i = 0; i < 40; i++) send_write(sector_of(fresh_line(), random_below(4)), 32'h0, random_sector());
+    wait_xbar_idle();
+    wait_cycles(40);
+    drain_and_check("reserved opcodes");
+  endtask
+
+  // writes to the merging sector around the beat (R3)
+  task automatic test_merge();
+    int offsets_seen [int];
+    string covered;
+    offer_percent = 100;
+    fill_ready_mode = DRIVE_ALWAYS;
+    bank_free_mode = DRIVE_ALWAYS;
+    return_valid_percent = 100;
+    send_config(1, 65535, 0);
+    wait_cycles(10);
+    for (int variant = 0; variant < 6; variant++) begin
+      for (int offset = -5; offset <= 10; offset++) begin
+        sector_address_t address;
+        byte_mask_t first_mask;
+        byte_mask_t second_mask;
+        longint request_cycle;
+        longint beat_cycle;
+        int port;
+        address = sector_of(fresh_line(), (offset + 8) % 4);
+        port = (offset + variant) % 2;
+        first_mask = 32'h0000_00F0 << (8 * (variant % 4));
+        case (variant)
+          0: second_mask = 32'h0000_0F00 << (8 * (variant % 4));
+          1: second_mask = first_mask | (first_mask >> 2);
+          2: second_mask = 32'hFFFF_FFFF;
+          3: second_mask = 32'h0F0F_0F0F;
+          4: second_mask = ~first_mask;
+          default: second_mask = first_mask;
+        endcase
+        if (variant == 5) forced_error[address] = '{64 * (variant % 4) + 6, 64 * ((variant + 1) % 4) + 9};
+        else if (variant == 1) forced_error[address] = '{64 * ((variant + 2) % 4) + 2};
+        port_mode = port == FILL_PORT ? PORT_FILL_ONLY : PORT_READ_ONLY;
+        hold_beats = 1;
+        send_write(address, first_mask, random_sector());
+        while (!live_line.exists(address[34:2])) @(negedge clk);
+        request_cycle = cycle;
+        beat_cycle = request_cycle + 12;
+        send(2'd0, address, second_mask, random_sector(), beat_cycle + offset);
+        if (variant == 3) send(2'd0, address, 32'h00FF_0000, random_sector(), beat_cycle + offset + 1);
+        if (variant == 4) send(2'd0, sector_of(address[34:2], address[1:0] ^ 2'd1), 32'hFFFF_FFFF, random_sector(), beat_cycle + offset);
+        while (cycle < beat_cycle - 1) @(negedge clk);
+        hold_beats = 0;
+        wait_quiet(300);
+        if (write_accept_cycle.exists(address) && beat_accept_cycle.exists(address)) begin
+          offsets_seen[int'(write_accept_cycle[address] - beat_accept_cycle[address]) - (variant == 3 ? 1 : 0)] = 1;
+        end
+      end
+      drain_and_check($sformatf("merge sweep, variant %0d", variant));
+    end
+    port_mode = PORT_EITHER;
+    covered = "";
+    foreach (offsets_seen[offset]) covered = {covered, $sformatf(" %0d", offset)};
+    note({"write to beat offsets covered:", covered});
+
+    // same sweep under random port timing
+    offer_percent = 100;
+    return_delay_min = 0;
+    return_delay_max = 6;
+    return_valid_percent = 80;
+    single_error_percent = 20;
+    double_error_percent = 10;
+    for (int i = 0; i < 300; i++) begin
+      sector_address_t address;
+      address = sector_of(fresh_line(), random_below(4));
+      send_write(address, partial_mask(), random_sector());
+      send(2'd0, address, random_mask(), random_sector(), cycle + random_range(2, 16));
+      if (chance(30)) send(2'd0, address, random_mask(), random_sector(), cycle + random_range(10, 18));
+      wait_cycles(random_range(0, 6));
+    end
+    drain_and_check("merge window, random timing");
+  endtask
+
+  // back-to-back writes to one line (R1)
+  task automatic test_back_to_back();
+    offer_percent = 100;
+    fill_ready_mode = DRIVE_ALWAYS;
+    bank_free_mode = DRIVE_ALWAYS;
+    return_valid_percent = 100;
+    return_delay_min = 1;
+    return_delay_max = 10;
+    for (int setting = 0; setting < 3; setting++) begin
+      case (setting)
+        0: send_config(1, 24, 48);
+        1: send_config(1, 65535, 0);
+        default: send_config(1, 6, 2);
+      endcase
+      for (int gap = 0; gap < 3; gap++) begin
+        for (int pair = 0; pair < 8; pair++) begin
+          line_address_t line;
+          logic [1:0] first_sector;
+          logic [1:0] second_sector;
+          byte_mask_t first_mask;
+          byte_mask_t second_mask;
+          line = fresh_line();
+          first_sector = random_below(4);
+          first_mask = partial_mask();
+          case (pair)
+            0: begin second_sector = first_sector; second_mask = 32'hFFFF_FFFF; end
+            1: begin second_sector = first_sector; second_mask = partial_mask(); end
+            2: begin second_sector = first_sector ^ 2'd1; second_mask = 32'hFFFF_FFFF; end
+            3: begin second_sector = first_sector ^ 2'd1; second_mask = partial_mask(); end
+            4: begin second_sector = first_sector; second_mask = first_mask; end
+            5: begin second_sector = first_sector ^ 2'd3; second_mask = 32'hFFFF_FFFF; end
+            6: begin second_sector = first_sector; second_mask = ~first_mask; end
+            default: begin second_sector = first_sector ^ 2'd2; second_mask = partial_mask(); end
+          endcase
+          send_write(sector_of(line, first_sector), first_mask, random_sector());
+          send(2'd0, sector_of(line, second_sector), second_mask, random_sector(), cycle + 1 + 2 * gap);
+          if (pair == 0) send(2'd0, sector_of(line, first_sector), random_mask(), random_sector(), cycle + 2 + 2 * gap);
+          // full then partial, the other order
+          send_write(sector_of(line + 33'd1, first_sector), 32'hFFFF_FFFF, random_sector());
+          send_write(sector_of(line + 33'd1, first_sector), first_mask, random_sector());
+          send_write(sector_of(line + 33'd2, second_sector), second_mask, random_sector());
+          send_write(sector_of(line + 33'd2, first_sector), first_mask, random_sector());
+          wait_cycles(random_range(0, 4));
+        end
+        drain_and_check($sformatf("back to back, setting %0d, gap %0d", setting, gap));
+      end
+    end
+
+    // partial writes completing a sector on consecutive cycles, written without a fill (R2)
+    send_config(1, 200, 64);
+    wait_xbar_idle();
+    wait_cycles(8);
+    for (int round = 0; round < 12; round++) begin
+      line_address_t line;
+      logic [1:0] sector;
+      longint fills_before;
+      line = fresh_line();
+      sector = random_below(4);
+      fills_before = fill_requests;
+      case (round % 4)
+        0: for (int q = 0; q < 4; q++) send_write(sector_of(line, sector), 32'hFF << (8 * q), random_sector());
+        1: for (int q = 0; q < 32; q++) send_write(sector_of(line, sector), 32'h1 << q, random_sector());
+        2: begin
+          send_write(sector_of(line, sector), 32'h5555_5555, random_sector());
+          send_write(sector_of(line, sector), 32'hAAAA_AAAA, random_sector());
+        end
+        default: begin
+          send_write(sector_of(line, sector), 32'hFFFF_0000, random_sector());
+          send_write(sector_of(line, sector ^ 2'd1), 32'h0000_FFFF, random_sector());
+          send_write(sector_of(line, sector), 32'h0000_FFFF, random_sector());
+          send_write(sector_of(line, sector ^ 2'd1), 32'hFFFF_0000, random_sector());
+        end
+      endcase
+      wait_xbar_idle();
+      wait_quiet(400);
+      if (fill_requests != fills_before) error($sformatf("completed sector on line %h was filled", line));
+    end
+    drain_and_check("sectors completed by consecutive writes");
+
+    // fills and partial writes to sectors 0 and 1 together (R4)
+    begin
+      longint start;
+      send_config(1, 65535, 0);
+      return_delay_min = 0;
+      return_delay_max = 2;
+      for (int i = 0; i < 400; i++) begin
+        send_write(sector_of(fresh_line(), i % 2), 32'h0000_0001 << (i % 32), random_sector());
+      end
+      start = cycle;
+      wait_xbar_idle();
+      note($sformatf("400 partial writes to sectors 0 and 1 with fills took %0d cycles", cycle - start));
+      drain_and_check("sectors 0 and 1 with fills");
+    end
+  endtask
+
+  // bank free and fill ready toggling every cycle (R10)
+  task automatic test_bank_toggle();
+    offer_percent = 100;
+    bank_free_mode = DRIVE_TOGGLE;
+    fill_ready_mode = DRIVE_TOGGLE;
+    return_valid_percent = 100;
+    return_delay_min = 0;
+    return_delay_max = 8;
+    single_error_percent = 5;
+    send_config(1, 8, 4);
+    for (int i = 0; i < 1500; i++) begin
+      while (xbar_queue.size() > 3) @(negedge clk);
+      send_write(sector_of(line_base + 33'h1000 + i, random_below(4)), 32'hFFFF_FFFF, random_sector());
+    end
+    random_traffic(1500, 30, 40, 0, 0);
+    bank_free_mode = DRIVE_RANDOM;
+    bank_free_percent = 50;
+    fill_ready_mode = DRIVE_RANDOM;
+    fill_ready_percent = 50;
+    random_traffic(1000, 30, 40, 0, 0);
+    bank_free_mode = DRIVE_TOGGLE;
+    fill_ready_mode = DRIVE_TOGGLE;
+    drain_and_check("bank free toggling");
+  endtask
+
+  // reset alone in mid-traffic on each interface (R6)
+  task automatic reset_during(int interface_index);
+    string names [5] = '{"crossbar", "fill request", "return ports", "l2 write", "idle"};
+    offer_percent = 90;
+    fill_ready_mode = DRIVE_RANDOM;
+    fill_ready_percent = 60;
+    bank_free_mode = DRIVE_RANDOM;
+    bank_free_percent = 60;
+    return_valid_percent = 80;
+    return_delay_min = 0;
+    return_delay_max = 10;
+    single_error_percent = 5;
+    send_config(1, 16, 4);
+    traffic_stop = 0;
+    fork
+      random_traffic(100000, 16, 25, 0, 0);
+    join_none
+    wait_cycles(150);
+    case (interface_index)
+      0: while (!xbar_req_valid) @(negedge clk);
+      1: begin
+        fill_ready_mode = DRIVE_LOW;
+        while (!fill_req_valid) @(negedge clk);
+      end
+      2: begin
+        return_delay_max = 0;
+        while (!((fill_rsp_valid && !fill_rsp_ready) || (l2_rd_valid && !l2_rd_ready))) @(negedge clk);
+      end
+      3: begin
+        bank_free_mode = DRIVE_LOW;
+        while (!l2_wr_valid) @(negedge clk);
+        wait_cycles(2);
+      end
+      default: ;
+    endcase
+    note($sformatf("reset with the %s busy", names[interface_index]));
+    traffic_stop = 1;
+    xbar_queue.delete();
+    if (interface_index == 1) fill_ready_mode = DRIVE_RANDOM;
+    if (interface_index == 3) bank_free_mode = DRIVE_RANDOM;
+    apply_reset(random_range(1, 4));
+    wait_reset_done();
+    drain_and_check($sformatf("after reset with the %s busy", names[interface_index]));
+  endtask
+
+  task automatic test_reset();
+    bit seen;
+    longint start;
+    longint fills_before;
+    line_address_t stale [$];
+    for (int i = 0; i < 4; i++) reset_during(i);
+
+    // an access offered in the first cycle after reset ends
+    for (int round = 0; round < 4; round++) begin
+      sector_address_t address;
+      longint release_cycle;
+      @(negedge clk);
+      apply_reset(2 + round);
+      release_cycle = cycle;
+      address = sector_of(fresh_line(), round);
+      // rst_n rose at this falling edge, so the synchronized reset ends at the second rising edge
+      send(2'd0, address, round[0] ? 32'hFFFF_FFFF : 32'h00FF_FF00, random_sector(), release_cycle + 2);
+      wait_reset_done();
+      wait_xbar_idle();
+      if (xbar_last_accept - release_cycle > 10) begin
+        error($sformatf("first access after reset accepted %0d cycles after rst_n rose", xbar_last_accept - release_cycle));
+      end else begin
+        note($sformatf("first access after reset accepted %0d cycles after rst_n rose", xbar_last_accept - release_cycle));
+      end
+      drain_and_check($sformatf("first access after reset, round %0d", round));
+    end
+
+    // configuration and lines before the reset must not survive it (R7)
+    offer_percent = 100;
+    fill_ready_mode = DRIVE_ALWAYS;
+    bank_free_mode = DRIVE_ALWAYS;
+    return_valid_percent = 100;
+    return_delay_min = 1;
+    return_delay_max = 4;
+    single_error_percent = 0;
+    send_config(0, 65535, 127);
+    for (int i = 0; i < 6; i++) begin
+      stale.push_back(fresh_line());
+      send_write(sector_of(stale[i], i % 4), 32'h0000_FFFF, random_sector());
+    end
+    wait_xbar_idle();
+    wait_cycles(20);
+    apply_reset(3);
+    wait_reset_done();
+    wait_cycles(4);
+
+    // reset values: ecc on, timeout 1024, watermark 48
+    begin
+      sector_address_t first;
+      first = sector_of(stale[0], 1);
+      forced_error[first] = '{64 * 3 + 12};
+      fills_before = fill_requests;
+      send_write(first, 32'h0000_00FF, random_sector());
+      for (int i = 1; i < 47; i++) begin
+        line_address_t line;
+        line = i < 6 ? stale[i] : fresh_line();
+        if (i < 6) forced_error[sector_of(line, i % 4)] = '{64 * 2 + 12};
+        send_write(sector_of(line, i % 4), 32'hFFFF_0000, random_sector());
+      end
+      wait_xbar_idle();
+      start = xbar_last_accept - 46;
+      wait_cycles(150);
+      if (fill_requests != fills_before) error("after reset: a fill was requested with 47 lines buffered");
+      send_write(sector_of(fresh_line(), 2), 32'h0000_0F00, random_sector());
+      wait_xbar_idle();
+      wait_cycles(60);
+      if (fill_requests == fills_before) error("after reset: 48 buffered lines did not drain (watermark not back to 48)");
+      else if (fill_log[fills_before] != stale[0]) error($sformatf("after reset: drained line %h, oldest is %h", fill_log[fills_before], stale[0]));
+      fills_before = fill_requests;
+      while (cycle < start + 960) @(negedge clk);
+      if (fill_requests != fills_before) error("after reset: lines drained before the 1024-cycle timeout");
+      wait_fill_request(seen, 300);
+      if (!seen) error("after reset: no drain by the 1024-cycle timeout");
+      else note($sformatf("after reset: timeout drain %0d cycles after the first write", last_fill_cycle - start));
+      wait_quiet(3000);
+      if (model.expected_corrected < 6) error($sformatf("after reset: %0d of 6 single errors counted for correction", model.expected_corrected));
+      drain_and_check("configuration back to reset values");
+    end
+
+    // traffic resumes normally
+    offer_percent = 80;
+    fill_ready_mode = DRIVE_RANDOM;
+    bank_free_mode = DRIVE_RANDOM;
+    random_traffic(600, 20, 25, 0, 0);
+    drain_and_check("traffic after resets");
+  endtask
+
+  // sustained workload: figures and activity for power
+  task automatic test_workload();
+    longint ingress_start;
+    longint egress_start;
+    longint ingress;
+    longint egress;
+    sector_address_t base;
+
+    offer_percent = 100;
+    fill_ready_mode = DRIVE_ALWAYS;
+    bank_free_mode = DRIVE_ALWAYS;
+    return_valid_percent = 100;
+    send_config(1, 64, 32);
+    wait_xbar_idle();
+    wait_cycles(10);
+
+    // steady window of full-mask direct writes
+    base = sector_of(line_base + 33'h10_0000, 0);
+    for (int i = 0; i < 1300; i++) send_write(base + i, 32'hFFFF_FFFF, random_sector());
+    while (xbar_transfers < 100) @(negedge clk);
+    ingress_start = xbar_transfers;
+    egress_start = l2_transfers;
+    wait_cycles(1000);
+    ingress = xbar_transfers - ingress_start;
+    egress = l2_transfers - egress_start;
+    wait_xbar_idle();
+    wait_quiet(2000);
+
+    // partial writes, fills on both ports, bank free
+    return_valid_percent = 85;
+    return_delay_min = 0;
+    return_delay_max = 12;
+    offer_percent = 90;
+    single_error_percent = 4;
+    double_error_percent = 1;
+    fill_to_l2_max = 0;
+    fill_to_l2_count = 0;
+    send_config(1, 32, 16);
+    random_traffic(3000, 48, 40, 0, 0);
+    wait_quiet(4000);
+
+    // the same mix with the bank and fill port pushing back
+    bank_free_mode = DRIVE_RANDOM;
+    bank_free_percent = 80;
+    fill_ready_mode = DRIVE_RANDOM;
+    fill_ready_percent = 70;
+    random_traffic(1500, 48, 40, 0, 0);
+    drain_and_check("workload");
+
+    $display("FIGURE ingress_sectors_per_kcycle %0d", ingress);
+    $display("FIGURE egress_sectors_per_kcycle %0d", egress);
+    $display("FIGURE fill_to_l2_max_cycles %0d", fill_to_l2_max);
+    $display("FIGURE cycles %0d", cycle);
+    if (fill_to_l2_count == 0) error("workload: no beat was measured with the bank free");
+  endtask
+
+  function automatic void finish_run();
+    finished = 1;
+    $display("note: %0d cycles, %0d writes accepted, %0d sectors written (%0d merged over a beat), %0d fills, %0d beats (%0d dropped on purpose), %0d corrected and %0d uncorrectable pulses, %0d poisoned words",
+             cycle, model.writes_accepted, model.sectors_written, model.merged_writes, fill_requests, beats_accepted, spurious_accepted,
+             pulses_corrected, pulses_uncorrectable, model.poisoned_words);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
+    $finish;
+  endfunction
+
+  initial begin
+    model = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = mix64(longint'(seed) ^ 64'h5A5A_0F0F_3C3C_9696);
+    line_base = {random64()} & 33'h1_FFF0_0000;
+    port_busy[0] = 0;
+    port_busy[1] = 0;
+    $display("note: test %s, seed %0d, period %0.4f ns", test_name, seed, period_ns);
+
+    // power-on reset, asserted away from the clock edge
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    wait_cycles(6);
+    rst_n = 1'b1;
+    release_edges = 0;
+    wait_reset_done();
+    wait_cycles(4);
+
+    case (test_name)
+      "random":       test_random();
+      "hot":          test_hot();
+      "ports":        test_ports();
+      "ecc":          test_ecc();
+      "config":       test_config();
+      "merge":        test_merge();
+      "back_to_back": test_back_to_back();
+      "bank_toggle":  test_bank_toggle();
+      "reset":        test_reset();
+      "workload":     test_workload();
+      default:        error($sformatf("unknown test %s", test_name));
+    endcase
+    if (!finished) finish_run();
+  end
+
+endmodule

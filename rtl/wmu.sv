@@ -52,12 +52,14 @@ module wmu #(
   import wmu_pkg::*;
 
   logic rst_sync;
+  logic rst_gate;
 
   wmu_reset_sync u_reset_sync (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
-    .rst_sync  (rst_sync)
+    .rst_sync  (rst_sync),
+    .rst_gate  (rst_gate)
   );
 
   // scan chains are stitched in layout
@@ -65,28 +67,43 @@ module wmu #(
 
   // ingress
   logic        head_valid;
-  request_t    head;
-  logic        head_pop;
+  logic [32:0] head_line_address;
+  logic        w1_advance;
+  logic        w1_valid;
+  logic [34:0] w1_address;
+  logic [31:0] w1_mask;
+  logic [255:0] w1_data;
+  logic        w1_write;
+  logic        w1_full;
+  logic        w1_leave;
   logic        ecc_enable;
   logic [15:0] merge_timeout;
   logic [6:0]  drain_watermark;
 
   wmu_ingress u_ingress (
-    .clk             (clk),
-    .rst_sync        (rst_sync),
-    .scan_en         (scan_en),
-    .xbar_req_valid  (xbar_req_valid),
-    .xbar_req_ready  (xbar_req_ready),
-    .xbar_req_op     (xbar_req_op),
-    .xbar_req_addr   (xbar_req_addr),
-    .xbar_req_mask   (xbar_req_mask),
-    .xbar_req_data   (xbar_req_data),
-    .head_valid      (head_valid),
-    .head            (head),
-    .head_pop        (head_pop),
-    .ecc_enable      (ecc_enable),
-    .merge_timeout   (merge_timeout),
-    .drain_watermark (drain_watermark)
+    .clk               (clk),
+    .rst_sync          (rst_sync),
+    .rst_gate          (rst_gate),
+    .scan_en           (scan_en),
+    .xbar_req_valid    (xbar_req_valid),
+    .xbar_req_ready    (xbar_req_ready),
+    .xbar_req_op       (xbar_req_op),
+    .xbar_req_addr     (xbar_req_addr),
+    .xbar_req_mask     (xbar_req_mask),
+    .xbar_req_data     (xbar_req_data),
+    .head_valid        (head_valid),
+    .head_line_address (head_line_address),
+    .w1_advance        (w1_advance),
+    .w1_valid          (w1_valid),
+    .w1_address        (w1_address),
+    .w1_mask           (w1_mask),
+    .w1_data           (w1_data),
+    .w1_write          (w1_write),
+    .w1_full           (w1_full),
+    .w1_leave          (w1_leave),
+    .ecc_enable        (ecc_enable),
+    .merge_timeout     (merge_timeout),
+    .drain_watermark   (drain_watermark)
   );
 
   // line directory
@@ -97,6 +114,9 @@ module wmu #(
   logic        allocate_entry;
   logic [5:0]  allocate_line;
   logic [3:0]  allocate_wanted;
+  logic [32:0] allocate_address;
+  logic [5:0]  allocate_id;
+  logic [5:0]  w2_entry;
   logic        w2_load;
   logic [5:0]  w2_load_line;
   logic        w2_load_first;
@@ -111,6 +131,7 @@ module wmu #(
   logic        direct_room;
   logic        direct_load;
   logic        drain_read;
+  logic        drain_hold;
   logic [5:0]  drain_line;
   logic [63:0] valid_word_low;
   logic [63:0] valid_word_high;
@@ -127,13 +148,14 @@ module wmu #(
   logic [5:0]  read_line;
   logic [1:0]  read_sector;
   logic        read_byte_valid;
-  logic [1:0][5:0] arrival_id;
-  logic [1:0][5:0] arrival_line;
-  logic [5:0]  lookup_id;
-  logic [1:0]  lookup_sector;
-  logic        lookup_live;
-  logic [32:0] lookup_line_address;
-  logic        lookup_ecc;
+  logic [1:0][5:0]  lookup_id;
+  logic [1:0][1:0]  lookup_sector;
+  logic [1:0]       lookup_live;
+  logic [1:0][5:0]  lookup_line;
+  logic [1:0][32:0] lookup_line_address;
+  logic [1:0]       lookup_ecc;
+  logic [5:0]  merge_id;
+  logic [1:0]  merge_sector;
   logic        f2_valid;
   logic        f2_complete;
   logic [5:0]  f2_id;
@@ -153,10 +175,13 @@ module wmu #(
     .rst_sync              (rst_sync),
     .scan_en               (scan_en),
     .head_valid            (head_valid),
-    .head_op               (head.op),
-    .head_address          (head.address),
-    .head_mask             (head.mask),
-    .head_pop              (head_pop),
+    .head_line_address     (head_line_address),
+    .w1_advance            (w1_advance),
+    .w1_valid              (w1_valid),
+    .w1_write              (w1_write),
+    .w1_full               (w1_full),
+    .w1_address            (w1_address),
+    .w1_leave              (w1_leave),
     .merge_timeout         (merge_timeout),
     .drain_watermark       (drain_watermark),
     .entry_match           (entry_match),
@@ -166,18 +191,21 @@ module wmu #(
     .allocate_entry        (allocate_entry),
     .allocate_line         (allocate_line),
     .allocate_wanted       (allocate_wanted),
+    .allocate_address      (allocate_address),
+    .allocate_id           (allocate_id),
     .w2_load               (w2_load),
     .w2_load_line          (w2_load_line),
     .w2_load_first         (w2_load_first),
     .w2_valid              (w2_valid),
     .w2_line               (w2_line),
     .w2_sector             (w2_sector),
-    .w2_mask               (w2_mask),
     .w2_done               (w2_done),
     .w2_write              (w2_write),
+    .w2_entry              (w2_entry),
     .direct_room           (direct_room),
     .direct_load           (direct_load),
     .drain_read            (drain_read),
+    .drain_hold            (drain_hold),
     .drain_line            (drain_line),
     .valid_word_low        (valid_word_low),
     .valid_word_high       (valid_word_high),
@@ -189,7 +217,7 @@ module wmu #(
     .complete_grant        (complete_grant),
     .beat_merge            (beat_merge),
     .beat_line             (read_line),
-    .beat_sector           (read_sector),
+    .beat_sector           (merge_sector),
     .f2_valid              (f2_valid),
     .f2_line               (f2_line),
     .f3_valid              (f3_valid),
@@ -211,9 +239,12 @@ module wmu #(
   ) u_miss_table (
     .clk                     (clk),
     .rst_sync                (rst_sync),
+    .rst_gate                (rst_gate),
     .scan_en                 (scan_en),
     .ecc_enable              (ecc_enable),
-    .w1_line_address         (head.address[34:2]),
+    .head_valid              (head_valid),
+    .head_line_address       (head_line_address),
+    .w1_advance              (w1_advance),
     .entry_match             (entry_match),
     .drain_line_address      (drain_line_address),
     .drain_busy              (drain_busy),
@@ -221,14 +252,17 @@ module wmu #(
     .allocate_entry          (allocate_entry),
     .allocate_line           (allocate_line),
     .allocate_wanted         (allocate_wanted),
-    .arrival_id              (arrival_id),
-    .arrival_line            (arrival_line),
+    .allocate_address        (allocate_address),
+    .allocate_id             (allocate_id),
     .lookup_id               (lookup_id),
     .lookup_sector           (lookup_sector),
     .lookup_live             (lookup_live),
+    .lookup_line             (lookup_line),
     .lookup_line_address     (lookup_line_address),
     .lookup_ecc              (lookup_ecc),
     .beat_merge              (beat_merge),
+    .merge_id                (merge_id),
+    .merge_sector            (merge_sector),
     .retire_valid            (retire_valid),
     .retire_id               (retire_id),
     .retire_sector           (retire_sector),
@@ -253,6 +287,7 @@ module wmu #(
   wmu_return u_return (
     .clk                   (clk),
     .rst_sync              (rst_sync),
+    .rst_gate              (rst_gate),
     .scan_en               (scan_en),
     .fill_rsp_valid        (fill_rsp_valid),
     .fill_rsp_ready        (fill_rsp_ready),
@@ -274,14 +309,15 @@ module wmu #(
     .complete_sector       (complete_sector),
     .complete_line_address (complete_line_address),
     .complete_grant        (complete_grant),
-    .arrival_id            (arrival_id),
-    .arrival_line          (arrival_line),
     .lookup_id             (lookup_id),
     .lookup_sector         (lookup_sector),
     .lookup_live           (lookup_live),
+    .lookup_line           (lookup_line),
     .lookup_line_address   (lookup_line_address),
     .lookup_ecc            (lookup_ecc),
     .beat_merge            (beat_merge),
+    .merge_id              (merge_id),
+    .merge_sector          (merge_sector),
     .read_enable           (read_enable),
     .read_line             (read_line),
     .read_sector           (read_sector),
@@ -307,10 +343,10 @@ module wmu #(
     .scan_en           (scan_en),
     .w2_load           (w2_load),
     .w2_load_line      (w2_load_line),
-    .w2_load_sector    (head.address[1:0]),
+    .w2_load_sector    (w1_address[1:0]),
     .w2_load_first     (w2_load_first),
-    .w2_load_mask      (head.mask),
-    .w2_load_data      (head.data),
+    .w2_load_mask      (w1_mask),
+    .w2_load_data      (w1_data),
     .w2_valid          (w2_valid),
     .w2_line           (w2_line),
     .w2_sector         (w2_sector),
@@ -319,13 +355,19 @@ module wmu #(
     .w2_join           (w2_join),
     .w2_done           (w2_done),
     .w2_write          (w2_write),
-    .f1_busy           (f1_busy),
+    .w2_entry          (w2_entry),
     .beat_in_f1        (beat_in_f1),
+    .beat_id           (merge_id),
+    .beat_pair         (merge_sector[1]),
+    .complete_grant    (complete_grant),
+    .complete_line     (complete_line),
+    .complete_sector   (complete_sector),
     .read_enable       (read_enable),
     .read_line         (read_line),
     .read_sector       (read_sector),
     .read_byte_valid   (read_byte_valid),
     .drain_read        (drain_read),
+    .drain_hold        (drain_hold),
     .drain_line        (drain_line),
     .f2_sector         (f2_sector),
     .sector_data       (sector_data),
@@ -341,6 +383,7 @@ module wmu #(
   wmu_merge u_merge (
     .clk                    (clk),
     .rst_sync               (rst_sync),
+    .rst_gate               (rst_gate),
     .scan_en                (scan_en),
     .f2_valid               (f2_valid),
     .f2_complete            (f2_complete),
@@ -360,8 +403,8 @@ module wmu #(
     .w2_data                (w2_data),
     .w2_join                (w2_join),
     .direct_load            (direct_load),
-    .direct_address         (head.address),
-    .direct_data            (head.data),
+    .direct_address         (w1_address),
+    .direct_data            (w1_data),
     .f1_busy                (f1_busy),
     .direct_room            (direct_room),
     .admit_ok               (admit_ok),
@@ -382,6 +425,7 @@ module wmu #(
   wmu_write_buffer u_write_buffer (
     .clk                     (clk),
     .rst_sync                (rst_sync),
+    .rst_gate                (rst_gate),
     .scan_en                 (scan_en),
     .encoder_valid           (encoder_valid),
     .encoder_word            (encoder_word),

@@ -3,6 +3,7 @@ module wmu_ingress
 (
   input  logic         clk,
   input  logic         rst_sync,
+  input  logic         rst_gate,
   input  logic         scan_en,
 
   input  logic         xbar_req_valid,
@@ -12,9 +13,19 @@ module wmu_ingress
   input  logic [31:0]  xbar_req_mask,
   input  logic [255:0] xbar_req_data,
 
+  // skid buffer head, compared with the directory a cycle ahead of W1
   output logic         head_valid,
-  output request_t     head,
-  input  logic         head_pop,
+  output logic [32:0]  head_line_address,
+
+  // W1 register
+  output logic         w1_advance,
+  output logic         w1_valid,
+  output logic [34:0]  w1_address,
+  output logic [31:0]  w1_mask,
+  output logic [255:0] w1_data,
+  output logic         w1_write,
+  output logic         w1_full,
+  input  logic         w1_leave,
 
   output logic         ecc_enable,
   output logic [15:0]  merge_timeout,
@@ -25,6 +36,7 @@ module wmu_ingress
   logic [1:0] count_q;
   logic [1:0] count_next;
   logic       accept;
+  logic       head_pop;
   logic       load_first;
   logic       load_second;
   logic       first_clk;
@@ -38,8 +50,8 @@ module wmu_ingress
   assign incoming.mask    = xbar_req_mask;
   assign incoming.data    = xbar_req_data;
 
-  assign xbar_req_ready = ready_q & ~rst_sync;
-  assign accept         = xbar_req_valid & xbar_req_ready;
+  assign xbar_req_ready = ready_q & ~rst_gate;
+  assign accept         = xbar_req_valid & ready_q & ~rst_sync;
 
   // skid buffer, entry first is always the head
   always_comb begin
@@ -80,17 +92,57 @@ module wmu_ingress
     second_q <= incoming;
   end
 
-  assign head_valid = (count_q != 2'd0);
-  assign head       = first_q;
+  assign head_valid        = (count_q != 2'd0);
+  assign head_line_address = first_q.address[34:2];
 
-  // configuration packet
+  // W1 register
+  logic     w1_valid_q;
+  logic     w1_write_q;
+  logic     w1_full_q;
+  request_t w1_q;
+  logic     w1_load;
+  logic     w1_clk;
+
+  assign w1_advance = ~w1_valid_q | w1_leave;
+  assign head_pop   = head_valid & w1_advance;
+  assign w1_load    = head_pop;
+
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      w1_valid_q <= 1'b0;
+    end else if (w1_advance) begin
+      w1_valid_q <= head_valid;
+    end
+  end
+
+  wmu_clock_gate u_gate_w1 (
+    .clk         (clk),
+    .enable      (w1_load),
+    .test_enable (scan_en),
+    .gated_clk   (w1_clk)
+  );
+
+  always_ff @(posedge w1_clk) begin
+    w1_q       <= first_q;
+    w1_write_q <= (first_q.op == 2'd0) & (|first_q.mask);
+    w1_full_q  <= &first_q.mask;
+  end
+
+  assign w1_valid   = w1_valid_q;
+  assign w1_address = w1_q.address;
+  assign w1_mask    = w1_q.mask;
+  assign w1_data    = w1_q.data;
+  assign w1_write   = w1_valid_q & w1_write_q;
+  assign w1_full    = w1_full_q;
+
+  // configuration packet, taken as it leaves W1
   logic config_write;
   logic config_clk;
   logic ecc_enable_q;
   logic [15:0] merge_timeout_q;
   logic [6:0] drain_watermark_q;
 
-  assign config_write = head_pop & (first_q.op == 2'd3);
+  assign config_write = w1_valid_q & (w1_q.op == 2'd3);
 
   wmu_clock_gate u_gate_config (
     .clk         (clk),
@@ -105,9 +157,9 @@ module wmu_ingress
       merge_timeout_q   <= 16'd1024;
       drain_watermark_q <= 7'd48;
     end else begin
-      ecc_enable_q      <= first_q.data[0];
-      merge_timeout_q   <= first_q.data[31:16];
-      drain_watermark_q <= first_q.data[38:32];
+      ecc_enable_q      <= w1_q.data[0];
+      merge_timeout_q   <= w1_q.data[31:16];
+      drain_watermark_q <= w1_q.data[38:32];
     end
   end
 

@@ -24,13 +24,19 @@ module wmu_line_buffer
   output logic         w2_write,
 
   // reads
-  input  logic         f1_busy,
+  input  logic [5:0]   w2_entry,
   input  logic         beat_in_f1,
+  input  logic [5:0]   beat_id,
+  input  logic         beat_pair,
+  input  logic         complete_grant,
+  input  logic [5:0]   complete_line,
+  input  logic [1:0]   complete_sector,
   input  logic         read_enable,
   input  logic [5:0]   read_line,
   input  logic [1:0]   read_sector,
   input  logic         read_byte_valid,
   input  logic         drain_read,
+  input  logic         drain_hold,
   input  logic [5:0]   drain_line,
 
   // read data
@@ -80,15 +86,16 @@ module wmu_line_buffer
   assign w2_data   = w2_data_q;
 
   // a write never meets a read of its macro word at one edge and waits a cycle instead
-  // the claim is taken before the beat is checked against the miss table, to keep that lookup off this path
+  // a beat is matched by miss entry id before it is checked against the miss table, to keep that lookup off this path
+  // a write to the line being drained also waits through the classification edge
   logic read_collision;
   logic drain_collision;
   logic hold;
 
   always_comb begin
-    read_collision  = f1_busy & (read_line == w2_line_q)
-                    & ((read_sector == w2_sector_q) | (beat_in_f1 & (read_sector[1] == w2_sector_q[1])));
-    drain_collision = drain_read & (drain_line == w2_line_q);
+    read_collision  = (beat_in_f1 & (beat_id == w2_entry) & (beat_pair == w2_sector_q[1]))
+                    | (complete_grant & (complete_line == w2_line_q) & (complete_sector == w2_sector_q));
+    drain_collision = (drain_read | drain_hold) & (drain_line == w2_line_q);
     hold            = read_collision | drain_collision;
     w2_write        = w2_valid_q & ~w2_join & ~hold;
     w2_done         = w2_valid_q & (w2_join | ~hold);

@@ -5,12 +5,17 @@ module wmu_line_dir
   input  logic         rst_sync,
   input  logic         scan_en,
 
-  // W1 request at the skid buffer head
+  // skid buffer head, compared a cycle ahead of W1
   input  logic         head_valid,
-  input  logic [1:0]   head_op,
-  input  logic [34:0]  head_address,
-  input  logic [31:0]  head_mask,
-  output logic         head_pop,
+  input  logic [32:0]  head_line_address,
+
+  // W1 register
+  input  logic         w1_advance,
+  input  logic         w1_valid,
+  input  logic         w1_write,
+  input  logic         w1_full,
+  input  logic [34:0]  w1_address,
+  output logic         w1_leave,
 
   input  logic [15:0]  merge_timeout,
   input  logic [6:0]   drain_watermark,
@@ -23,6 +28,8 @@ module wmu_line_dir
   output logic         allocate_entry,
   output logic [5:0]   allocate_line,
   output logic [3:0]   allocate_wanted,
+  output logic [32:0]  allocate_address,
+  input  logic [5:0]   allocate_id,
 
   // W2
   output logic         w2_load,
@@ -31,9 +38,9 @@ module wmu_line_dir
   input  logic         w2_valid,
   input  logic [5:0]   w2_line,
   input  logic [1:0]   w2_sector,
-  input  logic [31:0]  w2_mask,
   input  logic         w2_done,
   input  logic         w2_write,
+  output logic [5:0]   w2_entry,
 
   // direct path
   input  logic         direct_room,
@@ -41,6 +48,7 @@ module wmu_line_dir
 
   // drain read of the byte-valid words
   output logic         drain_read,
+  output logic         drain_hold,
   output logic [5:0]   drain_line,
   input  logic [63:0]  valid_word_low,
   input  logic [63:0]  valid_word_high,
@@ -74,147 +82,270 @@ module wmu_line_dir
   logic [63:0] line_valid_q;
   logic [63:0] line_queued_q;
   logic [63:0][32:0]     line_tag_q;
-  logic [63:0][16:0]     line_stamp_q;
   logic [63:0][3:0][1:0] line_state_q;
-
-  logic [63:0][5:0] queue_line_q;
-  logic [5:0]  queue_head_q;
-  logic [5:0]  queue_tail_q;
-  logic [6:0]  queue_count_q;
-  logic        front_valid_q;
-  logic [5:0]  front_line_q;
-  logic [16:0] front_stamp_q;
 
   drain_state_t drain_state_q;
   logic [5:0]  drain_line_q;
+  logic [63:0] drain_select_q;
   logic [32:0] drain_tag_q;
-
-  logic [3:0]  job_mask_q;
-  logic [5:0]  job_line_q;
-  logic [32:0] job_tag_q;
+  logic        drain_pop;
+  logic        drain_dequeue;
 
   logic [16:0] now_q;
-  logic [6:0]  lines_held_q;
 
-  // W1 tag compare
-  logic [32:0] w1_line_address;
-  logic [1:0]  w1_sector;
-  logic [63:0] hit;
-  logic        line_hit;
-  logic [5:0]  hit_line;
-  logic [1:0]  hit_state;
-  logic        hit_queued;
-  logic        free_found;
-  logic [5:0]  free_line;
-
-  assign w1_line_address = head_address[34:2];
-  assign w1_sector       = head_address[1:0];
-
-  logic [3:0][1:0] hit_states;
+  // compare of the skid head with the directory
+  // the result is taken with the request into W1, and W1 adds the line its
+  // predecessor allocated at that edge, which the compare could not see
+  logic [63:0] head_hit;
+  logic        head_hit_any;
+  logic [5:0]  head_hit_line;
+  logic        head_same_line;
 
   always_comb begin
-    hit_line   = '0;
-    hit_states = '0;
-    hit_queued = 1'b0;
+    head_hit_line = '0;
     for (int i = 0; i < 64; i++) begin
-      hit[i] = head_valid & line_valid_q[i] & (line_tag_q[i] == w1_line_address);
-      if (hit[i]) begin
-        hit_line   = hit_line | 6'(i);
-        hit_states = hit_states | line_state_q[i];
-        hit_queued = hit_queued | line_queued_q[i];
+      head_hit[i] = line_valid_q[i] & (line_tag_q[i] == head_line_address);
+      if (head_hit[i]) begin
+        head_hit_line = head_hit_line | 6'(i);
       end
     end
-    line_hit   = |hit;
-    hit_state = hit_states[w1_sector];
+    head_hit_any   = |head_hit;
+    head_same_line = (head_line_address == w1_address[34:2]);
   end
 
+  // free line for the next allocation, one cycle ahead
+  logic [5:0]  free_line_q;
+  logic        free_found_q;
+  logic [63:0] free_select;
+  logic [5:0]  free_first;
+  logic        free_first_found;
+  logic [5:0]  free_second;
+  logic        free_second_found;
+
   always_comb begin
-    free_found = 1'b0;
-    free_line  = '0;
+    for (int i = 0; i < 64; i++) begin
+      free_select[i] = (free_line_q == 6'(i));
+    end
+    free_first        = '0;
+    free_first_found  = 1'b0;
+    free_second       = '0;
+    free_second_found = 1'b0;
     for (int i = 63; i >= 0; i--) begin
       if (!line_valid_q[i]) begin
-        free_found = 1'b1;
-        free_line  = 6'(i);
+        free_first       = 6'(i);
+        free_first_found = 1'b1;
+      end
+      if (!line_valid_q[i] && !(free_found_q && free_select[i])) begin
+        free_second       = 6'(i);
+        free_second_found = 1'b1;
       end
     end
   end
 
   // W1 decision
-  logic w1_write;
-  logic go_direct;
-  logic allocate;
-  logic to_buffer;
-  logic w2_free;
-  logic same_sector_landing;
-  logic drain_pop;
-  logic requeue;
-  logic push;
-  logic [5:0] push_line;
+  logic        hit_any_q;
+  logic [5:0]  hit_line_q;
+  logic        forward_q;
+  logic        line_hit;
+  logic [5:0]  hit_line;
+  logic [1:0]  w1_sector;
+  logic [1:0]  hit_state;
+  logic        hit_queued;
+  logic        go_direct;
+  logic        allocate;
+  logic        w2_free;
+  logic        same_sector_landing;
+  logic        requeue;
+  logic        push;
+  logic [5:0]  push_line;
 
-  assign drain_pop = (drain_state_q == DRAIN_READ);
-
-  // a line is allocated even while W2 is busy, and the stalled write then hits it
   always_comb begin
-    w1_write      = head_valid & (head_op == 2'd0) & (|head_mask);
-    go_direct     = w1_write & ~line_hit & ~entry_match & (&head_mask);
-    allocate      = w1_write & ~line_hit & ~go_direct & free_found;
-    to_buffer     = w1_write & (line_hit | allocate);
-    w2_free       = ~w2_valid | w2_done;
-    w2_load       = to_buffer & w2_free;
-    w2_load_line  = line_hit ? hit_line : free_line;
-    direct_load   = go_direct & direct_room;
-    head_pop      = head_valid & (~w1_write | w2_load | direct_load);
+    w1_sector  = w1_address[1:0];
+    line_hit   = hit_any_q | forward_q;
+    hit_line   = forward_q ? w2_line : hit_line_q;
+    hit_state  = line_state_q[hit_line][w1_sector];
+    hit_queued = line_queued_q[hit_line];
+
+    go_direct    = w1_write & ~line_hit & ~entry_match & w1_full;
+    allocate     = w1_write & ~line_hit & ~go_direct & free_found_q;
+    w2_free      = ~w2_valid | w2_done;
+    w2_load      = w1_write & (line_hit | allocate) & w2_free;
+    w2_load_line = line_hit ? hit_line : free_line_q;
+    direct_load  = go_direct & direct_room;
+    w1_leave     = w1_valid & (~w1_write | w2_load | direct_load);
 
     // the write ahead in W2 may make the sector buffered at this edge
     same_sector_landing = w2_write & (w2_line == hit_line) & (w2_sector == w1_sector);
-    w2_load_first = ~line_hit | ((hit_state == SECTOR_EMPTY) & ~same_sector_landing);
+    w2_load_first       = ~line_hit | ((hit_state == SECTOR_EMPTY) & ~same_sector_landing);
 
     // a line popped by the drain at this edge must be queued again
-    requeue   = w2_load & line_hit & (~hit_queued | (drain_pop & (drain_line_q == hit_line)));
+    requeue   = w2_load & line_hit & (~hit_queued | (drain_dequeue & (drain_line_q == hit_line)));
     push      = allocate | requeue;
-    push_line = allocate ? free_line : hit_line;
+    push_line = allocate ? free_line_q : hit_line;
   end
 
-  // drain snapshot of the line in DRAIN_READ
+  // a line allocated by a write that stays in W1 is a hit for it from then on
+  logic hit_load;
+  logic hit_clk;
+
+  assign hit_load = w1_advance | allocate;
+
+  wmu_clock_gate u_gate_hit (
+    .clk         (clk),
+    .enable      (hit_load),
+    .test_enable (scan_en),
+    .gated_clk   (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
+    if (w1_advance) begin
+      hit_any_q  <= head_hit_any;
+      hit_line_q <= head_hit_line;
+      forward_q  <= head_same_line & w2_load;
+    end else begin
+      hit_any_q  <= 1'b1;
+      hit_line_q <= free_line_q;
+      forward_q  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      free_found_q <= 1'b0;
+      free_line_q  <= '0;
+    end else if (allocate) begin
+      free_found_q <= free_second_found;
+      free_line_q  <= free_second;
+    end else begin
+      free_found_q <= free_first_found;
+      free_line_q  <= free_first;
+    end
+  end
+
+  // drain classification from the valid words read at the previous edge
+  // writes to the drain line wait in W2 through that edge, so the states
+  // captured at the read edge are exact
+  logic [3:0]  drain_buffered_q;
   logic [3:0]  drain_complete;
   logic [3:0]  drain_partial;
   logic [3:0][31:0] drain_field;
+  logic [3:0][1:0]  drain_states;
 
   assign drain_field[0] = valid_word_low[31:0];
   assign drain_field[1] = valid_word_low[63:32];
   assign drain_field[2] = valid_word_high[31:0];
   assign drain_field[3] = valid_word_high[63:32];
 
-  logic [3:0][1:0] drain_states;
-
   always_comb begin
     drain_states = line_state_q[drain_line_q];
     for (int s = 0; s < 4; s++) begin
-      logic was_buffered;
-      logic landing;
-      logic [31:0] bits;
-      was_buffered = (drain_states[s] == SECTOR_BUFFERED);
-      landing      = w2_write & (w2_line == drain_line_q) & (w2_sector == 2'(s));
-      bits         = (was_buffered ? drain_field[s] : 32'h0) | (landing ? w2_mask : 32'h0);
-      drain_complete[s] = (was_buffered | landing) & (&bits);
-      drain_partial[s]  = (was_buffered | landing) & ~(&bits);
+      drain_complete[s] = drain_buffered_q[s] & (&drain_field[s]);
+      drain_partial[s]  = drain_buffered_q[s] & ~(&drain_field[s]);
     end
   end
 
-  assign allocate_entry     = drain_pop & (|drain_partial);
-  assign allocate_line      = drain_line_q;
-  assign allocate_wanted    = drain_partial;
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      drain_buffered_q[s] <= (drain_states[s] == SECTOR_BUFFERED);
+    end
+  end
+
+  // a write still waiting in W2 for the drain line keeps the line at the
+  // queue front, so the line is drained again once the write has landed
+  assign drain_dequeue = drain_pop & ~(w2_valid & (w2_line == drain_line_q));
+  assign drain_hold    = drain_pop;
+
+  // miss entry request, one edge after the classification
+  logic       request_valid_q;
+  logic [3:0] request_wanted_q;
+  logic [5:0] request_line_q;
+  logic [32:0] request_address_q;
+  logic       request_load;
+  logic       request_clk;
+
+  assign request_load = drain_pop & (|drain_partial);
+
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      request_valid_q <= 1'b0;
+    end else begin
+      request_valid_q <= request_load;
+    end
+  end
+
+  wmu_clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_wanted_q  <= drain_partial;
+    request_line_q    <= drain_line_q;
+    request_address_q <= drain_tag_q;
+  end
+
+  assign allocate_entry     = request_valid_q;
+  assign allocate_line      = request_line_q;
+  assign allocate_wanted    = request_wanted_q;
+  assign allocate_address   = request_address_q;
   assign drain_line_address = drain_tag_q;
+
+  // miss entry of each line, carried with the write in W2 so that the read
+  // collision with a beat compares entry ids instead of looked-up lines
+  // a stale id only costs a needless hold, and an entry allocated for the
+  // line of a waiting write updates that write's id
+  logic [63:0][5:0] line_entry_q;
+  logic [5:0]       w2_entry_q;
+  logic [5:0]       w2_entry_next;
+  logic [5:0]       w2_target_line;
+
+  always_ff @(posedge clk) begin
+    if (allocate_entry) begin
+      line_entry_q[allocate_line] <= allocate_id;
+    end
+  end
+
+  always_comb begin
+    w2_target_line = w2_load ? w2_load_line : w2_line;
+    w2_entry_next  = w2_load ? line_entry_q[w2_load_line] : w2_entry_q;
+    if (allocate_entry & (allocate_line == w2_target_line)) begin
+      w2_entry_next = allocate_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w2_entry_q <= w2_entry_next;
+  end
+
+  assign w2_entry = w2_entry_q;
 
   // line release
   logic [63:0] release_line;
+  logic [63:0] w1_select;
+  logic [63:0] w2_select;
+  logic [63:0] f2_select;
+  logic [63:0] f3_select;
+  logic [63:0] beat_select;
+  logic [63:0] complete_select;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      release_line[i] = line_valid_q[i] & ~line_queued_q[i] & ~hit[i] & (line_state_q[i] == {4{SECTOR_EMPTY}})
-                      & ~(w2_valid & (w2_line == 6'(i)))
-                      & ~(f2_valid & (f2_line == 6'(i)))
-                      & ~(f3_valid & (f3_line == 6'(i)));
+      w1_select[i]       = w1_valid & hit_any_q & (hit_line_q == 6'(i));
+      w2_select[i]       = (w2_line == 6'(i));
+      f2_select[i]       = f2_valid & (f2_line == 6'(i));
+      f3_select[i]       = f3_valid & (f3_line == 6'(i));
+      beat_select[i]     = beat_merge & (beat_line == 6'(i));
+      complete_select[i] = complete_grant & (complete_line == 6'(i));
+    end
+    for (int i = 0; i < 64; i++) begin
+      release_line[i] = line_valid_q[i] & ~line_queued_q[i] & (line_state_q[i] == {4{SECTOR_EMPTY}})
+                      & ~w1_select[i]
+                      & ~(head_valid & head_hit[i])
+                      & ~((w2_valid | (w1_valid & forward_q)) & w2_select[i])
+                      & ~f2_select[i]
+                      & ~f3_select[i];
     end
   end
 
@@ -224,14 +355,14 @@ module wmu_line_dir
       line_queued_q <= '0;
     end else begin
       for (int i = 0; i < 64; i++) begin
-        if (allocate & (free_line == 6'(i))) begin
+        if (allocate & free_select[i]) begin
           line_valid_q[i] <= 1'b1;
         end else if (release_line[i]) begin
           line_valid_q[i] <= 1'b0;
         end
         if (push & (push_line == 6'(i))) begin
           line_queued_q[i] <= 1'b1;
-        end else if (drain_pop & (drain_line_q == 6'(i))) begin
+        end else if (drain_dequeue & drain_select_q[i]) begin
           line_queued_q[i] <= 1'b0;
         end
       end
@@ -239,6 +370,7 @@ module wmu_line_dir
   end
 
   // sector states
+  // an invalid line holds only empty sectors, so allocation leaves them alone
   logic [63:0][3:0][1:0] line_state_next;
 
   always_comb begin
@@ -246,19 +378,15 @@ module wmu_line_dir
       logic [3:0][1:0] states;
       states = line_state_q[i];
       for (int s = 0; s < 4; s++) begin
-        if (allocate & (free_line == 6'(i))) begin
-          states[s] = SECTOR_EMPTY;
-        end else if (drain_pop & (drain_line_q == 6'(i))) begin
-          if (drain_complete[s]) begin
-            states[s] = SECTOR_PENDING;
-          end else if (drain_partial[s]) begin
-            states[s] = SECTOR_WANTED;
-          end
-        end else if (w2_write & (w2_line == 6'(i)) & (w2_sector == 2'(s)) & (states[s] == SECTOR_EMPTY)) begin
+        if (drain_pop & drain_select_q[i] & drain_complete[s]) begin
+          states[s] = SECTOR_PENDING;
+        end else if (drain_pop & drain_select_q[i] & drain_partial[s]) begin
+          states[s] = SECTOR_WANTED;
+        end else if (w2_write & w2_select[i] & (w2_sector == 2'(s)) & (states[s] == SECTOR_EMPTY)) begin
           states[s] = SECTOR_BUFFERED;
-        end else if (beat_merge & (beat_line == 6'(i)) & (beat_sector == 2'(s))) begin
+        end else if (beat_select[i] & (beat_sector == 2'(s))) begin
           states[s] = SECTOR_EMPTY;
-        end else if (complete_grant & (complete_line == 6'(i)) & (complete_sector == 2'(s))) begin
+        end else if (complete_select[i] & (complete_sector == 2'(s))) begin
           states[s] = SECTOR_EMPTY;
         end
       end
@@ -274,45 +402,50 @@ module wmu_line_dir
     end
   end
 
-  // tag and age stamp
-  // stamps are one bit wider than the timeout, which keeps a line that waits
-  // past the longest timeout from reading as young when the counter wraps
+  // line tags
   for (genvar i = 0; i < 64; i++) begin : gen_line
     logic line_clk;
+    logic [32:0] tag_q;
 
     wmu_clock_gate u_gate_line (
       .clk         (clk),
-      .enable      (push & (push_line == 6'(i))),
+      .enable      (allocate & free_select[i]),
       .test_enable (scan_en),
       .gated_clk   (line_clk)
     );
 
-    logic [32:0] tag_q;
-    logic [16:0] stamp_q;
-
     always_ff @(posedge line_clk) begin
-      tag_q   <= w1_line_address;
-      stamp_q <= now_q;
+      tag_q <= w1_address[34:2];
     end
 
-    assign line_tag_q[i]   = tag_q;
-    assign line_stamp_q[i] = stamp_q;
+    assign line_tag_q[i] = tag_q;
   end
 
-  // age queue
-  logic [6:0] queue_count_next;
-  logic [6:0] queue_count_kept;
-  logic [5:0] queue_head_next;
+  // age queue, a line index and its queue time stamp per slot
+  // stamps are one bit wider than the timeout, which keeps a line that waits
+  // past the longest timeout from reading as young when the counter wraps
+  logic [63:0][5:0]  queue_line_q;
+  logic [63:0][16:0] queue_stamp_q;
+  logic [5:0]  queue_head_q;
+  logic [5:0]  queue_tail_q;
+  logic [6:0]  queue_count_q;
+  logic [6:0]  queue_count_kept;
+  logic [6:0]  queue_count_next;
+  logic [5:0]  queue_second;
+  logic        front_valid_q;
+  logic [5:0]  front_line_q;
+  logic [16:0] front_stamp_q;
 
   always_comb begin
-    queue_count_kept = queue_count_q - {6'd0, drain_pop};
+    queue_count_kept = queue_count_q - {6'd0, drain_dequeue};
     queue_count_next = queue_count_kept + {6'd0, push};
-    queue_head_next  = queue_head_q + {5'd0, drain_pop};
+    queue_second     = queue_head_q + 6'd1;
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue_line_q[queue_tail_q] <= push_line;
+      queue_line_q[queue_tail_q]  <= push_line;
+      queue_stamp_q[queue_tail_q] <= now_q;
     end
   end
 
@@ -323,7 +456,7 @@ module wmu_line_dir
       queue_count_q <= '0;
       front_valid_q <= 1'b0;
     end else begin
-      queue_head_q  <= queue_head_next;
+      queue_head_q  <= queue_head_q + {5'd0, drain_dequeue};
       queue_tail_q  <= queue_tail_q + {5'd0, push};
       queue_count_q <= queue_count_next;
       front_valid_q <= (queue_count_next != 7'd0);
@@ -334,32 +467,43 @@ module wmu_line_dir
     if (queue_count_kept == 7'd0) begin
       front_line_q  <= push_line;
       front_stamp_q <= now_q;
+    end else if (drain_dequeue) begin
+      front_line_q  <= queue_line_q[queue_second];
+      front_stamp_q <= queue_stamp_q[queue_second];
     end else begin
-      front_line_q  <= queue_line_q[queue_head_next];
-      front_stamp_q <= line_stamp_q[queue_line_q[queue_head_next]];
+      front_line_q  <= queue_line_q[queue_head_q];
+      front_stamp_q <= queue_stamp_q[queue_head_q];
     end
   end
 
   // drain choice
+  // the miss-table compares of a new drain line are registered, so a line is
+  // read no earlier than its second cycle in DRAIN_LOOK
+  logic [6:0]  lines_held_q;
   logic [6:0]  watermark_effective;
   logic [16:0] front_age;
   logic        drain_due;
   logic        drain_start;
   logic        drain_clk;
+  logic        drain_checked_q;
 
   always_comb begin
     watermark_effective = (drain_watermark > 7'd64) ? 7'd64 : drain_watermark;
     front_age           = now_q - front_stamp_q;
     drain_due           = (front_age >= {1'b0, merge_timeout}) | (lines_held_q >= watermark_effective);
     drain_start         = (drain_state_q == DRAIN_IDLE) & front_valid_q & drain_due;
-    drain_read          = (drain_state_q == DRAIN_LOOK) & ~drain_busy & entry_free & (job_mask_q == 4'd0) & ~beat_in_f1;
+    drain_read          = (drain_state_q == DRAIN_LOOK) & drain_checked_q & ~drain_busy & entry_free
+                        & (job_mask_q == 4'd0) & ~beat_in_f1;
+    drain_pop           = (drain_state_q == DRAIN_READ);
     drain_line          = drain_line_q;
   end
 
   always_ff @(posedge clk) begin
     if (rst_sync) begin
-      drain_state_q <= DRAIN_IDLE;
+      drain_state_q   <= DRAIN_IDLE;
+      drain_checked_q <= 1'b0;
     end else begin
+      drain_checked_q <= (drain_state_q == DRAIN_LOOK);
       case (drain_state_q)
         DRAIN_IDLE: begin
           if (drain_start) begin
@@ -388,11 +532,17 @@ module wmu_line_dir
   always_ff @(posedge drain_clk) begin
     drain_line_q <= front_line_q;
     drain_tag_q  <= line_tag_q[front_line_q];
+    for (int i = 0; i < 64; i++) begin
+      drain_select_q[i] <= (front_line_q == 6'(i));
+    end
   end
 
   // complete sectors waiting for a free F1 slot
-  logic job_load;
-  logic job_clk;
+  logic [3:0]  job_mask_q;
+  logic [5:0]  job_line_q;
+  logic [32:0] job_tag_q;
+  logic        job_load;
+  logic        job_clk;
 
   assign job_load = drain_pop & (|drain_complete);
 

@@ -3,6 +3,7 @@ module wmu_merge
 (
   input  logic         clk,
   input  logic         rst_sync,
+  input  logic         rst_gate,
   input  logic         scan_en,
 
   // F2 beat or complete sector
@@ -226,20 +227,24 @@ module wmu_merge
   assign f4_line_address = f4_address_q[34:2];
 
   // status pulses
+  // the uncorrectable pulse is taken from the encoder register, after the last fold
+  logic f4_new_q;
   logic stat_corrected_q;
   logic stat_uncorrectable_q;
 
   always_ff @(posedge clk) begin
     if (rst_sync) begin
+      f4_new_q             <= 1'b0;
       stat_corrected_q     <= 1'b0;
       stat_uncorrectable_q <= 1'b0;
     end else begin
+      f4_new_q             <= f3_move;
       stat_corrected_q     <= f2_corrected;
-      stat_uncorrectable_q <= f3_move & (|f3_poison);
+      stat_uncorrectable_q <= f4_new_q & (|f4_poison_q);
     end
   end
 
-  assign stat_ecc_corrected     = stat_corrected_q & ~rst_sync;
-  assign stat_ecc_uncorrectable = stat_uncorrectable_q & ~rst_sync;
+  assign stat_ecc_corrected     = stat_corrected_q & ~rst_gate;
+  assign stat_ecc_uncorrectable = stat_uncorrectable_q & ~rst_gate;
 
 endmodule

@@ -3,11 +3,14 @@ module wmu_miss_table #(
 ) (
   input  logic             clk,
   input  logic             rst_sync,
+  input  logic             rst_gate,
   input  logic             scan_en,
   input  logic             ecc_enable,
 
-  // W1 compare
-  input  logic [32:0]      w1_line_address,
+  // W1 compare, made on the skid head and taken with it into W1
+  input  logic             head_valid,
+  input  logic [32:0]      head_line_address,
+  input  logic             w1_advance,
   output logic             entry_match,
 
   // drain
@@ -17,18 +20,21 @@ module wmu_miss_table #(
   input  logic             allocate_entry,
   input  logic [5:0]       allocate_line,
   input  logic [3:0]       allocate_wanted,
+  input  logic [32:0]      allocate_address,
+  output logic [5:0]       allocate_id,
 
-  // line index of each arriving beat
-  input  logic [1:0][5:0]  arrival_id,
-  output logic [1:0][5:0]  arrival_line,
+  // lookups by the beat id at the head of each return port
+  input  logic [1:0][5:0]  lookup_id,
+  input  logic [1:0][1:0]  lookup_sector,
+  output logic [1:0]       lookup_live,
+  output logic [1:0][5:0]  lookup_line,
+  output logic [1:0][32:0] lookup_line_address,
+  output logic [1:0]       lookup_ecc,
 
-  // F1 lookup by beat id
-  input  logic [5:0]       lookup_id,
-  input  logic [1:0]       lookup_sector,
-  output logic             lookup_live,
-  output logic [32:0]      lookup_line_address,
-  output logic             lookup_ecc,
+  // beat merged in F1
   input  logic             beat_merge,
+  input  logic [5:0]       merge_id,
+  input  logic [1:0]       merge_sector,
 
   // merged sector leaving on l2_wr
   input  logic             retire_valid,
@@ -63,52 +69,81 @@ module wmu_miss_table #(
   logic [MISS_ENTRIES-1:0][32:0] entry_line_address_q;
   logic [MISS_ENTRIES-1:0][5:0]  entry_line_q;
 
-  // line compares
-  always_comb begin
-    entry_match = 1'b0;
-    drain_busy  = 1'b0;
-    for (int k = 0; k < MISS_ENTRIES; k++) begin
-      entry_match = entry_match | (entry_valid_q[k] & (entry_line_address_q[k] == w1_line_address));
-      drain_busy  = drain_busy | (entry_valid_q[k] & (entry_line_address_q[k] == drain_line_address));
-    end
-  end
-
-  // free entry for the next drain
+  // line compares, registered
+  logic       head_match;
+  logic       drain_match;
+  logic       entry_match_q;
+  logic       drain_busy_q;
+  logic       entry_free_q;
+  logic       free_found;
   logic [5:0] free_id;
 
   always_comb begin
-    entry_free = 1'b0;
+    head_match  = 1'b0;
+    drain_match = 1'b0;
+    for (int k = 0; k < MISS_ENTRIES; k++) begin
+      head_match  = head_match | (entry_valid_q[k] & (entry_line_address_q[k] == head_line_address));
+      drain_match = drain_match | (entry_valid_q[k] & (entry_line_address_q[k] == drain_line_address));
+    end
+  end
+
+  always_comb begin
+    free_found = 1'b0;
     free_id    = '0;
     for (int k = MISS_ENTRIES - 1; k >= 0; k--) begin
       if (!entry_valid_q[k]) begin
-        entry_free = 1'b1;
+        free_found = 1'b1;
         free_id    = 6'(k);
       end
     end
   end
 
-  // lookups
-  always_comb begin
-    lookup_live         = 1'b0;
-    lookup_line_address = '0;
-    lookup_ecc          = 1'b0;
-    for (int k = 0; k < MISS_ENTRIES; k++) begin
-      if (lookup_id == 6'(k)) begin
-        lookup_live         = entry_valid_q[k] & (|(entry_wanted_q[k] & ~entry_merged_q[k] & (4'b0001 << lookup_sector)));
-        lookup_line_address = entry_line_address_q[k];
-        lookup_ecc          = entry_ecc_q[k];
-      end
+  // an entry that goes live after the compare is for a line in the directory,
+  // which W1 hits, so a stale miss here never sends a write direct
+  always_ff @(posedge clk) begin
+    if (w1_advance) begin
+      entry_match_q <= head_valid & head_match;
     end
   end
 
+  always_ff @(posedge clk) begin
+    drain_busy_q <= drain_match;
+    entry_free_q <= free_found;
+  end
+
+  assign entry_match = entry_match_q;
+  assign drain_busy  = drain_busy_q;
+  assign entry_free  = entry_free_q;
+
+  assign allocate_id = free_id;
+
+  // lookups, indexed over a table padded to 64 ids so that each is a mux tree
+  logic [63:0]       table_valid;
+  logic [63:0][3:0]  table_open;
+  logic [63:0][5:0]  table_line;
+  logic [63:0][32:0] table_line_address;
+  logic [63:0]       table_ecc;
+
   always_comb begin
+    table_valid        = '0;
+    table_open         = '0;
+    table_line         = '0;
+    table_line_address = '0;
+    table_ecc          = '0;
+    for (int k = 0; k < MISS_ENTRIES; k++) begin
+      table_valid[k]        = entry_valid_q[k];
+      table_open[k]         = entry_wanted_q[k] & ~entry_merged_q[k];
+      table_line[k]         = entry_line_q[k];
+      table_line_address[k] = entry_line_address_q[k];
+      table_ecc[k]          = entry_ecc_q[k];
+    end
     for (int p = 0; p < 2; p++) begin
-      arrival_line[p] = '0;
-      for (int k = 0; k < MISS_ENTRIES; k++) begin
-        if (arrival_id[p] == 6'(k)) begin
-          arrival_line[p] = entry_line_q[k];
-        end
-      end
+      logic [3:0] open_sectors;
+      open_sectors           = table_open[lookup_id[p]];
+      lookup_live[p]         = table_valid[lookup_id[p]] & open_sectors[lookup_sector[p]];
+      lookup_line[p]         = table_line[lookup_id[p]];
+      lookup_line_address[p] = table_line_address[lookup_id[p]];
+      lookup_ecc[p]          = table_ecc[lookup_id[p]];
     end
   end
 
@@ -156,8 +191,8 @@ module wmu_miss_table #(
   logic transfer;
   logic fill_clk;
 
-  assign fill_req_valid = fill_valid_q & ~rst_sync;
-  assign transfer       = fill_req_valid & fill_req_ready;
+  assign fill_req_valid = fill_valid_q & ~rst_gate;
+  assign transfer       = fill_valid_q & ~rst_sync & fill_req_ready;
   assign candidate_take = candidate_valid_q & ~candidate_blocked & (~fill_valid_q | fill_req_ready);
   assign candidate_load = pick_found & (~candidate_valid_q | candidate_take);
 
@@ -224,9 +259,9 @@ module wmu_miss_table #(
         if (candidate_load & (pick_id == 6'(k))) begin
           entry_requested_next[k] = 1'b1;
         end
-        if (beat_merge & (lookup_id == 6'(k))) begin
-          entry_merged_next[k]  = entry_merged_next[k] | (4'b0001 << lookup_sector);
-          entry_pending_next[k] = entry_pending_next[k] | (4'b0001 << lookup_sector);
+        if (beat_merge & (merge_id == 6'(k))) begin
+          entry_merged_next[k]  = entry_merged_next[k] | (4'b0001 << merge_sector);
+          entry_pending_next[k] = entry_pending_next[k] | (4'b0001 << merge_sector);
         end
         if (retire_valid & (retire_id == 6'(k))) begin
           entry_pending_next[k] = entry_pending_next[k] & ~(4'b0001 << retire_sector);
@@ -275,7 +310,7 @@ module wmu_miss_table #(
     logic [5:0]  line_q;
 
     always_ff @(posedge entry_clk) begin
-      line_address_q <= drain_line_address;
+      line_address_q <= allocate_address;
       line_q         <= allocate_line;
     end
 

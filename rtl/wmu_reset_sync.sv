@@ -2,11 +2,13 @@ module wmu_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst_sync
+  output logic rst_sync,
+  output logic rst_gate
 );
 
   logic meta_n;
   logic sync_n;
+  logic gate_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -18,7 +20,18 @@ module wmu_reset_sync (
     end
   end
 
+  // a second release flop drives only the port gates, which keeps the reset tree off their path
+  // it is set rather than cleared and stores the inverse, so synthesis cannot merge it with sync_n
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_q <= 1'b1;
+    end else begin
+      gate_q <= ~meta_n;
+    end
+  end
+
   // scan mode holds the block out of reset so that shift reaches every flop
   assign rst_sync = ~sync_n & ~scan_mode;
+  assign rst_gate = gate_q & ~scan_mode;
 
 endmodule

@@ -3,6 +3,7 @@ module wmu_return
 (
   input  logic         clk,
   input  logic         rst_sync,
+  input  logic         rst_gate,
   input  logic         scan_en,
 
   input  logic         fill_rsp_valid,
@@ -29,15 +30,16 @@ module wmu_return
   input  logic [32:0]  complete_line_address,
   output logic         complete_grant,
 
-  // miss table lookups
-  output logic [1:0][5:0] arrival_id,
-  input  logic [1:0][5:0] arrival_line,
-  output logic [5:0]   lookup_id,
-  output logic [1:0]   lookup_sector,
-  input  logic         lookup_live,
-  input  logic [32:0]  lookup_line_address,
-  input  logic         lookup_ecc,
-  output logic         beat_merge,
+  // miss table lookups for the head of each port
+  output logic [1:0][5:0]  lookup_id,
+  output logic [1:0][1:0]  lookup_sector,
+  input  logic [1:0]       lookup_live,
+  input  logic [1:0][5:0]  lookup_line,
+  input  logic [1:0][32:0] lookup_line_address,
+  input  logic [1:0]       lookup_ecc,
+  output logic             beat_merge,
+  output logic [5:0]       merge_id,
+  output logic [1:0]       merge_sector,
 
   // line-buffer read captured at the end of F1
   output logic         read_enable,
@@ -66,7 +68,6 @@ module wmu_return
   logic [1:0][1:0]      count_q;
   logic [1:0][1:0]      count_next;
   beat_t [1:0]          first_q;
-  logic [1:0][5:0]      first_line_q;
   logic [1:0][3:0][7:0] syndrome;
 
   assign incoming[0].id     = fill_rsp_id;
@@ -78,14 +79,12 @@ module wmu_return
   assign incoming[1].data   = l2_rd_data;
   assign incoming[1].check  = l2_rd_check;
 
-  assign arrival_id     = {l2_rd_id, fill_rsp_id};
   assign port_valid     = {l2_rd_valid, fill_rsp_valid};
-  assign fill_rsp_ready = ready_q[0] & ~rst_sync;
-  assign l2_rd_ready    = ready_q[1] & ~rst_sync;
-  assign accept         = port_valid & {l2_rd_ready, fill_rsp_ready};
+  assign fill_rsp_ready = ready_q[0] & ~rst_gate;
+  assign l2_rd_ready    = ready_q[1] & ~rst_gate;
+  assign accept         = port_valid & ready_q & {2{~rst_sync}};
 
-  // skid buffer per port
-  // the line index is looked up on arrival to keep the miss table off the path from F1 to the W2 hold
+  // skid buffer per port, the miss entry of its head is looked up from the registered id
   for (genvar p = 0; p < 2; p++) begin : gen_port
     logic load_first;
     logic load_second;
@@ -120,23 +119,20 @@ module wmu_return
       .gated_clk   (second_clk)
     );
 
-    beat_t      entry_first_q;
-    beat_t      entry_second_q;
-    logic [5:0] line_first_q;
-    logic [5:0] line_second_q;
+    beat_t entry_first_q;
+    beat_t entry_second_q;
 
     always_ff @(posedge first_clk) begin
       entry_first_q <= (count_q[p] == 2'd2) ? entry_second_q : incoming[p];
-      line_first_q  <= (count_q[p] == 2'd2) ? line_second_q : arrival_line[p];
     end
 
     always_ff @(posedge second_clk) begin
       entry_second_q <= incoming[p];
-      line_second_q  <= arrival_line[p];
     end
 
-    assign first_q[p]      = entry_first_q;
-    assign first_line_q[p] = line_first_q;
+    assign first_q[p]       = entry_first_q;
+    assign lookup_id[p]     = entry_first_q.id;
+    assign lookup_sector[p] = entry_first_q.sector;
 
     // syndromes at the head of each port
     for (genvar w = 0; w < 4; w++) begin : gen_word
@@ -206,7 +202,7 @@ module wmu_return
     head_valid[1]  = (count_q[1] != 2'd0);
     select         = (head_valid == 2'b11) ? older_q : head_valid[1];
     head_id        = first_q[select].id;
-    head_line      = first_line_q[select];
+    head_line      = lookup_line[select];
     head_sector    = first_q[select].sector;
     head_data      = first_q[select].data;
     beat_waiting   = |head_valid;
@@ -219,11 +215,10 @@ module wmu_return
     complete_grant = admit_complete;
   end
 
-  assign lookup_id     = head_id;
-  assign lookup_sector = head_sector;
-
   always_comb begin
-    beat_merge      = admit_beat & lookup_live;
+    beat_merge      = admit_beat & lookup_live[select];
+    merge_id        = head_id;
+    merge_sector    = head_sector;
     read_enable     = beat_merge | admit_complete;
     read_line       = admit_complete ? complete_line : head_line;
     read_sector     = admit_complete ? complete_sector : head_sector;
@@ -258,8 +253,8 @@ module wmu_return
     f2_id           <= head_id;
     f2_sector       <= read_sector;
     f2_line         <= read_line;
-    f2_line_address <= admit_complete ? complete_line_address : lookup_line_address;
-    f2_ecc_q        <= ~admit_complete & lookup_ecc;
+    f2_line_address <= admit_complete ? complete_line_address : lookup_line_address[select];
+    f2_ecc_q        <= ~admit_complete & lookup_ecc[select];
   end
 
   wmu_clock_gate u_gate_f2_data (

@@ -3,6 +3,7 @@ module wmu_write_buffer
 (
   input  logic             clk,
   input  logic             rst_sync,
+  input  logic             rst_gate,
   input  logic             scan_en,
 
   input  logic             encoder_valid,
@@ -43,7 +44,7 @@ module wmu_write_buffer
   logic [1:0] count_next;
 
   always_comb begin
-    transfer     = l2_wr_valid & l2_bank_free;
+    transfer     = output_valid_q & ~rst_sync & l2_bank_free;
     output_free  = ~output_valid_q | transfer;
     bypass       = (count_q == 2'd0) & output_free;
     encoder_take = encoder_valid & ((count_q != 2'd2) | output_free);
@@ -113,7 +114,7 @@ module wmu_write_buffer
   assign retire_id     = output_q.id;
   assign retire_sector = output_q.address[1:0];
 
-  assign l2_wr_valid = output_valid_q & ~rst_sync;
+  assign l2_wr_valid = output_valid_q & ~rst_gate;
   assign l2_wr_addr  = output_q.address;
   assign l2_wr_data  = output_q.data;
   assign l2_wr_check = output_q.check;

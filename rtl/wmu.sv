@@ -1,5 +1,5 @@
 module wmu #(
-  parameter int MISS_ENTRIES = 32
+  parameter int MISS_ENTRIES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

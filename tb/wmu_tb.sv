@@ -2,7 +2,7 @@ module wmu_tb;
 
   import wmu_model_pkg::*;
 
-  localparam int MISS_ENTRIES = 32;
+  localparam int MISS_ENTRIES = 24;
   localparam longint WATCHDOG_IDLE_CYCLES = 6000;
 
   localparam int FILL_PORT = 0;

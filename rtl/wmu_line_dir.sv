@@ -152,6 +152,7 @@ module wmu_line_dir
   logic [1:0]  hit_state;
   logic        hit_queued;
   logic        go_direct;
+  logic [3:0][1:0] hit_states;
   logic        allocate;
   logic        w2_free;
   logic        same_sector_landing;
@@ -163,7 +164,8 @@ module wmu_line_dir
     w1_sector  = w1_address[1:0];
     line_hit   = hit_any_q | forward_q;
     hit_line   = forward_q ? w2_line : hit_line_q;
-    hit_state  = line_state_q[hit_line][w1_sector];
+    hit_states = line_state_q[hit_line];
+    hit_state  = hit_states[w1_sector];
     hit_queued = line_queued_q[hit_line];
 
     go_direct    = w1_write & ~line_hit & ~entry_match & w1_full;
@@ -482,6 +484,7 @@ module wmu_line_dir
   logic [6:0]  lines_held_q;
   logic [6:0]  watermark_effective;
   logic [16:0] front_age;
+  logic [3:0]  job_mask_q;
   logic        drain_due;
   logic        drain_start;
   logic        drain_clk;
@@ -538,7 +541,6 @@ module wmu_line_dir
   end
 
   // complete sectors waiting for a free F1 slot
-  logic [3:0]  job_mask_q;
   logic [5:0]  job_line_q;
   logic [32:0] job_tag_q;
   logic        job_load;

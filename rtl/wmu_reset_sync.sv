@@ -20,13 +20,14 @@ module wmu_reset_sync (
     end
   end
 
-  // a second release flop drives only the port gates, which keeps the reset tree off their path
-  // it is set rather than cleared and stores the inverse, so synthesis cannot merge it with sync_n
+  // a third flop drives only the port gates, which keeps the reset tree off their path
+  // it is set rather than cleared and stores the inverse, so synthesis cannot merge it away
+  // the ports come out of reset one cycle after the logic behind them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_q <= 1'b1;
     end else begin
-      gate_q <= ~meta_n;
+      gate_q <= ~sync_n;
     end
   end
 

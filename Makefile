@@ -1,0 +1,95 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/flow
+THREADS ?= 8
+export THREADS
+
+include flow/config.mk flow/settings.mk
+
+# names that the own stages read from the environment; a change to any of them redoes those stages
+FLOW_SETTINGS = SDC_FILE SYNTH_DONT_USE THREADS $(shell sed -n 's/^export \([A-Z_0-9]*\) .*/\1/p' flow/settings.mk)
+
+SYNTH_DIR = $(BUILD)/orfs/results/asap7/$(DESIGN_NAME)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(abspath $(BUILD))/orfs DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
+
+# stage NAME, INPUT: rerun flow/NAME.tcl when its inputs' contents change
+define stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	STAGE_SETTINGS="$(FLOW_SETTINGS)" flow/stage.sh $(BUILD)/$(1).odb $(2) flow/$(1).tcl flow/load.tcl $(SDC_FILE) -- \
+	  env INPUT_DB=$(2) OUTPUT_DB=$(BUILD)/$(1).odb REPORTS=$(BUILD)/reports \
+	  $(OPENROAD) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
+endef
+
+# the timing report at placement: rerun when the placed database or the scripts change
+define report
+	STAGE_SETTINGS="$(FLOW_SETTINGS)" flow/stage.sh $(BUILD)/reports/timing.rpt $(1) flow/report.tcl flow/load.tcl $(SDC_FILE) -- \
+	  env INPUT_DB=$(1) REPORTS=$(BUILD)/reports $(OPENROAD) -log $(BUILD)/logs/report.log flow/report.tcl
+endef
+
+.PHONY: all synth floorplan global-place place ci-flow ci-function reset-x early check-floorplan picture clean bench model signoff
+
+all: place
+
+synth:
+	@mkdir -p $(BUILD)
+	flow/stage.sh $(SYNTH_DIR)/1_synth.odb $(VERILOG_FILES) flow/config.mk $(SDC_FILE) -- \
+	  $(ORFS) clean_synth synth
+
+floorplan: synth
+	$(call stage,floorplan,$(SYNTH_DIR)/1_synth.odb)
+	$(call stage,macros,$(BUILD)/floorplan.odb)
+	$(call stage,pins,$(BUILD)/macros.odb)
+	$(call stage,taps,$(BUILD)/pins.odb)
+	$(call stage,grid,$(BUILD)/taps.odb)
+	$(call stage,scan_replace,$(BUILD)/grid.odb)
+
+global-place: floorplan
+	$(call stage,global_place,$(BUILD)/scan_replace.odb)
+	$(call stage,scan_stitch,$(BUILD)/global_place.odb)
+
+place: global-place
+	$(call stage,repair,$(BUILD)/scan_stitch.odb)
+	$(call stage,detail_place,$(BUILD)/repair.odb)
+	$(call report,$(BUILD)/detail_place.odb)
+
+# the flow through global placement, held to its constraints, macros, grid and targets
+ci-flow: global-place
+	for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do \
+	  env INPUT_DB=$(BUILD)/scan_stitch.odb CHECK_SDC=$$sdc \
+	    $(OPENROAD) -log $(BUILD)/logs/ci_checks_$$(basename $$sdc .sdc).log flow/ci_checks.tcl || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(BUILD)/scan_stitch.odb
+
+PLACED_DB ?= $(BUILD)/detail_place.odb
+
+early:
+	signoff run signoff/wmu.toml --early $(PLACED_DB) --out $(BUILD)/signoff-early
+
+check-floorplan:
+	env PLACED_DB=$(PLACED_DB) $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+PICTURE ?= runs/placement.png
+
+picture:
+	env PLACED_DB=$(PLACED_DB) PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/picture.tcl
+
+bench:
+	signoff run signoff/wmu.toml --only design,bench --out build/signoff-bench
+
+# what every landing must keep: the lock, the bench and its mutants
+ci-function:
+	signoff run signoff/wmu.toml --only lock,design,bench,mutants --out build/signoff-function -j $(THREADS)
+
+# four-state simulation of the RTL from reset
+reset-x:
+	scripts/reset_x.sh
+
+model:
+	formal/run.sh
+
+signoff:
+	signoff run signoff/wmu.toml
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# flow/stage.sh OUTPUT INPUT... -- COMMAND...
+set -euo pipefail
+
+output=$1
+shift
+inputs=()
+while [ "$1" != "--" ]; do
+  inputs+=("$1")
+  shift
+done
+shift
+
+for input in "${inputs[@]}"; do
+  [ -e "$input" ] || { echo "stage.sh: missing input $input" >&2; exit 1; }
+done
+
+# The stamp holds a hash of the inputs' contents, the command and the settings named in STAGE_SETTINGS,
+# not their dates, so a touched but unchanged file redoes nothing.
+settings=$(for name in ${STAGE_SETTINGS:-}; do printf '%s=%s\n' "$name" "${!name-}"; done)
+hash=$( { sha256sum "${inputs[@]}"; printf '%s\n' "$*" "$settings"; } | sha256sum | cut -d' ' -f1)
+
+stamp=$output.stamp
+if [ -e "$output" ] && [ -e "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
+  echo "$(basename "$output"): up to date"
+  exit 0
+fi
+
+rm -f "$stamp"
+start=$(date +%s)
+"$@"
+echo "$hash" > "$stamp"
+echo "$(basename "$output"): $(( $(date +%s) - start )) s"

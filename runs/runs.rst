@@ -1,0 +1,24 @@
+Runs
+====
+
+Each run that decided something has a record of its own in this folder. Slacks are at SS with 5% OCV
+and 27 ps of setup uncertainty, with ideal clocks and placement parasitics, before any timing repair.
+Hold is the estimate at placement. Overflow is that of a global route of the placed database. Cell area
+leaves out taps and register files. Paths into and out of the register files rest on their typical-only
+view, so those figures are estimates. No run has been routed yet, so there is no DRC count.
+
+====  ==================  ==================  ========  ========  =========  ========  =====  ==========  ===========
+Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Area (um2)  Utilization
+====  ==================  ==================  ========  ========  =========  ========  =====  ==========  ===========
+01    before freeze       detailed placement  -236.1    -292.7    13.9       0         n/a    9,287.8     50.7%
+02    as 01               detailed placement  -232.3    -243.0    12.7       0         n/a    9,212.0     50.4%
+03    in rework           detailed placement  -153.9    -214.5    10.0       0         n/a    9,842.2     52.8%
+04    reworked            detailed placement  -34.4     -0.047    10.6       0         n/a    10,227.0    54.2%
+05    as 04               detailed placement  -21.4     -1.18     12.0       0         n/a    10,217.3    54.2%
+06    24 miss entries     detailed placement  -16.6     -0.46     13.4       0         n/a    9,636.7     52.0%
+====  ==================  ==================  ========  ========  =========  ========  =====  ==========  ===========
+
+Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
+5, grid 67, scan replacement 6, global placement 556, stitching 6, repair 35, detailed placement 11,
+report with global route 50. The flow through global placement and its checks (make ci-flow) took 15
+minutes from a changed RTL.

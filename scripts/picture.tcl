@@ -1,0 +1,17 @@
+read_db $::env(PLACED_DB)
+
+# cell outlines and the register files' M4, wires and straps hidden
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M4" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+
+# cells are too small to draw at this scale, so their density is shown instead
+gui::set_heatmap Placement GridX 2
+gui::set_heatmap Placement GridY 2
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 720 $::env(PICTURE)
+exit

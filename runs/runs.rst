@@ -16,6 +16,7 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 04    reworked            detailed placement  -34.4     -0.047    10.6       0         n/a    10,227.0    54.2%
 05    as 04               detailed placement  -21.4     -1.18     12.0       0         n/a    10,217.3    54.2%
 06    24 miss entries     detailed placement  -16.6     -0.46     13.4       0         n/a    9,636.7     52.0%
+07    sizing, 24/32/48    detailed placement  -6.3      -0.020    11.1       0         n/a    9,640.5     52.0%
 ====  ==================  ==================  ========  ========  =========  ========  =====  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps

@@ -1,0 +1,81 @@
+# Paihia-WMU
+
+Paihia-WMU is the partial-write merge unit of one L2 slice of a data-center GPU. It takes L1 write-backs from the
+crossbar as masked 32-byte sector writes, one per cycle, collects partial sectors in a line buffer of 64 lines, completes
+them with SEC-DED corrected fill data from DRAM or read data from the L2 bank, regenerates the (72,64) Hsiao check bits
+and writes the merged sectors to the slice's 288-bit data-bank port. Complete sectors skip the fill. The block is
+implemented flat as the level `wmu` in ASAP7 at 1.125 GHz (888.9 ps at SS, 0.63 V, 100 C), with 18 `fakeregfile_64x64`
+register files. Stepping B0 (`wmu_b0`) is a hold and transition ECO on the routed A0 database.
+
+![Placed wmu, run 06: placement density with the two rows of register files](runs/placement.png)
+
+The design is not signed off. It is placed on its first floorplan; clock tree, routing, GDS and the sign-off runs are
+still to come.
+
+## Targets and results
+
+Figures come from the run named, on the commit that the run record gives. Slack at placement is at SS with ideal
+clocks, 5% OCV and 27 ps of setup uncertainty, before timing repair. Figures that rest on the register files'
+typical-only view are estimates.
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Core clock at SS | 888.9 ps, slack >= 0 | WNS -16.6 ps, TNS -0.46 ns at placement | runs 06 | open: no tree or routing yet |
+| Scan shift | 10 ns in mode `shift` | constraints pass `signoff --early` | run 06 | open: not timed on a layout |
+| Uncertainty | setup 27 ps, hold 5 ps | in both SDCs, `signoff --early` sdc passes | run 06 | met in the SDC |
+| Max transition | 90 ps | 1 pin over by 0.16 ps at placement | run 06 | open |
+| Port budgets | xbar 480/445, fill 355/400, l2 320/355 ps | in the SDC through `at_mean_arrival`, `--early` passes | run 06 | open: not timed after the tree |
+| Clock tree | 350 ps insertion, 80 ps skew | not built | | open |
+| Hold buffers | under 10% of cell area | not inserted | | open |
+| SLVT share | at most 25% of cells | 3.9% placed | run 06 | met at placement |
+| Outline | 1.5:1, 54% utilization | 204.12 x 136.08 um die, 52.0% at placement | run 06 | open: fixed at RTL freeze from the routed area |
+| Pin edges, layers | xbar west, l2 north, fill east, clock south-west; signals M2 to M7, grid M8 and M9 | `make check-floorplan` passes | run 06 | met at placement |
+| Static IR drop | 2% per rail | hand estimate in the specification | | open: no sign-off run |
+| Throughput | 1,000 sectors in and out per 1,000 cycles | 1000 and 1000 | bench `workload` | met (RTL) |
+| Fill to L2 | at most 7 cycles | 4 cycles | bench `workload` | met (RTL) |
+| Size | about 50,000 cells and 18 macros | 59,596 synthesized, 67,074 placed, 18 macros | runs 06, 07 | 34% over the estimate; MISS_ENTRIES at its floor of 24 |
+
+## Status
+
+Closed: the specification, interface and review table in `doc/`; the Murphi models of the messages and the pipeline;
+the full-size RTL of every unit; the reference model and the testbench, whose eleven runs pass on the RTL; the
+constraints of both modes; and the flow through detailed placement on the designed floorplan with its own checks.
+
+Open: everything after placement (scan shift simulation on the final netlist, clock tree, hold and setup repair,
+routing, GDS, the whole `signoff run`), RTL freeze and the outline derived from the routed area, the B0 ECO, and the
+hand-off views. `signoff/pending` lists every sign-off check that has not passed, with its figure or reason.
+
+## Tools
+
+`signoff` (the installed sign-off command) is required: it judges the bench, mutants, constraints and, later, the
+layout. The flow uses OpenROAD-flow-scripts through synthesis (in `$FLOW_HOME`) and OpenROAD, Yosys with `read_slang`,
+Verilator and Icarus Verilog as installed. `make model` needs rumur (Debian package `rumur`).
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: lock, design, bench and mutants by `signoff`, the four-state reset simulation, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make place` | synthesis, floorplan, macros, pins, taps, grid, scan replacement, global placement, chain stitching, repair, detailed placement and the timing report, in `build/flow` |
+| `make check-floorplan` | the floorplan and scan target check on the placed database |
+| `make model` | both Murphi models (outside CI) |
+| `make bench` | the testbench through `signoff` |
+| `make picture` | the layout picture |
+
+Each flow stage writes its own database and is redone only when the content of its inputs changes. `build/` may be a
+link to a cache folder.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `macros/` | the simulation model of `fakeregfile_64x64` with the pins of its LEF |
+| `model/`, `tb/` | the reference model and the testbench |
+| `formal/` | the Murphi models and their script |
+| `tests/cases/` | directed cases from the protocol models |
+| `constraints/` | the SDC of each mode |
+| `flow/`, `scripts/` | synthesis settings, the flow's own stages and the project's own checks |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface and design review |
+| `runs/` | the run table and a record of each run that decided something |

@@ -7,8 +7,9 @@ each with a failing case. The plan was corrected for every finding, and the spec
 design. A later change to the architecture is reviewed in the same way.
 
 Each serious finding is covered by a testbench run (``+test=NAME``), a Murphi model run by ``make model``, or a flow
-run. None of the covers has run yet, and every cover below is planned. Where the run itself does not exist yet, the row
-says so.
+run. The eleven bench runs pass on the RTL through ``signoff run --only bench``, both Murphi models pass, and the
+four-state reset simulation passes. The flow runs after placement have not run yet, and each row that rests on one says
+so.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,8 @@ says so.
      - serious
      - W1 compares and updates the directory in one stage. A hit in the directory or in a live miss entry blocks the
        direct path.
-     - ``back_to_back``, ``wmu_messages.m`` and ``wmu_pipeline.m``. Planned. The pipeline model is still missing.
+     - ``back_to_back``, ``wmu_messages.m`` and ``wmu_pipeline.m``. The models follow the rules of the RTL and pass
+       (3,417,593 and 3,972,753 states, 119 s and 79 s). ``back_to_back`` passes.
    * - R2
      - Write N sets its valid bits by a read-modify-write at the edge where write N+1 reads the same word, so N+1 reads
        an unknown word and completeness or N's bytes are lost.
@@ -33,29 +35,29 @@ says so.
      - Valid bits are set through the bit mask with no read. The first write to an empty sector writes the whole field.
        Completeness is judged at drain or by a full-mask write.
      - ``back_to_back`` (sectors completed by consecutive writes), with the macro model returning an unknown word on a
-       same-word read and write. Planned.
+       same-word read and write. Passes.
    * - R3
      - A write landing at the edge of F1's read makes the read word unknown, and one reaching F3 is folded after the beat
        has entered the encoder.
      - serious
      - Merge window from ``e1`` to ``e3``. A write meeting a read of its word waits one cycle. Every write landing in
        the window is folded at its landing edge.
-     - ``merge`` (write offsets from before F1 to after F4) and ``wmu_pipeline.m``. Planned. The pipeline model is
-       still missing.
+     - ``merge`` (write offsets from before F1 to after F4) and ``wmu_pipeline.m``. The model follows the rules of the
+       RTL and passes (3,972,753 states in 79 s). ``merge`` passes.
    * - R4
      - A write's valid read in W2 and a beat's read in F1 need the single read port of one valid macro in one cycle,
        so neither the throughput nor the 7-cycle bound holds.
      - serious
      - F1 owns the read ports. Writes need no read. Drain and complete reads use cycles that F1 leaves free.
      - ``workload`` (ingress and egress figures) and ``back_to_back`` (fills with partial writes to sectors 0 and 1).
-       Planned.
+       Passes.
    * - R5
      - Both return ports stream four beats each, and round robin behind the skid buffers delays the fourth beat to 9
        cycles. A stream of direct sectors can also hold a beat at the encoder.
      - serious
      - At most one return ready is high per cycle, chosen a cycle ahead. The fill pipeline goes first at F4 and F5. The
        bound's only condition is a free bank.
-     - ``ports`` (both ports and direct writes streaming), goal ``bench_fill_to_l2_max_cycles`` at most 7. Planned.
+     - ``ports`` (both ports and direct writes streaming), goal ``bench_fill_to_l2_max_cycles`` at most 7. Passes.
    * - R6
      - Reset in mid-traffic with readies and ``fill_req_valid`` still high at the reset edge, so transfers are accepted
        and then cleared. A beat requested before the reset returns into a reused entry.
@@ -63,30 +65,30 @@ says so.
      - Ready and valid outputs are held low during reset. The slice resets its return logic with the block. Beats for
        entries that are not live are dropped.
      - ``reset`` (each interface busy at reset, and an access in the first cycle after it) and the four-state reset
-       simulation. Planned. The four-state simulation is still missing.
+       simulation. Both pass.
    * - R7
      - Registers behind a closed clock gate never see the synchronous reset, so ECC enable stays 0 and stale lines hit.
      - serious
      - The synchronized reset is ORed into the enable of every gate whose registers have a reset value.
      - ``reset`` (configuration changed, reset, reset values checked by the first accesses) and the four-state reset
-       simulation. Planned. The four-state simulation is still missing.
+       simulation. Both pass.
    * - R8
      - ECC is turned off while a fill is outstanding. Its beat with a single-bit error is not corrected and is written
        with fresh check bits.
      - serious
-     - ECC enable is stored in each miss entry when it is allocated.
-     - ``ecc`` (ECC turned off with fills outstanding and single errors injected) and ``config``. Planned.
+     - ECC enable is stored in each miss entry at the edge where its fill request transfers.
+     - ``ecc`` (ECC turned off with fills outstanding and single errors injected) and ``config``. Passes.
    * - R9
      - A double error in a word that buffered bytes replace entirely still poisons the word.
      - serious
      - Only words with at least one byte from the beat are poisoned.
-     - ``ecc`` (double errors in fully and partly written words). Planned.
+     - ``ecc`` (double errors in fully and partly written words). Passes.
    * - R10
      - ``l2_bank_free`` and ``fill_req_ready`` registered at the pin. The block learns of a transfer a cycle late,
        repeats or skips a word, and delivers at most 500 sectors per 1,000 cycles.
      - serious
      - Both inputs drive the load enables of their output registers directly, with 518 ps and 483 ps of budget.
-     - ``workload`` (egress figure) and ``bank_toggle`` (both inputs toggling every cycle). Planned.
+     - ``workload`` (egress figure) and ``bank_toggle`` (both inputs toggling every cycle). Passes.
    * - R11
      - The outline sized from the RTL-freeze netlist. Scan flops, taps, hold buffers and the tree add about a third, so
        the routed layout reads 59 to 68% against 54%.
@@ -122,13 +124,13 @@ says so.
        it waits behind the stall.
      - minor
      - Values above 64 act as 64, and a full directory always drains its oldest line.
-     - ``config`` (watermark 0 and 127, timeout 65535, 65 lines). Planned.
+     - ``config`` (watermark 0 and 127, timeout 65535, 65 lines). Passes.
    * - R16
      - The 760 ps stage budget used a typical clock-to-output. At SS an LVT scan flop gives 73 ps, so about 700 ps
        remain.
      - minor
      - The budget is restated as 700 ps with LVT flops.
-     - Timing at SS after global placement in the CI flow. Planned.
+     - Timing at SS after global placement in the CI flow: -16.6 ps in the run named "Miss table of 24 entries".
    * - R17
      - A W2 write and an F1 read of one sector meet at one edge with no retry stated.
      - serious, as R3

@@ -1,7 +1,7 @@
 Paihia-WMU interface
 ====================
 
-The block is the module ``wmu`` with one parameter, MISS_ENTRIES (32, legal 24 to 48). Every port is synchronous to
+The block is the module ``wmu`` with one parameter, MISS_ENTRIES (24, legal 24 to 48). Every port is synchronous to
 ``clk`` except ``rst_n``. In func mode ``clk`` carries ``core_clk`` (888.9 ps) and in shift mode ``scan_clk`` (10 ns).
 
 Addresses and data
@@ -31,8 +31,9 @@ sender holds valid and its payload unchanged until the transfer.
      - The block sends from flops. ``fill_req_ready`` is not registered. It may change in every cycle and directly
        enables the load of the next request in the cycle of a transfer.
    * - ``fill_rsp_*``, ``l2_rd_*``
-     - The slice sends. Both readies come from flops, and at most one of them is high in any cycle. When both ports
-       have a beat waiting they are granted in turn, decided one cycle ahead.
+     - The slice sends. Both readies come from flops, and at most one of them is high in any cycle. A ready is given
+       only if the two skid buffers together will hold at most one beat after the edge. It goes to the port that
+       offers a beat, and the readies alternate when both ports offer one and when neither does.
    * - ``l2_wr_*``
      - The block sends from flops. ``l2_bank_free`` is not registered. It may change in every cycle and directly enables
        the load of the next word in the cycle of a transfer.
@@ -124,8 +125,10 @@ Clock, reset, test and status
      - 0
      - One-cycle pulse for each beat with at least one poisoned word.
 
-Only the number of status pulses is specified, not the cycle in which each comes. Pulses for successive beats can come
-in successive cycles. A dropped beat gives no pulse.
+``stat_ecc_corrected`` is high in the cycle that starts two edges after the beat is admitted to F1 (``e2``), and
+``stat_ecc_uncorrectable`` in the cycle that starts one edge after the merged sector enters the encoder register
+(``e4`` when the merge register is not held). Pulses for successive beats can come in successive cycles. A dropped
+beat gives no pulse.
 
 Crossbar requests
 ~~~~~~~~~~~~~~~~~
@@ -419,6 +422,24 @@ The block sustains one accepted sector write per cycle, with ``xbar_req_ready`` 
 direct path and ``l2_bank_free`` stays high. One sector then leaves on ``l2_wr`` per cycle. A write takes the direct
 path when all 32 mask bits are set and its line is neither buffered nor in a live miss entry.
 
+.. list-table:: Latencies without stalls, in edges from the transfer
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - ``l2_wr_valid`` or ``fill_req_valid`` from
+   * - Direct write, accepted at ``a``
+     - ``a+3`` (``l2_wr_valid``)
+   * - Fill beat, accepted at ``e0``
+     - ``e0+4`` (``l2_wr_valid``)
+   * - Partial write with watermark 0, accepted at ``a``
+     - ``a+9`` (``fill_req_valid``)
+   * - Complete sector, from the drain's classification edge
+     - 4 edges (``l2_wr_valid``)
+
+The partial write lands in the line buffer at ``a+3``, its line's byte-valid words are read at ``a+5`` and classified
+at ``a+6``, and the miss entry is allocated at ``a+7``. The block drains at most one line every 4 cycles.
+
 Configuration registers
 -----------------------
 
@@ -438,8 +459,8 @@ listed here are ignored.
      - ``data[0]``
      - 1
      - 1 checks and corrects return beats.
-     - Sampled into a miss entry when the entry is allocated. Every beat of that fill is checked, or not, by the stored
-       value.
+     - Sampled into a miss entry at the edge at which its fill request transfers. Every beat of that fill is checked,
+       or not, by the stored value.
    * - Merge timeout
      - ``data[31:16]``
      - 1024
@@ -493,63 +514,66 @@ normally.
 Requests that meet
 ------------------
 
-Stage names and edges (``a``, ``e0`` to ``e3``) are those of the specification's pipelines.
+Stage names and edges (``a``, ``e0`` to ``e4``, ``d``, ``r``) are those of the specification's pipelines.
 
 Two writes to one sector
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 They reach ``l2_wr`` in arrival order and the later bytes win, in one transfer or in
-several. A write sees the directory as left by the write before it, even in the next cycle. A partial write followed by
-a full-mask write, or the reverse, in either sector order, is therefore never reordered.
+several. A write sees the directory as left by the write before it, even in the next cycle, because W1 corrects the
+compare made on the skid head with the line that the write ahead took at the same edge. A partial write followed by a
+full-mask write, or the reverse, in either sector order, is therefore never reordered.
 
 A write and a merge in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outcome depends on the edge at which the write lands in the line buffer,
-counted from ``e1``, the edge at which the merge's line-buffer read is captured. With no other traffic, a write accepted
-at edge ``a`` lands at ``a+2``, and a beat accepted at ``e0`` is read at ``e1 = e0+1``.
+The outcome depends on where the write is when the merge's line-buffer read is captured at ``e1``. The sector is
+EMPTY from ``e1``. With no other traffic, a write accepted at edge ``a`` lands at ``a+3``, and a beat accepted at ``e0``
+is read at ``e1 = e0+1``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 70
 
-   * - Landing edge
+   * - Write
      - Outcome
-   * - ``e0`` or earlier
+   * - Lands at ``e0`` or earlier
      - The write is in the line buffer when it is read, and is in the merged sector.
-   * - ``e1``
-     - The write meets the read of its word and waits one cycle, and ingress stalls for that cycle. It lands at ``e2``
-       and is in the merged sector. A write to the other sector of the pair waits the same way but is not merged.
-   * - ``e2``
-     - Laid over the merge result as it enters the merge register. It is in the merged sector.
-   * - ``e3``
-     - Laid over the merge register as it enters the encoder register. It is in the merged sector.
-   * - ``e4`` or later
+   * - Would land at ``e1``
+     - The write meets the read of its word, waits in W2 and joins at F2. It is in the merged sector. A write to the
+       other sector of the pair waits the same way, lands at ``e2`` and is not merged.
+   * - In W2 during F2 or while F3 holds the sector
+     - Joins the merge without writing the line buffer. It is in the merged sector.
+   * - Reaches W2 after the merge register has passed the sector on
      - A new partial write. It reaches ``l2_wr`` in a later transfer of the sector, after the merged one.
 
-The same outcomes hold for the read of a complete sector, counted from the edge that captures its read.
+A write that leaves W1 after ``e1`` finds the sector EMPTY, whether it joins or lands. The same outcomes
+hold for the read of a complete sector, counted from its read edge ``r``.
 
 Both return ports in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Only one ready is high in a cycle, and only one beat is accepted. When both ports
-keep a beat waiting, the readies alternate. The order of beats from the two ports is free, and the slice may return the
-sectors of one fill on different ports.
+keep a beat waiting, the readies alternate, as long as the two skid buffers together will hold at most one beat after
+the edge. F1 takes the beat that arrived first. The order of beats from the two ports is free, and the slice may return
+the sectors of one fill on different ports.
 
 A fill beat and a drain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The fill beat goes first. A drain or complete-sector read waits for a cycle in which no
-beat reads the line buffer, and direct, drain and complete sectors wait at the encoder and the write buffer while fill
-sectors pass. The 7-cycle bound holds for every beat.
+The fill beat goes first. A drain reads the byte-valid words only in a cycle in which no beat
+is in F1, and a complete-sector read takes F1 only when no beat waits at either port. A direct write waits in W1 while
+the merge register holds a sector and while the fill pipeline needs the free slots. The 7-cycle bound holds for every
+beat.
 
 A configuration packet and traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The packet stays in order with the writes and takes one request slot. A fill
-whose ``fill_req_valid`` rose before the packet was accepted uses the old ECC enable. A fill whose miss entry is
-allocated after the packet leaves W1 uses the new one. For fills in between either value is correct, and a testbench
-must accept both. Timeout and watermark changes are visible only in timing.
+whose request transferred before the packet was accepted uses the old ECC enable. A fill whose request transfers after
+the packet has left W1 uses the new one. The packet leaves W1 at ``a+2`` without stalls, but it can wait behind held
+writes, so for a request that transfers in between either value is correct, and a testbench must accept both. Timeout
+and watermark changes are visible only in timing.
 
 Reset and traffic
 ~~~~~~~~~~~~~~~~~
@@ -562,8 +586,9 @@ request accepted before it.
 A beat for an entry that is not live, or a sector not wanted
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The beat is accepted without stalling the port, and
-dropped with no write and no pulse. This includes a second beat for a sector already merged.
+The beat is accepted like any other, takes F1 for one cycle,
+and is dropped there with no read, no write and no pulse. This includes a second beat for a sector already merged.
+A dropped beat in F1 delays a drain read by a cycle, and can hold a write in W2 for a cycle.
 
 ``l2_bank_free`` toggling
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,5 +607,6 @@ Full directory or miss table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write that needs a new line while all 64 are allocated waits in W1, and
-``xbar_req_ready`` falls once the skid buffer is full. The oldest line is drained. A drain that needs a miss entry waits
-until an entry retires. Both resolve because the slice returns every requested sector.
+``xbar_req_ready`` falls once the skid buffer is full. The line at the front of the age queue is drained. A drain waits
+for a free miss entry, even for a line whose sectors are all complete, and waits while its line has a live entry. Both
+resolve because the slice returns every requested sector.

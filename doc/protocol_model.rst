@@ -1,9 +1,8 @@
-The ordering rules are checked in two Murphi models with rumur before the directory, miss table and merge RTL
-are written. The message model checks the protocol between the directory, the miss table, the slice and the
-write buffer with every unit step atomic. The pipeline model checks one line cycle by cycle, with the stalls and
-bypasses of the micro-architecture. ``formal/run.sh`` generates each verifier, compiles it with
-``gcc -O2 -mcx16``, runs it with four threads and a limit of five minutes, and fails on any violation, deadlock,
-tool error or time-out. Outputs go to ``build/model``.
+The ordering rules are checked in two Murphi models with rumur. Both follow the rules of the RTL. The message model
+checks the protocol between the directory, the miss table, the slice and the write buffer with every unit step
+atomic. The pipeline model checks one line cycle by cycle, with the stalls, holds and folds of the RTL.
+``formal/run.sh`` generates each verifier, compiles it with ``gcc -O2 -mcx16``, runs it with four threads and a limit
+of five minutes, and fails on any violation, deadlock, tool error or time-out. Outputs go to ``build/model``.
 
 Bytes are modelled by value. A byte holds the number of the write that last wrote it (0 for the bank's reset
 contents), and macro contents that no write has set hold a separate unknown value. Every bank write of a sector
@@ -19,7 +18,13 @@ complete path, the fill request register, the slice, both return ports with thei
 fill path from F1 to the encoder, and the encoder, write buffer and ``l2_wr`` register as one in-order queue of
 four. The slice returns each requested sector once, on either port, in any order, with the bank contents at the
 request's transfer. A beat for an entry that is not live, or for a sector that is not wanted or already merged,
-is dropped. Any other message that the receiving state does not expect is an error.
+is dropped, and the sector is closed when its beat is taken into the fill path. Any other message that the
+receiving state does not expect is an error.
+
+The drain follows the RTL in two points. It waits until every complete sector of the line drained before it has
+been read, and it takes a free miss entry even when the line has no partial sector. The fill request makes no
+rule 2 compare, so rule 2 rests on the drain alone, which skips a line with a live entry. Its rule 3 compare covers
+the queue and the complete sectors of the line that have not been read.
 
 .. list-table:: Message model
    :header-rows: 1
@@ -33,35 +38,48 @@ is dropped. Any other message that the receiving state does not expect is an err
    * - Writes, queue slots, skid entries per port
      - 4, 4, 2
    * - States, time
-     - 3,968,349 states in 155 s (liveness included)
+     - 3,417,593 states in 119 s (liveness included)
 
-A variant with one directory line, which exercises the W1 stall on a full directory, gives 683,189 states in
-21 s without error. The model leaves out ECC, configuration packets, reset, the zero mask and all timing. The
-drain policy is replaced by a drain of any drainable line at any time, which includes oldest first.
+The model leaves out ECC, configuration packets, reset, the zero mask and all timing. The drain policy is replaced
+by a drain of any drainable line at any time, which includes oldest first, and any live unrequested entry may
+issue its request, which includes the lowest-numbered one.
 
-The invariants are data and order as above, at most one live miss entry per line (rule 2), no queued write for
-a sector whose fill has been requested and not merged (rule 3), agreement of the directory's WANTED sectors with
-the live entries, and a drained bank that holds every write. Deadlock is checked by rumur, and the liveness
-property requires that every state can reach the state in which all writes have been taken and drained.
+The invariants are data and order as above, at most one live miss entry per line (rule 2), no queued write for a
+sector whose fill has been requested and not merged (rule 3), agreement of the directory's WANTED sectors with the
+live entries, and a drained bank that holds every write. Deadlock is checked by rumur, and the liveness property
+requires that every state can reach the state in which all writes have been taken and drained.
 
-Removing the rule 3 compare from the fill request gives a trace of four steps: a full write to A.0 queued for
-the bank, a partial write to A.0, the drain, and a fill request that would read the bank without the first
-write. Letting the drain ignore live entries gives two live entries for one line in ten steps. Removing the
-live-entry compare from the direct-path decision gives no failure at this level. A line stays in the
-directory until its last merged sector has entered the in-order queue, so a direct write can only follow it.
-The compare is kept, because the pipeline does not give that order for free.
+Removing the rule 3 compare from the fill request gives a trace of four steps: a full write to A.0 queued for the
+bank, a partial write to A.0, the drain, and a fill request that would read the bank without the first write. Letting
+the drain ignore live entries gives two live entries for one line in eight steps, because no other compare stands in
+the way. Removing the live-entry compare from the direct-path decision gives no failure at this level (3,359,437
+states), because a line stays in the directory until its last merged sector has entered the queue. The compare is
+kept, because the pipeline does not give that order for free. A variant with one directory line, which exercises the
+W1 stall on a full directory, gives 592,857 states without error.
 
 Pipeline model
 ~~~~~~~~~~~~~~
 
-``formal/wmu_pipeline.m`` models line A cycle by cycle. One rule is one clock edge, and every decision reads
-the registers as they were before it. It contains W1, the W2 macro input register with the collision stall,
-the data and byte-valid macros (unknown contents at power-up, unknown read data on a read and write of one
-word at one edge), the directory states, the drain (valid read at edge d, classification at d+1), the complete
-path register, the miss entry, the fill request register, the slice, F1 to F3 with the fold at e2 and e3, the
-encoder, the two-entry write buffer and the ``l2_wr`` register. Full writes to another line take the direct path
-and only compete for the encoder. Inputs (write offered, beat, ``l2_bank_free``, ``fill_req_ready``, drain start)
-are free in every cycle.
+``formal/wmu_pipeline.m`` models line A cycle by cycle. One rule is one clock edge, and every decision reads the
+registers as they were before it. Inputs (write offered, beat, ``l2_bank_free``, ``fill_req_ready``, drain start)
+are free in every cycle. Full-mask writes to another line take the direct path and only compete for the encoder and
+the egress. The model contains the following RTL logic:
+
+* the skid head with its compare against the directory and the miss entry one cycle ahead of W1, the forwarding
+  compare in W1, allocation by a write that stays in W1, and the rule that keeps a line that the skid head hits,
+* W2 and its holds: a beat read of the sector pair, a complete read of the sector, and the drain read and
+  classification edges of the line,
+* the data and byte-valid macros, with unknown contents at power-up and an unknown word on a read and write of one
+  word at one edge,
+* the sector states, age-queue membership (the line stays queued while a write waits in W2 at the classification
+  edge, and a write to a dequeued line queues it again), the line release conditions and the registered free line,
+* the drain sequence (start, two cycles in DRAIN_LOOK, valid read at ``d``, classification at ``d+1`` from the
+  states captured at ``d``), the registered entry compares, the registered entry allocation and the complete job,
+* the miss entry with its wanted, merged and pending bits, the fill request candidate and output registers with
+  the rule 3 compare, and the slice,
+* the return skid buffer with the ready reservation, the F1 slot (beats first, then complete reads) with the slot
+  reservation, F2 and F3 with their folds (F3 also while held), the encoder register, the two-entry write buffer
+  with its bypass and the ``l2_wr`` register.
 
 .. list-table:: Pipeline model
    :header-rows: 1
@@ -71,60 +89,87 @@ are free in every cycle.
    * - Sectors (one byte-valid macro pair), bytes per sector
      - 2, 2
    * - Writes to line A, writes to another line
-     - 4, 1
-   * - Miss entries, write buffer, egress slots
-     - 1, 2, 4
+     - 3, 3
+   * - Directory lines, miss entries, return skid entries
+     - 1, 1, 2
+   * - Write buffer, slots from F3 to ``l2_wr``
+     - 2, 5
    * - States, time
-     - 4,105,572 states in 79 s
+     - 3,972,753 states in 79 s
 
-The two return ports are folded into one, which is what the one-ready grant gives the fill path, and W0 and the
-skid buffers are left out. One miss entry is enough because a line has at most one live entry. The model leaves
-out ECC, configuration, timeout and watermark, a full directory and the sharing of macros between lines.
-The liveness property was dropped here because its proof did not finish within the limit at this size, so only
-rumur's deadlock check applies.
+Three writes to another line are needed to fill the four slots after F3 and hold a merge in F3, because the rule 3
+compare keeps every write to line A out of the egress while its fill is requested. A run with four writes to line A
+and one to another line, which reaches no held merge register, gives 11,462,433 states in 222 s without error and is
+not part of ``formal/run.sh``.
+
+The two return ports are folded into one skid buffer with one ready, which admits every order of beats that the
+grant allows. One miss entry and one directory line are enough for one line address, because a line has at most one
+live entry. The model leaves out ECC and the status pulses, configuration, timeout and watermark, reset, a second
+line in the directory (tags, sharing of a line index, blocking at the queue front), dropped beats and the zero mask.
+The liveness property is not checked at this size, so only rumur's deadlock check applies.
 
 Besides data, order and rule 3, the model checks that a beat accepted with the bank free afterwards reaches
-``l2_wr_valid`` within 7 edges (the worst case reached is 5), that the egress never holds more sectors than it
-has slots, that the merge register always finds the encoder free, and that no write lands on a freed line or
-on a sector the directory holds EMPTY.
+``l2_wr_valid`` within 7 edges, that the merge register is never overwritten while it is held and never meets a
+direct write at the encoder, that the directory's WANTED and COMPLETE_PENDING sectors agree with the miss entry,
+the pending allocation and the complete job, that a beat reads only a WANTED sector and a complete read only a
+COMPLETE_PENDING one, that a line is allocated only with every sector EMPTY, and that no write lands on a freed line.
 
-.. list-table:: Broken copies
+.. list-table:: Broken copies of the pipeline model
    :header-rows: 1
+   :widths: 30 70
 
    * - Removed
      - Result
-   * - Collision stall
-     - A drain reads the valid word at the edge a write lands, gets unknown bits, sends both sectors as complete
-       with stale bytes (11 edges)
-   * - Directory update in W1 (moved to W2, R1)
-     - A full write behind a partial one misses the directory and goes direct, and the later drain writes the
-       older bytes over it (13 edges)
-   * - Fold in the merge window
-     - A write landing at e3 is missing from the merge and lands on a closed sector (12 edges)
-   * - Fill path first at the encoder
-     - A direct write takes the encoder when the merge register needs it, and the fill path has no stall
-       (12 edges)
+   * - Line kept at the queue front while a write waits
+     - Deadlock in 12 edges. A first write to A.1 enters W2 at the drain's read edge and waits through the
+       classification. The line leaves the queue, the write lands after it, and A.1 is never drained.
+   * - Forwarding compare in W1
+     - A full write right behind the partial write that allocates the line misses in the skid-head compare and
+       goes direct, and the drain later writes the older bytes over it (13 edges).
+   * - W2 hold for a beat read
+     - A write lands at the edge that captures the beat's read, and the merged sector carries unknown bytes
+       (17 edges).
+   * - Fold at F2
+     - A write in W2 during F2 lands behind the closed sector while the next write joins F3, so the merged sector
+       holds write 3 without write 2 (17 edges).
+   * - Fold at F3
+     - No failure (3,995,493 states). The write lands instead and is drained again as a new partial write. Valid
+       bits left from before the close belong to bytes that the merge has already written.
+   * - W2 hold at the classification edge
+     - No failure (4,049,481 states). The classification reads only the states and valid words captured at ``d``.
+   * - Complete job, F2 and F3 in the rule 3 compare
+     - No failure (4,093,817 states). A complete sector in flight is never a sector that the same line's fill
+       wants, so the line-wide compare is stricter than the data needs.
+   * - F2 in the F1 slot reservation
+     - No failure, with the same 3,972,753 states, so the F2 term never decides at this size.
 
-Each counterexample is a testbench case in ``tests/cases``.
+The first four counterexamples are covered by the testbench cases ``drain_keeps_line_for_held_write``,
+``r1_back_to_back``, ``r3_fold_in_window`` and ``merge_close_first_write_behind`` in ``tests/cases``.
 
-Two violations were found in the micro-architecture as first written, and the rules below remove them. First,
-a drain that starts while a first write to the line waits in W2 (held there by the drain's own read) reads a
-valid field that the write is about to replace, and sends a partial sector as complete with stale bytes. A drain
-therefore does not read a line's valid words while W1 or W2 holds a write that found its sector EMPTY. Second, a
-write that passes W1 while its sector is WANTED or COMPLETE_PENDING and lands after the sector's read closes it
-was lost, because the line could be freed at the close. Reopening the sector when the write lands does not
-repair it, because the write behind it still finds the sector EMPTY in W1 and clears the valid bits of the first.
-The sector is therefore reopened at the close edge itself: when the merge register passes to the encoder (e3),
-or when a complete read is captured, the sector becomes BUFFERED instead of EMPTY if W2 holds a write to it that
-does not land and fold at that edge, or if W1 passes a write to it to W2 at that edge.
+Decisions
+~~~~~~~~~
 
-The following decisions were also made for the model, and the RTL must follow them:
+The first models were written from the micro-architecture as first decided and found two violations in it. First,
+a drain that started while a first write to the line waited in W2, held there by the drain's own read, read a
+valid field that the write was about to replace and sent a partial sector as complete with stale bytes. Second, a
+write that passed W1 while its sector was WANTED or COMPLETE_PENDING and landed after the merge had closed the
+sector (at ``e3``) was lost, because the line could be freed at the close.
 
-* The merge closes the sector at e3. Writes landing at e2 or e3 fold, and later ones are new partial writes.
-* The complete path does not fold. Writes landing after its read are new partial writes under the rule above.
-* The return ready is high only if the encoder, write buffer and ``l2_wr`` register can take every beat in F0
-  to F3 plus one more. Complete and direct sectors enter the encoder only if that room is left, so the fill path
-  never stalls and the merge window stays at fixed edges.
-* The rule 3 compare also covers the complete-path register ahead of the encoder.
-* The drain classifies at d+1 the sectors that the directory holds BUFFERED at that edge.
-* A write held in W1 makes its directory update at the edge at which it leaves W1.
+The RTL removes both by its own rules, which the models now follow:
+
+* The drain captures the line's sector states at the read edge ``d`` and classifies only the sectors that were
+  BUFFERED there, from the byte-valid words read at ``d``. Writes to the drain line wait in W2 through ``d`` and
+  ``d+1``, and a write still waiting at ``d+1`` keeps the line at the queue front, so the line is drained again
+  after the write lands. This removes the first violation.
+* A sector closes at the edge that captures its F1 read (``e1`` for a beat, ``r`` for a complete read). A write in
+  W2 while F2 or F3 holds its sector joins that sector there, also while F3 is held, and does not write the macros.
+  A write that left W1 at or before the close edge therefore either landed before it or joins the merge, and a
+  write that leaves W1 after it finds the sector EMPTY and is a first write. A line is not released while W1, W2, F2 or F3 names it. The second
+  violation cannot occur.
+* The complete path reads the data in a free F1 slot and follows F2 and F3 with the same folds.
+* A beat enters F1 only if at most four of the five slots from F3 to the ``l2_wr`` register are taken, counting
+  F2, and the return ready is given only if both skid buffers together will hold at most one beat after the edge.
+  F3 holds while the encoder register cannot move. A direct write waits while F3 holds an item, while the encoder
+  register cannot move, or while the same reservation, counting F1, fails.
+* The rule 3 compare covers the complete job, F2, F3, the encoder register, both write-buffer entries and the
+  ``l2_wr`` register, by line address.

@@ -28,10 +28,10 @@ Structure
      - Top level, wiring only
      -
    * - ``wmu_ingress``
-     - Skid buffer, opcode decode, configuration registers
+     - Skid buffer, W1 register, opcode decode, configuration registers
      - 2 x 326 bits
    * - ``wmu_line_dir``
-     - 64-line directory: tag compare, allocation, sector state, age, drain choice
+     - 64-line directory: tag compare, allocation, sector state, age queue, drain
      - 64 x about 50 flops
    * - ``wmu_line_buffer``
      - 16 data and 2 byte-valid macros, their input registers and read multiplexers
@@ -52,7 +52,10 @@ Structure
      - Wrappers for the macro, the ICG cell and the reset synchronizer
      -
 
-MISS_ENTRIES is 32 and may be set from 24 to 48 after trial synthesis. It changes only the number of outstanding fills.
+MISS_ENTRIES may be set from 24 to 48 and changes only the number of outstanding fills. It is set to 24, the setting
+nearest the planned 50,000 placed cells: at 24, 32 and 48 entries placement gave 67,056, 71,898 and 79,613 cells
+without taps (run record "Miss-table size from placed counts"). Each entry costs about 780 placed cells, so no setting
+in the range reaches the estimate, and the excess is mostly buffering on the wide buses.
 The plan's estimate is about 11,000 flops and 50,000 placed cells.
 
 Interfaces
@@ -119,12 +122,14 @@ allocation time stamp and a state for each of its four sectors.
    * - COMPLETE_PENDING
      - Every byte is buffered and the sector's data read has not been issued.
 
-A miss entry holds the line address, the line index, the sectors wanted and merged, the ECC enable sampled when the
-entry was allocated, whether its fill request has been issued, and the merged sectors still between F3 and the
-``l2_wr`` transfer. An entry is live from allocation until the last of its merged sectors has transferred on
-``l2_wr``. A line stays allocated while any sector is BUFFERED, WANTED or COMPLETE_PENDING, while its miss entry has a
-sector still to merge, and until its last read sector has entered the encoder register. The last condition keeps a
-direct write to the line from overtaking a buffered one.
+A miss entry holds the line address, the line index, the sectors wanted and merged, the ECC enable sampled when its
+fill request transfers, whether that request has been issued, and the merged sectors that have not yet transferred on
+``l2_wr``. An entry is live from its allocation until the edge after the last of its merged sectors has transferred.
+
+A line is released when it is not in the age queue, every sector is EMPTY, and neither the skid head's compare, W1,
+W2, F2 nor F3 names it. The last sector read from a line has therefore entered the encoder register before the line
+is released, so a direct write to the line can only follow it. The fold compares of F2 and F3 use the line index,
+and holding the line also keeps them from matching a new line allocated at the same index.
 
 Write pipeline
 --------------
@@ -140,51 +145,91 @@ its value until the next edge.
      - Cycle
      - Contents
    * - W0
-     - from ``a``
-     - Pin register and two-entry skid buffer. ``xbar_req_ready`` is registered.
-   * - W1
      - ``a`` to ``a+1``
-     - Sector address compared with the 64 directory tags and with every live miss entry. The directory is updated in
-       the same stage (hit, or allocation of a free line). Direct-path decision. A configuration packet loads the
-       configuration registers at the edge ending W1.
-   * - W2
+     - Two-entry skid buffer, whose entries are the pin registers. ``xbar_req_ready`` is registered. The head's line
+       address is compared with the 64 directory tags and with every live miss entry, and the results are loaded
+       with the request into W1.
+   * - W1
      - ``a+1`` to ``a+2``
+     - Forwarding compare, sector state read, direct-path decision, directory update (hit, or allocation of a free
+       line) and age-queue entry. A configuration packet loads the configuration registers at ``a+2``.
+   * - W2
+     - ``a+2`` to ``a+3``
      - Macro input registers, placed in the macro channels. The four data macros of the sector and the byte-valid macro
-       of its sector pair are written at the edge ending W2, which is the write's landing edge.
+       of its sector pair are written at ``a+3``, the write's landing edge.
 
-The stages above assume an empty skid buffer and no stall. Because W1 compares and updates the directory in one cycle,
-the next write sees the new tag and sector state in its own W1. A write that must allocate while the directory is full
-stalls in W1. A write whose landing edge meets a read of the same macro word waits one cycle in W2, and ingress stalls
-for that cycle.
+The stages above assume an empty skid buffer and no stall. A write leaves W1 at the same edge as the write ahead of it
+leaves for W2, so the compare made a cycle early cannot see a line that the write ahead allocates at that edge. W1
+therefore compares its own line address with the line that the write ahead took into W2 at that edge and takes that
+line on a match. The sector state is read in W1 from the directory, and a write to the same sector landing at the
+same edge counts as having made the sector BUFFERED. A line that the skid head's compare hits is not released. A
+write that must allocate while the directory is full stalls in W1. A write that allocates a line and stays in W1,
+because W2 is held, keeps that line as a hit.
 
-Byte-valid bits are set through the macro's bit mask with no read. The first write to an EMPTY sector
-writes the sector's whole 32-bit valid field with its byte mask as the value. Later writes set only their own bits.
-Byte-valid words are never cleared. A sector is judged complete when its line is drained, from the valid bits read then,
-or at once by a write with all 32 mask bits set.
+A write waits in W2 while a read captures its macro word at its landing edge, and while its line is drained:
+
+* a beat in F1 whose miss entry is the one recorded for the write's line, for either sector of the pair, because the
+  pair shares the byte-valid macro,
+* a complete read of the same sector,
+* the drain's read and classification cycles for the line.
+
+W1 and the skid buffer stall behind it, and ``xbar_req_ready`` falls when the skid buffer fills. A dropped beat whose
+stale entry id matches holds the write for one cycle without need.
+
+Byte-valid bits are set through the macro's bit mask with no read. The first write to an EMPTY sector writes the
+sector's whole 32-bit valid field with its byte mask as the value. Later writes set only their own bits. Byte-valid
+words are never cleared. A write with all 32 mask bits set sets every valid bit, and there is no separate complete
+flag. A sector is judged complete only when its line is drained, from the valid bits read then.
 
 Direct, drain and complete paths
 --------------------------------
 
 **Direct path.** A write with all 32 mask bits set, to a line that is neither in the directory nor in a live miss entry,
-goes from W1 to the encoder register, the write buffer and ``l2_wr``. It has lower priority than the fill pipeline at
-the encoder and the write buffer, and waits in W1 while a fill sector takes them. With the bank free and no
-fill traffic the direct path carries one sector in and one out per cycle.
+goes from W1 to the encoder register at ``a+2`` and to the ``l2_wr`` register at ``a+3``, past the write buffer when
+that is empty. It has lower priority than the fill pipeline and waits in W1 while F3 holds an item, while the encoder
+register cannot move, or while the slot reservation of the fill pipeline, counting the item in F1, leaves no room.
+With the bank free and no fill traffic the direct path carries one sector in and one out per cycle.
 
-**Drain.** A line is drained when its age reaches the merge timeout, when the directory holds at least the drain
-watermark's number of lines (values above 64 act as 64), or when the directory is full. The oldest line that may be
-drained goes first. Age is counted from allocation, and a line that is written again after its fill re-enters at the
-tail. A line with a live miss entry is not drained again until that entry retires. The drain reads the line's two
-byte-valid words in a cycle that F1 leaves free.
+**Drain.** A line is drained when its age reaches the merge timeout, when the directory held at least the drain
+watermark's number of lines in the cycle before (values above 64 act as 64), or when the directory is full. Lines wait
+in an age queue in the order in which they entered it, and only the line at its front is drained. A line enters the
+queue at allocation, and again when a write to it loads W2 after the line has left the queue. Its age is counted from
+that edge with a 17-bit time stamp kept in the queue slot.
 
-**Complete sectors.** A sector with all 32 valid bits is complete. Its data read takes a cycle that F1 leaves free. The
-sector then follows the fill pipeline from F2 on, as a sector whose bytes are all buffered, and is written without a
-fill. A write with all 32 mask bits set to a BUFFERED sector makes it COMPLETE_PENDING at once.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycle or edge
+     - Drain step
+   * - start
+     - The front line is due. Its index and tag are loaded into the drain registers.
+   * - DRAIN_LOOK
+     - At least two cycles, because the miss-table compares are registered. The valid words are read in the second
+       cycle or later, once no live miss entry has the line address (rule 2), a miss entry is free, every complete
+       sector of the previous drain has been read, and no beat is in F1.
+   * - ``d``
+     - Both byte-valid words of the line and its four sector states are captured.
+   * - ``d+1``
+     - Classification. A sector that was BUFFERED at ``d`` becomes COMPLETE_PENDING if all 32 valid bits are set and
+       WANTED otherwise. The line leaves the queue. A miss entry is allocated at ``d+2`` for the WANTED sectors.
+
+A drain therefore takes four cycles, and the block drains at most one line every 4 cycles. Writes to the drain line
+wait in W2 through ``d`` and ``d+1``, so the states and valid bits used at ``d+1`` are exact. A write still waiting at
+``d+1`` keeps the line at the front of the queue, and the line is drained again after the write has landed.
+
+**Complete sectors.** The COMPLETE_PENDING sectors of the last drained line form the complete job. A complete read
+takes the F1 slot in a cycle in which no beat waits at either return port and the slot reservation allows it. It reads
+the sector's four data macros, and the sector becomes EMPTY at the read edge ``r``. The sector then follows F2 and F3
+as a sector whose bytes are all buffered, with the same folds as a merge, and is written without a fill. Without
+stalls ``l2_wr_valid`` rises 4 edges after the classification edge.
 
 **Fill request.** The partial sectors of a drained line share one miss entry and one fill request, with a bit set in
-``fill_req_sectors`` for each. The entry samples ECC enable when it is allocated. The request is issued only when no
-other live entry has the same line (rule 2) and no write to the line is between W1 and the ``l2_wr`` transfer (rule 3).
-The ``fill_req`` output register loads when it is empty or when ``fill_req_ready`` is high. A drain that needs a miss
-entry waits until one is free.
+``fill_req_sectors`` for each. The lowest-numbered live entry whose request has not been issued is loaded into a
+candidate register. It moves to the ``fill_req`` output register only while no item with its line address is in the
+complete job, F2, F3, the encoder register, either write-buffer entry or the ``l2_wr`` register (rule 3). Rule 2 holds
+because a line with a live entry is not drained. The ``fill_req`` register loads when it is empty or when
+``fill_req_ready`` is high, and the entry samples ECC enable at the edge at which the request transfers.
 
 Fill pipeline
 -------------
@@ -200,52 +245,65 @@ Edges are counted from the edge ``e0`` at which the beat is accepted on ``fill_r
      - Contents
    * - F0
      - loaded at ``e0``
-     - Port register of the granted return port, with a two-entry skid buffer behind each ready.
+     - Two-entry skid buffer of the port, whose entries are the pin registers. Syndromes of the head's four words, and
+       the miss entry looked up by the head's registered id.
    * - F1
      - ``e0`` to ``e1``
-     - Syndromes of the four words. Miss entry read by id. A beat for an entry that is not live, or for a sector that is
-       not wanted or already merged, is dropped here and issues no read. Otherwise the four data macros of the sector
-       and the valid macro of its pair are addressed with the line index, and capture the read at ``e1``.
+     - The cycle in which the head is admitted. A beat for an entry that is not live, or for a sector that is not
+       wanted or already merged, is dropped here and issues no read. Otherwise the four data macros of the sector and
+       the valid macro of its pair are addressed with the line index and capture the read at ``e1``, which closes the
+       sector.
    * - F2
      - ``e1`` to ``e2``
-     - Correction of the beat, overlay of every valid buffered byte, poison decision for each word. The merge register
-       loads at ``e2``.
+     - Correction of the beat, overlay of every valid buffered byte, fold of a write in W2. The merge register loads at
+       ``e2``.
    * - F3
      - ``e2`` to ``e3``
-     - Merge register. The encoder register loads at ``e3``.
+     - Merge register, fold of a write in W2, poison decision for each word. Held, and still folding, while the
+       encoder register cannot move. The encoder register loads at ``e3``.
    * - F4
      - ``e3`` to ``e4``
-     - Hsiao encoder for the four words. The write buffer loads at ``e4``.
+     - Encoder register and the Hsiao encoders for the four words.
    * - F5
-     - ``e4`` to ``e5``
-     - Write buffer, two entries in order.
+     - from ``e4``
+     - Write buffer, two entries in order, passed by when it is empty and the ``l2_wr`` register is free.
    * - F6
-     - from ``e5``
+     - from ``e4``
      - ``l2_wr`` register. ``l2_wr_valid`` is high until a cycle with ``l2_bank_free`` high.
 
-F1 owns the read ports of the macros it reads, and F4 and F5 take the fill pipeline first. Drains, complete sectors and
-direct writes wait for the fill pipeline. Without stalls ``l2_wr_valid`` rises at ``e5``. The bound is that a beat
-accepted at an edge reaches ``l2_wr_valid`` within 7 cycles whenever ``l2_bank_free`` is high, whatever the traffic on
-the other ports.
+The table assumes that the beat is admitted at once and the write buffer is passed, so ``l2_wr_valid`` rises at
+``e4``. F1 and F2 never stall. An item (a beat or a complete read) is admitted to F1 only if at most four of the five
+slots from F3 to the ``l2_wr`` register are taken, counting the item in F2, so every item admitted has a slot. F1
+takes the beat whose head arrived first, and a complete read only when no beat waits.
+
+The return readies are registered and at most one is high in a cycle. A ready is given only if both skid buffers
+together will hold at most one beat after the edge. It goes to the port that offers a beat, and the readies alternate
+when both ports offer one and when neither does.
 
 Merge window and merge loop
 ---------------------------
 
-A merge is in flight from ``e1``, the edge that captures F1's read, to ``e3``, the edge that passes the merge register
-to the encoder register. Because the macro returns an unknown word when it is read and written at the same address at
-one edge, a write whose landing edge is ``e1`` and whose macro word is read at ``e1`` waits one cycle in W2. This
-applies to a write to the merging sector, and also to a write to the other sector of the pair, whose valid bits share
-the macro word. A write to the merging sector that lands inside the window is laid over the merge at its landing edge:
+A merge is in flight from ``e1``, the edge that captures F1's read, until the merge register passes the sector to the
+encoder register (``e3``, or later while F3 is held). The directory makes the sector EMPTY at ``e1``. A write to the
+sector that is in W2 in any cycle of that span joins the merge instead of writing the macros:
 
-* landing at ``e2``, it is laid over the F2 overlay result as that enters the merge register,
-* landing at ``e3``, it is laid over the merge register as that enters the encoder register.
+* in W2 during F2, its bytes are laid over the F2 result as that enters the merge register,
+* in W2 while F3 holds the sector, its bytes are laid over the merge register as that enters the encoder register,
+  or as it loads again while held.
 
-Every such write therefore reaches the merge in the next cycle (rule 5). The loop is a 35-bit sector compare and a byte
-multiplexer, and it closes in one cycle. Check bits are regenerated only after it, in F4. A write that lands after
-``e3`` is a new partial write. Its sector becomes BUFFERED again, and it reaches ``l2_wr`` after the merged sector.
+The loop is a compare of line index and sector and a byte multiplexer in each of the two stages, and it closes in one
+cycle. Check bits are regenerated only after it, in F4, and a word is poisoned only if a byte of the beat survives
+every fold.
 
-The read of a complete sector has the same window, counted from the edge that captures its data read, because the
-sector follows the same F2 and F3 registers.
+Because the macro returns an unknown word when it is read and written at the same address at one edge, a write to
+the sector whose landing edge would be ``e1`` waits in W2 and joins at F2. A write to the other sector of the pair waits
+the same way, because the pair shares the valid macro, and lands at ``e2``. A write that left W1 at ``e1`` or earlier found
+the sector WANTED, and it either landed before ``e1`` and was read, or joins the merge. A write that leaves W1 after
+``e1`` finds the sector EMPTY and is a first write. It joins the merge if it reaches W2 while F2 or F3 holds the
+sector, and otherwise lands as a new partial write. The sector is then BUFFERED again and reaches ``l2_wr`` after the
+merged sector.
+
+The read of a complete sector has the same window and the same folds, counted from its read edge ``r``.
 
 Ordering rules
 --------------
@@ -261,6 +319,20 @@ These rules are the block's protocol.
 5. A write to a sector whose merge is in flight joins that merge in the next cycle.
 6. No port accepts a transfer while the logic behind it is in reset.
 
+Limits
+------
+
+The following limits of the design affect only timing. None of them breaks an ordering rule.
+
+* Only the front line of the age queue is drained. A front line with a live miss entry blocks the drain of every line
+  behind it until that entry retires.
+* Only the lowest-numbered unrequested miss entry is a fill request candidate. While the rule 3 compare blocks it, no
+  other entry issues its request.
+* A drain waits for a free miss entry even when every sector of its line is complete.
+* Ages are computed modulo 131,072. A line that stays queued longer than 131,072 cycles reads as young after the time
+  stamp wraps, and is then drained by the timeout only when its reduced age reaches the timeout again.
+* The watermark is compared with a count of allocated lines that is one cycle old.
+
 Protocol model
 --------------
 
@@ -271,8 +343,9 @@ Configuration
 
 A request with op 3 is a configuration packet. It sets ECC enable, the merge timeout and the drain watermark, and
 travels through W0 and W1 in order with the writes. Timeout and watermark act on the drain choice from the cycle after
-the packet leaves W1. ECC enable is sampled into each miss entry when the entry is allocated, and every beat of that
-fill is checked by the stored value. A packet that turns ECC off therefore never leaves an outstanding beat uncorrected.
+the packet leaves W1. ECC enable is sampled into a miss entry at the edge at which its fill request transfers, and every
+beat of that fill is checked by the stored value. A packet that turns ECC off therefore never leaves a beat of a
+transferred request uncorrected.
 The fields and their reset values are in the interface specification.
 
 ECC and poisoning
@@ -306,10 +379,15 @@ data is good, which also counts as corrected. Every other syndrome is uncorrecta
 A word with an uncorrectable syndrome is merged as received. If at least one byte of the word comes from the beat, its
 check bits are poisoned, that is the regenerated check byte XOR ``8'h03``. The bank's decoder sees syndrome ``8'h03``,
 which has two ones and is therefore uncorrectable. A word whose bytes all come from the line buffer is written with
-clean check bits, because its data is correct. ``stat_ecc_corrected`` pulses once for a beat with at least one corrected
-word, whether or not the corrected byte survives the overlay. ``stat_ecc_uncorrectable`` pulses once for a beat with at
-least one poisoned word. With ECC disabled in the miss entry, beats are neither checked nor corrected, no pulse is
-given, and check bits are still generated for every sector written.
+clean check bits, because its data is correct. The poison decision is made on the merge register after every fold.
+``stat_ecc_corrected`` pulses once for a beat with at least one corrected word, whether or not the corrected byte
+survives the overlay. ``stat_ecc_uncorrectable`` pulses once for a beat with at least one poisoned word. With ECC
+disabled in the miss entry, beats are neither checked nor corrected, no pulse is given, and check bits are still
+generated for every sector written.
+
+``stat_ecc_corrected`` is high in the cycle after the beat's F2 cycle, from ``e2``. ``stat_ecc_uncorrectable`` is high
+in the cycle after the merged sector enters the encoder register, from ``e4`` when F3 is not held, which is the cycle in
+which ``l2_wr_valid`` rises for the sector when the write buffer is passed.
 
 Reset
 -----
@@ -325,8 +403,12 @@ pipeline valid bit, and returns the configuration to its reset values. Data regi
 and buffered data is lost. ``rst_sync`` is ORed into the enable of every clock gate whose registers have a reset value,
 so that the reset reaches them while their gate would otherwise be closed.
 
-Every ready and valid output and both status outputs are driven by a flop ANDed with the inverse of ``rst_sync``. They
-fall as soon as ``rst_n`` falls, not at the next edge, and stay low while ``rst_sync`` is asserted. No port accepts or
+Every ready and valid output and both status outputs are driven by a flop ANDed with the inverse of ``rst_gate``, the
+output of a third flop in ``wmu_reset_sync``. This flop is set asynchronously by ``rst_n`` and released by the first
+synchronizer flop, so ``rst_gate`` is asserted and released at the same times as ``rst_sync``. It drives only the
+gates of these seven outputs, which keeps the reset tree off their paths. It is set rather than cleared and stores the
+inverse, so that synthesis cannot merge it with the second synchronizer flop. The outputs fall as soon as ``rst_n``
+falls, not at the next edge, and stay low while the reset is asserted. No port accepts or
 offers a transfer while the block is in reset (rule 6). The slice resets its fill and L2 read return logic with the
 block, and no beat requested before a reset returns after it. ``rst_n`` is an asynchronous input with a two-flop
 synchronizer, and its paths are bounded by a maximum delay rather than timed to the clock.
@@ -395,11 +477,12 @@ SS, TT and FF. Maximum transition is 90 ps (70 ps in B0).
 Test
 ----
 
-The block has full scan. Every flop except the two synchronizer flops is replaced by a scan flop after floorplanning.
+The block has full scan. Every flop except the three flops of ``wmu_reset_sync`` is replaced by a scan flop after
+floorplanning.
 After global placement the flops are stitched by location into 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, by the
 project's own odb script, about 690 flops a chain by the plan's estimate. ``scan_out`` is tied low in the RTL until
 stitching. Clock gates are instantiated through ``wmu_clock_gate``, one for each register group with a common enable,
-about 100 in all. Each gate's test enable is ``scan_en``, which opens every gate during shift. ``scan_mode`` holds
+111 in all at MISS_ENTRIES 24. Each gate's test enable is ``scan_en``, which opens every gate during shift. ``scan_mode`` holds
 ``rst_sync`` inactive so that shift reaches every flop. The macros are not in the chains, and memory test is out of
 scope. A scan shift simulation flushes every chain.
 

@@ -188,6 +188,22 @@ begin
   return false;
 end;
 
+function CompletePending(): boolean;
+begin
+  return exists slot: slot_t do
+    directory[slot].valid
+    & (exists s: sector_t do directory[slot].state[s] = COMPLETE_PENDING endexists)
+  endexists;
+end;
+
+function LinePending(line: line_t): boolean;
+begin
+  return exists slot: slot_t do
+    directory[slot].valid & directory[slot].tag = line
+    & (exists s: sector_t do directory[slot].state[s] = COMPLETE_PENDING endexists)
+  endexists;
+end;
+
 function Quiescent(): boolean;
 begin
   return queue.count = 0
@@ -333,6 +349,8 @@ ruleset line: line_t; sector: sector_t; mask_code: 1..3 do
 end;
 
 -- drain: valid read, complete sectors and one miss entry for the partial ones
+-- a drain waits until the complete sectors of the one before have all been read, and takes a free
+-- entry even when it needs none
 
 ruleset slot: slot_t; e: entry_t do
   rule "drain"
@@ -343,6 +361,7 @@ ruleset slot: slot_t; e: entry_t do
        endforall)
     & !LiveEntryFor(directory[slot].tag)
     & !entries[e].live
+    & !CompletePending()
   ==>
   var
     partial: boolean;
@@ -399,17 +418,16 @@ ruleset slot: slot_t; sector: sector_t do
   end;
 end;
 
--- fill request register load, with the rule 2 and rule 3 compares
+-- fill request register load; rule 2 rests on the drain alone, and the rule 3 compare covers the
+-- complete sectors of the line not yet read as well as the queue
 
 ruleset e: entry_t do
   rule "fill request load"
     entries[e].live
     & !entries[e].requested
     & !fill_request.valid
-    & !(exists other: entry_t do
-          other != e & entries[other].live & entries[other].line = entries[e].line
-        endexists)
     & !InQueue(entries[e].line)
+    & !LinePending(entries[e].line)
   ==>
   begin
     entries[e].requested := true;

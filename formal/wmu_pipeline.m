@@ -1,50 +1,70 @@
 const
   SECTOR_COUNT: 2;
   BYTE_COUNT: 2;
-  WRITE_LIMIT: 4;
-  OTHER_LIMIT: 1;
+  WRITE_LIMIT: 3;
+  OTHER_LIMIT: 3;
+  SKID_DEPTH: 2;
   BUFFER_DEPTH: 2;
-  EGRESS_SLOTS: 4;
+  EGRESS_SLOTS: 5;
   FILL_BOUND: 7;
+  OTHER_OFFER: 7;
 
 type
   sector_t: 0..SECTOR_COUNT-1;
   byte_t: 0..BYTE_COUNT-1;
   count_t: 0..WRITE_LIMIT;
   write_index_t: 1..WRITE_LIMIT;
-  offer_t: 0..SECTOR_COUNT*3+1;
+  offer_t: 0..OTHER_OFFER;
   age_t: 0..FILL_BOUND;
-  slots_t: 0..EGRESS_SLOTS;
+  slots_t: 0..EGRESS_SLOTS+2;
 
   -- a byte holds the index of the write that last wrote it, 0 for the bank's reset contents,
   -- and WRITE_LIMIT + 1 for macro contents that no write has set or for an unknown read
   value_t: 0..WRITE_LIMIT+1;
   bytes_t: array [byte_t] of value_t;
   mask_t: array [byte_t] of boolean;
+  sectors_t: array [sector_t] of boolean;
 
   sector_state_t: enum { EMPTY, BUFFERED, WANTED, COMPLETE_PENDING };
   kind_t: enum { DIRECT, COMPLETE, MERGE, OTHER_LINE };
+  drain_state_t: enum { DRAIN_IDLE, DRAIN_LOOK, DRAIN_READ };
 
-  write_stage_t: record
+  request_t: record
     valid: boolean;
     other_line: boolean;
+    sector: sector_t;
+    mask: mask_t;
+    index: write_index_t;
+  end;
+
+  -- W1 carries the compare made on the skid head a cycle earlier
+  w1_t: record
+    valid: boolean;
+    other_line: boolean;
+    sector: sector_t;
+    mask: mask_t;
+    index: write_index_t;
+    hit: boolean;
+    forward: boolean;
+    entry_match: boolean;
+  end;
+
+  w2_t: record
+    valid: boolean;
     sector: sector_t;
     mask: mask_t;
     index: write_index_t;
     first: boolean;
   end;
 
-  beat_stage_t: record
-    valid: boolean;
+  beat_t: record
     sector: sector_t;
     data: bytes_t;
-    read_data: bytes_t;
-    read_valid: mask_t;
     timed: boolean;
     age: age_t;
   end;
 
-  sector_word_t: record
+  item_t: record
     valid: boolean;
     kind: kind_t;
     sector: sector_t;
@@ -55,11 +75,10 @@ type
 
   entry_t: record
     live: boolean;
-    wanted: array [sector_t] of boolean;
-    merged: array [sector_t] of boolean;
+    wanted: sectors_t;
+    merged: sectors_t;
+    pending: sectors_t;
     requested: boolean;
-    sent: boolean;
-    pending: 0..SECTOR_COUNT;
   end;
 
 var
@@ -70,33 +89,49 @@ var
     mask: mask_t;
   end;
 
-  w1: write_stage_t;
-  w2: write_stage_t;
+  head: request_t;
+  w1: w1_t;
+  w2: w2_t;
 
   allocated: boolean;
+  queued: boolean;
+  free_found: boolean;
   state: array [sector_t] of sector_state_t;
   buffer_data: array [sector_t] of bytes_t;
   buffer_valid: array [sector_t] of mask_t;
+
   drain: record
-    valid: boolean;
-    snapshot: array [sector_t] of mask_t;
+    state: drain_state_t;
+    checked: boolean;
+    buffered: sectors_t;
+    field: array [sector_t] of mask_t;
   end;
+  entry_was_live: boolean;
+  request: record
+    valid: boolean;
+    wanted: sectors_t;
+  end;
+  job: sectors_t;
 
   entry: entry_t;
+  candidate: boolean;
   fill_request: boolean;
   slice: array [sector_t] of record
     held: boolean;
     data: bytes_t;
   end;
-  return_ready: boolean;
 
-  f1: beat_stage_t;
-  f2: beat_stage_t;
-  f3: beat_stage_t;
-  complete: sector_word_t;
-  encoder: sector_word_t;
-  write_buffer: array [0..BUFFER_DEPTH-1] of sector_word_t;
-  output: sector_word_t;
+  return_ready: boolean;
+  skid: record
+    count: 0..SKID_DEPTH;
+    beats: array [0..SKID_DEPTH-1] of beat_t;
+  end;
+
+  f2: item_t;
+  f3: item_t;
+  f4: item_t;
+  write_buffer: array [0..BUFFER_DEPTH-1] of item_t;
+  output: item_t;
 
   bank: array [sector_t] of bytes_t;
   order: array [sector_t] of count_t;
@@ -162,6 +197,31 @@ begin
   return result;
 end;
 
+function AllValid(): mask_t;
+var
+  result: mask_t;
+begin
+  for b: byte_t do
+    result[b] := true;
+  end;
+  return result;
+end;
+
+function AnySet(bits: sectors_t): boolean;
+begin
+  return exists s: sector_t do bits[s] endexists;
+end;
+
+function Lowest(bits: sectors_t): sector_t;
+begin
+  for s: sector_t do
+    if bits[s] then
+      return s;
+    end;
+  end;
+  return 0;
+end;
+
 function BufferCount(): 0..BUFFER_DEPTH;
 var
   result: 0..BUFFER_DEPTH;
@@ -175,65 +235,50 @@ begin
   return result;
 end;
 
-function FillsInFlight(): slots_t;
-var
-  result: slots_t;
-begin
-  result := 0;
-  if f1.valid then result := result + 1; end;
-  if f2.valid then result := result + 1; end;
-  if f3.valid then result := result + 1; end;
-  return result;
-end;
-
-function EgressUsed(): slots_t;
+-- F3 to the l2_wr register
+function SlotsTaken(): slots_t;
 var
   result: slots_t;
 begin
   result := BufferCount();
-  if encoder.valid then result := result + 1; end;
+  if f3.valid then result := result + 1; end;
+  if f4.valid then result := result + 1; end;
   if output.valid then result := result + 1; end;
   return result;
 end;
 
-function Holds(word: sector_word_t; sector: sector_t): boolean;
+function HoldsLine(item: item_t): boolean;
 begin
-  return word.valid & word.kind != OTHER_LINE & word.sector = sector;
+  return item.valid & item.kind != OTHER_LINE;
 end;
 
-function HoldsLine(word: sector_word_t): boolean;
+function Holds(item: item_t; sector: sector_t): boolean;
 begin
-  return word.valid & word.kind != OTHER_LINE;
+  return HoldsLine(item) & item.sector = sector;
 end;
 
+-- a write for the sector between the drain and the bank
 function InFlight(sector: sector_t): boolean;
 begin
-  return Holds(encoder, sector) | Holds(output, sector) | Holds(complete, sector)
+  return job[sector] | Holds(f2, sector) | Holds(f3, sector) | Holds(f4, sector) | Holds(output, sector)
     | (exists i: 0..BUFFER_DEPTH-1 do Holds(write_buffer[i], sector) endexists);
 end;
 
 function Quiescent(): boolean;
 begin
-  return !w1.valid & !w2.valid & !allocated & !drain.valid
-    & !entry.live & !fill_request
-    & !f1.valid & !f2.valid & !f3.valid
-    & !complete.valid & !encoder.valid & !output.valid & BufferCount() = 0
+  return !head.valid & !w1.valid & !w2.valid & !allocated & drain.state = DRAIN_IDLE
+    & !request.valid & !AnySet(job) & !entry.live & !candidate & !fill_request & skid.count = 0
+    & !f2.valid & !f3.valid & !f4.valid & !output.valid & BufferCount() = 0
     & (forall s: sector_t do !slice[s].held endforall);
 end;
 
-procedure Release(var word: sector_word_t);
+procedure Release(var item: item_t);
 begin
-  undefine word;
-  word.valid := false;
+  undefine item;
+  item.valid := false;
 end;
 
-procedure ReleaseBeat(var beat: beat_stage_t);
-begin
-  undefine beat;
-  beat.valid := false;
-end;
-
-procedure Fold(var data: bytes_t; write: write_stage_t);
+procedure Fold(var data: bytes_t; write: w2_t);
 begin
   for b: byte_t do
     if write.mask[b] then
@@ -255,11 +300,11 @@ begin
   end;
 end;
 
-procedure BankWrite(word: sector_word_t);
+procedure BankWrite(item: item_t);
 var
   found: boolean;
 begin
-  if word.kind = OTHER_LINE then
+  if item.kind = OTHER_LINE then
     return;
   end;
 
@@ -267,7 +312,7 @@ begin
   found := false;
   for k: count_t do
     if k <= written & !found then
-      if Matches(word.sector, k, word.data) then
+      if Matches(item.sector, k, item.data) then
         found := true;
       end;
     end;
@@ -277,133 +322,213 @@ begin
   -- order: k never falls from one bank write of the sector to the next
   found := false;
   for k: count_t do
-    if k >= order[word.sector] & k <= written & !found then
-      if Matches(word.sector, k, word.data) then
+    if k >= order[item.sector] & k <= written & !found then
+      if Matches(item.sector, k, item.data) then
         found := true;
-        order[word.sector] := k;
+        order[item.sector] := k;
       end;
     end;
   end;
   assert found "writes to one sector reached the bank out of order";
 
-  bank[word.sector] := word.data;
-
-  if word.kind = MERGE then
-    if !entry.live | entry.pending = 0 then
-      error "merged sector for an entry with none outstanding";
-    end;
-    entry.pending := entry.pending - 1;
-    if entry.pending = 0 & (forall s: sector_t do entry.wanted[s] -> entry.merged[s] endforall) then
-      undefine entry;
-      entry.live := false;
-    end;
-  end;
+  bank[item.sector] := item.data;
 end;
 
 -- one clock edge; every decision reads the registers as they were before it
 
 ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: boolean; drain_go: boolean do
   rule "edge"
-    (offer = 0 | (offer = SECTOR_COUNT*3+1 & others < OTHER_LIMIT) | (offer <= SECTOR_COUNT*3 & written < WRITE_LIMIT))
+    (offer = 0 | (offer = OTHER_OFFER & others < OTHER_LIMIT) | (offer < OTHER_OFFER & written < WRITE_LIMIT))
     & (beat = SECTOR_COUNT | (return_ready & slice[beat].held))
+    & (bank_free | output.valid)
     & (!fill_ready | fill_request)
-    & (!drain_go | (allocated & !entry.live & !drain.valid))
+    & (!drain_go | (drain.state = DRAIN_IDLE & queued))
     & !resting
   ==>
   var
-    old_w1: write_stage_t;
-    old_w2: write_stage_t;
-    old_f1: beat_stage_t;
-    old_f2: beat_stage_t;
-    old_f3: beat_stage_t;
-    old_complete: sector_word_t;
-    old_encoder: sector_word_t;
-    old_output: sector_word_t;
-    old_buffer: array [0..BUFFER_DEPTH-1] of sector_word_t;
+    old_head: request_t;
+    old_w1: w1_t;
+    old_w2: w2_t;
+    old_f2: item_t;
+    old_f3: item_t;
+    old_f4: item_t;
+    old_output: item_t;
+    old_buffer: array [0..BUFFER_DEPTH-1] of item_t;
     old_entry: entry_t;
-    old_allocated: boolean;
     old_state: array [sector_t] of sector_state_t;
     old_data: array [sector_t] of bytes_t;
     old_valid: array [sector_t] of mask_t;
-    old_drain: boolean;
-    old_fill_request: boolean;
+    old_job: sectors_t;
+    old_allocated: boolean;
+    old_queued: boolean;
 
-    f1_read: boolean;
-    drain_read: boolean;
-    complete_read: boolean;
+    slots: slots_t;
+    admit_ok: boolean;
+    admit_beat: boolean;
+    admit_complete: boolean;
+    beat_merge: boolean;
+    beat_sector: sector_t;
     complete_sector: sector_t;
-    collision: boolean;
-    lands: boolean;
-    folded: boolean;
-    encoder_free: boolean;
-    complete_moves: boolean;
-    direct: boolean;
-    w1_moves: boolean;
-    w1_to_w2: boolean;
+    f1_busy: boolean;
+
+    drain_read: boolean;
+    drain_pop: boolean;
+    drain_dequeue: boolean;
+    complete: sectors_t;
+    partial: sectors_t;
+
+    hold: boolean;
+    join_f2: boolean;
+    join_f3: boolean;
+    w2_write: boolean;
+    w2_done: boolean;
+
+    count: 0..BUFFER_DEPTH;
+    output_free: boolean;
+    encoder_take: boolean;
+    bypass: boolean;
+    f3_move: boolean;
+    direct_room: boolean;
+
+    line_hit: boolean;
+    go_direct: boolean;
+    allocate: boolean;
+    w2_load: boolean;
+    direct_load: boolean;
     first: boolean;
-    partial: boolean;
-    room: slots_t;
-    fills: slots_t;
+    w1_advance: boolean;
+    requeue: boolean;
+    release: boolean;
+
+    blocked: boolean;
+    candidate_take: boolean;
+    candidate_load: boolean;
+    transfer: boolean;
+    retire: boolean;
+    retire_sector: sector_t;
+
+    skid_head: beat_t;
+    read_data: bytes_t;
+    read_valid: mask_t;
+    new_item: item_t;
     s: sector_t;
     mask: mask_t;
   begin
+    old_head := head;
     old_w1 := w1;
     old_w2 := w2;
-    old_f1 := f1;
     old_f2 := f2;
     old_f3 := f3;
-    old_complete := complete;
-    old_encoder := encoder;
+    old_f4 := f4;
     old_output := output;
     old_buffer := write_buffer;
     old_entry := entry;
-    old_allocated := allocated;
     old_state := state;
     old_data := buffer_data;
     old_valid := buffer_valid;
-    old_drain := drain.valid;
-    old_fill_request := fill_request;
+    old_job := job;
+    old_allocated := allocated;
+    old_queued := queued;
 
-    -- reads captured at this edge; F1 owns the read ports
-    f1_read := old_f1.valid & old_entry.live;
-    if f1_read then
-      f1_read := old_entry.wanted[old_f1.sector] & !old_entry.merged[old_f1.sector];
+    -- F1 slot: a waiting beat first, then a complete sector
+    slots := SlotsTaken();
+    admit_ok := slots + (old_f2.valid ? 1 : 0) <= EGRESS_SLOTS - 1;
+    admit_beat := skid.count > 0 & admit_ok;
+    admit_complete := skid.count = 0 & admit_ok & AnySet(old_job);
+    beat_merge := false;
+    if admit_beat then
+      skid_head := skid.beats[0];
+      beat_sector := skid_head.sector;
+      beat_merge := old_entry.live;
+      if beat_merge then
+        beat_merge := old_entry.wanted[beat_sector] & !old_entry.merged[beat_sector];
+      end;
     end;
+    if admit_complete then
+      complete_sector := Lowest(old_job);
+    end;
+    f1_busy := admit_beat | admit_complete;
 
-    -- a first write in W1 or W2 is about to replace its sector's whole valid field, so the drain waits for it
-    drain_read := drain_go & !f1_read
-      & (exists x: sector_t do old_state[x] = BUFFERED endexists)
-      & (forall x: sector_t do old_state[x] != WANTED & old_state[x] != COMPLETE_PENDING endforall)
-      & !(old_w2.valid & old_w2.first)
-      & !(old_w1.valid & !old_w1.other_line & old_state[old_w1.sector] = EMPTY);
-
-    complete_read := false;
-    if !f1_read & !old_complete.valid then
-      for x: sector_t do
-        if !complete_read & old_state[x] = COMPLETE_PENDING then
-          complete_read := true;
-          complete_sector := x;
+    -- drain: valid read at edge d, classification at d+1
+    drain_read := drain.state = DRAIN_LOOK & drain.checked & !entry_was_live & !AnySet(old_job) & !admit_beat;
+    drain_pop := drain.state = DRAIN_READ;
+    for x: sector_t do
+      complete[x] := false;
+      partial[x] := false;
+      if drain_pop then
+        if drain.buffered[x] then
+          complete[x] := FullMask(drain.field[x]);
+          partial[x] := !complete[x];
         end;
       end;
     end;
 
-    -- a W2 write never meets a read of its macro word at one edge
-    collision := false;
+    -- W2: held by a read of its macro word and through the drain of its line
+    hold := false;
+    join_f2 := false;
+    join_f3 := false;
     if old_w2.valid then
-      collision := f1_read | drain_read | (complete_read & complete_sector = old_w2.sector);
+      hold := admit_beat | (admit_complete & complete_sector = old_w2.sector) | drain_read | drain_pop;
+      join_f2 := old_f2.valid & old_f2.sector = old_w2.sector;
+      join_f3 := old_f3.valid & old_f3.sector = old_w2.sector;
     end;
-    lands := old_w2.valid & !collision;
+    w2_write := old_w2.valid & !join_f2 & !join_f3 & !hold;
+    w2_done := old_w2.valid & (join_f2 | join_f3 | !hold);
+    drain_dequeue := drain_pop & !old_w2.valid;
 
-    direct := false;
+    -- egress
+    count := BufferCount();
+    output_free := !old_output.valid | bank_free;
+    encoder_take := old_f4.valid & (count != BUFFER_DEPTH | output_free);
+    bypass := count = 0 & output_free;
+    f3_move := old_f3.valid & (!old_f4.valid | encoder_take);
+    direct_room := !old_f3.valid & (!old_f4.valid | count != BUFFER_DEPTH)
+      & slots + (old_f2.valid ? 1 : 0) + (f1_busy ? 1 : 0) <= EGRESS_SLOTS - 1;
+
+    -- W1 decision
+    line_hit := false;
+    go_direct := false;
+    allocate := false;
+    w2_load := false;
+    direct_load := false;
+    first := false;
     if old_w1.valid then
-      direct := old_w1.other_line | (FullMask(old_w1.mask) & !old_allocated & !old_entry.live);
+      line_hit := old_w1.hit | old_w1.forward;
+      if old_w1.other_line then
+        go_direct := true;
+      else
+        go_direct := !line_hit & !old_w1.entry_match & FullMask(old_w1.mask);
+        allocate := !line_hit & !go_direct & free_found;
+        w2_load := (line_hit | allocate) & (!old_w2.valid | w2_done);
+        first := !line_hit;
+        if line_hit then
+          first := old_state[old_w1.sector] = EMPTY & !(w2_write & old_w2.sector = old_w1.sector);
+        end;
+      end;
+      direct_load := go_direct & direct_room;
     end;
-    w1_to_w2 := old_w1.valid & !direct & (!old_w2.valid | lands);
+    w1_advance := !old_w1.valid | w2_load | direct_load;
+    requeue := w2_load & line_hit & (!old_queued | drain_dequeue);
+
+    -- a line is kept while anything may still name it
+    release := old_allocated & !old_queued
+      & (forall x: sector_t do old_state[x] = EMPTY endforall)
+      & !(old_w1.valid & old_w1.hit)
+      & !(old_head.valid & !old_head.other_line & old_allocated)
+      & !(old_w2.valid | (old_w1.valid & old_w1.forward))
+      & !old_f2.valid & !old_f3.valid;
+
+    -- fill request candidate, rule 3 compare
+    blocked := AnySet(old_job) | old_f2.valid | old_f3.valid | HoldsLine(old_f4) | HoldsLine(old_output)
+      | (exists i: 0..BUFFER_DEPTH-1 do HoldsLine(old_buffer[i]) endexists);
+    candidate_take := candidate & !blocked & (!fill_request | fill_ready);
+    candidate_load := old_entry.live & !old_entry.requested & (!candidate | candidate_take);
+    transfer := fill_request & fill_ready;
 
     -- fill request transfer: the slice reads the bank
-    if old_fill_request & fill_ready then
+    if transfer then
       for x: sector_t do
-        if entry.wanted[x] then
+        if old_entry.wanted[x] then
           if InFlight(x) then
             error "fill request transferred with a write to its sector in flight";
           end;
@@ -411,184 +536,245 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
           slice[x].data := bank[x];
         end;
       end;
-      entry.sent := true;
-      fill_request := false;
     end;
 
     -- l2_wr register and write buffer
+    retire := false;
     if old_output.valid & bank_free then
       BankWrite(old_output);
-      Release(output);
-    end;
-    if !output.valid & write_buffer[0].valid then
-      output := write_buffer[0];
-      for i: 0..BUFFER_DEPTH-2 do
-        write_buffer[i] := write_buffer[i+1];
+      if old_output.kind = MERGE then
+        retire := true;
+        retire_sector := old_output.sector;
       end;
-      Release(write_buffer[BUFFER_DEPTH-1]);
     end;
-    encoder_free := true;
-    if old_encoder.valid then
-      if BufferCount() < BUFFER_DEPTH then
-        write_buffer[BufferCount()] := old_encoder;
-        Release(encoder);
+    if output_free then
+      if count > 0 then
+        output := old_buffer[0];
+        for i: 0..BUFFER_DEPTH-1 do
+          if i + 1 < BUFFER_DEPTH then
+            write_buffer[i] := write_buffer[i+1];
+          end;
+        end;
+        Release(write_buffer[BUFFER_DEPTH-1]);
+      elsif old_f4.valid then
+        output := old_f4;
       else
-        encoder_free := false;
+        Release(output);
       end;
+    end;
+    if encoder_take & !bypass then
+      write_buffer[BufferCount()] := old_f4;
     end;
 
-    -- fill path F1, F2, F3
-    if f1_read then
-      if old_state[old_f1.sector] != WANTED then
+    -- encoder register: the merge register first, then the direct path
+    if f3_move & direct_load then
+      error "direct write and merge register loaded the encoder together";
+    end;
+    if f3_move then
+      f4 := old_f3;
+      if join_f3 then
+        Fold(f4.data, old_w2);
+      end;
+    elsif direct_load then
+      f4.valid := true;
+      if old_w1.other_line then
+        f4.kind := OTHER_LINE;
+        undefine f4.sector;
+        undefine f4.data;
+      else
+        f4.kind := DIRECT;
+        f4.sector := old_w1.sector;
+        f4.data := WriteData(old_w1.index);
+      end;
+      f4.timed := false;
+      undefine f4.age;
+    elsif encoder_take then
+      Release(f4);
+    end;
+
+    -- merge register, held while the encoder is blocked and folding writes while it waits
+    if old_f2.valid then
+      if old_f3.valid & !f3_move then
+        error "merge register overwritten while held";
+      end;
+      f3 := old_f2;
+      if join_f2 then
+        Fold(f3.data, old_w2);
+      end;
+    elsif old_f3.valid & !f3_move then
+      if join_f3 then
+        Fold(f3.data, old_w2);
+      end;
+    else
+      Release(f3);
+    end;
+
+    -- F2 from the read captured at this edge, unknown if the word is also written
+    if beat_merge then
+      if old_state[beat_sector] != WANTED then
         error "beat for a sector the directory does not want";
       end;
-      f2 := old_f1;
-      if lands then
-        -- unreachable while the collision stall holds: the macro returns X
-        f2.read_data := Unknown();
-        for b: byte_t do
-          f2.read_valid[b] := true;
+      read_data := old_data[beat_sector];
+      read_valid := old_valid[beat_sector];
+      if w2_write then
+        read_valid := AllValid();
+        if old_w2.sector = beat_sector then
+          read_data := Unknown();
         end;
+      end;
+      f2.valid := true;
+      f2.kind := MERGE;
+      f2.sector := beat_sector;
+      f2.data := Overlay(skid_head.data, read_data, read_valid);
+      f2.timed := skid_head.timed;
+      if skid_head.timed then
+        f2.age := skid_head.age;
       else
-        f2.read_data := old_data[old_f1.sector];
-        f2.read_valid := old_valid[old_f1.sector];
+        undefine f2.age;
       end;
-      entry.merged[old_f1.sector] := true;
-      entry.pending := entry.pending + 1;
+    elsif admit_complete then
+      if old_state[complete_sector] != COMPLETE_PENDING then
+        error "complete read of a sector that is not pending";
+      end;
+      read_data := old_data[complete_sector];
+      if w2_write & old_w2.sector = complete_sector then
+        read_data := Unknown();
+      end;
+      f2.valid := true;
+      f2.kind := COMPLETE;
+      f2.sector := complete_sector;
+      f2.data := read_data;
+      f2.timed := false;
+      undefine f2.age;
     else
-      ReleaseBeat(f2);
+      Release(f2);
     end;
 
-    folded := false;
-    if old_f2.valid then
-      f3 := old_f2;
-      f3.data := Overlay(old_f2.data, old_f2.read_data, old_f2.read_valid);
-      undefine f3.read_data;
-      undefine f3.read_valid;
-      if lands & old_w2.sector = old_f2.sector then
-        Fold(f3.data, old_w2);
-        folded := true;
+    -- return skid buffer; the ready is registered and given only if at most one beat waits after the edge
+    if admit_beat then
+      for i: 0..SKID_DEPTH-2 do
+        skid.beats[i] := skid.beats[i+1];
       end;
-    else
-      ReleaseBeat(f3);
+      undefine skid.beats[SKID_DEPTH-1];
+      skid.count := skid.count - 1;
     end;
-
-    if old_f3.valid then
-      if !encoder_free then
-        error "merge register blocked at the encoder";
-      end;
-      encoder.valid := true;
-      encoder.kind := MERGE;
-      encoder.sector := old_f3.sector;
-      encoder.data := old_f3.data;
-      encoder.timed := old_f3.timed;
-      if old_f3.timed then
-        encoder.age := old_f3.age;
-      else
-        undefine encoder.age;
-      end;
-      if lands & old_w2.sector = old_f3.sector then
-        Fold(encoder.data, old_w2);
-        folded := true;
-      end;
-      encoder_free := false;
-    end;
-
     if beat < SECTOR_COUNT then
-      f1.valid := true;
-      f1.sector := beat;
-      f1.data := slice[beat].data;
-      undefine f1.read_data;
-      undefine f1.read_valid;
-      f1.timed := true;
-      f1.age := 0;
+      skid.beats[skid.count].sector := beat;
+      skid.beats[skid.count].data := slice[beat].data;
+      skid.beats[skid.count].timed := true;
+      skid.beats[skid.count].age := 0;
+      skid.count := skid.count + 1;
       undefine slice[beat];
       slice[beat].held := false;
-    else
-      ReleaseBeat(f1);
     end;
+    return_ready := skid.count <= 1;
 
-    -- complete and direct sectors take the encoder only with room left for every fill in flight
-    fills := FillsInFlight();
-    room := EgressUsed();
-    complete_moves := old_complete.valid & encoder_free & room + fills + 1 <= EGRESS_SLOTS;
-    if complete_moves then
-      encoder := old_complete;
-      encoder_free := false;
-      Release(complete);
-    end;
-    if complete_read then
-      complete.valid := true;
-      complete.kind := COMPLETE;
-      complete.sector := complete_sector;
-      complete.data := old_data[complete_sector];
-      undefine complete.timed;
-      undefine complete.age;
-    end;
-
-    -- directory: a read closes its sector, but a write already past W1 that will land after it reopens the sector
-    if old_f3.valid then
-      if old_state[old_f3.sector] != WANTED then
-        error "merge closed on a sector that was not wanted";
+    -- miss entry
+    if request.valid then
+      if old_entry.live then
+        error "miss entry allocated while in use";
       end;
-      if (old_w2.valid & old_w2.sector = old_f3.sector & !lands)
-         | (w1_to_w2 & old_w1.sector = old_f3.sector) then
-        state[old_f3.sector] := BUFFERED;
-      else
-        state[old_f3.sector] := EMPTY;
-      end;
-    end;
-    if complete_read then
-      if (old_w2.valid & old_w2.sector = complete_sector)
-         | (w1_to_w2 & old_w1.sector = complete_sector) then
-        state[complete_sector] := BUFFERED;
-      else
-        state[complete_sector] := EMPTY;
-      end;
-    end;
-    if old_drain then
-      partial := false;
+      entry.live := true;
+      entry.wanted := request.wanted;
       for x: sector_t do
-        if state[x] = BUFFERED then
-          if FullMask(drain.snapshot[x]) then
-            state[x] := COMPLETE_PENDING;
-          else
-            state[x] := WANTED;
-            partial := true;
-          end;
-        end;
+        entry.merged[x] := false;
+        entry.pending[x] := false;
       end;
-      if partial then
-        if old_entry.live then
-          error "drain found the miss entry in use";
-        end;
-        entry.live := true;
-        for x: sector_t do
-          entry.wanted[x] := state[x] = WANTED;
-          entry.merged[x] := false;
-        end;
-        entry.requested := false;
-        entry.sent := false;
-        entry.pending := 0;
-      end;
-      undefine drain;
-      drain.valid := false;
-    end;
-    if drain_read then
-      drain.valid := true;
-      if lands then
-        for x: sector_t do
-          for b: byte_t do
-            drain.snapshot[x][b] := true;
-          end;
-        end;
+      entry.requested := false;
+    elsif old_entry.live then
+      if (forall x: sector_t do old_entry.merged[x] = old_entry.wanted[x] & !old_entry.pending[x] endforall) then
+        undefine entry;
+        entry.live := false;
       else
-        drain.snapshot := old_valid;
+        if candidate_load then
+          entry.requested := true;
+        end;
+        if beat_merge then
+          entry.merged[beat_sector] := true;
+          entry.pending[beat_sector] := true;
+        end;
+        if retire then
+          if !old_entry.pending[retire_sector] then
+            error "merged sector leaves for an entry with none outstanding";
+          end;
+          entry.pending[retire_sector] := false;
+        end;
+      end;
+    elsif retire then
+      error "merged sector leaves after its entry retired";
+    end;
+    entry_was_live := old_entry.live;
+    candidate := candidate_load | (candidate & !candidate_take);
+    fill_request := candidate_take | (fill_request & !transfer);
+
+    -- drain registers
+    request.valid := drain_pop & AnySet(partial);
+    if request.valid then
+      request.wanted := partial;
+    else
+      undefine request.wanted;
+    end;
+    if drain_pop & AnySet(complete) then
+      job := complete;
+    elsif admit_complete then
+      job[complete_sector] := false;
+    end;
+    drain.checked := drain.state = DRAIN_LOOK;
+    if drain_read then
+      drain.state := DRAIN_READ;
+      for x: sector_t do
+        drain.buffered[x] := old_state[x] = BUFFERED;
+      end;
+      drain.field := old_valid;
+      if w2_write then
+        for x: sector_t do
+          drain.field[x] := AllValid();
+        end;
+      end;
+    elsif drain_pop then
+      drain.state := DRAIN_IDLE;
+      undefine drain.buffered;
+      undefine drain.field;
+    elsif drain_go then
+      drain.state := DRAIN_LOOK;
+    end;
+
+    -- sector states
+    for x: sector_t do
+      if complete[x] then
+        state[x] := COMPLETE_PENDING;
+      elsif partial[x] then
+        state[x] := WANTED;
+      elsif w2_write & old_w2.sector = x & old_state[x] = EMPTY then
+        state[x] := BUFFERED;
+      elsif beat_merge & beat_sector = x then
+        state[x] := EMPTY;
+      elsif admit_complete & complete_sector = x then
+        state[x] := EMPTY;
       end;
     end;
 
-    -- W2: macro write of data and byte-valid bits
-    if lands then
+    -- line valid, age queue and free line
+    if allocate then
+      if !(forall x: sector_t do old_state[x] = EMPTY endforall) then
+        error "line allocated with a busy sector";
+      end;
+      allocated := true;
+    elsif release then
+      allocated := false;
+    end;
+    if allocate | requeue then
+      queued := true;
+    elsif drain_dequeue then
+      queued := false;
+    end;
+    free_found := !allocate & !old_allocated;
+
+    -- W2 landing: data with the byte mask, valid bits through the bit mask
+    if w2_write then
+      if !old_allocated then
+        error "write lands on a line the directory has freed";
+      end;
       s := old_w2.sector;
       for b: byte_t do
         if old_w2.mask[b] then
@@ -604,113 +790,87 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
           end;
         end;
       end;
-      if !folded then
-        if !old_allocated then
-          error "write lands on a line the directory has freed";
-        end;
-        if state[s] = EMPTY then
-          error "write lands on a sector the directory holds empty";
-        end;
-      end;
+    end;
+    if w2_load then
+      w2.valid := true;
+      w2.sector := old_w1.sector;
+      w2.mask := old_w1.mask;
+      w2.index := old_w1.index;
+      w2.first := first;
+    elsif w2_done then
       undefine w2;
       w2.valid := false;
     end;
 
-    -- W1: tag compare with directory and miss entry, directory update
-    w1_moves := false;
-    if old_w1.valid then
-      if direct then
-        if encoder_free & EgressUsed() + FillsInFlight() + 1 <= EGRESS_SLOTS then
-          encoder.valid := true;
-          if old_w1.other_line then
-            encoder.kind := OTHER_LINE;
-            undefine encoder.sector;
-            undefine encoder.data;
-          else
-            encoder.kind := DIRECT;
-            encoder.sector := old_w1.sector;
-            encoder.data := WriteData(old_w1.index);
-          end;
-          undefine encoder.timed;
-          undefine encoder.age;
-          encoder_free := false;
-          w1_moves := true;
+    -- W1 from the skid head with its compare; a write that allocates and stays is a hit from then on
+    if w1_advance then
+      if old_head.valid then
+        undefine w1;
+        w1.valid := true;
+        w1.other_line := old_head.other_line;
+        w1.hit := false;
+        w1.forward := false;
+        w1.entry_match := false;
+        if !old_head.other_line then
+          w1.sector := old_head.sector;
+          w1.mask := old_head.mask;
+          w1.index := old_head.index;
+          w1.hit := old_allocated;
+          w1.forward := w2_load;
+          w1.entry_match := old_entry.live;
         end;
-      elsif w1_to_w2 then
-        s := old_w1.sector;
-        if !old_allocated then
-          allocated := true;
-          for x: sector_t do
-            state[x] := EMPTY;
-          end;
-          first := true;
-        else
-          first := old_state[s] = EMPTY;
-        end;
-        if first then
-          state[s] := BUFFERED;
-        end;
-        w2 := old_w1;
-        w2.first := first;
-        w1_moves := true;
+      else
+        undefine w1;
+        w1.valid := false;
       end;
-    end;
-    if w1_moves then
-      undefine w1;
-      w1.valid := false;
-    end;
-
-    -- ingress: W0 is folded into the offer
-    if offer = SECTOR_COUNT*3+1 & !w1.valid then
-      -- a full-mask write to another line, which only competes for the egress
-      others := others + 1;
-      undefine w1;
-      w1.valid := true;
-      w1.other_line := true;
-    elsif offer > 0 & !w1.valid then
-      written := written + 1;
-      s := (offer - 1) / 3;
-      mask[0] := (offer - 1) % 3 != 1;
-      mask[1] := (offer - 1) % 3 != 0;
-      log[written].sector := s;
-      log[written].mask := mask;
-      w1.valid := true;
-      w1.other_line := false;
-      w1.sector := s;
-      w1.mask := mask;
-      w1.index := written;
-      undefine w1.first;
+    elsif allocate then
+      w1.hit := true;
+      w1.forward := false;
     end;
 
-    -- free the line once nothing in it is busy
-    if allocated & (forall x: sector_t do state[x] = EMPTY endforall) then
-      allocated := false;
-    end;
-
-    -- fill request register load, rule 3 compare
-    if old_entry.live & !old_entry.requested & !fill_request
-       & !HoldsLine(old_encoder) & !HoldsLine(old_output) & !HoldsLine(old_complete)
-       & (forall i: 0..BUFFER_DEPTH-1 do !HoldsLine(old_buffer[i]) endforall) then
-      entry.requested := true;
-      fill_request := true;
+    -- skid head of the ingress
+    if w1_advance | !old_head.valid then
+      undefine head;
+      head.valid := false;
+      if offer = OTHER_OFFER then
+        others := others + 1;
+        head.valid := true;
+        head.other_line := true;
+      elsif offer > 0 then
+        written := written + 1;
+        s := (offer - 1) / 3;
+        mask[0] := (offer - 1) % 3 != 1;
+        mask[1] := (offer - 1) % 3 != 0;
+        log[written].sector := s;
+        log[written].mask := mask;
+        head.valid := true;
+        head.other_line := false;
+        head.sector := s;
+        head.mask := mask;
+        head.index := written;
+      end;
     end;
 
     -- fill-to-l2 bound, counted while the bank stays free
-    if f2.valid then Age(f2.timed, f2.age, bank_free); end;
-    if f3.valid then Age(f3.timed, f3.age, bank_free); end;
-    if encoder.valid & encoder.kind = MERGE then Age(encoder.timed, encoder.age, bank_free); end;
+    for i: 0..SKID_DEPTH-1 do
+      if i < skid.count then
+        if !(beat < SECTOR_COUNT & i = skid.count - 1) then
+          Age(skid.beats[i].timed, skid.beats[i].age, bank_free);
+        end;
+      end;
+    end;
+    if f2.valid & f2.kind = MERGE then Age(f2.timed, f2.age, bank_free); end;
+    if f3.valid & f3.kind = MERGE then Age(f3.timed, f3.age, bank_free); end;
+    if f4.valid & f4.kind = MERGE then Age(f4.timed, f4.age, bank_free); end;
     for i: 0..BUFFER_DEPTH-1 do
       if write_buffer[i].valid & write_buffer[i].kind = MERGE then
         Age(write_buffer[i].timed, write_buffer[i].age, bank_free);
       end;
     end;
-    if output.valid & output.kind = MERGE then
+    if output.valid then
       output.timed := false;
       undefine output.age;
     end;
-
-    -- return ready is registered: high only if the egress can take every beat in flight plus one
-    return_ready := EgressUsed() + FillsInFlight() + 1 <= EGRESS_SLOTS;
   end;
 end;
 
@@ -728,11 +888,15 @@ begin
   written := 0;
   others := 0;
   undefine log;
+  undefine head;
+  head.valid := false;
   undefine w1;
   w1.valid := false;
   undefine w2;
   w2.valid := false;
   allocated := false;
+  queued := false;
+  free_found := false;
   for s: sector_t do
     state[s] := EMPTY;
     -- macros power up with unknown contents
@@ -744,18 +908,24 @@ begin
     undefine slice[s];
     slice[s].held := false;
     order[s] := 0;
+    job[s] := false;
   end;
   undefine drain;
-  drain.valid := false;
+  drain.state := DRAIN_IDLE;
+  drain.checked := false;
+  entry_was_live := false;
+  undefine request;
+  request.valid := false;
   undefine entry;
   entry.live := false;
+  candidate := false;
   fill_request := false;
-  return_ready := true;
-  ReleaseBeat(f1);
-  ReleaseBeat(f2);
-  ReleaseBeat(f3);
-  Release(complete);
-  Release(encoder);
+  return_ready := false;
+  undefine skid;
+  skid.count := 0;
+  Release(f2);
+  Release(f3);
+  Release(f4);
   for i: 0..BUFFER_DEPTH-1 do
     Release(write_buffer[i]);
   end;
@@ -765,20 +935,21 @@ end;
 
 -- rule 3: nothing for a requested sector is on its way to the bank
 invariant "fill sees every older write"
-  (entry.live & entry.requested) ->
+  fill_request ->
     forall s: sector_t do
-      (entry.wanted[s] & !entry.merged[s]) -> !InFlight(s)
+      entry.wanted[s] -> !InFlight(s)
     endforall;
 
 invariant "directory and miss entry agree"
   forall s: sector_t do
     (allocated & state[s] = WANTED)
-      = (entry.live & (entry.wanted[s]
-           & (!entry.merged[s] | (f2.valid & f2.sector = s) | (f3.valid & f3.sector = s))))
+      = ((entry.live & entry.wanted[s] & !entry.merged[s]) | (request.valid & request.wanted[s]))
   endforall;
 
-invariant "egress never overcommitted"
-  EgressUsed() + FillsInFlight() <= EGRESS_SLOTS;
+invariant "complete job matches the directory"
+  forall s: sector_t do
+    job[s] -> (allocated & state[s] = COMPLETE_PENDING)
+  endforall;
 
 invariant "drained bank holds the last write of every byte"
   Quiescent() ->

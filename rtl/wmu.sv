@@ -145,6 +145,7 @@ module wmu #(
   logic        admit_ok;
   logic        f1_busy;
   logic        read_enable;
+  logic        bank_transfer;
   logic [5:0]  read_line;
   logic [1:0]  read_sector;
   logic        read_byte_valid;
@@ -406,6 +407,8 @@ module wmu #(
     .direct_address         (w1_address),
     .direct_data            (w1_data),
     .f1_busy                (f1_busy),
+    .f1_read                (read_enable),
+    .bank_transfer          (bank_transfer),
     .direct_room            (direct_room),
     .admit_ok               (admit_ok),
     .buffer_count           (buffer_count),
@@ -437,6 +440,7 @@ module wmu #(
     .retire_valid            (retire_valid),
     .retire_id               (retire_id),
     .retire_sector           (retire_sector),
+    .bank_transfer           (bank_transfer),
     .l2_wr_valid             (l2_wr_valid),
     .l2_bank_free            (l2_bank_free),
     .l2_wr_addr              (l2_wr_addr),

@@ -32,6 +32,8 @@ module wmu_merge
   input  logic [34:0]  direct_address,
   input  logic [255:0] direct_data,
   input  logic         f1_busy,
+  input  logic         f1_read,
+  input  logic         bank_transfer,
   output logic         direct_room,
   output logic         admit_ok,
 
@@ -213,13 +215,30 @@ module wmu_merge
   // F1 and F2 never stall, so an item enters F1 only while the five slots from F3
   // to the output register can hold it and the item in F2 with the bank busy
   logic [2:0] slots_taken;
+  logic [3:0] slots_next;
+  logic       admit_ok_q;
 
   always_comb begin
-    slots_taken  = {2'd0, f3_valid_q} + {2'd0, f4_valid_q} + {1'b0, buffer_count} + {2'd0, output_valid};
-    admit_ok    = (slots_taken + {2'd0, f2_valid}) <= 3'd4;
+    slots_taken = {2'd0, f3_valid_q} + {2'd0, f4_valid_q} + {1'b0, buffer_count} + {2'd0, output_valid};
     direct_room = ~f3_valid_q & (~f4_valid_q | (buffer_count != 2'd2))
                 & ((slots_taken + {2'd0, f2_valid} + {2'd0, f1_busy}) <= 3'd4);
   end
+
+  // the admission test is made a cycle ahead on next-state counts, which keeps it off the paths from F1 to the directory
+  // items enter the group from F2 and the direct path and leave it only by a bank transfer
+  always_comb begin
+    slots_next = {1'b0, slots_taken} + {3'd0, f2_valid} + {3'd0, direct_load} - {3'd0, bank_transfer};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      admit_ok_q <= 1'b1;
+    end else begin
+      admit_ok_q <= (slots_next + {3'd0, f1_read}) <= 4'd4;
+    end
+  end
+
+  assign admit_ok = admit_ok_q;
 
   assign f3_valid        = f3_valid_q;
   assign f3_line         = f3_line_q;

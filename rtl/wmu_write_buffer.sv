@@ -18,6 +18,7 @@ module wmu_write_buffer
   output logic             retire_valid,
   output logic [5:0]       retire_id,
   output logic [1:0]       retire_sector,
+  output logic             bank_transfer,
 
   output logic             l2_wr_valid,
   input  logic             l2_bank_free,
@@ -111,6 +112,7 @@ module wmu_write_buffer
   assign bank_queue_line_address[2] = output_q.address[34:2];
 
   assign retire_valid  = transfer & output_q.merge;
+  assign bank_transfer = transfer;
   assign retire_id     = output_q.id;
   assign retire_sector = output_q.address[1:0];
 

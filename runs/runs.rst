@@ -17,6 +17,8 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 05    as 04               detailed placement  -21.4     -1.18     12.0       0         n/a    10,217.3    54.2%
 06    24 miss entries     detailed placement  -16.6     -0.46     13.4       0         n/a    9,636.7     52.0%
 07    sizing, 24/32/48    detailed placement  -6.3      -0.020    11.1       0         n/a    9,640.5     52.0%
+08    reset gate          detailed placement  -58.8     -13.3     13.9       0         n/a    9,643.0     52.1%
+09    admission ahead     detailed placement  -39.2     -2.57     9.8        0         n/a    9,665.1     52.1%
 ====  ==================  ==================  ========  ========  =========  ========  =====  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps

@@ -7,7 +7,7 @@ and writes the merged sectors to the slice's 288-bit data-bank port. Complete se
 implemented flat as the level `wmu` in ASAP7 at 1.125 GHz (888.9 ps at SS, 0.63 V, 100 C), with 18 `fakeregfile_64x64`
 register files. Stepping B0 (`wmu_b0`) is a hold and transition ECO on the routed A0 database.
 
-![Placed wmu, run 06: placement density with the two rows of register files](runs/placement.png)
+![Placed wmu, run 09: placement density with the two rows of register files](runs/placement.png)
 
 The design is not signed off. It is placed on its first floorplan; clock tree, routing, GDS and the sign-off runs are
 still to come.
@@ -20,20 +20,21 @@ typical-only view are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS | 888.9 ps, slack >= 0 | WNS -16.6 ps, TNS -0.46 ns at placement | runs 06 | open: no tree or routing yet |
-| Scan shift | 10 ns in mode `shift` | constraints pass `signoff --early` | run 06 | open: not timed on a layout |
-| Uncertainty | setup 27 ps, hold 5 ps | in both SDCs, `signoff --early` sdc passes | run 06 | met in the SDC |
-| Max transition | 90 ps | 1 pin over by 0.16 ps at placement | run 06 | open |
-| Port budgets | xbar 480/445, fill 355/400, l2 320/355 ps | in the SDC through `at_mean_arrival`, `--early` passes | run 06 | open: not timed after the tree |
+| Core clock at SS | 888.9 ps, slack >= 0 | WNS -39.2 ps, TNS -2.57 ns at placement; -85.3 ps on global-route parasitics before repair | run 09 | open: no tree or routing yet |
+| Scan shift | 10 ns in mode `shift` | constraints pass `signoff --early` | run 09 | open: not timed on a layout |
+| Uncertainty | setup 27 ps, hold 5 ps | in both SDCs, `signoff --early` sdc passes | run 09 | met in the SDC |
+| Max transition | 90 ps | repaired with a 10% margin at placement; not judged on a routed layout | run 09 | open |
+| Port budgets | xbar 480/445, fill 355/400, l2 320/355 ps | in the SDC through `at_mean_arrival`, `--early` passes | run 09 | open: not timed after the tree |
 | Clock tree | 350 ps insertion, 80 ps skew | not built | | open |
 | Hold buffers | under 10% of cell area | not inserted | | open |
-| SLVT share | at most 25% of cells | 3.9% placed | run 06 | met at placement |
-| Outline | 1.5:1, 54% utilization | 204.12 x 136.08 um die, 52.0% at placement | run 06 | open: fixed at RTL freeze from the routed area |
-| Pin edges, layers | xbar west, l2 north, fill east, clock south-west; signals M2 to M7, grid M8 and M9 | `make check-floorplan` passes | run 06 | met at placement |
+| SLVT share | at most 25% of cells | 4.4% placed | run 09 | met at placement |
+| Outline | 1.5:1, 54% utilization | 204.12 x 136.08 um die, 52.1% at placement | run 09 | open: fixed at RTL freeze from the routed area |
+| Pin edges, layers | xbar west, l2 north, fill east, clock south-west; signals M2 to M7, grid M8 and M9 | `make check-floorplan` passes | run 09 | met at placement |
 | Static IR drop | 2% per rail | hand estimate in the specification | | open: no sign-off run |
 | Throughput | 1,000 sectors in and out per 1,000 cycles | 1000 and 1000 | bench `workload` | met (RTL) |
 | Fill to L2 | at most 7 cycles | 4 cycles | bench `workload` | met (RTL) |
-| Size | about 50,000 cells and 18 macros | 59,596 synthesized, 67,074 placed, 18 macros | runs 06, 07 | 34% over the estimate; MISS_ENTRIES at its floor of 24 |
+| Size | about 50,000 cells and 18 macros | 59,600 synthesized, 67,464 placed without taps, 18 macros | runs 07, 09 | 35% over the estimate; MISS_ENTRIES at its floor of 24 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | `.ci/run` | met |
 
 ## Status
 

@@ -13,11 +13,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=$(abspath $(BUILD))/orfs DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-# stage NAME, INPUT: rerun flow/NAME.tcl when its inputs' contents change
+# stage NAME, INPUT[, THREADS]: rerun flow/NAME.tcl when its inputs' contents change
 define stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	STAGE_SETTINGS="$(FLOW_SETTINGS)" flow/stage.sh $(BUILD)/$(1).odb $(2) flow/$(1).tcl flow/load.tcl $(SDC_FILE) -- \
-	  env INPUT_DB=$(2) OUTPUT_DB=$(BUILD)/$(1).odb REPORTS=$(BUILD)/reports \
+	  env INPUT_DB=$(2) OUTPUT_DB=$(BUILD)/$(1).odb REPORTS=$(BUILD)/reports $(if $(3),THREADS=$(3)) \
 	  $(OPENROAD) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
 endef
 
@@ -27,7 +27,7 @@ define report
 	  env INPUT_DB=$(1) REPORTS=$(BUILD)/reports $(OPENROAD) -log $(BUILD)/logs/report.log flow/report.tcl
 endef
 
-.PHONY: all synth floorplan global-place place ci-flow ci-function reset-x early check-floorplan picture clean bench model signoff
+.PHONY: all synth floorplan global-place place cts global-route route final gds check-routed ci-flow ci-function reset-x early check-floorplan picture clean bench model signoff
 
 all: place
 
@@ -53,6 +53,36 @@ place: global-place
 	$(call stage,detail_place,$(BUILD)/repair.odb)
 	$(call report,$(BUILD)/detail_place.odb)
 
+# Routing runs on a thread count of its own, which the stamps hold, so that a routed database can be
+# repeated exactly while the stages before it keep theirs.
+ROUTE_THREADS ?= $(THREADS)
+
+cts: place
+	$(call stage,cts,$(BUILD)/detail_place.odb)
+
+global-route: cts
+	$(call stage,global_route,$(BUILD)/cts.odb,$(ROUTE_THREADS))
+
+route: global-route
+	$(call stage,detail_route,$(BUILD)/global_route.odb,$(ROUTE_THREADS))
+
+final: route
+	$(call stage,final,$(BUILD)/detail_route.odb,$(ROUTE_THREADS))
+
+# The register files have no layout, so their cells stay empty in the GDS (GDS_ALLOW_EMPTY). The
+# technology file's LEF paths count from the DEF's folder.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
+GDS_CELLS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: final
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+	flow/stage.sh $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/klayout.lyt -- \
+	  env GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+
 # the flow through global placement, held to its constraints, macros, grid and targets
 ci-flow: global-place
 	for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do \
@@ -68,6 +98,20 @@ early:
 
 check-floorplan:
 	env PLACED_DB=$(PLACED_DB) $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+ROUTED_DB ?= $(BUILD)/final.odb
+
+# own targets on the routed layout: clock tree at each corner, cell mix, outline
+check-routed:
+	@status=0; \
+	for corner in SS TT FF; do \
+	  libs=$$(echo "$(SLOW_LIB_FILES)" | sed "s/_SS_/_$${corner}_/g"); \
+	  env ROUTED_DB=$(ROUTED_DB) CORNER=$$corner CORNER_LIB_FILES="$$libs" \
+	    $(OPENROAD) -log $(BUILD)/logs/check_clock_$$corner.log scripts/check_clock.tcl || status=1; \
+	done; \
+	env ROUTED_DB=$(ROUTED_DB) $(OPENROAD) -log $(BUILD)/logs/check_cells.log scripts/check_cells.tcl || status=1; \
+	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(ROUTED_DB) || status=1; \
+	exit $$status
 
 PICTURE ?= runs/placement.png
 

@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each run that decided something has a record of its own in this folder. Slacks are at SS with 5% OCV
-and 27 ps of setup uncertainty, with ideal clocks and placement parasitics, before any timing repair.
-Hold is the estimate at placement. Overflow is that of a global route of the placed database. Cell area
-leaves out taps and register files. Paths into and out of the register files rest on their typical-only
-view, so those figures are estimates. No run has been routed yet, so there is no DRC count.
+Each run that decided something has a record of its own in this folder. Up to run 10, slacks are at
+SS with 5% OCV and 27 ps of setup uncertainty, with ideal clocks and placement parasitics, before any
+timing repair, and hold is the estimate at placement. From run 11 on, slacks are those after timing
+repair at the last stage reached, with the built tree, and hold is the worst of SS and FF. Overflow is
+that of a global route. Cell area leaves out taps and register files. Paths into and out of the
+register files rest on their typical-only view, so those figures are estimates.
 
 ====  ==================  ==================  ========  ========  =========  ========  =====  ==========  ===========
 Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Area (um2)  Utilization
@@ -19,6 +20,8 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 07    sizing, 24/32/48    detailed placement  -6.3      -0.020    11.1       0         n/a    9,640.5     52.0%
 08    reset gate          detailed placement  -58.8     -13.3     13.9       0         n/a    9,643.0     52.1%
 09    admission ahead     detailed placement  -39.2     -2.57     9.8        0         n/a    9,665.1     52.1%
+10    as 08               clock tree trials   -58.8     -13.3     13.9       0         n/a    9,643.0     52.1%
+11    as 09               global route        6.0       0         -2.3       0         n/a    10,782.8    56.3%
 ====  ==================  ==================  ========  ========  =========  ========  =====  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps

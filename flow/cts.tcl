@@ -1,0 +1,309 @@
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(INPUT_DB)
+read_sdc $::env(SDC_FILE)
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_thread_count $::env(THREADS)
+set_dont_use $::env(SYNTH_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+
+proc report_slacks {when} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s, %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $when $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+
+# The register files' clock pins come off the clock before the tree is built. Left on, the tree builder
+# gives them a macro tree of their own and clocks them early. They are hung on the register tree below.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    lappend macro_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+puts "register file clock pins taken off: [expr {[llength $macro_clocks] / 2}]"
+
+# Clock gates whose registers spread over the block are cloned, one gate a 50 um tile of registers, with
+# the same clock and enables. A single gate for such a group sits far from most of its registers, and its
+# own subtree then adds about 150 ps of insertion at SS.
+set tile [expr {50 * [$block getDbUnitsPerMicron]}]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set tiles {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
+    }
+  }
+  if {[dict size $tiles] < 2} {
+    continue
+  }
+  set count 0
+  dict for {key sinks} $tiles {
+    if {$count == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$count"]
+      set net [odb::dbNet_create $block "[$gated getName]_clone$count"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $net
+      incr clones
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      if {$count > 0} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    # every gate, the original too, stands at the middle of its own tile's registers
+    $clone setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $clone setPlacementStatus PLACED
+    incr count
+  }
+}
+global_connect
+puts "clock gates: [llength $gates], clones added: $clones"
+
+# Tree. An LVT tree came out at 350 to 475 ps of insertion at SS, so the tree is built of SLVT buffers.
+set_wire_rc -clock -layer M5
+set_max_transition 70 -clock_path [all_clocks]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -sink_clustering_enable -repair_clock_nets
+
+# leaf nets: driven by a tree buffer and loading flops
+proc leaf_nets {net} {
+  set leaves {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[leaf_nets $output]
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      incr sinks
+    }
+  }
+  if {$sinks} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Each register file clock pin gets a buffer of its own beside it, fed from the net above the nearest leaf
+# buffer, so it is clocked like the flops. A pin loads 25 fF, too much to share a flop leaf.
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set leaves {}
+foreach {iterm net} $macro_clocks {
+  set inst [$iterm getInst]
+  set name [$net getName]
+  if {![dict exists $leaves $name]} {
+    dict set leaves $name [leaf_nets $net]
+  }
+  lassign [$iterm getAvgXY] found x y
+  set nearest NULL
+  foreach leaf [dict get $leaves $name] {
+    set leaf_driver [driver $leaf]
+    if {$leaf_driver eq "NULL"} {
+      continue
+    }
+    lassign [$leaf_driver getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "NULL" || $distance < $best_distance} {
+      set nearest $leaf_driver
+      set best_distance $distance
+    }
+  }
+  if {$nearest eq "NULL" || ![string match BUF* [[$nearest getMaster] getName]]} {
+    error "no leaf buffer on $name for [$inst getName]"
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set suffix "[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_[[$iterm getMTerm] getName]"
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$suffix]
+  set clock_net [odb::dbNet_create $block clknet_macro_$suffix]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  $buffer setLocation [expr {$x + $side * round(2.0 * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s: from %s, %.1f um from its leaf buffer" [$inst getName] [[$iterm getMTerm] getName] \
+    [$parent getName] [expr {$best_distance / double($dbu)}]]
+}
+global_connect
+
+# Balance by timing. The tree builder balances the gated branches on its own estimate, which left them 100
+# ps apart, so each group of sinks (a clock gate's, or the ungated tree's) whose latest arrival is early is
+# delayed by buffers ahead of its head pin until it comes within one buffer of the latest group.
+proc group_head {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set inst [driver $net]
+    if {$inst eq "NULL"} {
+      return NULL
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst findITerm CLK]
+    }
+    if {![string match BUF* $master]} {
+      return NULL
+    }
+    if {[string match clkbuf_regs_* [$inst getName]]} {
+      return [$inst findITerm A]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc latest_by_group {} {
+  estimate_parasitics -placement
+  sta::find_timing
+  set latest {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      set pins CLK
+    } elseif {[[$inst getMaster] isBlock]} {
+      set pins {rclk wclk}
+    } else {
+      continue
+    }
+    foreach pin $pins {
+      set head [group_head [$inst findITerm $pin]]
+      set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin "[$inst getName]/$pin"] vertices] 0] rise max]
+      if {$head eq "NULL" || $path eq "NULL"} {
+        continue
+      }
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {![dict exists $latest $head] || $arrival > [dict get $latest $head]} {
+        dict set latest $head $arrival
+      }
+    }
+  }
+  return $latest
+}
+
+set_propagated_clock [all_clocks]
+set padding [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set step 20.0
+set padded 0
+set latest [latest_by_group]
+set target [tcl::mathfunc::max {*}[dict values $latest]]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set added 0
+  dict for {head arrival} $latest {
+    lassign [[$head getInst] getLocation] x y
+    for {set i 0} {$i < int(($target - $arrival) / $step)} {incr i} {
+      set buffer [odb::dbInst_create $block $padding clkpad_$padded]
+      set net [odb::dbNet_create $block clknet_pad_$padded]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$head getNet]
+      $head disconnect
+      $head connect $net
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr padded
+      incr added
+    }
+  }
+  set latest [latest_by_group]
+  puts [format "balance pass %d: %d buffers, groups end %.1f to %.1f ps" $pass $added \
+    [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]]]
+  if {!$added} {
+    break
+  }
+}
+global_connect
+
+report_clock_skew -setup > $reports/cts_skew.rpt
+report_clock_skew -hold >> $reports/cts_skew.rpt
+report_slacks "tree built"
+
+# The port budgets count from the mean clock arrival, so the constraints are read again over the built
+# tree. The 70 ps clock limit is set again because the reading brings back the design's 90 ps.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_max_transition 70 -clock_path [all_clocks]
+
+# The test controls are freed, as at placement, for design repair and hold repair, so that the scan
+# enable net and the shift paths between flops are repaired too. Setup is repaired in the functional
+# mode: the enable's buffer chain from placement would otherwise be timed against the core clock.
+set test_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_controls
+estimate_parasitics -placement
+repair_design -slew_margin 10
+detailed_placement
+
+set_case_analysis 0 $test_controls
+estimate_parasitics -placement
+report_slacks "before repair"
+repair_timing -setup -setup_margin 5 -repair_tns 100
+
+unset_case_analysis $test_controls
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+set_case_analysis 0 $test_controls
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_slacks "after repair"
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/cts_hold.rpt
+write_db $::env(OUTPUT_DB)

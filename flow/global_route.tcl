@@ -1,0 +1,80 @@
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(INPUT_DB)
+read_sdc $::env(SDC_FILE)
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_thread_count $::env(THREADS)
+set_dont_use $::env(SYNTH_DONT_USE)
+set reports $::env(REPORTS)
+
+proc report_slacks {when} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s, %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $when $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+
+proc reroute_moved {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::reports/congestion_incremental.rpt
+}
+
+# route
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbose} message]} {
+  write_db [file rootname $::env(OUTPUT_DB)]_failed.odb
+  error "global route: $message"
+}
+
+# constraints over the routed tree, as after the tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_max_transition 70 -clock_path [all_clocks]
+estimate_parasitics -global_routing
+report_slacks "global route"
+
+# Repair on the routed parasitics, with the test controls freed for design and hold repair, as after the tree.
+set test_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_controls
+repair_design -slew_margin 10
+reroute_moved
+
+set_case_analysis 0 $test_controls
+estimate_parasitics -global_routing
+report_slacks "after design repair"
+repair_timing -setup -setup_margin 5 -repair_tns 100
+
+unset_case_analysis $test_controls
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+set_case_analysis 0 $test_controls
+reroute_moved
+global_connect
+
+# ASAP7's technology LEF has no antenna rules, so this is expected to find nothing.
+repair_antennas -iterations 5
+check_antennas -report_file $reports/antennas_global_route.rpt
+
+estimate_parasitics -global_routing
+report_slacks "after timing repair"
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports/global_route_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/global_route_hold.rpt
+write_db $::env(OUTPUT_DB)

@@ -9,8 +9,8 @@ register files. Stepping B0 (`wmu_b0`) is a hold and transition ECO on the route
 
 ![Placed wmu, run 09: placement density with the two rows of register files](runs/placement.png)
 
-The design is not signed off. It is placed on its first floorplan; clock tree, routing, GDS and the sign-off runs are
-still to come.
+The design is not signed off. It is placed on its first floorplan, and the first full pass has reached global route
+(run 11); detailed routing, GDS and the sign-off runs are still to come.
 
 ## Targets and results
 
@@ -20,15 +20,16 @@ typical-only view are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS | 888.9 ps, slack >= 0 | WNS -39.2 ps, TNS -2.57 ns at placement; -85.3 ps on global-route parasitics before repair | run 09 | open: no tree or routing yet |
+| Core clock at SS | 888.9 ps, slack >= 0 | WNS -39.2 ps at placement (run 09); +6.0 ps after the tree and repair at global route, estimated parasitics | runs 09, 11 | open: not routed |
+| Hold at SS and FF | slack >= 0 with 5 ps uncertainty | +19.6 ps at SS, -2.3 ps at FF at global route | run 11 | open |
 | Scan shift | 10 ns in mode `shift` | constraints pass `signoff --early` | run 09 | open: not timed on a layout |
 | Uncertainty | setup 27 ps, hold 5 ps | in both SDCs, `signoff --early` sdc passes | run 09 | met in the SDC |
-| Max transition | 90 ps | repaired with a 10% margin at placement; not judged on a routed layout | run 09 | open |
+| Max transition | 90 ps | 107 pins over after timing repair at global route, worst 124.7 ps; clock nets 45.4 ps at SS | run 11 | open |
 | Port budgets | xbar 480/445, fill 355/400, l2 320/355 ps | in the SDC through `at_mean_arrival`, `--early` passes | run 09 | open: not timed after the tree |
-| Clock tree | 350 ps insertion, 80 ps skew | not built | | open |
-| Hold buffers | under 10% of cell area | not inserted | | open |
-| SLVT share | at most 25% of cells | 4.4% placed | run 09 | met at placement |
-| Outline | 1.5:1, 54% utilization | 204.12 x 136.08 um die, 52.1% at placement | run 09 | open: fixed at RTL freeze from the routed area |
+| Clock tree | 350 ps insertion, 80 ps skew | 423.3 ps and 73.9 ps at SS, 270.4 ps and 44.0 ps at FF | run 11 | open: insertion 73 ps over |
+| Hold buffers | under 10% of cell area | 4.9% | run 11 | met at global route |
+| SLVT share | at most 25% of cells | 4.4% placed, 7.8% with the SLVT clock tree | runs 09, 11 | met at global route |
+| Outline | 1.5:1, 54% utilization | 204.12 x 136.08 um die, 52.1% at placement, 56.3% at global route | runs 09, 11 | open: fixed at RTL freeze from the routed area |
 | Pin edges, layers | xbar west, l2 north, fill east, clock south-west; signals M2 to M7, grid M8 and M9 | `make check-floorplan` passes | run 09 | met at placement |
 | Static IR drop | 2% per rail | hand estimate in the specification | | open: no sign-off run |
 | Throughput | 1,000 sectors in and out per 1,000 cycles | 1000 and 1000 | bench `workload` | met (RTL) |
@@ -42,9 +43,10 @@ Closed: the specification, interface and review table in `doc/`; the Murphi mode
 the full-size RTL of every unit; the reference model and the testbench, whose eleven runs pass on the RTL; the
 constraints of both modes; and the flow through detailed placement on the designed floorplan with its own checks.
 
-Open: everything after placement (scan shift simulation on the final netlist, clock tree, hold and setup repair,
-routing, GDS, the whole `signoff run`), RTL freeze and the outline derived from the routed area, the B0 ECO, and the
-hand-off views. `signoff/pending` lists every sign-off check that has not passed, with its figure or reason.
+Open: detailed routing, fill and the GDS (the stages exist and have not run to the end), the scan shift simulation on
+the final netlist, the whole `signoff run`, RTL freeze and the outline derived from the routed area, the B0 ECO, and
+the hand-off views. The clock tree misses 350 ps of insertion at SS, hold at FF misses by 2.3 ps, and utilization at
+global route is already 56.3% against 54%. `signoff/pending` lists every sign-off check that has not passed, with its figure or reason.
 
 ## Tools
 
@@ -58,6 +60,8 @@ Verilator and Icarus Verilog as installed. `make model` needs rumur (Debian pack
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench and mutants by `signoff`, the four-state reset simulation, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, macros, pins, taps, grid, scan replacement, global placement, chain stitching, repair, detailed placement and the timing report, in `build/flow` |
+| `make gds` | the clock tree with setup and hold repair, global route with repair and antenna check, detailed route, fill and the GDS |
+| `make check-routed` | the own checks on the routed layout: insertion and skew at SS, TT and FF, hold-buffer and SLVT shares, outline |
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
 | `make model` | both Murphi models (outside CI) |
 | `make bench` | the testbench through `signoff` |

@@ -48,7 +48,8 @@
       "+test=merge",
       "+test=back_to_back",
       "+test=bank_toggle",
-      "+test=reset"
+      "+test=reset",
+      "+test=cases"
     ]
   },
   "spec": "doc/specification.rst",

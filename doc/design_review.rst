@@ -7,7 +7,7 @@ each with a failing case. The plan was corrected for every finding, and the spec
 design. A later change to the architecture is reviewed in the same way.
 
 Each serious finding is covered by a testbench run (``+test=NAME``), a Murphi model run by ``make model``, or a flow
-run. The eleven bench runs pass on the RTL through ``signoff run --only bench``, both Murphi models pass, and the
+run. The twelve bench runs pass on the RTL through ``signoff run --only bench``, both Murphi models pass, and the
 four-state reset simulation passes. The flow runs after placement have not run yet, and each row that rests on one says
 so.
 

@@ -190,6 +190,14 @@ package wmu_model_pkg;
       return encode_sector(initial_sector(address));
     endfunction
 
+    // the slice's bank holds these contents from now on, which is safe only with nothing pending for the sector
+    function void preset(sector_address_t address, sector_data_t data);
+      bank_data[address] = data;
+      bank_check[address] = encode_sector(data);
+      golden[address] = data;
+      tainted[address] = 0;
+    endfunction
+
     function int pending_count(sector_address_t address);
       if (!pending.exists(address)) return 0;
       return pending[address].size();

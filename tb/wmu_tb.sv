@@ -2,7 +2,10 @@ module wmu_tb;
 
   import wmu_model_pkg::*;
 
-  localparam int MISS_ENTRIES = 24;
+  // the miss table's size is a parameter of the block (24 to 48) that the bench cannot see, so the bench
+  // learns it by filling the table
+  localparam int MISS_ENTRIES_MIN = 24;
+  localparam int MISS_ENTRIES_MAX = 48;
   localparam longint WATCHDOG_IDLE_CYCLES = 6000;
 
   localparam int FILL_PORT = 0;
@@ -12,6 +15,7 @@ module wmu_tb;
   localparam int DRIVE_RANDOM = 1;
   localparam int DRIVE_TOGGLE = 2;
   localparam int DRIVE_LOW = 3;
+  localparam int DRIVE_SCRIPT = 4;
 
   localparam int PORT_EITHER = 0;
   localparam int PORT_FILL_ONLY = 1;
@@ -174,6 +178,37 @@ module wmu_tb;
   int double_error_percent = 0;
   int spurious_percent = 0;
   bit hold_beats = 0;
+  bit released [int];
+  longint beat_hold_until = 0;
+
+  // port levels by edge, for replayed cases
+  typedef struct {
+    longint first;
+    longint last;
+    int     transfers;
+  } window_t;
+
+  window_t ready_windows [$];
+  window_t free_windows [$];
+
+  // port events kept while a case is replayed
+  typedef enum int {SEEN_REQUEST, SEEN_FILL_VALID, SEEN_FILL, SEEN_BEAT, SEEN_WRITE_VALID, SEEN_WRITE} seen_kind_t;
+
+  typedef struct {
+    seen_kind_t      kind;
+    longint          cycle;
+    sector_address_t address;
+    logic [3:0]      sectors;
+    sector_data_t    data;
+  } seen_t;
+
+  bit    case_logging = 0;
+  seen_t case_log [$];
+
+  function automatic void log_event(seen_kind_t kind, longint when, sector_address_t address, logic [3:0] sectors = '0,
+                                    sector_data_t data = '0);
+    if (case_logging) case_log.push_back('{kind: kind, cycle: when, address: address, sectors: sectors, data: data});
+  endfunction
 
   // crossbar requests
   typedef struct {
@@ -206,6 +241,8 @@ module wmu_tb;
   fill_record_t live_fill [int];
   int           live_line [line_address_t];
   longint       fill_requests = 0;
+  int           highest_id = -1;
+  int           table_size = MISS_ENTRIES_MAX;
   longint       last_fill_cycle = -1;
   line_address_t last_fill_line;
   line_address_t fill_log [$];
@@ -233,6 +270,7 @@ module wmu_tb;
   bit     beat_done [int];
   int     beat_serial = 0;
   longint beats_accepted = 0;
+  longint last_beat_cycle = 0;
   longint beat_accept_cycle [sector_address_t];
   longint spurious_accepted = 0;
   int     streak_port = -1;
@@ -377,7 +415,8 @@ module wmu_tb;
     fill_log.push_back(fill_req_line);
 
     if (fill_req_sectors == 4'b0000) error($sformatf("fill request id %0d for line %h wants no sector", id, fill_req_line));
-    if (id >= MISS_ENTRIES) error($sformatf("fill request id %0d is outside the miss table", id));
+    if (id >= MISS_ENTRIES_MAX) error($sformatf("fill request id %0d is outside the miss table", id));
+    if (id > highest_id) highest_id = id;
     if (live_fill.exists(id)) begin
       error($sformatf("fill request id %0d for line %h while id %0d is still live for line %h",
                       id, fill_req_line, id, live_fill[id].line));
@@ -402,7 +441,7 @@ module wmu_tb;
       int kind;
       kind = random_below(3);
       if (kind == 0 || fill_req_sectors == 4'b1111) begin
-        extra = new_beat(MISS_ENTRIES + random_below(64 - MISS_ENTRIES), fill_req_line, random_below(4), 1);
+        extra = new_beat(MISS_ENTRIES_MAX + random_below(64 - MISS_ENTRIES_MAX), fill_req_line, random_below(4), 1);
         extra = spurious_errors(extra);
         beat_pool.push_back(extra);
       end else begin
@@ -461,6 +500,8 @@ module wmu_tb;
       return;
     end
     beats_accepted++;
+    last_beat_cycle = cycle;
+    log_event(SEEN_BEAT, cycle, address);
     if (!beat_accept_cycle.exists(address)) beat_accept_cycle[address] = cycle;
     if (!live_fill.exists(beat.id)) begin
       error($sformatf("bench lost track of beat id %0d sector %0d", beat.id, beat.sector));
@@ -522,9 +563,27 @@ module wmu_tb;
 
   function automatic bit beat_ready_to_go(beat_t beat, int port);
     if (beat.port != port || beat.earliest > cycle) return 0;
-    if (hold_beats && !beat.spurious) return 0;
+    if (hold_beats && !beat.spurious && !released.exists(beat.serial)) return 0;
+    if (cycle < beat_hold_until) return 0;
     if (beat.after >= 0 && !beat_done.exists(beat.after)) return 0;
     return 1;
+  endfunction
+
+  function automatic bit in_windows(window_t windows [$], longint when);
+    foreach (windows[i]) begin
+      if (when >= windows[i].first && when <= windows[i].last) return 1;
+    end
+    return 0;
+  endfunction
+
+  // a window that allows a number of transfers closes after the last of them
+  function automatic void window_transfer(ref window_t windows [$], input longint when);
+    foreach (windows[i]) begin
+      if (when >= windows[i].first && when <= windows[i].last && windows[i].transfers > 0) begin
+        windows[i].transfers--;
+        if (windows[i].transfers == 0) windows[i].last = when;
+      end
+    end
   endfunction
 
   function automatic bit drive_level(int mode, int percent);
@@ -564,13 +623,19 @@ module wmu_tb;
           error("fill request payload changed before its transfer");
         end
       end
-      if (fill_req_valid && !(previous_fill_valid && !previous_fill_transfer)) fill_valid_rise = cycle;
+      if (fill_req_valid && !(previous_fill_valid && !previous_fill_transfer)) begin
+        fill_valid_rise = cycle;
+        log_event(SEEN_FILL_VALID, cycle, {fill_req_line, 2'b00}, fill_req_sectors);
+      end
+      if (fill_req_valid && $isunknown({fill_req_id, fill_req_line, fill_req_sectors})) error("fill request payload unknown while valid");
       previous_fill_valid = fill_req_valid;
       previous_fill_transfer = fill_transfer;
       previous_fill_id = fill_req_id;
       previous_fill_line = fill_req_line;
       previous_fill_sectors = fill_req_sectors;
       if (fill_transfer) begin
+        log_event(SEEN_FILL, cycle, {fill_req_line, 2'b00}, fill_req_sectors);
+        window_transfer(ready_windows, cycle);
         fill_request_transfer();
         progress_cycle = cycle;
       end
@@ -583,6 +648,8 @@ module wmu_tb;
           error($sformatf("l2 write payload changed while waiting for the bank (sector %h)", previous_wr_addr));
         end
       end
+      if (l2_wr_valid && $isunknown({l2_wr_addr, l2_wr_data, l2_wr_check})) error("l2 write payload unknown while valid");
+      if (l2_wr_valid && !(previous_wr_valid && !previous_wr_transfer)) log_event(SEEN_WRITE_VALID, cycle - 1, l2_wr_addr);
       latency_update(l2_wr_valid && !(previous_wr_valid && !previous_wr_transfer), l2_wr_addr, l2_bank_free);
       previous_wr_valid = l2_wr_valid;
       previous_wr_transfer = wr_transfer;
@@ -590,6 +657,8 @@ module wmu_tb;
       previous_wr_data = l2_wr_data;
       previous_wr_check = l2_wr_check;
       if (wr_transfer) begin
+        log_event(SEEN_WRITE, cycle, l2_wr_addr, 4'b0000, l2_wr_data);
+        window_transfer(free_windows, cycle);
         l2_transfer();
         progress_cycle = cycle;
       end
@@ -626,6 +695,7 @@ module wmu_tb;
             write_accept_cycle[xbar_current.address] = cycle;
           end
           if (xbar_current.op == 2'd3) model.config_accepted(xbar_current.data, cycle);
+          log_event(SEEN_REQUEST, cycle, xbar_current.address, {2'b00, xbar_current.op}, xbar_current.data);
           xbar_busy = 0;
           xbar_transfers++;
           xbar_last_accept = cycle;
@@ -666,8 +736,8 @@ module wmu_tb;
       xbar_req_data <= xbar_current.data;
     end
 
-    fill_req_ready <= drive_level(fill_ready_mode, fill_ready_percent);
-    l2_bank_free <= drive_level(bank_free_mode, bank_free_percent);
+    fill_req_ready <= fill_ready_mode == DRIVE_SCRIPT ? in_windows(ready_windows, cycle + 1) : drive_level(fill_ready_mode, fill_ready_percent);
+    l2_bank_free <= bank_free_mode == DRIVE_SCRIPT ? in_windows(free_windows, cycle + 1) : drive_level(bank_free_mode, bank_free_percent);
 
     if (rst_n) begin
       for (int p = 0; p < 2; p++) begin
@@ -958,7 +1028,12 @@ module wmu_tb;
     drain_and_check("hot");
   endtask
 
+  line_address_t held_lines [$];
+
   task automatic test_ports();
+    longint start;
+    longint beats_before;
+    longint phase_fills;
     // one port at a time
     for (int mode = PORT_FILL_ONLY; mode <= PORT_READ_ONLY; mode++) begin
       port_mode = mode;
@@ -999,25 +1074,95 @@ module wmu_tb;
       for (int i = 0; i < 60; i++) send_write(sector_of(fresh_line(), random_below(4)), 32'hFFFF_FFFF, random_sector());
       wait_cycles(4);
       hold_beats = 0;
+      start = cycle;
+      beats_before = beats_accepted;
       wait_quiet(4000);
+
+      // with the bank free and beats waiting on both ports, one beat enters the fill pipeline every cycle
+      if (last_beat_cycle - start > beats_accepted - beats_before + 4) begin
+        error($sformatf("both ports streaming: %0d beats took %0d cycles with the bank free", beats_accepted - beats_before,
+                        last_beat_cycle - start));
+      end
     end
     drain_and_check("both ports streaming");
     note($sformatf("fill_to_l2 max %0d over %0d beats", fill_to_l2_max, fill_to_l2_count));
 
-    // every miss entry live, then the directory fills behind them
+    // every miss entry live and wanting all four sectors, then the directory fills behind them
     hold_beats = 1;
     fill_ready_mode = DRIVE_RANDOM;
     fill_ready_percent = 80;
+    send_config(1, 65535, 127);
+    held_lines.delete();
+    for (int i = 0; i < 52; i++) begin
+      held_lines.push_back(fresh_line());
+      for (int s = 0; s < 4; s++) send_write(sector_of(held_lines[i], s), partial_mask(), random_sector());
+    end
     send_config(1, 65535, 0);
-    for (int i = 0; i < 40; i++) send_write(sector_of(fresh_line(), random_below(4)), partial_mask(), random_sector());
     wait_xbar_idle();
-    for (int wait_count = 0; wait_count < 400 && live_fill.size() < MISS_ENTRIES; wait_count++) @(negedge clk);
-    if (live_fill.size() != MISS_ENTRIES) error($sformatf("%0d fills live with 40 lines drained, expected %0d", live_fill.size(), MISS_ENTRIES));
+    for (int wait_count = 0; wait_count < 400 && live_fill.size() < MISS_ENTRIES_MAX; wait_count++) @(negedge clk);
+    table_size = live_fill.size();
+    if (table_size < MISS_ENTRIES_MIN || table_size > MISS_ENTRIES_MAX) begin
+      error($sformatf("%0d fills live with 52 lines drained, expected %0d to %0d", table_size, MISS_ENTRIES_MIN, MISS_ENTRIES_MAX));
+    end else begin
+      note($sformatf("miss table holds %0d entries", table_size));
+    end
     send_config(1, 65535, 127);
     for (int i = 0; i < 70; i++) send_write(sector_of(fresh_line(), random_below(4)), chance(50) ? 32'hFFFF_FFFF : partial_mask(), random_sector());
     wait_cycles(300);
     hold_beats = 0;
     drain_and_check("miss table full");
+
+    // the same lines again, now that their entries have retired
+    foreach (held_lines[i]) send_write(sector_of(held_lines[i], random_below(4)), partial_mask(), random_sector());
+    drain_and_check("lines again after their entries retired");
+
+    // miss entries freed one at a time while drains wait for them
+    hold_beats = 1;
+    fill_ready_mode = DRIVE_ALWAYS;
+    bank_free_mode = DRIVE_ALWAYS;
+    send_config(1, 65535, 0);
+    phase_fills = fill_requests;
+    for (int i = 0; i < 64; i++) send_write(sector_of(fresh_line(), random_below(4)), partial_mask(), random_sector());
+    wait_xbar_idle();
+    for (int wait_count = 0; wait_count < 400 && live_fill.size() < table_size; wait_count++) @(negedge clk);
+    for (int id = 0; id < table_size; id++) begin
+      bit seen;
+      longint fills_before;
+      if (!live_fill.exists(id)) continue;
+      fills_before = fill_requests;
+      foreach (beat_pool[i]) if (beat_pool[i].id == id) released[beat_pool[i].serial] = 1;
+      for (int wait_count = 0; wait_count < 200 && live_fill.exists(id); wait_count++) @(negedge clk);
+      seen = fill_requests != fills_before;
+      if (!seen) wait_fill_request(seen, 60);
+      if (!seen && fill_requests - phase_fills < 64) begin
+        error($sformatf("miss entry %0d retired while lines waited to drain, and no fill request followed", id));
+      end
+    end
+    hold_beats = 0;
+    released.delete();
+    drain_and_check("miss entries freed one at a time");
+    if (highest_id >= table_size) error($sformatf("fill request id %0d is outside a miss table of %0d entries", highest_id, table_size));
+
+    // beats flood both ports against a blocked bank, which then frees a word now and then
+    hold_beats = 1;
+    fill_ready_mode = DRIVE_ALWAYS;
+    bank_free_mode = DRIVE_LOW;
+    send_config(1, 65535, 127);
+    for (int i = 0; i < 16; i++) begin
+      line_address_t line;
+      line = fresh_line();
+      for (int s = 0; s < 4; s++) if (s == 0 || chance(60)) send_write(sector_of(line, s), partial_mask(), random_sector());
+    end
+    send_config(1, 65535, 0);
+    wait_xbar_idle();
+    for (int wait_count = 0; wait_count < 300 && live_fill.size() < 16; wait_count++) @(negedge clk);
+    hold_beats = 0;
+    for (int i = 0; i < 12; i++) send_write(sector_of(fresh_line(), random_below(4)), 32'hFFFF_FFFF, random_sector());
+    wait_cycles(150);
+    bank_free_mode = DRIVE_RANDOM;
+    bank_free_percent = 10;
+    wait_cycles(300);
+    drain_and_check("beats against a blocked bank");
   endtask
 
   // a partial write and a fill beat with chosen error bits, then check data, check bits and pulses
@@ -1064,6 +1209,22 @@ module wmu_tb;
     end
     port_mode = PORT_EITHER;
     drain_and_check("ecc directed");
+
+    // every bit position of all four words, alone and together with check bit 7
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int position = 0; position < (pass == 0 ? 72 : 64); position++) begin
+        sector_address_t address;
+        int bits [$];
+        address = sector_of(fresh_line(), position % 4);
+        for (int w = 0; w < 4; w++) begin
+          bits.push_back(position < 64 ? 64 * w + position : 256 + 8 * w + position - 64);
+          if (pass == 1) bits.push_back(256 + 8 * w + 7);
+        end
+        forced_error[address] = bits;
+        send_write(address, 32'h1 << ((position / 8 + 4) % 8), random_sector());
+      end
+    end
+    drain_and_check("every error position");
 
     // a poisoned bank word comes back uncorrectable
     begin
@@ -1186,9 +1347,9 @@ module wmu_tb;
 
     // drain delay follows the timeout cycle for cycle
     begin
-      int unsigned timeouts [5] = '{37, 8, 200, 129, 514};
-      longint delay [5];
-      for (int i = 0; i < 5; i++) begin
+      int unsigned timeouts [6] = '{37, 8, 200, 129, 514, 2500};
+      longint delay [6];
+      for (int i = 0; i < 6; i++) begin
         send_config(1, timeouts[i], 127);
         wait_xbar_idle();
         wait_cycles(8);
@@ -1266,7 +1427,14 @@ module wmu_tb;
     start = fill_requests;
     for (int i = 0; i < 65; i++) lines.push_back(fresh_line());
     for (int i = 0; i < 63; i++) send_write(sector_of(lines[i], i % 4), partial_mask(), random_sector());
-    wait_xbar_idle();
+    begin
+      longint sent;
+      sent = cycle;
+      wait_xbar_idle();
+
+      // nothing drains or fills, so W1 has no cause to stall while the directory has a free line
+      if (xbar_last_accept - sent > 63 + 3) error($sformatf("63 writes to new lines took %0d cycles in an idle block", xbar_last_accept - sent));
+    end
     wait_cycles(300);
     if (fill_requests != start) error($sformatf("watermark 127: %0d fill requests with 63 lines buffered", fill_requests - start));
     send_write(sector_of(lines[63], 3), 32'h0000_0003, random_sector());
@@ -1634,6 +1802,473 @@ module wmu_tb;
     drain_and_check("traffic after resets");
   endtask
 
+  // cases from the protocol models (tests/cases), replayed with a reset before every point
+  localparam line_address_t   CASE_LINE = 33'h0_0000_0010;
+  localparam sector_address_t CASE_OTHER = 35'h0_0000_0044;
+  localparam byte_mask_t      LOW_HALF = 32'h0000_FFFF;
+  localparam byte_mask_t      HIGH_HALF = 32'hFFFF_0000;
+  localparam byte_mask_t      ALL_BYTES = 32'hFFFF_FFFF;
+  localparam int              CASE_LENGTH = 40;
+  localparam int              PROBE = -1000;
+  localparam longint          FOREVER = 1_000_000_000;
+
+  longint case_origin;
+  int     case_writes;
+  int     case_swept;
+  int     case_fill_listed;
+  int     case_points;
+  int     case_errors;
+  int     case_shift;
+  int     swept_cycles [int];
+  int     fill_cycles [int];
+  int     beat_cycles [int];
+  int     beat_offsets [int];
+
+  function automatic sector_address_t case_sector(int sector);
+    return {CASE_LINE, sector[1:0]};
+  endfunction
+
+  function automatic sector_data_t halves(logic [7:0] low, logic [7:0] high);
+    return {{16{high}}, {16{low}}};
+  endfunction
+
+  function automatic string int_set(int values [int]);
+    string text;
+    text = "";
+    foreach (values[value]) text = {text, text == "" ? "" : " ", $sformatf("%0d", value)};
+    return text == "" ? "none" : text;
+  endfunction
+
+  // listed cycles count from case_origin, and a write is listed where it enters W1, one edge after its transfer
+  task automatic case_write(sector_address_t address, byte_mask_t mask, int listed, bit swept = 0);
+    logic [7:0] value;
+    case_writes++;
+    value = 8'h11 * case_writes;
+    if (swept) case_swept = case_writes;
+    send(2'd0, address, mask, {32{value}}, case_origin + listed - 2);
+  endtask
+
+  function automatic void case_ready(int first, int last = FOREVER);
+    ready_windows.push_back('{first: case_origin + first, last: case_origin + last, transfers: -1});
+  endfunction
+
+  function automatic void case_free(int first, int last = FOREVER);
+    free_windows.push_back('{first: case_origin + first, last: case_origin + last, transfers: -1});
+  endfunction
+
+  // a single listed edge of l2_bank_free stays high until one word has transferred
+  function automatic void case_free_once(int listed);
+    free_windows.push_back('{first: case_origin + listed, last: case_origin + FOREVER, transfers: 1});
+  endfunction
+
+  // the block may offer the request later than the model did, so ready stays high from the listed edge until
+  // the request transfers, and the beat follows it
+  function automatic void case_fill(int listed, int beat);
+    case_fill_listed = listed;
+    ready_windows.push_back('{first: case_origin + listed, last: case_origin + FOREVER, transfers: 1});
+    beat_hold_until = case_origin + beat - 1;
+  endfunction
+
+  task automatic case_start();
+    fill_ready_mode = DRIVE_SCRIPT;
+    bank_free_mode = DRIVE_SCRIPT;
+    ready_windows.delete();
+    free_windows.delete();
+    beat_hold_until = 0;
+    @(negedge clk);
+    apply_reset(2);
+    wait_reset_done();
+
+    // the bank starts with zeros and clean check bits
+    for (int s = 0; s < 4; s++) model.preset(case_sector(s), '0);
+    model.preset(CASE_OTHER, '0);
+
+    // configuration listed at cycle -4, so a write can be listed from -1
+    send_config(1, 65535, 0);
+    wait_xbar_idle();
+    case_origin = xbar_last_accept + 5;
+    case_writes = 0;
+    case_swept = 0;
+    case_fill_listed = 0;
+    case_log.delete();
+    case_logging = 1;
+  endtask
+
+  task automatic case_finish(string label);
+    string problems [$];
+    int fills;
+    int writes;
+    longint beat;
+    while (cycle < case_origin + CASE_LENGTH) @(negedge clk);
+    fill_ready_mode = DRIVE_ALWAYS;
+    bank_free_mode = DRIVE_ALWAYS;
+    beat_hold_until = 0;
+    wait_quiet(3000);
+    case_logging = 0;
+    model.final_check(problems);
+    model.pulse_check(1, problems);
+    foreach (problems[i]) error({label, ": ", problems[i]});
+    model.seen_corrected = model.expected_corrected;
+    model.seen_uncorrectable = model.expected_uncorrectable;
+    model.possible_uncorrectable = model.expected_uncorrectable;
+    case_points++;
+    if ($test$plusargs("trace")) begin
+      foreach (case_log[i]) begin
+        $display("trace %s: %0d %s %h %b %h", label, case_log[i].cycle - case_origin, case_log[i].kind.name(),
+                 case_log[i].address, case_log[i].sectors, case_log[i].data[135:120]);
+      end
+    end
+
+    // where the model's timing landed on the ports
+    fills = 0;
+    writes = 0;
+    beat = -1;
+    foreach (case_log[i]) begin
+      if (case_log[i].kind == SEEN_FILL && case_log[i].address[34:2] == CASE_LINE) begin
+        if (fills == 0) fill_cycles[int'(case_log[i].cycle - case_origin)] = 1;
+        fills++;
+      end
+      if (case_log[i].kind == SEEN_BEAT && beat < 0) begin
+        beat = case_log[i].cycle;
+        beat_cycles[int'(beat - case_origin)] = 1;
+      end
+    end
+    foreach (case_log[i]) begin
+      if (case_log[i].kind == SEEN_REQUEST && case_log[i].sectors == 4'd0) begin
+        writes++;
+        if (writes == case_swept) begin
+          swept_cycles[int'(case_log[i].cycle - case_origin + 1)] = 1;
+          if (beat >= 0) beat_offsets[int'(case_log[i].cycle - beat)] = 1;
+        end
+      end
+    end
+  endtask
+
+  // exact expectations of the case files
+  function automatic void expect_sector(string label, sector_address_t address, logic [7:0] low, logic [7:0] high);
+    if (model.read_data(address) != halves(low, high)) begin
+      error($sformatf("%s: sector %h ends as %h, expected %h in bytes 0-15 and %h in bytes 16-31",
+                      label, address, model.read_data(address), low, high));
+    end
+  endfunction
+
+  function automatic void expect_order(string label, sector_address_t address, logic [7:0] older, logic [7:0] newer);
+    bit newer_seen = 0;
+    foreach (case_log[i]) begin
+      if (case_log[i].kind == SEEN_WRITE && case_log[i].address == address) begin
+        if (case_log[i].data[7:0] == newer) newer_seen = 1;
+        else if (newer_seen && case_log[i].data[7:0] == older) begin
+          error($sformatf("%s: l2 write of %h at cycle %0d carries %h in byte 0 after one carrying %h",
+                          label, address, case_log[i].cycle, older, newer));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void expect_fills(string label, int count, logic [3:0] first_sectors);
+    int fills = 0;
+    foreach (case_log[i]) begin
+      if (case_log[i].kind == SEEN_FILL && case_log[i].address[34:2] == CASE_LINE) begin
+        if (fills == 0 && case_log[i].sectors != first_sectors) begin
+          error($sformatf("%s: first fill request for line %h at cycle %0d wants sectors %b, expected %b",
+                          label, CASE_LINE, case_log[i].cycle, case_log[i].sectors, first_sectors));
+        end
+        fills++;
+      end
+    end
+    if (fills == 0 || (count > 0 && fills != count)) begin
+      error($sformatf("%s: %0d fill requests for line %h, expected %0d", label, fills, CASE_LINE, count > 0 ? count : 1));
+    end
+  endfunction
+
+  function automatic void expect_writes(string label, sector_address_t address, int count);
+    int writes = 0;
+    foreach (case_log[i]) if (case_log[i].kind == SEEN_WRITE && case_log[i].address == address) writes++;
+    if (writes != count) error($sformatf("%s: %0d l2 writes of %h, expected %0d", label, writes, address, count));
+  endfunction
+
+  // a fill for the line is offered only after every sector of the line's previous fill has left on l2_wr
+  function automatic void expect_one_live_entry(string label);
+    logic [3:0] outstanding = '0;
+    foreach (case_log[i]) begin
+      if (case_log[i].address[34:2] != CASE_LINE) continue;
+      case (case_log[i].kind)
+        SEEN_FILL_VALID: if (outstanding != 0) begin
+          error($sformatf("%s: rule 2: fill request for line %h offered at cycle %0d while sectors %b of the previous fill are unwritten",
+                          label, CASE_LINE, case_log[i].cycle, outstanding));
+        end
+        SEEN_FILL: outstanding = case_log[i].sectors;
+        SEEN_WRITE: outstanding[case_log[i].address[1:0]] = 1'b0;
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // no fill for the line is offered until the sector's first l2 write has transferred
+  function automatic void expect_fill_after_write(string label, sector_address_t address);
+    longint written = -1;
+    foreach (case_log[i]) begin
+      if (case_log[i].kind == SEEN_WRITE && case_log[i].address == address && written < 0) written = case_log[i].cycle;
+      if (case_log[i].kind == SEEN_FILL_VALID && case_log[i].address[34:2] == CASE_LINE && written < 0) begin
+        error($sformatf("%s: rule 3: fill request for line %h offered at cycle %0d before the l2 write of %h",
+                        label, CASE_LINE, case_log[i].cycle, address));
+      end
+    end
+  endfunction
+
+  function automatic void expect_latency(string label, sector_address_t address, int limit);
+    longint beat = -1;
+    foreach (case_log[i]) begin
+      if (case_log[i].kind == SEEN_BEAT && case_log[i].address == address && beat < 0) beat = case_log[i].cycle;
+      if (case_log[i].kind == SEEN_WRITE_VALID && case_log[i].address == address && beat >= 0) begin
+        if (case_log[i].cycle - beat > limit) begin
+          error($sformatf("%s: beat for %h accepted at cycle %0d reached l2_wr_valid after %0d cycles with the bank free",
+                          label, address, beat, case_log[i].cycle - beat));
+        end
+        return;
+      end
+    end
+    error($sformatf("%s: no beat for %h reached l2_wr_valid", label, address));
+  endfunction
+
+  // one point of a case, with the swept event left out of a probe
+  task automatic case_point(string name, int variant, int swept);
+    string label;
+    bit probe;
+    sector_address_t merged;
+    sector_address_t direct;
+    probe = swept == PROBE;
+    label = probe ? $sformatf("%s variant %0d probe", name, variant) : $sformatf("%s variant %0d at %0d", name, variant, swept);
+    merged = case_sector(variant[1] ? 1 : 0);
+    direct = case_sector(variant[1] ? 0 : 1);
+    case_start();
+
+    // port actions as listed
+    case (name)
+      "r1_back_to_back": begin
+        case_write(direct, ALL_BYTES, 1);
+        case_write(merged, LOW_HALF, 2);
+        case_write(merged, variant[0] ? LOW_HALF : ALL_BYTES, swept, 1);
+        case_write(merged, HIGH_HALF, swept + 1);
+        case_free(11);
+      end
+      "r3_read_write_same_edge": begin
+        case_write(case_sector(1), LOW_HALF, 1);
+        case_write(case_sector(0), LOW_HALF, 2);
+        case_write(case_sector(0), LOW_HALF, swept, 1);
+        case_free(11);
+      end
+      "r3_fold_in_window": begin
+        case_write(case_sector(1), ALL_BYTES, 1);
+        case_write(case_sector(0), LOW_HALF, 2);
+        if (!probe) case_write(case_sector(0), LOW_HALF, swept, 1);
+        case_free_once(6);
+        case_fill(8, 9);
+        case_free(14);
+      end
+      "r5_fill_priority_at_encoder": begin
+        case_write(case_sector(1), ALL_BYTES, 1);
+        case_write(case_sector(0), LOW_HALF, 2);
+        if (!probe) case_write(CASE_OTHER, ALL_BYTES, swept, 1);
+        case_free_once(6);
+        if (variant == 1) case_free(9);
+        case_fill(8, 9);
+      end
+      "drain_first_write_race": begin
+        if (variant == 0) begin
+          case_write(case_sector(1), LOW_HALF, swept, 1);
+        end else if (variant == 1) begin
+          // the valid field is left all ones by a complete sector on the same directory line
+          case_write(case_sector(1), LOW_HALF, 1);
+          case_write(case_sector(1), HIGH_HALF, 2);
+          case_free(8);
+          case_write(case_sector(1), ALL_BYTES, 12);
+          case_write(case_sector(1), LOW_HALF, swept, 1);
+        end else begin
+          // the drain of line A starts with the first write to A.0, and the first write to A.1 is swept over its read
+          case_write(case_sector(0), HIGH_HALF, 1);
+          case_write(case_sector(1), LOW_HALF, swept, 1);
+        end
+      end
+      "merge_close_write_behind": begin
+        case_write(case_sector(1), LOW_HALF, 1);
+        case_write(case_sector(1), LOW_HALF, 3);
+        if (!probe) case_write(case_sector(1), LOW_HALF, swept, 1);
+        case_fill(7, 8);
+        case_free(14);
+        case_ready(20);
+      end
+      "merge_close_first_write_behind": begin
+        case_write(case_sector(1), ALL_BYTES, 1);
+        case_write(case_sector(0), LOW_HALF, 2);
+        if (!probe) begin
+          case_write(case_sector(0), LOW_HALF, swept, 1);
+          case_write(case_sector(0), HIGH_HALF, swept + 1);
+        end
+        case_free_once(6);
+        case_fill(8, 9);
+        case_free(15);
+        case_ready(19);
+      end
+      "rule2_second_entry": begin
+        case_write(case_sector(0), LOW_HALF, 1);
+        if (!probe) case_write(case_sector(1), LOW_HALF, swept, 1);
+        case_fill(6, 7);
+        case_free(16);
+        case_ready(16);
+      end
+      "drain_keeps_line_for_held_write": begin
+        case_write(case_sector(0), LOW_HALF, 1);
+        case_write(case_sector(0), HIGH_HALF, 2);
+        case_write(case_sector(1), LOW_HALF, swept, 1);
+        case_free(12);
+        case_ready(12);
+      end
+      "rule3_fill_behind_direct_write": begin
+        case_write(case_sector(0), ALL_BYTES, 1);
+        case_write(case_sector(0), LOW_HALF, 2, 1);
+        case_ready(3, 12);
+        case_free(swept);
+      end
+      default: error($sformatf("unknown case %s", name));
+    endcase
+
+    case_finish(label);
+
+    // expected results
+    case (name)
+      "r1_back_to_back": begin
+        expect_sector(label, merged, 8'h33, 8'h44);
+        expect_sector(label, direct, 8'h11, 8'h11);
+        expect_order(label, merged, 8'h22, 8'h33);
+      end
+      "r3_read_write_same_edge": begin
+        expect_fills(label, 1, 4'b0011);
+        expect_sector(label, case_sector(0), 8'h33, 8'h00);
+        expect_sector(label, case_sector(1), 8'h11, 8'h00);
+      end
+      "r3_fold_in_window": begin
+        if (!probe) expect_sector(label, case_sector(0), 8'h33, 8'h00);
+        expect_sector(label, case_sector(1), 8'h11, 8'h11);
+      end
+      "r5_fill_priority_at_encoder": begin
+        expect_sector(label, case_sector(0), 8'h22, 8'h00);
+        expect_sector(label, case_sector(1), 8'h11, 8'h11);
+        if (!probe) expect_sector(label, CASE_OTHER, 8'h33, 8'h33);
+        if (variant == 1) expect_latency(label, case_sector(0), 7);
+      end
+      "drain_first_write_race": begin
+        if (variant == 0) begin
+          expect_fills(label, 0, 4'b0010);
+          expect_sector(label, case_sector(1), 8'h11, 8'h00);
+        end else if (variant == 1) begin
+          expect_sector(label, case_sector(1), 8'h44, 8'h33);
+        end else begin
+          expect_sector(label, case_sector(0), 8'h00, 8'h11);
+          expect_sector(label, case_sector(1), 8'h22, 8'h00);
+        end
+      end
+      "merge_close_write_behind": begin
+        expect_sector(label, case_sector(1), probe ? 8'h22 : 8'h33, 8'h00);
+        expect_order(label, case_sector(1), 8'h22, 8'h33);
+      end
+      "merge_close_first_write_behind": begin
+        if (probe) expect_sector(label, case_sector(0), 8'h22, 8'h00);
+        else expect_sector(label, case_sector(0), 8'h33, 8'h44);
+        expect_sector(label, case_sector(1), 8'h11, 8'h11);
+      end
+      "rule2_second_entry": begin
+        expect_one_live_entry(label);
+        expect_sector(label, case_sector(0), 8'h11, 8'h00);
+        if (!probe) expect_sector(label, case_sector(1), 8'h22, 8'h00);
+      end
+      "drain_keeps_line_for_held_write": begin
+        expect_writes(label, case_sector(0), 1);
+        expect_fills(label, 1, 4'b0010);
+        expect_sector(label, case_sector(0), 8'h11, 8'h22);
+        expect_sector(label, case_sector(1), 8'h33, 8'h00);
+      end
+      "rule3_fill_behind_direct_write": begin
+        expect_fill_after_write(label, case_sector(0));
+        expect_sector(label, case_sector(0), 8'h22, 8'h11);
+      end
+      default: ;
+    endcase
+  endtask
+
+  typedef struct {
+    string name;
+    int    first_variant;
+    int    last_variant;
+    int    low;
+    int    high;
+    bit    probed;
+  } sweep_t;
+
+  // a case with a listed fill is probed first without its swept write, and its sweep is stretched by the
+  // number of cycles the block offers the fill behind the model
+  task automatic test_cases();
+    sweep_t sweeps [$];
+    offer_percent = 100;
+    return_valid_percent = 100;
+    return_delay_min = 0;
+    return_delay_max = 0;
+    port_mode = PORT_FILL_ONLY;
+    sweeps.push_back('{"r1_back_to_back", 0, 3, 3, 6, 0});
+    sweeps.push_back('{"r3_read_write_same_edge", 0, 0, 3, 14, 0});
+    sweeps.push_back('{"r3_fold_in_window", 0, 0, 4, 17, 1});
+    sweeps.push_back('{"r5_fill_priority_at_encoder", 0, 1, 6, 16, 1});
+    sweeps.push_back('{"drain_first_write_race", 0, 0, -1, 7, 0});
+    sweeps.push_back('{"drain_first_write_race", 1, 1, 13, 19, 0});
+    sweeps.push_back('{"drain_first_write_race", 2, 2, 2, 14, 0});
+    sweeps.push_back('{"merge_close_write_behind", 0, 0, 5, 16, 1});
+    sweeps.push_back('{"merge_close_first_write_behind", 0, 0, 6, 17, 1});
+    sweeps.push_back('{"rule2_second_entry", 0, 0, 2, 12, 1});
+    sweeps.push_back('{"drain_keeps_line_for_held_write", 0, 0, 3, 10, 0});
+    sweeps.push_back('{"rule3_fill_behind_direct_write", 0, 0, 8, 18, 0});
+
+    foreach (sweeps[k]) begin
+      int variant;
+      int swept;
+      case_points = 0;
+      case_errors = error_count;
+      case_shift = 0;
+      swept_cycles.delete();
+      fill_cycles.delete();
+      beat_cycles.delete();
+      beat_offsets.delete();
+      variant = sweeps[k].first_variant;
+      swept = sweeps[k].probed ? PROBE : sweeps[k].low;
+      while (variant <= sweeps[k].last_variant) begin
+        case_point(sweeps[k].name, variant, swept);
+        if (swept == PROBE) begin
+          foreach (case_log[i]) begin
+            if (case_log[i].kind == SEEN_FILL) begin
+              case_shift = int'(case_log[i].cycle - case_origin) - case_fill_listed;
+              break;
+            end
+          end
+          if (case_shift < 0) case_shift = 0;
+          case_points = 0;
+          swept_cycles.delete();
+          fill_cycles.delete();
+          beat_cycles.delete();
+          beat_offsets.delete();
+          swept = sweeps[k].low;
+        end else if (swept < sweeps[k].high + case_shift) begin
+          swept++;
+        end else begin
+          variant++;
+          swept = sweeps[k].low;
+        end
+      end
+      note($sformatf("case %s, variants %0d to %0d: %0d points, fill %0d cycles behind the model, swept event at cycles %s, first fill at %s, first beat at %s, swept write minus beat %s, %0d errors",
+                     sweeps[k].name, sweeps[k].first_variant, sweeps[k].last_variant, case_points, case_shift,
+                     int_set(swept_cycles), int_set(fill_cycles), int_set(beat_cycles), int_set(beat_offsets),
+                     error_count - case_errors));
+    end
+  endtask
+
   // sustained workload: figures and activity for power
   task automatic test_workload();
     longint ingress_start;
@@ -1692,6 +2327,12 @@ module wmu_tb;
 
   function automatic void finish_run();
     finished = 1;
+    if ($test$plusargs("trace")) begin
+      foreach (case_log[i]) begin
+        $display("trace: %0d %s %h %b %h", case_log[i].cycle, case_log[i].kind.name(), case_log[i].address, case_log[i].sectors,
+                 case_log[i].data[135:120]);
+      end
+    end
     $display("note: %0d cycles, %0d writes accepted, %0d sectors written (%0d merged over a beat), %0d fills, %0d beats (%0d dropped on purpose), %0d corrected and %0d uncorrectable pulses, %0d poisoned words",
              cycle, model.writes_accepted, model.sectors_written, model.merged_writes, fill_requests, beats_accepted, spurious_accepted,
              pulses_corrected, pulses_uncorrectable, model.poisoned_words);
@@ -1709,6 +2350,7 @@ module wmu_tb;
     port_busy[0] = 0;
     port_busy[1] = 0;
     $display("note: test %s, seed %0d, period %0.4f ns", test_name, seed, period_ns);
+    case_logging = $test$plusargs("trace");
 
     // power-on reset, asserted away from the clock edge
     #(period_ns / 4.0);
@@ -1730,6 +2372,7 @@ module wmu_tb;
       "bank_toggle":  test_bank_toggle();
       "reset":        test_reset();
       "workload":     test_workload();
+      "cases":        test_cases();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     if (!finished) finish_run();

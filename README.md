@@ -35,12 +35,13 @@ typical-only view are estimates.
 | Throughput | 1,000 sectors in and out per 1,000 cycles | 1000 and 1000 | bench `workload` | met (RTL) |
 | Fill to L2 | at most 7 cycles | 4 cycles | bench `workload` | met (RTL) |
 | Size | about 50,000 cells and 18 macros | 59,600 synthesized, 67,464 placed without taps, 18 macros | runs 07, 09 | 35% over the estimate; MISS_ENTRIES at its floor of 24 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | `.ci/run` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `make ci-function` | met |
+| Coverage | 90% of lines and branches | 100% of 620 lines, 100% of 172 branches | `signoff --only coverage` | met (RTL) |
 
 ## Status
 
 Closed: the specification, interface and review table in `doc/`; the Murphi models of the messages and the pipeline;
-the full-size RTL of every unit; the reference model and the testbench, whose eleven runs pass on the RTL; the
+the full-size RTL of every unit; the reference model and the testbench, whose twelve runs pass on the RTL, the twelfth replaying every protocol-model case; the
 constraints of both modes; and the flow through detailed placement on the designed floorplan with its own checks.
 
 Open: detailed routing, fill and the GDS (the stages exist and have not run to the end), the scan shift simulation on

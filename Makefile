@@ -132,8 +132,15 @@ reset-x:
 model:
 	formal/run.sh
 
-signoff:
-	signoff run signoff/wmu.toml
+# Everything from the checkout to GDS, then the sign-off command and the own scripts. A failing item does
+# not stop the rest; the target fails if any did.
+signoff: gds
+	@status=0; \
+	signoff run signoff/wmu.toml --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory check-routed || status=1; \
+	$(MAKE) --no-print-directory scan-flush || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

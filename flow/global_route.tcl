@@ -62,6 +62,12 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 
 unset_case_analysis $test_controls
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+reroute_moved
+
+# Setup and hold repair resize and add buffers without looking at slew, which left 107 pins over the
+# 90 ps limit, so design repair runs once more on the repaired netlist.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10
 set_case_analysis 0 $test_controls
 reroute_moved
 global_connect

@@ -1795,6 +1795,7 @@ module wmu_tb;
     end
 
     // traffic resumes normally
+    traffic_stop = 0;
     offer_percent = 80;
     fill_ready_mode = DRIVE_RANDOM;
     bank_free_mode = DRIVE_RANDOM;

@@ -1895,12 +1895,12 @@ module wmu_tb;
     case_logging = 1;
   endtask
 
-  task automatic case_finish(string label);
+  task automatic case_finish(string label, int length = CASE_LENGTH);
     string problems [$];
     int fills;
     int writes;
     longint beat;
-    while (cycle < case_origin + CASE_LENGTH) @(negedge clk);
+    while (cycle < case_origin + length) @(negedge clk);
     fill_ready_mode = DRIVE_ALWAYS;
     bank_free_mode = DRIVE_ALWAYS;
     beat_hold_until = 0;
@@ -2270,6 +2270,106 @@ module wmu_tb;
     end
   endtask
 
+  // port events of the last point, for the directed sweeps below
+  function automatic int line_fills(line_address_t line);
+    int fills = 0;
+    foreach (case_log[i]) if (case_log[i].kind == SEEN_FILL && case_log[i].address[34:2] == line) fills++;
+    return fills;
+  endfunction
+
+  function automatic longint first_event(seen_kind_t kind, sector_address_t address);
+    foreach (case_log[i]) if (case_log[i].kind == kind && case_log[i].address == address) return case_log[i].cycle;
+    return -1;
+  endfunction
+
+  function automatic longint case_request(int number);
+    int writes = 0;
+    foreach (case_log[i]) begin
+      if (case_log[i].kind == SEEN_REQUEST && case_log[i].sectors == 4'd0) begin
+        writes++;
+        if (writes == number) return case_log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic sector_data_t case_value(int number);
+    logic [7:0] value;
+    value = 8'h11 * number;
+    return {32{value}};
+  endfunction
+
+  // a buffer line keeps the all-ones valid field of an earlier line's complete sector, and the first write to
+  // that sector of the line now held there is swept over the line's drain
+  localparam line_address_t REUSE_LINE = CASE_LINE + 33'd2;
+
+  task automatic test_stale_valid();
+    offer_percent = 100;
+    return_valid_percent = 100;
+    return_delay_min = 0;
+    return_delay_max = 0;
+    single_error_percent = 0;
+    double_error_percent = 0;
+    spurious_percent = 0;
+    port_mode = PORT_FILL_ONLY;
+    for (int variant = 0; variant < 2; variant++) begin
+      int covered [int];
+      int errors_before;
+      int reuse_start;
+      errors_before = error_count;
+      reuse_start = variant == 0 ? 20 : 34;
+      for (int offset = 1; offset <= 10; offset++) begin
+        string label;
+        sector_address_t stale;
+        sector_address_t reused;
+        longint write;
+        longint beat;
+        longint written;
+        label = $sformatf("stale_valid variant %0d at %0d", variant, offset);
+        stale = case_sector(2);
+        reused = {REUSE_LINE, 2'd2};
+        case_start();
+        for (int s = 0; s < 4; s++) model.preset({REUSE_LINE, 2'(s)}, '0);
+        case_ready(0);
+        case_free(0);
+
+        // the directory allocates the lowest free line, so both lines take line 0 of an empty buffer
+        if (variant == 0) begin
+          case_write(stale, LOW_HALF, 1);
+          case_write(stale, HIGH_HALF, 2);
+        end else begin
+          case_write(case_sector(0), LOW_HALF, 1);
+          case_write(stale, ALL_BYTES, 2);
+        end
+        case_write({REUSE_LINE, 2'd0}, LOW_HALF, reuse_start);
+        case_write(reused, 32'h0000_00F0, reuse_start + offset, 1);
+        case_finish(label, reuse_start + 24);
+
+        if (variant == 0) expect_sector(label, stale, 8'h11, 8'h22);
+        else expect_sector(label, stale, 8'h22, 8'h22);
+        expect_sector(label, {REUSE_LINE, 2'd0}, 8'h33, 8'h00);
+        if (model.read_data(reused) != overlay('0, 32'h0000_00F0, case_value(4))) begin
+          error($sformatf("%s: sector %h ends as %h, expected bytes 4-7 of write 4 over zeros", label, reused, model.read_data(reused)));
+        end
+
+        // the sector was written partly, so it reaches the bank only over a beat
+        beat = first_event(SEEN_BEAT, reused);
+        written = first_event(SEEN_WRITE, reused);
+        if (written < 0) error($sformatf("%s: sector %h never written", label, reused));
+        else if (beat < 0 || beat > written) error($sformatf("%s: sector %h written at cycle %0d with no fill beat before it", label, reused, written - case_origin));
+        write = case_request(4);
+        foreach (case_log[i]) begin
+          if (case_log[i].kind == SEEN_FILL && case_log[i].address[34:2] == REUSE_LINE) begin
+            covered[int'(write - case_log[i].cycle)] = 1;
+            break;
+          end
+        end
+      end
+      note($sformatf("stale_valid variant %0d: write to the reused sector minus the line's first fill request %s, %0d errors",
+                     variant, int_set(covered), error_count - errors_before));
+    end
+  endtask
+
   // sustained workload: figures and activity for power
   task automatic test_workload();
     longint ingress_start;
@@ -2362,6 +2462,7 @@ module wmu_tb;
     wait_reset_done();
     wait_cycles(4);
 
+    // the sign-off bench allows twelve runs, so the later directed sweeps also run inside the run they extend
     case (test_name)
       "random":       test_random();
       "hot":          test_hot();
@@ -2373,7 +2474,11 @@ module wmu_tb;
       "bank_toggle":  test_bank_toggle();
       "reset":        test_reset();
       "workload":     test_workload();
-      "cases":        test_cases();
+      "cases": begin
+        test_cases();
+        test_stale_valid();
+      end
+      "stale_valid":  test_stale_valid();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     if (!finished) finish_run();

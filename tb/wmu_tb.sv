@@ -2299,6 +2299,31 @@ module wmu_tb;
     return {32{value}};
   endfunction
 
+  // the beats of the line's fill are sent back to back, first sector first
+  task automatic order_beats(line_address_t line, logic [1:0] first, logic [1:0] second, longint deadline);
+    int first_serial = -1;
+    int second_index = -1;
+    while (!live_line.exists(line) && cycle < deadline) @(negedge clk);
+    foreach (beat_pool[i]) begin
+      if (beat_pool[i].line == line && !beat_pool[i].spurious && beat_pool[i].sector == first) first_serial = beat_pool[i].serial;
+      if (beat_pool[i].line == line && !beat_pool[i].spurious && beat_pool[i].sector == second) second_index = i;
+    end
+    if (first_serial < 0 || second_index < 0) begin
+      error($sformatf("setup: fill for line %h with beats for sectors %0d and %0d was not requested by cycle %0d",
+                      line, first, second, deadline));
+      return;
+    end
+    beat_pool[second_index].after = first_serial;
+  endtask
+
+  function automatic string offsets_missing(int covered [int], int low, int high);
+    string text = "";
+    for (int offset = low; offset <= high; offset++) begin
+      if (!covered.exists(offset)) text = {text, text == "" ? "" : " ", $sformatf("%0d", offset)};
+    end
+    return text;
+  endfunction
+
   // a buffer line keeps the all-ones valid field of an earlier line's complete sector, and the first write to
   // that sector of the line now held there is swept over the line's drain
   localparam line_address_t REUSE_LINE = CASE_LINE + 33'd2;
@@ -2368,6 +2393,73 @@ module wmu_tb;
       note($sformatf("stale_valid variant %0d: write to the reused sector minus the line's first fill request %s, %0d errors",
                      variant, int_set(covered), error_count - errors_before));
     end
+  endtask
+
+  // fill beats for the two sectors of a valid-word pair on consecutive cycles, with a write to the first sector
+  // swept around its merge
+  task automatic test_beat_pair();
+    offer_percent = 100;
+    return_valid_percent = 100;
+    return_delay_min = 0;
+    return_delay_max = 0;
+    single_error_percent = 0;
+    double_error_percent = 0;
+    spurious_percent = 0;
+    for (int order = 0; order < 4; order++) begin
+      logic [1:0] first;
+      logic [1:0] second;
+      int covered [int];
+      int errors_before;
+      string missing;
+      first = {order[1], order[0]};
+      second = first ^ 2'd1;
+      errors_before = error_count;
+      for (int port = 0; port < 2; port++) begin
+        for (int offset = -5; offset <= 3; offset++) begin
+          string label;
+          longint beat;
+          int shift;
+          int fills;
+          label = $sformatf("beat_pair sectors %0d then %0d, port %0d, at %0d", first, second, port, offset);
+          port_mode = port == FILL_PORT ? PORT_FILL_ONLY : PORT_READ_ONLY;
+          case_start();
+          case_write(case_sector(first), LOW_HALF, 1);
+          case_write(case_sector(second), LOW_HALF, 2);
+          case_write(case_sector(first), HIGH_HALF, 21 + offset, 1);
+          case_fill(8, 20);
+          case_free(0);
+          order_beats(CASE_LINE, first, second, case_origin + 18);
+          case_finish(label);
+
+          beat = first_event(SEEN_BEAT, case_sector(first));
+          if (beat < 0 || first_event(SEEN_BEAT, case_sector(second)) != beat + 1) begin
+            error($sformatf("%s: setup: beats for sectors %0d and %0d at cycles %0d and %0d, not back to back", label, first, second,
+                            beat - case_origin, first_event(SEEN_BEAT, case_sector(second)) - case_origin));
+            continue;
+          end
+          shift = int'(case_request(3) - beat);
+          covered[shift] = 1;
+          expect_sector(label, case_sector(first), 8'h11, 8'h33);
+          expect_sector(label, case_sector(second), 8'h22, 8'h00);
+
+          // a write in W2 at any cycle from e1 until the merge register passes the sector on joins that merge
+          fills = line_fills(CASE_LINE);
+          if (shift <= 0 && fills != 1) begin
+            error($sformatf("%s: rule 5: write accepted %0d cycles after the beat for sector %0d missed its merge, %0d fill requests for line %h, expected 1",
+                            label, shift, first, fills, CASE_LINE));
+          end
+          if (shift > 0 && fills != 2) begin
+            error($sformatf("%s: write accepted %0d cycles after the beat for sector %0d is behind its merge, %0d fill requests for line %h, expected 2",
+                            label, shift, first, fills, CASE_LINE));
+          end
+        end
+      end
+      missing = offsets_missing(covered, -3, 1);
+      if (missing != "") error($sformatf("beat_pair sectors %0d then %0d: sweep missed write minus beat %s", first, second, missing));
+      note($sformatf("beat_pair sectors %0d then %0d: write minus first beat %s, %0d errors", first, second, int_set(covered),
+                     error_count - errors_before));
+    end
+    port_mode = PORT_EITHER;
   endtask
 
   // sustained workload: figures and activity for power
@@ -2469,7 +2561,10 @@ module wmu_tb;
       "ports":        test_ports();
       "ecc":          test_ecc();
       "config":       test_config();
-      "merge":        test_merge();
+      "merge": begin
+        test_merge();
+        test_beat_pair();
+      end
       "back_to_back": test_back_to_back();
       "bank_toggle":  test_bank_toggle();
       "reset":        test_reset();
@@ -2479,6 +2574,7 @@ module wmu_tb;
         test_stale_valid();
       end
       "stale_valid":  test_stale_valid();
+      "beat_pair":    test_beat_pair();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     if (!finished) finish_run();

@@ -2462,6 +2462,85 @@ module wmu_tb;
     port_mode = PORT_EITHER;
   endtask
 
+  // the bank is blocked with the write buffer full, the merge register holds the first beat of a line and the
+  // second waits at its port, and a write to either sector is swept over the whole stall
+  localparam int HELD_BEAT = 20;
+  localparam int HELD_STALL = 10;
+
+  task automatic test_held_merge();
+    offer_percent = 100;
+    return_valid_percent = 100;
+    return_delay_min = 0;
+    return_delay_max = 0;
+    single_error_percent = 0;
+    double_error_percent = 0;
+    spurious_percent = 0;
+    port_mode = PORT_FILL_ONLY;
+    for (int variant = 0; variant < 8; variant++) begin
+      logic [1:0] held;
+      logic [1:0] waiting;
+      logic [1:0] target;
+      bit stepped;
+      int covered [int];
+      int errors_before;
+      string missing;
+      held = variant[2] ? 2'd2 : 2'd0;
+      waiting = 2'd1;
+      target = variant[0] ? held : waiting;
+      stepped = variant[1];
+      errors_before = error_count;
+      for (int offset = -3; offset <= HELD_STALL + (stepped ? 16 : 8); offset++) begin
+        string label;
+        longint beat;
+        int shift;
+        sector_address_t order [$];
+        label = $sformatf("held_merge sectors %0d and %0d, write to %0d, %s release, at %0d", held, waiting, target,
+                          stepped ? "stepped" : "full", offset);
+        case_start();
+        case_write(case_sector(held), LOW_HALF, 1);
+        case_write(case_sector(waiting), LOW_HALF, 2);
+
+        // four direct writes take the encoder register, both write-buffer entries and the l2_wr register
+        for (int k = 0; k < 4; k++) case_write({CASE_LINE + 33'd1 + 33'(k), 2'd3}, ALL_BYTES, 12 + k);
+        case_write(case_sector(target), 32'h0000_0008, HELD_BEAT + 1 + offset, 1);
+        case_fill(8, HELD_BEAT);
+        if (stepped) begin
+          for (int k = 0; k < 4; k++) case_free_once(HELD_BEAT + HELD_STALL + 3 * k);
+          case_free(HELD_BEAT + HELD_STALL + 12);
+        end else begin
+          case_free(HELD_BEAT + HELD_STALL);
+        end
+        order_beats(CASE_LINE, held, waiting, case_origin + HELD_BEAT - 2);
+        case_finish(label, HELD_BEAT + HELD_STALL + 24);
+
+        beat = first_event(SEEN_BEAT, case_sector(held));
+        if (beat < 0 || first_event(SEEN_BEAT, case_sector(waiting)) != beat + 1) begin
+          error($sformatf("%s: setup: beats for sectors %0d and %0d at cycles %0d and %0d, not back to back", label, held, waiting,
+                          beat - case_origin, first_event(SEEN_BEAT, case_sector(waiting)) - case_origin));
+          continue;
+        end
+        shift = int'(case_request(7) - beat);
+        covered[shift] = 1;
+
+        // the held beat leaves after the four direct writes, so the merge register held it through the stall
+        foreach (case_log[i]) if (case_log[i].kind == SEEN_WRITE) order.push_back(case_log[i].address);
+        if (order.size() < 6 || order[4] != case_sector(held)) begin
+          error($sformatf("%s: setup: the fifth l2 write is not sector %0d, so the merge register did not hold it", label, held));
+        end
+        expect_sector(label, case_sector(target == held ? waiting : held), 8'h11 * (target == held ? 2 : 1), 8'h00);
+        if (model.read_data(case_sector(target)) != overlay(halves(8'h11 * (target == held ? 1 : 2), 8'h00), 32'h0000_0008, case_value(7))) begin
+          error($sformatf("%s: sector %h ends as %h, expected byte 3 of write 7 over write %0d", label, case_sector(target),
+                          model.read_data(case_sector(target)), target == held ? 1 : 2));
+        end
+      end
+      missing = offsets_missing(covered, -1, HELD_STALL + (stepped ? 12 : 4));
+      if (missing != "") error($sformatf("held_merge variant %0d: sweep missed write minus first beat %s", variant, missing));
+      note($sformatf("held_merge sectors %0d and %0d, write to %0d, %s release: write minus first beat %s, %0d errors", held, waiting,
+                     target, stepped ? "stepped" : "full", int_set(covered), error_count - errors_before));
+    end
+    port_mode = PORT_EITHER;
+  endtask
+
   // sustained workload: figures and activity for power
   task automatic test_workload();
     longint ingress_start;
@@ -2564,6 +2643,7 @@ module wmu_tb;
       "merge": begin
         test_merge();
         test_beat_pair();
+        test_held_merge();
       end
       "back_to_back": test_back_to_back();
       "bank_toggle":  test_bank_toggle();
@@ -2575,6 +2655,7 @@ module wmu_tb;
       end
       "stale_valid":  test_stale_valid();
       "beat_pair":    test_beat_pair();
+      "held_merge":   test_held_merge();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     if (!finished) finish_run();

@@ -595,6 +595,13 @@ module wmu_tb;
     endcase
   endfunction
 
+  // outputs between edges while the synchronized reset is asserted
+  bit reset_watch = 0;
+
+  always @(xbar_req_ready or fill_req_valid or fill_rsp_ready or l2_rd_ready or l2_wr_valid or stat_ecc_corrected or stat_ecc_uncorrectable) begin
+    if (reset_watch && in_reset()) check_quiet_outputs($sformatf("at %0.3f ns in reset", $realtime));
+  end
+
   // per-edge monitor and drivers
   always @(posedge clk) begin
     bit fill_transfer;
@@ -605,6 +612,9 @@ module wmu_tb;
 
     if (in_reset()) begin
       if (cycle > 1) check_quiet_outputs("during reset");
+      if (xbar_req_valid && xbar_req_ready) error("rule 6: crossbar transfer at an edge in reset");
+      if (fill_req_valid && fill_req_ready) error("rule 6: fill request transfer at an edge in reset");
+      if (l2_wr_valid && l2_bank_free) error("rule 6: l2 write transfer at an edge in reset");
       if (fill_rsp_valid || l2_rd_valid) error("bench return valid high during reset");
       previous_fill_valid = 0;
       previous_wr_valid = 0;
@@ -2541,6 +2551,91 @@ module wmu_tb;
     port_mode = PORT_EITHER;
   endtask
 
+  // reset asserted at a chosen point of the cycle while an interface holds valid and ready high
+  function automatic bit about_to_transfer(int interface_index);
+    case (interface_index)
+      0: return xbar_req_valid && xbar_req_ready;
+      1: return fill_req_valid && fill_req_ready;
+      2: return (fill_rsp_valid && fill_rsp_ready) || (l2_rd_valid && l2_rd_ready);
+      default: return l2_wr_valid && l2_bank_free;
+    endcase
+  endfunction
+
+  task automatic reset_at(int interface_index, real offset_ns, string where);
+    string names [4] = '{"crossbar", "fill request", "return ports", "l2 write"};
+    string busy;
+    string label;
+    bit found;
+    longint release_cycle;
+    label = $sformatf("reset %s with the %s about to transfer", where, names[interface_index]);
+    offer_percent = 90;
+    fill_ready_mode = DRIVE_RANDOM;
+    fill_ready_percent = 60;
+    bank_free_mode = DRIVE_RANDOM;
+    bank_free_percent = 60;
+    return_valid_percent = 80;
+    return_delay_min = 0;
+    return_delay_max = 6;
+    single_error_percent = 5;
+    send_config(1, 16, 4);
+    traffic_stop = 0;
+    fork
+      random_traffic(100000, 16, 25, 0, 0);
+    join_none
+    wait_cycles(100);
+
+    found = 0;
+    for (int tries = 0; tries < 2000 && !found; tries++) begin
+      @(posedge clk);
+      #(offset_ns);
+      found = about_to_transfer(interface_index);
+    end
+    if (!found) error($sformatf("%s: setup: the interface never held valid and ready high at that point", label));
+    busy = "";
+    for (int i = 0; i < 4; i++) if (about_to_transfer(i)) busy = {busy, busy == "" ? "" : ", ", names[i]};
+
+    traffic_stop = 1;
+    xbar_queue.delete();
+    rst_n = 1'b0;
+    #(0.001);
+    check_quiet_outputs($sformatf("1 ps after rst_n fell %s", where));
+    beat_pool.delete();
+    port_busy[0] = 0;
+    port_busy[1] = 0;
+    live_fill.delete();
+    live_line.delete();
+    latency_watch.delete();
+    forced_error.delete();
+    model.reset_state(cycle);
+    note($sformatf("%s, at %0.3f ns (%s holding valid and ready)", label, $realtime, busy));
+
+    // released at the same point of a later cycle
+    repeat (random_range(1, 3)) @(posedge clk);
+    #(offset_ns);
+    rst_n = 1'b1;
+    release_edges = 0;
+    release_cycle = cycle;
+    send(2'd0, sector_of(fresh_line(), interface_index), interface_index[0] ? 32'hFFFF_FFFF : 32'h0FF0_0FF0, random_sector(),
+         release_cycle + 2);
+    wait_reset_done();
+    wait_xbar_idle();
+    if (xbar_last_accept - release_cycle > 10) begin
+      error($sformatf("%s: first access after reset accepted %0d cycles after rst_n rose", label, xbar_last_accept - release_cycle));
+    end
+    drain_and_check(label);
+  endtask
+
+  task automatic test_reset_async();
+    real offsets [4];
+    string wheres [4] = '{"early in the cycle", "in mid-cycle", "5 ps before an edge", "2 ps before an edge"};
+    offsets = '{0.040, period_ns / 2.0 - 0.040, period_ns - 0.005, period_ns - 0.002};
+    reset_watch = 1;
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 4; k++) reset_at(i, offsets[k], wheres[k]);
+    end
+    reset_watch = 0;
+  endtask
+
   // sustained workload: figures and activity for power
   task automatic test_workload();
     longint ingress_start;
@@ -2647,7 +2742,10 @@ module wmu_tb;
       end
       "back_to_back": test_back_to_back();
       "bank_toggle":  test_bank_toggle();
-      "reset":        test_reset();
+      "reset": begin
+        test_reset();
+        test_reset_async();
+      end
       "workload":     test_workload();
       "cases": begin
         test_cases();
@@ -2656,6 +2754,7 @@ module wmu_tb;
       "stale_valid":  test_stale_valid();
       "beat_pair":    test_beat_pair();
       "held_merge":   test_held_merge();
+      "reset_async":  test_reset_async();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     if (!finished) finish_run();

@@ -2636,12 +2636,73 @@ module wmu_tb;
     reset_watch = 0;
   endtask
 
+  // steady partial writes, one for each sector, to lines of one or of four dirty sectors, with the bank free
+  // and both return ports answering at once
+  bit merged_feeding = 0;
+
+  task automatic merged_window(int dirty, output longint ingress, output longint egress);
+    longint ingress_start;
+    longint egress_start;
+    offer_percent = 100;
+    fill_ready_mode = DRIVE_ALWAYS;
+    bank_free_mode = DRIVE_ALWAYS;
+    return_valid_percent = 100;
+    return_delay_min = 0;
+    return_delay_max = 2;
+    port_mode = PORT_EITHER;
+    single_error_percent = 0;
+    double_error_percent = 0;
+    spurious_percent = 0;
+    send_config(1, 1024, 16);
+    wait_xbar_idle();
+    merged_feeding = 1;
+    fork
+      while (merged_feeding) begin
+        line_address_t line;
+        while (xbar_queue.size() > 4 && merged_feeding) @(negedge clk);
+        if (!merged_feeding) break;
+        line = fresh_line();
+        if (dirty == 1) send_write(sector_of(line, random_below(4)), partial_mask(), random_sector());
+        else for (int s = 0; s < 4; s++) send_write(sector_of(line, s), partial_mask(), random_sector());
+      end
+    join_none
+
+    // the directory and the miss table settle during the first 500 cycles
+    wait_cycles(500);
+    ingress_start = xbar_transfers;
+    egress_start = l2_transfers;
+    wait_cycles(1000);
+    ingress = xbar_transfers - ingress_start;
+    egress = l2_transfers - egress_start;
+    merged_feeding = 0;
+    xbar_queue.delete();
+    note($sformatf("partial writes to lines of %0d dirty sector%s: %0d sectors in and %0d merged sectors out in 1,000 cycles",
+                   dirty, dirty == 1 ? "" : "s", ingress, egress));
+    drain_and_check($sformatf("partial writes to lines of %0d dirty sector%s", dirty, dirty == 1 ? "" : "s"));
+  endtask
+
+  task automatic test_merged_rate();
+    longint ingress;
+    longint egress;
+    for (int dirty = 1; dirty <= 4; dirty += 3) begin
+      merged_window(dirty, ingress, egress);
+      if (ingress < 1000 || egress < 1000) begin
+        error($sformatf("partial writes to lines of %0d dirty sector%s: %0d sectors in and %0d out per 1,000 cycles, below 1,000 each way",
+                        dirty, dirty == 1 ? "" : "s", ingress, egress));
+      end
+    end
+  endtask
+
   // sustained workload: figures and activity for power
   task automatic test_workload();
     longint ingress_start;
     longint egress_start;
     longint ingress;
     longint egress;
+    longint merged_ingress;
+    longint merged_egress;
+    longint dense_ingress;
+    longint dense_egress;
     sector_address_t base;
 
     offer_percent = 100;
@@ -2685,8 +2746,16 @@ module wmu_tb;
     random_traffic(1500, 48, 40, 0, 0);
     drain_and_check("workload");
 
+    // steady windows of partial writes, over lines of one dirty sector and of four
+    merged_window(1, merged_ingress, merged_egress);
+    merged_window(4, dense_ingress, dense_egress);
+
     $display("FIGURE ingress_sectors_per_kcycle %0d", ingress);
     $display("FIGURE egress_sectors_per_kcycle %0d", egress);
+    $display("FIGURE merged_ingress_sectors_per_kcycle %0d", merged_ingress);
+    $display("FIGURE merged_egress_sectors_per_kcycle %0d", merged_egress);
+    $display("FIGURE merged_dense_ingress_sectors_per_kcycle %0d", dense_ingress);
+    $display("FIGURE merged_dense_egress_sectors_per_kcycle %0d", dense_egress);
     $display("FIGURE fill_to_l2_max_cycles %0d", fill_to_l2_max);
     $display("FIGURE cycles %0d", cycle);
     if (fill_to_l2_count == 0) error("workload: no beat was measured with the bank free");
@@ -2755,6 +2824,7 @@ module wmu_tb;
       "beat_pair":    test_beat_pair();
       "held_merge":   test_held_merge();
       "reset_async":  test_reset_async();
+      "merged_rate":  test_merged_rate();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     if (!finished) finish_run();

@@ -41,10 +41,13 @@ foreach inst [$block getInsts] {
 }
 puts "register file clock pins taken off: [expr {[llength $macro_clocks] / 2}]"
 
-# Clock gates whose registers spread over the block are cloned, one gate a 50 um tile of registers, with
-# the same clock and enables. A single gate for such a group sits far from most of its registers, and its
-# own subtree then adds about 150 ps of insertion at SS.
-set tile [expr {50 * [$block getDbUnitsPerMicron]}]
+# Clock gates are cloned down to the leaves of the tree: one gate for each group of at most
+# CTS_GATE_SINKS registers within a CTS_GATE_TILE square, sized to its load, standing at the middle of
+# its registers and driving them with no buffer between. A gate with its own subtree sits a tree level
+# deeper than the ungated registers, and its branch then sets the insertion delay.
+set dbu [$block getDbUnitsPerMicron]
+set tile [expr {round($::env(CTS_GATE_TILE) * $dbu)}]
+set sinks_max $::env(CTS_GATE_SINKS)
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -58,14 +61,20 @@ foreach gate $gates {
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
-      dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
+      dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" [list $iterm $x $y]
     }
   }
-  if {[dict size $tiles] < 2} {
-    continue
+  set groups {}
+  dict for {key members} $tiles {
+    set members [lsort -integer -index 1 $members]
+    set parts [expr {([llength $members] + $sinks_max - 1) / $sinks_max}]
+    set size [expr {([llength $members] + $parts - 1) / $parts}]
+    for {set i 0} {$i < [llength $members]} {incr i $size} {
+      lappend groups [lrange $members $i [expr {$i + $size - 1}]]
+    }
   }
   set count 0
-  dict for {key sinks} $tiles {
+  foreach members $groups {
     if {$count == 0} {
       set clone $gate
     } else {
@@ -79,17 +88,19 @@ foreach gate $gates {
     }
     set sum_x 0
     set sum_y 0
-    foreach iterm $sinks {
+    foreach member $members {
+      lassign $member iterm x y
       if {$count > 0} {
         $iterm disconnect
         $iterm connect $net
       }
-      lassign [[$iterm getInst] getLocation] x y
       incr sum_x $x
       incr sum_y $y
     }
-    # every gate, the original too, stands at the middle of its own tile's registers
-    $clone setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    set loads [llength $members]
+    set master [expr {$loads <= 6 ? "ICGx2" : ($loads <= 12 ? "ICGx3" : "ICGx5")}]
+    $clone swapMaster [[ord::get_db] findMaster ${master}_ASAP7_75t_SL]
+    $clone setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
     $clone setPlacementStatus PLACED
     incr count
   }
@@ -98,9 +109,10 @@ global_connect
 puts "clock gates: [llength $gates], clones added: $clones"
 
 # Tree. An LVT tree came out at 350 to 475 ps of insertion at SS, so the tree is built of SLVT buffers.
+# It is built on the clock net alone, so the gated nets get no subtree and each gate is a sink.
 set_wire_rc -clock -layer M5
 set_max_transition 70 -clock_path [all_clocks]
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+clock_tree_synthesis -clk_nets clk -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable -repair_clock_nets
 
 # leaf nets: driven by a tree buffer and loading flops
@@ -139,7 +151,6 @@ proc driver {net} {
 
 # Each register file clock pin gets a buffer of its own beside it, fed from the net above the nearest leaf
 # buffer, so it is clocked like the flops. A pin loads 25 fF, too much to share a flop leaf.
-set dbu [$block getDbUnitsPerMicron]
 set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set leaves {}
 foreach {iterm net} $macro_clocks {
@@ -181,35 +192,14 @@ foreach {iterm net} $macro_clocks {
 }
 global_connect
 
-# Balance by timing. The tree builder balances the gated branches on its own estimate, which left them 100
-# ps apart, so each group of sinks (a clock gate's, or the ungated tree's) whose latest arrival is early is
-# delayed by buffers ahead of its head pin until it comes within one buffer of the latest group.
-proc group_head {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set inst [driver $net]
-    if {$inst eq "NULL"} {
-      return NULL
-    }
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$inst findITerm CLK]
-    }
-    if {![string match BUF* $master]} {
-      return NULL
-    }
-    if {[string match clkbuf_regs_* [$inst getName]]} {
-      return [$inst findITerm A]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return NULL
-}
-
-proc latest_by_group {} {
+# Balance by timing. Each group of clock pins that one tree buffer drives, and each clock gate's clock
+# pin, is delayed by buffers put between it and its driver until its latest sink comes within one buffer
+# of the latest group. The tree builder balances the gated branches on its own estimate, which leaves them
+# apart.
+proc sink_groups {} {
   estimate_parasitics -placement
   sta::find_timing
-  set latest {}
+  set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
       set pins CLK
@@ -219,37 +209,75 @@ proc latest_by_group {} {
       continue
     }
     foreach pin $pins {
-      set head [group_head [$inst findITerm $pin]]
+      set iterm [$inst findITerm $pin]
+      set driver [driver [$iterm getNet]]
+      if {$driver eq "NULL"} {
+        continue
+      }
       set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin "[$inst getName]/$pin"] vertices] 0] rise max]
-      if {$head eq "NULL" || $path eq "NULL"} {
+      if {$path eq "NULL"} {
         continue
       }
       set arrival [sta::time_sta_ui [$path arrival]]
-      if {![dict exists $latest $head] || $arrival > [dict get $latest $head]} {
-        dict set latest $head $arrival
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set key [$driver getName]
+        set member [$driver findITerm CLK]
+      } else {
+        set key [$driver getName]
+        set member $iterm
+      }
+      if {![dict exists $groups $key]} {
+        dict set groups $key [list $arrival [list $member]]
+      } else {
+        lassign [dict get $groups $key] latest members
+        if {$member ni $members} {
+          lappend members $member
+        }
+        dict set groups $key [list [expr {max($latest, $arrival)}] $members]
       }
     }
   }
-  return $latest
+  return $groups
+}
+
+proc ends {groups} {
+  set arrivals [lmap {key value} $groups {lindex $value 0}]
+  return [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 set_propagated_clock [all_clocks]
 set padding [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set step 20.0
 set padded 0
-set latest [latest_by_group]
-set target [tcl::mathfunc::max {*}[dict values $latest]]
+set groups [sink_groups]
+set target [tcl::mathfunc::max {*}[lmap {key value} $groups {lindex $value 0}]]
+puts "groups [dict size $groups] end [ends $groups] before balancing"
 for {set pass 0} {$pass < 3} {incr pass} {
   set added 0
-  dict for {head arrival} $latest {
-    lassign [[$head getInst] getLocation] x y
-    for {set i 0} {$i < int(($target - $arrival) / $step)} {incr i} {
+  dict for {key value} $groups {
+    lassign $value arrival members
+    set count [expr {int(($target - $arrival) / $step)}]
+    if {$count < 1} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [[$member getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    for {set i 0} {$i < $count} {incr i} {
       set buffer [odb::dbInst_create $block $padding clkpad_$padded]
       set net [odb::dbNet_create $block clknet_pad_$padded]
       $net setSigType CLOCK
-      [$buffer findITerm A] connect [$head getNet]
-      $head disconnect
-      $head connect $net
+      [$buffer findITerm A] connect [[lindex $members 0] getNet]
+      foreach member $members {
+        $member disconnect
+        $member connect $net
+      }
       [$buffer findITerm Y] connect $net
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
@@ -257,9 +285,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
       incr added
     }
   }
-  set latest [latest_by_group]
-  puts [format "balance pass %d: %d buffers, groups end %.1f to %.1f ps" $pass $added \
-    [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]]]
+  set groups [sink_groups]
+  puts "balance pass $pass: $added buffers, groups end [ends $groups]"
   if {!$added} {
     break
   }

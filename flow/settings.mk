@@ -32,3 +32,7 @@ export SCAN_CHAINS = 16
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SUPPLY_LAYERS = M8 M9
+
+# clock tree: clock gates cloned to groups of registers
+export CTS_GATE_TILE = 20
+export CTS_GATE_SINKS = 24

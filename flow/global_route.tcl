@@ -31,8 +31,10 @@ proc reroute_moved {} {
 }
 
 # route
+# Clock nets keep to the layers that the tree was estimated on and above. On M2 and M3 the leaf
+# buffers' inputs reached 99 ps of slew.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbose} message]} {
   write_db [file rootname $::env(OUTPUT_DB)]_failed.odb
@@ -69,6 +71,11 @@ reroute_moved
 estimate_parasitics -global_routing
 repair_design -slew_margin 10
 set_case_analysis 0 $test_controls
+reroute_moved
+
+# the slew buffers cost setup on some paths, which one more setup repair wins back
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
 reroute_moved
 global_connect
 

@@ -31,6 +31,7 @@ export SCAN_CHAINS = 16
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_ROUTING_LAYER = M4
 export SUPPLY_LAYERS = M8 M9
 
 # clock tree: clock gates cloned to groups of registers

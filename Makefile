@@ -27,7 +27,7 @@ define report
 	  env INPUT_DB=$(1) REPORTS=$(BUILD)/reports $(OPENROAD) -log $(BUILD)/logs/report.log flow/report.tcl
 endef
 
-.PHONY: all synth floorplan global-place place cts global-route route final gds check-routed ci-flow ci-function reset-x early check-floorplan picture clean bench model signoff
+.PHONY: all synth floorplan global-place place cts global-route route final gds check-routed ci-flow ci-function reset-x early check-floorplan picture clean bench model signoff scan-flush
 
 all: place
 
@@ -128,6 +128,12 @@ ci-function:
 # four-state simulation of the RTL from reset
 reset-x:
 	scripts/reset_x.sh
+
+NETLIST ?= $(BUILD)/final.v
+
+# scan shift simulation of a gate-level netlist
+scan-flush:
+	scripts/scan_flush.sh $(NETLIST) $(BUILD)/scan_flush
 
 model:
 	formal/run.sh

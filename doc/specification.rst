@@ -486,6 +486,14 @@ stitching. Clock gates are instantiated through ``wmu_clock_gate``, one for each
 ``rst_sync`` inactive so that shift reaches every flop. The macros are not in the chains, and memory test is out of
 scope. A scan shift simulation flushes every chain.
 
+The scan flush simulates the gate-level netlist with cell models made from the LVT and SLVT libraries at SS, and the
+register files by their simulation model. Each chain is traced in the netlist from ``scan_out[k]`` back to
+``scan_in[k]`` through buffers, inverters and scan flops, which gives its length and its number of inverting stages.
+With ``scan_mode`` and ``scan_en`` at 1, every chain is shifted from a random state with 0011 repeated, in which one 11
+pair is replaced by 00 at a cycle that differs from chain to chain. The flush passes when every scan flop is in exactly
+one chain, no net of a chain has a second driver, and each ``scan_out`` shows its stream after exactly as many clocks as
+its chain has flops, inverted when the chain's flops and inverters are odd in number.
+
 Floorplan
 ---------
 

@@ -64,6 +64,7 @@ Verilator and Icarus Verilog as installed. `make model` needs rumur (Debian pack
 | `make gds` | the clock tree with setup and hold repair, global route with repair and antenna check, detailed route, fill and the GDS |
 | `make check-routed` | the own checks on the routed layout: insertion and skew at SS, TT and FF, hold-buffer and SLVT shares, outline |
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
+| `make scan-flush` | the scan shift simulation of a gate-level netlist, `NETLIST` (by default `build/flow/final.v`), under Verilator |
 | `make model` | both Murphi models (outside CI) |
 | `make bench` | the testbench through `signoff` |
 | `make picture` | the layout picture |

@@ -82,7 +82,7 @@ if ! verilator --binary --timing -j "$jobs" --threads 1 --x-initial unique --x-a
 fi
 
 # flush from a random state
-"$out/obj/scan_flush" +verilator+rand+reset+2 +verilator+seed+7 > "$out/scan_flush.log" 2>&1
+timeout 600 "$out/obj/scan_flush" +verilator+rand+reset+2 +verilator+seed+7 > "$out/scan_flush.log" 2>&1
 status=$?
 cat "$out/scan_flush.log"
 

@@ -45,7 +45,7 @@ the full-size RTL of every unit; the reference model and the testbench, whose tw
 constraints of both modes; and the flow through detailed placement on the designed floorplan with its own checks.
 
 Open: detailed routing, fill and the GDS (the stages exist and have not run to the end), the scan shift simulation on
-the final netlist (`make scan-flush` fails on the clock-tree netlist, because stitching leaves a second driver on
+the final netlist (`make scan-flush` fails on the global-routed netlist, because stitching leaves a second driver on
 every `scan_out` bit), the whole `signoff run`, RTL freeze and the outline derived from the routed area, the B0 ECO, and
 the hand-off views. The clock tree misses 350 ps of insertion at SS, hold at FF misses by 2.3 ps, and utilization at
 global route is already 56.3% against 54%. `signoff/pending` lists every sign-off check that has not passed, with its figure or reason.

@@ -32,23 +32,35 @@ proc serpentine {members upward} {
   return [lmap entry $keyed {lindex $entry 0}]
 }
 
-# the synthesized netlist ties scan_out low; those ties are removed
+# The synthesized netlist ties scan_out low, through an output buffer. The port is taken off that net, and
+# the buffers and the tie cell behind it are removed as they lose their last load, so that no net named as
+# the port keeps a driver of its own.
 proc free_output {bterm} {
-  global block
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     return
   }
   $bterm disconnect
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match TIELO* [[$inst getMaster] getName]]} {
-      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
       }
+    }
+    if {$loads > 0 || $driver eq "NULL" || ![regexp {^(BUF|TIELO)} [[$driver getMaster] getName]]} {
       break
     }
+    set input NULL
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      set input [[$driver findITerm A] getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
   }
 }
 

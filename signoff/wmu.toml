@@ -1,6 +1,9 @@
 include = "signoff/wmu.limits.toml"
 design = "design.json"
 
+# about 80,000 placed cells and a gate-level workload, so every tool gets three times its usual time
+patience = 3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

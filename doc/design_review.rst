@@ -27,7 +27,7 @@ so.
      - W1 compares and updates the directory in one stage. A hit in the directory or in a live miss entry blocks the
        direct path.
      - ``back_to_back``, ``wmu_messages.m`` and ``wmu_pipeline.m``. The models follow the rules of the RTL and pass
-       (3,417,593 and 3,972,753 states, 119 s and 79 s). ``back_to_back`` passes.
+       (3,207,225 and 2,502,545 states, 163 s and 91 s with three threads). ``back_to_back`` passes.
    * - R2
      - Write N sets its valid bits by a read-modify-write at the edge where write N+1 reads the same word, so N+1 reads
        an unknown word and completeness or N's bytes are lost.
@@ -43,7 +43,7 @@ so.
      - Merge window from ``e1`` to ``e3``. A write meeting a read of its word waits one cycle. Every write landing in
        the window is folded at its landing edge.
      - ``merge`` (write offsets from before F1 to after F4) and ``wmu_pipeline.m``. The model follows the rules of the
-       RTL and passes (3,972,753 states in 79 s). ``merge`` passes.
+       RTL and passes (2,502,545 states in 91 s). ``merge`` passes.
    * - R4
      - A write's valid read in W2 and a beat's read in F1 need the single read port of one valid macro in one cycle,
        so neither the throughput nor the 7-cycle bound holds.
@@ -136,3 +136,17 @@ so.
      - serious, as R3
      - Fixed by the R3 fix.
      - As R3.
+   * - R18
+     - A stream of partial writes, one per sector, with the bank free and fills returned at once. The drain takes four
+       cycles a line and reads the byte-valid words in a cycle with no beat in F1, so lines with one written sector
+       deliver 231 sectors per 1,000 cycles and lines with four deliver 654. The workload's throughput window uses
+       full-mask direct writes only and reports 1,000.
+     - serious
+     - A read flag per line, set by a write that lands on a BUFFERED sector or fills an EMPTY one with a full mask. A
+       line whose flag is clear is classified from its sector states in one cycle with no read, and the drain takes a
+       line per cycle. A line stays in the directory while its miss entry is live, so rule 2 is a per-line check, and a
+       write in W2 waits for a beat only while its line's entry is live.
+     - Measured with a partial-write stream outside the bench: 1,000 sectors in and out per 1,000 cycles for one and
+       for four written sectors a line, with beats returned up to 12 cycles after their request. Both Murphi models
+       with the read flag and both drain courses pass. A bench run with partial writes in the throughput window is
+       planned.

@@ -418,9 +418,11 @@ Requests
    * - 3
      - Configuration packet. Address and mask are ignored.
 
-The block sustains one accepted sector write per cycle, with ``xbar_req_ready`` held high, while the writes take the
-direct path and ``l2_bank_free`` stays high. One sector then leaves on ``l2_wr`` per cycle. A write takes the direct
-path when all 32 mask bits are set and its line is neither buffered nor in a live miss entry.
+The block sustains one accepted sector write per cycle, with ``xbar_req_ready`` held high, and one sector leaving on
+``l2_wr`` per cycle while ``l2_bank_free`` stays high. This holds for direct writes and for partial writes that each
+write a sector once, when ``fill_req_ready`` stays high and the slice returns every beat within 12 cycles of its
+request's transfer. A write takes the direct path when all 32 mask bits are set and its line is neither buffered nor
+in a live miss entry.
 
 .. list-table:: Latencies without stalls, in edges from the transfer
    :header-rows: 1
@@ -433,12 +435,14 @@ path when all 32 mask bits are set and its line is neither buffered nor in a liv
    * - Fill beat, accepted at ``e0``
      - ``e0+4`` (``l2_wr_valid``)
    * - Partial write with watermark 0, accepted at ``a``
-     - ``a+9`` (``fill_req_valid``)
+     - ``a+8`` (``fill_req_valid``)
    * - Complete sector, from the drain's classification edge
      - 4 edges (``l2_wr_valid``)
 
-The partial write lands in the line buffer at ``a+3``, its line's byte-valid words are read at ``a+5`` and classified
-at ``a+6``, and the miss entry is allocated at ``a+7``. The block drains at most one line every 4 cycles.
+The partial write lands in the line buffer at ``a+3``. Its line entered the age queue at ``a+2``, is classified at
+``a+5`` from the sector states, and its miss entry is allocated at ``a+6``. The block drains up to one line per cycle.
+A line with a sector written more than once, or written with a full mask, has its byte-valid words read first, which
+adds at least two edges.
 
 Configuration registers
 -----------------------
@@ -469,10 +473,11 @@ listed here are ignored.
    * - Drain watermark
      - ``data[38:32]``
      - 48
-     - Lines are drained while the directory holds at least this many. Values above 64 act as 64, and 0 drains at once.
+     - Lines are drained while at least this many wait in the age queue. Values above 64 act as 64, and 0 drains each
+       line from its third cycle in the queue.
      - On the drain choice from the cycle after the packet leaves W1.
 
-A full directory (64 lines) always drains its oldest line, whatever the watermark. The drain policy is visible at the
+A directory with no free line always drains its oldest queued line, whatever the watermark. The drain policy is visible at the
 ports only through timing. With the longest timeout (65535) and watermark 127, 65 distinct partial lines still all reach
 ``l2_wr``, because the 65th forces a drain.
 
@@ -561,8 +566,9 @@ the sectors of one fill on different ports.
 A fill beat and a drain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The fill beat goes first. A drain reads the byte-valid words only in a cycle in which no beat
-is in F1, and a complete-sector read takes F1 only when no beat waits at either port. A direct write waits in W1 while
+The fill beat goes first. A drain that must read a line's byte-valid words does so only in a cycle in
+which no beat is in F1, and a complete-sector read takes F1 only when no beat waits at either port. A line whose
+sectors were each written once with a partial mask is drained without that read, in any cycle. A direct write waits in W1 while
 the merge register holds a sector and while the fill pipeline needs the free slots. The 7-cycle bound holds for every
 beat.
 

@@ -1,7 +1,7 @@
 The ordering rules are checked in two Murphi models with rumur. Both follow the rules of the RTL. The message model
 checks the protocol between the directory, the miss table, the slice and the write buffer with every unit step
 atomic. The pipeline model checks one line cycle by cycle, with the stalls, holds and folds of the RTL.
-``formal/run.sh`` generates each verifier, compiles it with ``gcc -O2 -mcx16``, runs it with four threads and a limit
+``formal/run.sh`` generates each verifier, compiles it with ``gcc -O2 -mcx16``, runs it with three threads and a limit
 of five minutes, and fails on any violation, deadlock, tool error or time-out. Outputs go to ``build/model``.
 
 Bytes are modelled by value. A byte holds the number of the write that last wrote it (0 for the bank's reset
@@ -21,10 +21,11 @@ request's transfer. A beat for an entry that is not live, or for a sector that i
 is dropped, and the sector is closed when its beat is taken into the fill path. Any other message that the
 receiving state does not expect is an error.
 
-The drain follows the RTL in two points. It waits until every complete sector of the line drained before it has
-been read, and it takes a free miss entry even when the line has no partial sector. The fill request makes no
-rule 2 compare, so rule 2 rests on the drain alone, which skips a line with a live entry. Its rule 3 compare covers
-the queue and the complete sectors of the line that have not been read.
+The drain follows the RTL in three points. It waits until every complete sector of the line drained before it has
+been read, it takes a free miss entry even when the line has no partial sector, and it skips a line that has a live
+entry of its own. A line stays in the directory while a miss entry of it is live. The fill request makes no rule 2
+compare, so rule 2 rests on the drain alone. Its rule 3 compare covers the queue and the complete sectors of the line
+that have not been read.
 
 .. list-table:: Message model
    :header-rows: 1
@@ -37,15 +38,15 @@ the queue and the complete sectors of the line that have not been read.
      - 2, 2 (masks low, high, full)
    * - Writes, queue slots, skid entries per port
      - 4, 4, 2
-   * - States, time
-     - 3,417,593 states in 119 s (liveness included)
+      * - States, time
+     - 3,207,225 states in 163 s with three threads (liveness included)
 
 The model leaves out ECC, configuration packets, reset, the zero mask and all timing. The drain policy is replaced
 by a drain of any drainable line at any time, which includes oldest first, and any live unrequested entry may
 issue its request, which includes the lowest-numbered one.
 
-The invariants are data and order as above, at most one live miss entry per line (rule 2), no queued write for a
-sector whose fill has been requested and not merged (rule 3), agreement of the directory's WANTED sectors with the
+The invariants are data and order as above, at most one live miss entry per line (rule 2), a line in the directory for
+every live entry, no queued write for a sector whose fill has been requested and not merged (rule 3), agreement of the directory's WANTED sectors with the
 live entries, and a drained bank that holds every write. Deadlock is checked by rumur, and the liveness property
 requires that every state can reach the state in which all writes have been taken and drained.
 
@@ -61,7 +62,7 @@ Pipeline model
 ~~~~~~~~~~~~~~
 
 ``formal/wmu_pipeline.m`` models line A cycle by cycle. One rule is one clock edge, and every decision reads the
-registers as they were before it. Inputs (write offered, beat, ``l2_bank_free``, ``fill_req_ready``, drain start)
+registers as they were before it. Inputs (write offered, beat, ``l2_bank_free``, ``fill_req_ready``, drain due)
 are free in every cycle. Full-mask writes to another line take the direct path and only compete for the encoder and
 the egress. The model contains the following RTL logic:
 
@@ -73,8 +74,9 @@ the egress. The model contains the following RTL logic:
   word at one edge,
 * the sector states, age-queue membership (the line stays queued while a write waits in W2 at the classification
   edge, and a write to a dequeued line queues it again), the line release conditions and the registered free line,
-* the drain sequence (start, two cycles in DRAIN_LOOK, valid read at ``d``, classification at ``d+1`` from the
-  states captured at ``d``), the registered entry compares, the registered entry allocation and the complete job,
+* the line's read flag and the two drain courses (classification from the states in the cycle in which the line is
+  due, or DRAIN_LOOK, valid read at ``d`` and classification at ``d+1`` from the states captured at ``d``), the
+  rule 2 check on the live entry and the pending request, the registered entry allocation and the complete job,
 * the miss entry with its wanted, merged and pending bits, the fill request candidate and output registers with
   the rule 3 compare, and the slice,
 * the return skid buffer with the ready reservation, the F1 slot (beats first, then complete reads) with the slot
@@ -94,8 +96,8 @@ the egress. The model contains the following RTL logic:
      - 1, 1, 2
    * - Write buffer, slots from F3 to ``l2_wr``
      - 2, 5
-   * - States, time
-     - 3,972,753 states in 79 s
+      * - States, time
+     - 2,502,545 states in 91 s with three threads
 
 Three writes to another line are needed to fill the four slots after F3 and hold a merge in F3, because the rule 3
 compare keeps every write to line A out of the egress while its fill is requested. A run with four writes to line A
@@ -112,7 +114,8 @@ Besides data, order and rule 3, the model checks that a beat accepted with the b
 ``l2_wr_valid`` within 7 edges, that the merge register is never overwritten while it is held and never meets a
 direct write at the encoder, that the directory's WANTED and COMPLETE_PENDING sectors agree with the miss entry,
 the pending allocation and the complete job, that a beat reads only a WANTED sector and a complete read only a
-COMPLETE_PENDING one, that a line is allocated only with every sector EMPTY, and that no write lands on a freed line.
+COMPLETE_PENDING one, that a line is allocated only with every sector EMPTY, that a live miss entry keeps its line, and that no write lands
+on a freed line.
 
 .. list-table:: Broken copies of the pipeline model
    :header-rows: 1

@@ -104,8 +104,9 @@ requests meet are given in the interface specification.
 Directory and miss table
 ------------------------
 
-The line directory tracks the 64 lines of the line buffer, 128 bytes each. Each line has a valid bit, a 33-bit tag, an
-allocation time stamp and a state for each of its four sectors.
+The line directory tracks the 64 lines of the line buffer, 128 bytes each. Each line has a valid bit, a 33-bit tag, a
+state for each of its four sectors and two flags. The read flag says that the line's byte-valid words must be read
+when it is drained. The fill flag says that a miss entry of the line is live.
 
 .. list-table::
    :header-rows: 1
@@ -126,10 +127,16 @@ A miss entry holds the line address, the line index, the sectors wanted and merg
 fill request transfers, whether that request has been issued, and the merged sectors that have not yet transferred on
 ``l2_wr``. An entry is live from its allocation until the edge after the last of its merged sectors has transferred.
 
-A line is released when it is not in the age queue, every sector is EMPTY, and neither the skid head's compare, W1,
-W2, F2 nor F3 names it. The last sector read from a line has therefore entered the encoder register before the line
-is released, so a direct write to the line can only follow it. The fold compares of F2 and F3 use the line index,
-and holding the line also keeps them from matching a new line allocated at the same index.
+A line is released when it is not in the age queue, every sector is EMPTY, its fill flag is clear, and neither the
+skid head's compare, W1, W2, F2 nor F3 names it. The last sector read from a line has therefore entered the encoder
+register before the line is released, so a direct write to the line can only follow it. The fold compares of F2 and
+F3 use the line index, and holding the line also keeps them from matching a new line allocated at the same index.
+Because a line stays in the directory while its miss entry is live, a line address has a live entry only while its
+line is valid, and rule 2 is a check of the line's own fill flag.
+
+The fill flag is set when the line's miss entry is allocated and cleared at the edge at which that entry is released.
+An entry is released at most once a cycle, because it is released at the edge after the transfer of its last merged
+sector on ``l2_wr``.
 
 Write pipeline
 --------------
@@ -166,20 +173,26 @@ same edge counts as having made the sector BUFFERED. A line that the skid head's
 write that must allocate while the directory is full stalls in W1. A write that allocates a line and stays in W1,
 because W2 is held, keeps that line as a hit.
 
-A write waits in W2 while a read captures its macro word at its landing edge, and while its line is drained:
+A write waits in W2 while a read captures its macro word at its landing edge, and while its line is drained with a
+read of its valid words:
 
-* a beat in F1 whose miss entry is the one recorded for the write's line, for either sector of the pair, because the
-  pair shares the byte-valid macro,
+* a beat in F1 whose miss entry is the live one recorded for the write's line, for either sector of the pair, because
+  the pair shares the byte-valid macro,
 * a complete read of the same sector,
 * the drain's read and classification cycles for the line.
 
-W1 and the skid buffer stall behind it, and ``xbar_req_ready`` falls when the skid buffer fills. A dropped beat whose
-stale entry id matches holds the write for one cycle without need.
+W1 and the skid buffer stall behind it, and ``xbar_req_ready`` falls when the skid buffer fills. The entry id is
+carried with the write together with the line's fill flag, and is updated when the line's entry is allocated or
+released while the write waits. A dropped beat of the line's live entry still holds the write for one cycle without
+need.
 
 Byte-valid bits are set through the macro's bit mask with no read. The first write to an EMPTY sector writes the
 sector's whole 32-bit valid field with its byte mask as the value. Later writes set only their own bits. Byte-valid
 words are never cleared. A write with all 32 mask bits set sets every valid bit, and there is no separate complete
-flag. A sector is judged complete only when its line is drained, from the valid bits read then.
+flag. A write that lands on a BUFFERED sector, or on an EMPTY sector with all 32 mask bits set, sets the line's read
+flag. A BUFFERED sector of a line whose read flag is clear was written once, with a partial mask, so its valid field
+is that write's mask and the sector needs a fill. Any other BUFFERED sector is judged complete only when its line is
+drained, from the valid bits read then.
 
 Direct, drain and complete paths
 --------------------------------
@@ -190,33 +203,39 @@ that is empty. It has lower priority than the fill pipeline and waits in W1 whil
 register cannot move, or while the slot reservation of the fill pipeline, counting the item in F1, leaves no room.
 With the bank free and no fill traffic the direct path carries one sector in and one out per cycle.
 
-**Drain.** A line is drained when its age reaches the merge timeout, when the directory held at least the drain
-watermark's number of lines in the cycle before (values above 64 act as 64), or when the directory is full. Lines wait
-in an age queue in the order in which they entered it, and only the line at its front is drained. A line enters the
-queue at allocation, and again when a write to it loads W2 after the line has left the queue. Its age is counted from
-that edge with a 17-bit time stamp kept in the queue slot.
+**Drain.** Lines wait in an age queue in the order in which they entered it, and only the line at its front is
+drained. A line enters the queue at allocation, and again when a write to it loads W2 after the line has left the
+queue. Its age is counted from that edge with a 17-bit time stamp kept in the queue slot. The front line is due from
+its third cycle in the queue, once its age reaches the merge timeout, at least the drain watermark's number of lines
+wait in the queue (values above 64 act as 64), or the directory has no free line for the next allocation. The wait of
+three cycles lets the writes that follow a line's first write land before the line is classified.
+
+A due front line is drained when its fill flag is clear, no miss entry request for it is pending (rule 2), and a miss
+entry is free after the request of the drain before it. The drain then takes one of two courses.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
-   * - Cycle or edge
-     - Drain step
-   * - start
-     - The front line is due. Its index and tag are loaded into the drain registers.
-   * - DRAIN_LOOK
-     - At least two cycles, because the miss-table compares are registered. The valid words are read in the second
-       cycle or later, once no live miss entry has the line address (rule 2), a miss entry is free, every complete
-       sector of the previous drain has been read, and no beat is in F1.
-   * - ``d``
-     - Both byte-valid words of the line and its four sector states are captured.
-   * - ``d+1``
-     - Classification. A sector that was BUFFERED at ``d`` becomes COMPLETE_PENDING if all 32 valid bits are set and
-       WANTED otherwise. The line leaves the queue. A miss entry is allocated at ``d+2`` for the WANTED sectors.
+   * - Read flag
+     - Drain steps
+   * - clear
+     - Classification in the same cycle, from the sector states alone. Every BUFFERED sector becomes WANTED at the
+       edge ``c`` that ends the cycle, the line leaves the queue, and a miss entry is allocated at ``c+1`` for the
+       WANTED sectors. The next line can be drained in the next cycle.
+   * - set
+     - DRAIN_LOOK for one cycle or more. The valid words are read in a cycle in which no beat is in F1 and every
+       complete sector of the previous such drain has been read. Both byte-valid words of the line and its four
+       sector states are captured at that edge ``d``. In DRAIN_READ, at ``d+1``, a sector that was BUFFERED at ``d``
+       becomes COMPLETE_PENDING if all 32 valid bits are set and WANTED otherwise, the read flag is cleared, and the
+       line leaves the queue. The miss entry is allocated at ``d+2``.
 
-A drain therefore takes four cycles, and the block drains at most one line every 4 cycles. Writes to the drain line
-wait in W2 through ``d`` and ``d+1``, so the states and valid bits used at ``d+1`` are exact. A write still waiting at
-``d+1`` keeps the line at the front of the queue, and the line is drained again after the write has landed.
+The drain classifies one line per cycle while the read flags are clear, so a stream of partial writes, each to a
+sector of its own, is drained as fast as it arrives. Writes to a line drained with a read wait in W2 through ``d``
+and ``d+1``, so the states and valid bits used at ``d+1`` are exact. A classification from the states alone does not
+hold W2. A write that lands at ``c`` on a sector being classified adds its bytes and valid bits, which the merge reads
+at F1, and one that lands on an EMPTY sector makes it BUFFERED. A write still in W2 at ``c`` or ``d+1`` keeps the
+line at the front of the queue, and the line is drained again after the write has landed.
 
 **Complete sectors.** The COMPLETE_PENDING sectors of the last drained line form the complete job. A complete read
 takes the F1 slot in a cycle in which no beat waits at either return port and the slot reservation allows it. It reads
@@ -228,7 +247,7 @@ stalls ``l2_wr_valid`` rises 4 edges after the classification edge.
 ``fill_req_sectors`` for each. The lowest-numbered live entry whose request has not been issued is loaded into a
 candidate register. It moves to the ``fill_req`` output register only while no item with its line address is in the
 complete job, F2, F3, the encoder register, either write-buffer entry or the ``l2_wr`` register (rule 3). Rule 2 holds
-because a line with a live entry is not drained. The ``fill_req`` register loads when it is empty or when
+because a line with a live or requested entry is not drained. The ``fill_req`` register loads when it is empty or when
 ``fill_req_ready`` is high, and the entry samples ECC enable at the edge at which the request transfers.
 
 Fill pipeline
@@ -326,12 +345,16 @@ The following limits of the design affect only timing. None of them breaks an or
 
 * Only the front line of the age queue is drained. A front line with a live miss entry blocks the drain of every line
   behind it until that entry retires.
+* A front line whose read flag is set waits for a cycle with no beat in F1. While beats arrive in every cycle it
+  holds the drain, and the stream of beats ends when the fills already requested have returned.
+* With one drained line for each sector written, a miss entry is live for about 12 cycles plus the fill latency,
+  counted from the transfer of the request to the transfer of its beat. The 24 entries sustain one merged sector per
+  cycle up to a fill latency of 12 cycles, and beyond it about 24 sectors per 12 cycles plus the latency.
 * Only the lowest-numbered unrequested miss entry is a fill request candidate. While the rule 3 compare blocks it, no
   other entry issues its request.
 * A drain waits for a free miss entry even when every sector of its line is complete.
 * Ages are computed modulo 131,072. A line that stays queued longer than 131,072 cycles reads as young after the time
   stamp wraps, and is then drained by the timeout only when its reduced age reaches the timeout again.
-* The watermark is compared with a count of allocated lines that is one cycle old.
 
 Protocol model
 --------------
@@ -482,7 +505,7 @@ floorplanning.
 After global placement the flops are stitched by location into 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, by the
 project's own odb script, about 690 flops a chain by the plan's estimate. ``scan_out`` is tied low in the RTL until
 stitching. Clock gates are instantiated through ``wmu_clock_gate``, one for each register group with a common enable,
-111 in all at MISS_ENTRIES 24. Each gate's test enable is ``scan_en``, which opens every gate during shift. ``scan_mode`` holds
+110 in all at MISS_ENTRIES 24. Each gate's test enable is ``scan_en``, which opens every gate during shift. ``scan_mode`` holds
 ``rst_sync`` inactive so that shift reaches every flop. The macros are not in the chains, and memory test is out of
 scope. A scan shift simulation flushes every chain.
 

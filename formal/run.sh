@@ -5,7 +5,7 @@ status=0
 
 for model in wmu_messages wmu_pipeline; do
   log=build/model/$model.log
-  if ! rumur --threads 4 --deadlock-detection stuttering --output build/model/$model.c formal/$model.m; then
+  if ! rumur --threads 3 --deadlock-detection stuttering --output build/model/$model.c formal/$model.m; then
     echo "$model: rumur failed"
     status=1
     continue

@@ -227,21 +227,29 @@ begin
   queue.count := queue.count + 1;
 end;
 
+-- a line is kept while a miss entry of it is live
 procedure FreeIfIdle(slot: slot_t);
 begin
-  if forall s: sector_t do directory[slot].state[s] = EMPTY endforall then
+  if (forall s: sector_t do directory[slot].state[s] = EMPTY endforall)
+     & !(exists e: entry_t do entries[e].live & entries[e].slot = slot endexists) then
     undefine directory[slot];
     directory[slot].valid := false;
   end;
 end;
 
 procedure Retire(e: entry_t);
+var
+  slot: slot_t;
 begin
+  slot := entries[e].slot;
   undefine entries[e];
   entries[e].live := false;
   for s: sector_t do
     undefine slice[e][s];
     slice[e][s].held := false;
+  end;
+  if directory[slot].valid then
+    FreeIfIdle(slot);
   end;
 end;
 
@@ -359,7 +367,7 @@ ruleset slot: slot_t; e: entry_t do
     & (forall s: sector_t do
          directory[slot].state[s] != WANTED & directory[slot].state[s] != COMPLETE_PENDING
        endforall)
-    & !LiveEntryFor(directory[slot].tag)
+    & !(exists other: entry_t do entries[other].live & entries[other].slot = slot endexists)
     & !entries[e].live
     & !CompletePending()
   ==>
@@ -598,7 +606,13 @@ begin
   resting := false;
 end;
 
--- rule 2
+-- rule 2 rests on the line's own entries, because the line stays while one is live
+invariant "a live miss entry keeps its line"
+  forall e: entry_t do
+    entries[e].live ->
+      (directory[entries[e].slot].valid & directory[entries[e].slot].tag = entries[e].line)
+  endforall;
+
 invariant "one live miss entry per line"
   forall a: entry_t do
     forall b: entry_t do

@@ -95,6 +95,7 @@ var
 
   allocated: boolean;
   queued: boolean;
+  line_read: boolean;
   free_found: boolean;
   state: array [sector_t] of sector_state_t;
   buffer_data: array [sector_t] of bytes_t;
@@ -102,11 +103,9 @@ var
 
   drain: record
     state: drain_state_t;
-    checked: boolean;
     buffered: sectors_t;
     field: array [sector_t] of mask_t;
   end;
-  entry_was_live: boolean;
   request: record
     valid: boolean;
     wanted: sectors_t;
@@ -371,7 +370,10 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
     complete_sector: sector_t;
     f1_busy: boolean;
 
+    drain_ready: boolean;
+    drain_quick: boolean;
     drain_read: boolean;
+    reading: boolean;
     drain_pop: boolean;
     drain_dequeue: boolean;
     complete: sectors_t;
@@ -449,13 +451,19 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
     end;
     f1_busy := admit_beat | admit_complete;
 
-    -- drain: valid read at edge d, classification at d+1
-    drain_read := drain.state = DRAIN_LOOK & drain.checked & !entry_was_live & !AnySet(old_job) & !admit_beat;
-    drain_pop := drain.state = DRAIN_READ;
+    -- drain: a line with its read flag clear is classified from its states at once, any other
+    -- line waits for F1 free of beats, reads its valid words at edge d and is classified at d+1
+    drain_ready := drain.state = DRAIN_IDLE & drain_go & !old_entry.live & !request.valid;
+    drain_quick := drain_ready & !line_read;
+    drain_read := drain.state = DRAIN_LOOK & !AnySet(old_job) & !admit_beat;
+    reading := drain.state = DRAIN_READ;
+    drain_pop := drain_quick | reading;
     for x: sector_t do
       complete[x] := false;
       partial[x] := false;
-      if drain_pop then
+      if drain_quick then
+        partial[x] := old_state[x] = BUFFERED;
+      elsif reading then
         if drain.buffered[x] then
           complete[x] := FullMask(drain.field[x]);
           partial[x] := !complete[x];
@@ -463,12 +471,13 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
       end;
     end;
 
-    -- W2: held by a read of its macro word and through the drain of its line
+    -- W2: held by a read of its macro word and through the drain of its line; only a beat of the
+    -- line's live entry can read it
     hold := false;
     join_f2 := false;
     join_f3 := false;
     if old_w2.valid then
-      hold := admit_beat | (admit_complete & complete_sector = old_w2.sector) | drain_read | drain_pop;
+      hold := (admit_beat & old_entry.live) | (admit_complete & complete_sector = old_w2.sector) | drain_read | reading;
       join_f2 := old_f2.valid & old_f2.sector = old_w2.sector;
       join_f3 := old_f3.valid & old_f3.sector = old_w2.sector;
     end;
@@ -516,7 +525,8 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
       & !(old_w1.valid & old_w1.hit)
       & !(old_head.valid & !old_head.other_line & old_allocated)
       & !(old_w2.valid | (old_w1.valid & old_w1.forward))
-      & !old_f2.valid & !old_f3.valid;
+      & !old_f2.valid & !old_f3.valid
+      & !old_entry.live;
 
     -- fill request candidate, rule 3 compare
     blocked := AnySet(old_job) | old_f2.valid | old_f3.valid | HoldsLine(old_f4) | HoldsLine(old_output)
@@ -703,7 +713,6 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
     elsif retire then
       error "merged sector leaves after its entry retired";
     end;
-    entry_was_live := old_entry.live;
     candidate := candidate_load | (candidate & !candidate_take);
     fill_request := candidate_take | (fill_request & !transfer);
 
@@ -719,7 +728,6 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
     elsif admit_complete then
       job[complete_sector] := false;
     end;
-    drain.checked := drain.state = DRAIN_LOOK;
     if drain_read then
       drain.state := DRAIN_READ;
       for x: sector_t do
@@ -731,12 +739,20 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
           drain.field[x] := AllValid();
         end;
       end;
-    elsif drain_pop then
+    elsif reading then
       drain.state := DRAIN_IDLE;
       undefine drain.buffered;
       undefine drain.field;
-    elsif drain_go then
+    elsif drain_ready & line_read then
       drain.state := DRAIN_LOOK;
+    end;
+
+    -- read flag: a write landing on a buffered sector, or on an empty one with a full mask
+    if w2_write & (old_state[old_w2.sector] = BUFFERED
+                   | (old_state[old_w2.sector] = EMPTY & FullMask(old_w2.mask))) then
+      line_read := true;
+    elsif reading then
+      line_read := false;
     end;
 
     -- sector states
@@ -896,6 +912,7 @@ begin
   w2.valid := false;
   allocated := false;
   queued := false;
+  line_read := false;
   free_found := false;
   for s: sector_t do
     state[s] := EMPTY;
@@ -912,8 +929,6 @@ begin
   end;
   undefine drain;
   drain.state := DRAIN_IDLE;
-  drain.checked := false;
-  entry_was_live := false;
   undefine request;
   request.valid := false;
   undefine entry;
@@ -945,6 +960,9 @@ invariant "directory and miss entry agree"
     (allocated & state[s] = WANTED)
       = ((entry.live & entry.wanted[s] & !entry.merged[s]) | (request.valid & request.wanted[s]))
   endforall;
+
+invariant "a live miss entry keeps its line"
+  entry.live -> allocated;
 
 invariant "complete job matches the directory"
   forall s: sector_t do

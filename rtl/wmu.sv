@@ -109,20 +109,22 @@ module wmu #(
   // line directory
   logic        entry_match;
   logic        entry_free;
-  logic        drain_busy;
-  logic [32:0] drain_line_address;
+  logic        entry_release;
+  logic [5:0]  entry_release_line;
   logic        allocate_entry;
   logic [5:0]  allocate_line;
   logic [3:0]  allocate_wanted;
   logic [32:0] allocate_address;
   logic [5:0]  allocate_id;
   logic [5:0]  w2_entry;
+  logic        w2_entry_live;
   logic        w2_load;
   logic [5:0]  w2_load_line;
   logic        w2_load_first;
   logic        w2_valid;
   logic [5:0]  w2_line;
   logic [1:0]  w2_sector;
+  logic        w2_full;
   logic [31:0] w2_mask;
   logic [255:0] w2_data;
   logic        w2_join;
@@ -187,8 +189,8 @@ module wmu #(
     .drain_watermark       (drain_watermark),
     .entry_match           (entry_match),
     .entry_free            (entry_free),
-    .drain_busy            (drain_busy),
-    .drain_line_address    (drain_line_address),
+    .entry_release         (entry_release),
+    .entry_release_line    (entry_release_line),
     .allocate_entry        (allocate_entry),
     .allocate_line         (allocate_line),
     .allocate_wanted       (allocate_wanted),
@@ -202,7 +204,9 @@ module wmu #(
     .w2_sector             (w2_sector),
     .w2_done               (w2_done),
     .w2_write              (w2_write),
+    .w2_full               (w2_full),
     .w2_entry              (w2_entry),
+    .w2_entry_live         (w2_entry_live),
     .direct_room           (direct_room),
     .direct_load           (direct_load),
     .drain_read            (drain_read),
@@ -247,9 +251,9 @@ module wmu #(
     .head_line_address       (head_line_address),
     .w1_advance              (w1_advance),
     .entry_match             (entry_match),
-    .drain_line_address      (drain_line_address),
-    .drain_busy              (drain_busy),
     .entry_free              (entry_free),
+    .entry_release           (entry_release),
+    .entry_release_line      (entry_release_line),
     .allocate_entry          (allocate_entry),
     .allocate_line           (allocate_line),
     .allocate_wanted         (allocate_wanted),
@@ -346,17 +350,20 @@ module wmu #(
     .w2_load_line      (w2_load_line),
     .w2_load_sector    (w1_address[1:0]),
     .w2_load_first     (w2_load_first),
+    .w2_load_full      (w1_full),
     .w2_load_mask      (w1_mask),
     .w2_load_data      (w1_data),
     .w2_valid          (w2_valid),
     .w2_line           (w2_line),
     .w2_sector         (w2_sector),
+    .w2_full           (w2_full),
     .w2_mask           (w2_mask),
     .w2_data           (w2_data),
     .w2_join           (w2_join),
     .w2_done           (w2_done),
     .w2_write          (w2_write),
     .w2_entry          (w2_entry),
+    .w2_entry_live     (w2_entry_live),
     .beat_in_f1        (beat_in_f1),
     .beat_id           (merge_id),
     .beat_pair         (merge_sector[1]),

@@ -10,6 +10,7 @@ module wmu_line_buffer
   input  logic [5:0]   w2_load_line,
   input  logic [1:0]   w2_load_sector,
   input  logic         w2_load_first,
+  input  logic         w2_load_full,
   input  logic [31:0]  w2_load_mask,
   input  logic [255:0] w2_load_data,
 
@@ -17,6 +18,7 @@ module wmu_line_buffer
   output logic         w2_valid,
   output logic [5:0]   w2_line,
   output logic [1:0]   w2_sector,
+  output logic         w2_full,
   output logic [31:0]  w2_mask,
   output logic [255:0] w2_data,
   input  logic         w2_join,
@@ -25,6 +27,7 @@ module wmu_line_buffer
 
   // reads
   input  logic [5:0]   w2_entry,
+  input  logic         w2_entry_live,
   input  logic         beat_in_f1,
   input  logic [5:0]   beat_id,
   input  logic         beat_pair,
@@ -52,6 +55,7 @@ module wmu_line_buffer
   logic [5:0]   w2_line_q;
   logic [1:0]   w2_sector_q;
   logic         w2_first_q;
+  logic         w2_full_q;
   logic [31:0]  w2_mask_q;
   logic [255:0] w2_data_q;
   logic         w2_clk;
@@ -75,6 +79,7 @@ module wmu_line_buffer
     w2_line_q   <= w2_load_line;
     w2_sector_q <= w2_load_sector;
     w2_first_q  <= w2_load_first;
+    w2_full_q   <= w2_load_full;
     w2_mask_q   <= w2_load_mask;
     w2_data_q   <= w2_load_data;
   end
@@ -82,6 +87,7 @@ module wmu_line_buffer
   assign w2_valid  = w2_valid_q;
   assign w2_line   = w2_line_q;
   assign w2_sector = w2_sector_q;
+  assign w2_full   = w2_full_q;
   assign w2_mask   = w2_mask_q;
   assign w2_data   = w2_data_q;
 
@@ -93,7 +99,7 @@ module wmu_line_buffer
   logic hold;
 
   always_comb begin
-    read_collision  = (beat_in_f1 & (beat_id == w2_entry) & (beat_pair == w2_sector_q[1]))
+    read_collision  = (beat_in_f1 & w2_entry_live & (beat_id == w2_entry) & (beat_pair == w2_sector_q[1]))
                     | (complete_grant & (complete_line == w2_line_q) & (complete_sector == w2_sector_q));
     drain_collision = (drain_read | drain_hold) & (drain_line == w2_line_q);
     hold            = read_collision | drain_collision;

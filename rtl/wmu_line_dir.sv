@@ -23,8 +23,8 @@ module wmu_line_dir
   // miss table
   input  logic         entry_match,
   input  logic         entry_free,
-  input  logic         drain_busy,
-  output logic [32:0]  drain_line_address,
+  input  logic         entry_release,
+  input  logic [5:0]   entry_release_line,
   output logic         allocate_entry,
   output logic [5:0]   allocate_line,
   output logic [3:0]   allocate_wanted,
@@ -40,7 +40,9 @@ module wmu_line_dir
   input  logic [1:0]   w2_sector,
   input  logic         w2_done,
   input  logic         w2_write,
+  input  logic         w2_full,
   output logic [5:0]   w2_entry,
+  output logic         w2_entry_live,
 
   // direct path
   input  logic         direct_room,
@@ -81,15 +83,18 @@ module wmu_line_dir
 
   logic [63:0] line_valid_q;
   logic [63:0] line_queued_q;
+  logic [63:0] line_read_q;
+  logic [63:0] line_fill_q;
   logic [63:0][32:0]     line_tag_q;
   logic [63:0][3:0][1:0] line_state_q;
 
   drain_state_t drain_state_q;
-  logic [5:0]  drain_line_q;
-  logic [63:0] drain_select_q;
-  logic [32:0] drain_tag_q;
   logic        drain_pop;
+  logic        drain_quick;
   logic        drain_dequeue;
+  logic [5:0]  front_line_q;
+  logic [63:0] front_select;
+  logic [32:0] front_tag;
 
   logic [16:0] now_q;
 
@@ -181,7 +186,7 @@ module wmu_line_dir
     w2_load_first       = ~line_hit | ((hit_state == SECTOR_EMPTY) & ~same_sector_landing);
 
     // a line popped by the drain at this edge must be queued again
-    requeue   = w2_load & line_hit & (~hit_queued | (drain_dequeue & (drain_line_q == hit_line)));
+    requeue   = w2_load & line_hit & (~hit_queued | (drain_dequeue & (front_line_q == hit_line)));
     push      = allocate | requeue;
     push_line = allocate ? free_line_q : hit_line;
   end
@@ -224,14 +229,18 @@ module wmu_line_dir
     end
   end
 
-  // drain classification from the valid words read at the previous edge
-  // writes to the drain line wait in W2 through that edge, so the states
-  // captured at the read edge are exact
+  // drain classification
+  // a line whose buffered sectors were each written once with a partial mask
+  // is classified from its states alone; any other line is classified from
+  // the valid words read at the previous edge, with writes to it held in W2
+  // through that edge so that the states captured there are exact
+  logic [3:0]  front_buffered;
   logic [3:0]  drain_buffered_q;
   logic [3:0]  drain_complete;
   logic [3:0]  drain_partial;
   logic [3:0][31:0] drain_field;
-  logic [3:0][1:0]  drain_states;
+  logic [3:0][1:0]  front_states;
+  logic        drain_classify;
 
   assign drain_field[0] = valid_word_low[31:0];
   assign drain_field[1] = valid_word_low[63:32];
@@ -239,23 +248,23 @@ module wmu_line_dir
   assign drain_field[3] = valid_word_high[63:32];
 
   always_comb begin
-    drain_states = line_state_q[drain_line_q];
+    front_states   = line_state_q[front_line_q];
+    drain_classify = (drain_state_q == DRAIN_READ);
     for (int s = 0; s < 4; s++) begin
-      drain_complete[s] = drain_buffered_q[s] & (&drain_field[s]);
-      drain_partial[s]  = drain_buffered_q[s] & ~(&drain_field[s]);
+      front_buffered[s] = (front_states[s] == SECTOR_BUFFERED);
+      drain_complete[s] = drain_classify & drain_buffered_q[s] & (&drain_field[s]);
+      drain_partial[s]  = (drain_classify & drain_buffered_q[s] & ~(&drain_field[s])) | (drain_quick & front_buffered[s]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      drain_buffered_q[s] <= (drain_states[s] == SECTOR_BUFFERED);
-    end
+    drain_buffered_q <= front_buffered;
   end
 
   // a write still waiting in W2 for the drain line keeps the line at the
   // queue front, so the line is drained again once the write has landed
-  assign drain_dequeue = drain_pop & ~(w2_valid & (w2_line == drain_line_q));
-  assign drain_hold    = drain_pop;
+  assign drain_dequeue = drain_pop & ~(w2_valid & (w2_line == front_line_q));
+  assign drain_hold    = drain_classify;
 
   // miss entry request, one edge after the classification
   logic       request_valid_q;
@@ -284,23 +293,24 @@ module wmu_line_dir
 
   always_ff @(posedge request_clk) begin
     request_wanted_q  <= drain_partial;
-    request_line_q    <= drain_line_q;
-    request_address_q <= drain_tag_q;
+    request_line_q    <= front_line_q;
+    request_address_q <= front_tag;
   end
 
-  assign allocate_entry     = request_valid_q;
-  assign allocate_line      = request_line_q;
-  assign allocate_wanted    = request_wanted_q;
-  assign allocate_address   = request_address_q;
-  assign drain_line_address = drain_tag_q;
+  assign allocate_entry   = request_valid_q;
+  assign allocate_line    = request_line_q;
+  assign allocate_wanted  = request_wanted_q;
+  assign allocate_address = request_address_q;
 
   // miss entry of each line, carried with the write in W2 so that the read
   // collision with a beat compares entry ids instead of looked-up lines
-  // a stale id only costs a needless hold, and an entry allocated for the
-  // line of a waiting write updates that write's id
+  // the id counts only while the line's entry is live, and an entry allocated
+  // for the line of a waiting write updates that write's id
   logic [63:0][5:0] line_entry_q;
   logic [5:0]       w2_entry_q;
   logic [5:0]       w2_entry_next;
+  logic             w2_live_q;
+  logic             w2_live_next;
   logic [5:0]       w2_target_line;
 
   always_ff @(posedge clk) begin
@@ -312,16 +322,23 @@ module wmu_line_dir
   always_comb begin
     w2_target_line = w2_load ? w2_load_line : w2_line;
     w2_entry_next  = w2_load ? line_entry_q[w2_load_line] : w2_entry_q;
+    w2_live_next   = w2_load ? line_fill_q[w2_load_line] : w2_live_q;
+    if (entry_release & (entry_release_line == w2_target_line)) begin
+      w2_live_next = 1'b0;
+    end
     if (allocate_entry & (allocate_line == w2_target_line)) begin
       w2_entry_next = allocate_id;
+      w2_live_next  = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     w2_entry_q <= w2_entry_next;
+    w2_live_q  <= w2_live_next;
   end
 
-  assign w2_entry = w2_entry_q;
+  assign w2_entry      = w2_entry_q;
+  assign w2_entry_live = w2_live_q;
 
   // line release
   logic [63:0] release_line;
@@ -343,6 +360,7 @@ module wmu_line_dir
     end
     for (int i = 0; i < 64; i++) begin
       release_line[i] = line_valid_q[i] & ~line_queued_q[i] & (line_state_q[i] == {4{SECTOR_EMPTY}})
+                      & ~line_fill_q[i]
                       & ~w1_select[i]
                       & ~(head_valid & head_hit[i])
                       & ~((w2_valid | (w1_valid & forward_q)) & w2_select[i])
@@ -364,8 +382,51 @@ module wmu_line_dir
         end
         if (push & (push_line == 6'(i))) begin
           line_queued_q[i] <= 1'b1;
-        end else if (drain_dequeue & drain_select_q[i]) begin
+        end else if (drain_dequeue & front_select[i]) begin
           line_queued_q[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // a line keeps its place while its miss entry is live, so rule 2 is a check
+  // of the line's own flag; an entry is released at most once a cycle, after
+  // the transfer of its last merged sector
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      line_fill_q <= '0;
+    end else begin
+      for (int i = 0; i < 64; i++) begin
+        if (allocate_entry & (allocate_line == 6'(i))) begin
+          line_fill_q[i] <= 1'b1;
+        end else if (entry_release & (entry_release_line == 6'(i))) begin
+          line_fill_q[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // the byte-valid words of a line must be read at drain once a write lands on
+  // a buffered sector, or fills an empty one with a full mask
+  logic [3:0][1:0] landing_states;
+  logic [1:0]      landing_state;
+  logic            landing_read;
+
+  always_comb begin
+    landing_states = line_state_q[w2_line];
+    landing_state  = landing_states[w2_sector];
+    landing_read   = w2_write & ((landing_state == SECTOR_BUFFERED) | ((landing_state == SECTOR_EMPTY) & w2_full));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      line_read_q <= '0;
+    end else begin
+      for (int i = 0; i < 64; i++) begin
+        if (landing_read & w2_select[i]) begin
+          line_read_q[i] <= 1'b1;
+        end else if (drain_classify & front_select[i]) begin
+          line_read_q[i] <= 1'b0;
         end
       end
     end
@@ -380,9 +441,9 @@ module wmu_line_dir
       logic [3:0][1:0] states;
       states = line_state_q[i];
       for (int s = 0; s < 4; s++) begin
-        if (drain_pop & drain_select_q[i] & drain_complete[s]) begin
+        if (front_select[i] & drain_complete[s]) begin
           states[s] = SECTOR_PENDING;
-        end else if (drain_pop & drain_select_q[i] & drain_partial[s]) begin
+        end else if (front_select[i] & drain_partial[s]) begin
           states[s] = SECTOR_WANTED;
         end else if (w2_write & w2_select[i] & (w2_sector == 2'(s)) & (states[s] == SECTOR_EMPTY)) begin
           states[s] = SECTOR_BUFFERED;
@@ -435,7 +496,6 @@ module wmu_line_dir
   logic [6:0]  queue_count_next;
   logic [5:0]  queue_second;
   logic        front_valid_q;
-  logic [5:0]  front_line_q;
   logic [16:0] front_stamp_q;
 
   always_comb begin
@@ -479,37 +539,47 @@ module wmu_line_dir
   end
 
   // drain choice
-  // the miss-table compares of a new drain line are registered, so a line is
-  // read no earlier than its second cycle in DRAIN_LOOK
-  logic [6:0]  lines_held_q;
+  // the front line is drained when no miss entry of it is live or requested
+  // and a miss entry is free; a line that needs its valid words read waits in
+  // DRAIN_LOOK for a cycle with F1 free of beats, and is classified in DRAIN_READ
+  // a line is never drained before its third cycle in the queue, which lets the
+  // writes that follow its first one land before it is classified
   logic [6:0]  watermark_effective;
   logic [16:0] front_age;
   logic [3:0]  job_mask_q;
+  logic        front_fill;
+  logic        front_read;
+  logic        drain_settled;
   logic        drain_due;
-  logic        drain_start;
-  logic        drain_clk;
-  logic        drain_checked_q;
+  logic        drain_ready;
+  logic        drain_look;
 
   always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      front_select[i] = (front_line_q == 6'(i));
+    end
+    front_tag           = line_tag_q[front_line_q];
+    front_fill          = line_fill_q[front_line_q] | (request_valid_q & (request_line_q == front_line_q));
+    front_read          = line_read_q[front_line_q];
     watermark_effective = (drain_watermark > 7'd64) ? 7'd64 : drain_watermark;
     front_age           = now_q - front_stamp_q;
-    drain_due           = (front_age >= {1'b0, merge_timeout}) | (lines_held_q >= watermark_effective);
-    drain_start         = (drain_state_q == DRAIN_IDLE) & front_valid_q & drain_due;
-    drain_read          = (drain_state_q == DRAIN_LOOK) & drain_checked_q & ~drain_busy & entry_free
-                        & (job_mask_q == 4'd0) & ~beat_in_f1;
-    drain_pop           = (drain_state_q == DRAIN_READ);
-    drain_line          = drain_line_q;
+    drain_settled       = (front_age >= 17'd3);
+    drain_due           = drain_settled & ((front_age >= {1'b0, merge_timeout}) | (queue_count_q >= watermark_effective) | ~free_found_q);
+    drain_ready         = (drain_state_q == DRAIN_IDLE) & front_valid_q & drain_due & ~front_fill & entry_free;
+    drain_quick         = drain_ready & ~front_read;
+    drain_look          = drain_ready & front_read;
+    drain_read          = (drain_state_q == DRAIN_LOOK) & (job_mask_q == 4'd0) & ~beat_in_f1;
+    drain_pop           = drain_quick | drain_classify;
+    drain_line          = front_line_q;
   end
 
   always_ff @(posedge clk) begin
     if (rst_sync) begin
-      drain_state_q   <= DRAIN_IDLE;
-      drain_checked_q <= 1'b0;
+      drain_state_q <= DRAIN_IDLE;
     end else begin
-      drain_checked_q <= (drain_state_q == DRAIN_LOOK);
       case (drain_state_q)
         DRAIN_IDLE: begin
-          if (drain_start) begin
+          if (drain_look) begin
             drain_state_q <= DRAIN_LOOK;
           end
         end
@@ -522,21 +592,6 @@ module wmu_line_dir
           drain_state_q <= DRAIN_IDLE;
         end
       endcase
-    end
-  end
-
-  wmu_clock_gate u_gate_drain (
-    .clk         (clk),
-    .enable      (drain_start),
-    .test_enable (scan_en),
-    .gated_clk   (drain_clk)
-  );
-
-  always_ff @(posedge drain_clk) begin
-    drain_line_q <= front_line_q;
-    drain_tag_q  <= line_tag_q[front_line_q];
-    for (int i = 0; i < 64; i++) begin
-      drain_select_q[i] <= (front_line_q == 6'(i));
     end
   end
 
@@ -578,27 +633,16 @@ module wmu_line_dir
   );
 
   always_ff @(posedge job_clk) begin
-    job_line_q <= drain_line_q;
-    job_tag_q  <= drain_tag_q;
+    job_line_q <= front_line_q;
+    job_tag_q  <= front_tag;
   end
 
-  // time base and occupancy
-  logic [6:0] lines_valid_count;
-
-  always_comb begin
-    lines_valid_count = '0;
-    for (int i = 0; i < 64; i++) begin
-      lines_valid_count = lines_valid_count + {6'd0, line_valid_q[i]};
-    end
-  end
-
+  // time base
   always_ff @(posedge clk) begin
     if (rst_sync) begin
-      now_q        <= '0;
-      lines_held_q <= '0;
+      now_q <= '0;
     end else begin
-      now_q        <= now_q + 17'd1;
-      lines_held_q <= lines_valid_count;
+      now_q <= now_q + 17'd1;
     end
   end
 

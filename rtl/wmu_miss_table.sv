@@ -14,9 +14,9 @@ module wmu_miss_table #(
   output logic             entry_match,
 
   // drain
-  input  logic [32:0]      drain_line_address,
-  output logic             drain_busy,
   output logic             entry_free,
+  output logic             entry_release,
+  output logic [5:0]       entry_release_line,
   input  logic             allocate_entry,
   input  logic [5:0]       allocate_line,
   input  logic [3:0]       allocate_wanted,
@@ -69,31 +69,23 @@ module wmu_miss_table #(
   logic [MISS_ENTRIES-1:0][32:0] entry_line_address_q;
   logic [MISS_ENTRIES-1:0][5:0]  entry_line_q;
 
-  // line compares, registered
+  // line compare, registered
   logic       head_match;
-  logic       drain_match;
   logic       entry_match_q;
-  logic       drain_busy_q;
-  logic       entry_free_q;
-  logic       free_found;
   logic [5:0] free_id;
 
   always_comb begin
-    head_match  = 1'b0;
-    drain_match = 1'b0;
+    head_match = 1'b0;
     for (int k = 0; k < MISS_ENTRIES; k++) begin
-      head_match  = head_match | (entry_valid_q[k] & (entry_line_address_q[k] == head_line_address));
-      drain_match = drain_match | (entry_valid_q[k] & (entry_line_address_q[k] == drain_line_address));
+      head_match = head_match | (entry_valid_q[k] & (entry_line_address_q[k] == head_line_address));
     end
   end
 
   always_comb begin
-    free_found = 1'b0;
-    free_id    = '0;
+    free_id = '0;
     for (int k = MISS_ENTRIES - 1; k >= 0; k--) begin
       if (!entry_valid_q[k]) begin
-        free_found = 1'b1;
-        free_id    = 6'(k);
+        free_id = 6'(k);
       end
     end
   end
@@ -106,14 +98,7 @@ module wmu_miss_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    drain_busy_q <= drain_match;
-    entry_free_q <= free_found;
-  end
-
   assign entry_match = entry_match_q;
-  assign drain_busy  = drain_busy_q;
-  assign entry_free  = entry_free_q;
 
   assign allocate_id = free_id;
 
@@ -266,6 +251,46 @@ module wmu_miss_table #(
         if (retire_valid & (retire_id == 6'(k))) begin
           entry_pending_next[k] = entry_pending_next[k] & ~(4'b0001 << retire_sector);
         end
+      end
+    end
+  end
+
+  // free entries counted on the next state, so that a drain in every cycle sees
+  // the entry that the request ahead of it is about to take
+  logic free_one;
+  logic free_two;
+  logic free_one_q;
+  logic free_two_q;
+
+  always_comb begin
+    free_one = 1'b0;
+    free_two = 1'b0;
+    for (int k = 0; k < MISS_ENTRIES; k++) begin
+      free_two = free_two | (free_one & ~entry_valid_next[k]);
+      free_one = free_one | ~entry_valid_next[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      free_one_q <= 1'b1;
+      free_two_q <= 1'b1;
+    end else begin
+      free_one_q <= free_one;
+      free_two_q <= free_two;
+    end
+  end
+
+  assign entry_free = allocate_entry ? free_two_q : free_one_q;
+
+  // the entry released at this edge and its line
+  always_comb begin
+    entry_release      = 1'b0;
+    entry_release_line = '0;
+    for (int k = 0; k < MISS_ENTRIES; k++) begin
+      if (entry_valid_q[k] & ~entry_valid_next[k]) begin
+        entry_release      = 1'b1;
+        entry_release_line = entry_release_line | entry_line_q[k];
       end
     end
   end

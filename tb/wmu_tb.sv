@@ -595,6 +595,13 @@ module wmu_tb;
     endcase
   endfunction
 
+  // outputs between edges while the synchronized reset is asserted
+  bit reset_watch = 0;
+
+  always @(xbar_req_ready or fill_req_valid or fill_rsp_ready or l2_rd_ready or l2_wr_valid or stat_ecc_corrected or stat_ecc_uncorrectable) begin
+    if (reset_watch && in_reset()) check_quiet_outputs($sformatf("at %0.3f ns in reset", $realtime));
+  end
+
   // per-edge monitor and drivers
   always @(posedge clk) begin
     bit fill_transfer;
@@ -605,6 +612,9 @@ module wmu_tb;
 
     if (in_reset()) begin
       if (cycle > 1) check_quiet_outputs("during reset");
+      if (xbar_req_valid && xbar_req_ready) error("rule 6: crossbar transfer at an edge in reset");
+      if (fill_req_valid && fill_req_ready) error("rule 6: fill request transfer at an edge in reset");
+      if (l2_wr_valid && l2_bank_free) error("rule 6: l2 write transfer at an edge in reset");
       if (fill_rsp_valid || l2_rd_valid) error("bench return valid high during reset");
       previous_fill_valid = 0;
       previous_wr_valid = 0;
@@ -1795,6 +1805,7 @@ module wmu_tb;
     end
 
     // traffic resumes normally
+    traffic_stop = 0;
     offer_percent = 80;
     fill_ready_mode = DRIVE_RANDOM;
     bank_free_mode = DRIVE_RANDOM;
@@ -1894,12 +1905,12 @@ module wmu_tb;
     case_logging = 1;
   endtask
 
-  task automatic case_finish(string label);
+  task automatic case_finish(string label, int length = CASE_LENGTH);
     string problems [$];
     int fills;
     int writes;
     longint beat;
-    while (cycle < case_origin + CASE_LENGTH) @(negedge clk);
+    while (cycle < case_origin + length) @(negedge clk);
     fill_ready_mode = DRIVE_ALWAYS;
     bank_free_mode = DRIVE_ALWAYS;
     beat_hold_until = 0;
@@ -2269,12 +2280,429 @@ module wmu_tb;
     end
   endtask
 
+  // port events of the last point, for the directed sweeps below
+  function automatic int line_fills(line_address_t line);
+    int fills = 0;
+    foreach (case_log[i]) if (case_log[i].kind == SEEN_FILL && case_log[i].address[34:2] == line) fills++;
+    return fills;
+  endfunction
+
+  function automatic longint first_event(seen_kind_t kind, sector_address_t address);
+    foreach (case_log[i]) if (case_log[i].kind == kind && case_log[i].address == address) return case_log[i].cycle;
+    return -1;
+  endfunction
+
+  function automatic longint case_request(int number);
+    int writes = 0;
+    foreach (case_log[i]) begin
+      if (case_log[i].kind == SEEN_REQUEST && case_log[i].sectors == 4'd0) begin
+        writes++;
+        if (writes == number) return case_log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic sector_data_t case_value(int number);
+    logic [7:0] value;
+    value = 8'h11 * number;
+    return {32{value}};
+  endfunction
+
+  // the beats of the line's fill are sent back to back, first sector first
+  task automatic order_beats(line_address_t line, logic [1:0] first, logic [1:0] second, longint deadline);
+    int first_serial = -1;
+    int second_index = -1;
+    while (!live_line.exists(line) && cycle < deadline) @(negedge clk);
+    foreach (beat_pool[i]) begin
+      if (beat_pool[i].line == line && !beat_pool[i].spurious && beat_pool[i].sector == first) first_serial = beat_pool[i].serial;
+      if (beat_pool[i].line == line && !beat_pool[i].spurious && beat_pool[i].sector == second) second_index = i;
+    end
+    if (first_serial < 0 || second_index < 0) begin
+      error($sformatf("setup: fill for line %h with beats for sectors %0d and %0d was not requested by cycle %0d",
+                      line, first, second, deadline));
+      return;
+    end
+    beat_pool[second_index].after = first_serial;
+  endtask
+
+  function automatic string offsets_missing(int covered [int], int low, int high);
+    string text = "";
+    for (int offset = low; offset <= high; offset++) begin
+      if (!covered.exists(offset)) text = {text, text == "" ? "" : " ", $sformatf("%0d", offset)};
+    end
+    return text;
+  endfunction
+
+  // a buffer line keeps the all-ones valid field of an earlier line's complete sector, and the first write to
+  // that sector of the line now held there is swept over the line's drain
+  localparam line_address_t REUSE_LINE = CASE_LINE + 33'd2;
+
+  task automatic test_stale_valid();
+    offer_percent = 100;
+    return_valid_percent = 100;
+    return_delay_min = 0;
+    return_delay_max = 0;
+    single_error_percent = 0;
+    double_error_percent = 0;
+    spurious_percent = 0;
+    port_mode = PORT_FILL_ONLY;
+    for (int variant = 0; variant < 2; variant++) begin
+      int covered [int];
+      int errors_before;
+      int reuse_start;
+      errors_before = error_count;
+      reuse_start = variant == 0 ? 20 : 34;
+      for (int offset = 1; offset <= 10; offset++) begin
+        string label;
+        sector_address_t stale;
+        sector_address_t reused;
+        longint write;
+        longint beat;
+        longint written;
+        label = $sformatf("stale_valid variant %0d at %0d", variant, offset);
+        stale = case_sector(2);
+        reused = {REUSE_LINE, 2'd2};
+        case_start();
+        for (int s = 0; s < 4; s++) model.preset({REUSE_LINE, 2'(s)}, '0);
+        case_ready(0);
+        case_free(0);
+
+        // the directory allocates the lowest free line, so both lines take line 0 of an empty buffer
+        if (variant == 0) begin
+          case_write(stale, LOW_HALF, 1);
+          case_write(stale, HIGH_HALF, 2);
+        end else begin
+          case_write(case_sector(0), LOW_HALF, 1);
+          case_write(stale, ALL_BYTES, 2);
+        end
+        case_write({REUSE_LINE, 2'd0}, LOW_HALF, reuse_start);
+        case_write(reused, 32'h0000_00F0, reuse_start + offset, 1);
+        case_finish(label, reuse_start + 24);
+
+        if (variant == 0) expect_sector(label, stale, 8'h11, 8'h22);
+        else expect_sector(label, stale, 8'h22, 8'h22);
+        expect_sector(label, {REUSE_LINE, 2'd0}, 8'h33, 8'h00);
+        if (model.read_data(reused) != overlay('0, 32'h0000_00F0, case_value(4))) begin
+          error($sformatf("%s: sector %h ends as %h, expected bytes 4-7 of write 4 over zeros", label, reused, model.read_data(reused)));
+        end
+
+        // the sector was written partly, so it reaches the bank only over a beat
+        beat = first_event(SEEN_BEAT, reused);
+        written = first_event(SEEN_WRITE, reused);
+        if (written < 0) error($sformatf("%s: sector %h never written", label, reused));
+        else if (beat < 0 || beat > written) error($sformatf("%s: sector %h written at cycle %0d with no fill beat before it", label, reused, written - case_origin));
+        write = case_request(4);
+        foreach (case_log[i]) begin
+          if (case_log[i].kind == SEEN_FILL && case_log[i].address[34:2] == REUSE_LINE) begin
+            covered[int'(write - case_log[i].cycle)] = 1;
+            break;
+          end
+        end
+      end
+      note($sformatf("stale_valid variant %0d: write to the reused sector minus the line's first fill request %s, %0d errors",
+                     variant, int_set(covered), error_count - errors_before));
+    end
+  endtask
+
+  // fill beats for the two sectors of a valid-word pair on consecutive cycles, with a write to the first sector
+  // swept around its merge
+  task automatic test_beat_pair();
+    offer_percent = 100;
+    return_valid_percent = 100;
+    return_delay_min = 0;
+    return_delay_max = 0;
+    single_error_percent = 0;
+    double_error_percent = 0;
+    spurious_percent = 0;
+    for (int order = 0; order < 4; order++) begin
+      logic [1:0] first;
+      logic [1:0] second;
+      int covered [int];
+      int errors_before;
+      string missing;
+      first = {order[1], order[0]};
+      second = first ^ 2'd1;
+      errors_before = error_count;
+      for (int port = 0; port < 2; port++) begin
+        for (int offset = -5; offset <= 3; offset++) begin
+          string label;
+          longint beat;
+          int shift;
+          int fills;
+          label = $sformatf("beat_pair sectors %0d then %0d, port %0d, at %0d", first, second, port, offset);
+          port_mode = port == FILL_PORT ? PORT_FILL_ONLY : PORT_READ_ONLY;
+          case_start();
+          case_write(case_sector(first), LOW_HALF, 1);
+          case_write(case_sector(second), LOW_HALF, 2);
+          case_write(case_sector(first), HIGH_HALF, 21 + offset, 1);
+          case_fill(8, 20);
+          case_free(0);
+          order_beats(CASE_LINE, first, second, case_origin + 18);
+          case_finish(label);
+
+          beat = first_event(SEEN_BEAT, case_sector(first));
+          if (beat < 0 || first_event(SEEN_BEAT, case_sector(second)) != beat + 1) begin
+            error($sformatf("%s: setup: beats for sectors %0d and %0d at cycles %0d and %0d, not back to back", label, first, second,
+                            beat - case_origin, first_event(SEEN_BEAT, case_sector(second)) - case_origin));
+            continue;
+          end
+          shift = int'(case_request(3) - beat);
+          covered[shift] = 1;
+          expect_sector(label, case_sector(first), 8'h11, 8'h33);
+          expect_sector(label, case_sector(second), 8'h22, 8'h00);
+
+          // a write in W2 at any cycle from e1 until the merge register passes the sector on joins that merge
+          fills = line_fills(CASE_LINE);
+          if (shift <= 0 && fills != 1) begin
+            error($sformatf("%s: rule 5: write accepted %0d cycles after the beat for sector %0d missed its merge, %0d fill requests for line %h, expected 1",
+                            label, shift, first, fills, CASE_LINE));
+          end
+          if (shift > 0 && fills != 2) begin
+            error($sformatf("%s: write accepted %0d cycles after the beat for sector %0d is behind its merge, %0d fill requests for line %h, expected 2",
+                            label, shift, first, fills, CASE_LINE));
+          end
+        end
+      end
+      missing = offsets_missing(covered, -3, 1);
+      if (missing != "") error($sformatf("beat_pair sectors %0d then %0d: sweep missed write minus beat %s", first, second, missing));
+      note($sformatf("beat_pair sectors %0d then %0d: write minus first beat %s, %0d errors", first, second, int_set(covered),
+                     error_count - errors_before));
+    end
+    port_mode = PORT_EITHER;
+  endtask
+
+  // the bank is blocked with the write buffer full, the merge register holds the first beat of a line and the
+  // second waits at its port, and a write to either sector is swept over the whole stall
+  localparam int HELD_BEAT = 20;
+  localparam int HELD_STALL = 10;
+
+  task automatic test_held_merge();
+    offer_percent = 100;
+    return_valid_percent = 100;
+    return_delay_min = 0;
+    return_delay_max = 0;
+    single_error_percent = 0;
+    double_error_percent = 0;
+    spurious_percent = 0;
+    port_mode = PORT_FILL_ONLY;
+    for (int variant = 0; variant < 8; variant++) begin
+      logic [1:0] held;
+      logic [1:0] waiting;
+      logic [1:0] target;
+      bit stepped;
+      int covered [int];
+      int errors_before;
+      string missing;
+      held = variant[2] ? 2'd2 : 2'd0;
+      waiting = 2'd1;
+      target = variant[0] ? held : waiting;
+      stepped = variant[1];
+      errors_before = error_count;
+      for (int offset = -3; offset <= HELD_STALL + (stepped ? 16 : 8); offset++) begin
+        string label;
+        longint beat;
+        int shift;
+        sector_address_t order [$];
+        label = $sformatf("held_merge sectors %0d and %0d, write to %0d, %s release, at %0d", held, waiting, target,
+                          stepped ? "stepped" : "full", offset);
+        case_start();
+        case_write(case_sector(held), LOW_HALF, 1);
+        case_write(case_sector(waiting), LOW_HALF, 2);
+
+        // four direct writes take the encoder register, both write-buffer entries and the l2_wr register
+        for (int k = 0; k < 4; k++) case_write({CASE_LINE + 33'd1 + 33'(k), 2'd3}, ALL_BYTES, 12 + k);
+        case_write(case_sector(target), 32'h0000_0008, HELD_BEAT + 1 + offset, 1);
+        case_fill(8, HELD_BEAT);
+        if (stepped) begin
+          for (int k = 0; k < 4; k++) case_free_once(HELD_BEAT + HELD_STALL + 3 * k);
+          case_free(HELD_BEAT + HELD_STALL + 12);
+        end else begin
+          case_free(HELD_BEAT + HELD_STALL);
+        end
+        order_beats(CASE_LINE, held, waiting, case_origin + HELD_BEAT - 2);
+        case_finish(label, HELD_BEAT + HELD_STALL + 24);
+
+        beat = first_event(SEEN_BEAT, case_sector(held));
+        if (beat < 0 || first_event(SEEN_BEAT, case_sector(waiting)) != beat + 1) begin
+          error($sformatf("%s: setup: beats for sectors %0d and %0d at cycles %0d and %0d, not back to back", label, held, waiting,
+                          beat - case_origin, first_event(SEEN_BEAT, case_sector(waiting)) - case_origin));
+          continue;
+        end
+        shift = int'(case_request(7) - beat);
+        covered[shift] = 1;
+
+        // the held beat leaves after the four direct writes, so the merge register held it through the stall
+        foreach (case_log[i]) if (case_log[i].kind == SEEN_WRITE) order.push_back(case_log[i].address);
+        if (order.size() < 6 || order[4] != case_sector(held)) begin
+          error($sformatf("%s: setup: the fifth l2 write is not sector %0d, so the merge register did not hold it", label, held));
+        end
+        expect_sector(label, case_sector(target == held ? waiting : held), 8'h11 * (target == held ? 2 : 1), 8'h00);
+        if (model.read_data(case_sector(target)) != overlay(halves(8'h11 * (target == held ? 1 : 2), 8'h00), 32'h0000_0008, case_value(7))) begin
+          error($sformatf("%s: sector %h ends as %h, expected byte 3 of write 7 over write %0d", label, case_sector(target),
+                          model.read_data(case_sector(target)), target == held ? 1 : 2));
+        end
+      end
+      missing = offsets_missing(covered, -1, HELD_STALL + (stepped ? 12 : 4));
+      if (missing != "") error($sformatf("held_merge variant %0d: sweep missed write minus first beat %s", variant, missing));
+      note($sformatf("held_merge sectors %0d and %0d, write to %0d, %s release: write minus first beat %s, %0d errors", held, waiting,
+                     target, stepped ? "stepped" : "full", int_set(covered), error_count - errors_before));
+    end
+    port_mode = PORT_EITHER;
+  endtask
+
+  // reset asserted at a chosen point of the cycle while an interface holds valid and ready high
+  function automatic bit about_to_transfer(int interface_index);
+    case (interface_index)
+      0: return xbar_req_valid && xbar_req_ready;
+      1: return fill_req_valid && fill_req_ready;
+      2: return (fill_rsp_valid && fill_rsp_ready) || (l2_rd_valid && l2_rd_ready);
+      default: return l2_wr_valid && l2_bank_free;
+    endcase
+  endfunction
+
+  task automatic reset_at(int interface_index, real offset_ns, string where);
+    string names [4] = '{"crossbar", "fill request", "return ports", "l2 write"};
+    string busy;
+    string label;
+    bit found;
+    longint release_cycle;
+    label = $sformatf("reset %s with the %s about to transfer", where, names[interface_index]);
+    offer_percent = 90;
+    fill_ready_mode = DRIVE_RANDOM;
+    fill_ready_percent = 60;
+    bank_free_mode = DRIVE_RANDOM;
+    bank_free_percent = 60;
+    return_valid_percent = 80;
+    return_delay_min = 0;
+    return_delay_max = 6;
+    single_error_percent = 5;
+    send_config(1, 16, 4);
+    traffic_stop = 0;
+    fork
+      random_traffic(100000, 16, 25, 0, 0);
+    join_none
+    wait_cycles(100);
+
+    found = 0;
+    for (int tries = 0; tries < 2000 && !found; tries++) begin
+      @(posedge clk);
+      #(offset_ns);
+      found = about_to_transfer(interface_index);
+    end
+    if (!found) error($sformatf("%s: setup: the interface never held valid and ready high at that point", label));
+    busy = "";
+    for (int i = 0; i < 4; i++) if (about_to_transfer(i)) busy = {busy, busy == "" ? "" : ", ", names[i]};
+
+    traffic_stop = 1;
+    xbar_queue.delete();
+    rst_n = 1'b0;
+    #(0.001);
+    check_quiet_outputs($sformatf("1 ps after rst_n fell %s", where));
+    beat_pool.delete();
+    port_busy[0] = 0;
+    port_busy[1] = 0;
+    live_fill.delete();
+    live_line.delete();
+    latency_watch.delete();
+    forced_error.delete();
+    model.reset_state(cycle);
+    note($sformatf("%s, at %0.3f ns (%s holding valid and ready)", label, $realtime, busy));
+
+    // released at the same point of a later cycle
+    repeat (random_range(1, 3)) @(posedge clk);
+    #(offset_ns);
+    rst_n = 1'b1;
+    release_edges = 0;
+    release_cycle = cycle;
+    send(2'd0, sector_of(fresh_line(), interface_index), interface_index[0] ? 32'hFFFF_FFFF : 32'h0FF0_0FF0, random_sector(),
+         release_cycle + 2);
+    wait_reset_done();
+    wait_xbar_idle();
+    if (xbar_last_accept - release_cycle > 10) begin
+      error($sformatf("%s: first access after reset accepted %0d cycles after rst_n rose", label, xbar_last_accept - release_cycle));
+    end
+    drain_and_check(label);
+  endtask
+
+  task automatic test_reset_async();
+    real offsets [4];
+    string wheres [4] = '{"early in the cycle", "in mid-cycle", "5 ps before an edge", "2 ps before an edge"};
+    offsets = '{0.040, period_ns / 2.0 - 0.040, period_ns - 0.005, period_ns - 0.002};
+    reset_watch = 1;
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 4; k++) reset_at(i, offsets[k], wheres[k]);
+    end
+    reset_watch = 0;
+  endtask
+
+  // steady partial writes, one for each sector, to lines of one or of four dirty sectors, with the bank free
+  // and both return ports answering at once
+  bit merged_feeding = 0;
+
+  task automatic merged_window(int dirty, output longint ingress, output longint egress);
+    longint ingress_start;
+    longint egress_start;
+    offer_percent = 100;
+    fill_ready_mode = DRIVE_ALWAYS;
+    bank_free_mode = DRIVE_ALWAYS;
+    return_valid_percent = 100;
+    return_delay_min = 0;
+    return_delay_max = 2;
+    port_mode = PORT_EITHER;
+    single_error_percent = 0;
+    double_error_percent = 0;
+    spurious_percent = 0;
+    send_config(1, 1024, 16);
+    wait_xbar_idle();
+    merged_feeding = 1;
+    fork
+      while (merged_feeding) begin
+        line_address_t line;
+        while (xbar_queue.size() > 4 && merged_feeding) @(negedge clk);
+        if (!merged_feeding) break;
+        line = fresh_line();
+        if (dirty == 1) send_write(sector_of(line, random_below(4)), partial_mask(), random_sector());
+        else for (int s = 0; s < 4; s++) send_write(sector_of(line, s), partial_mask(), random_sector());
+      end
+    join_none
+
+    // the directory and the miss table settle during the first 500 cycles
+    wait_cycles(500);
+    ingress_start = xbar_transfers;
+    egress_start = l2_transfers;
+    wait_cycles(1000);
+    ingress = xbar_transfers - ingress_start;
+    egress = l2_transfers - egress_start;
+    merged_feeding = 0;
+    xbar_queue.delete();
+    note($sformatf("partial writes to lines of %0d dirty sector%s: %0d sectors in and %0d merged sectors out in 1,000 cycles",
+                   dirty, dirty == 1 ? "" : "s", ingress, egress));
+    drain_and_check($sformatf("partial writes to lines of %0d dirty sector%s", dirty, dirty == 1 ? "" : "s"));
+  endtask
+
+  task automatic test_merged_rate();
+    longint ingress;
+    longint egress;
+    for (int dirty = 1; dirty <= 4; dirty += 3) begin
+      merged_window(dirty, ingress, egress);
+      if (ingress < 1000 || egress < 1000) begin
+        error($sformatf("partial writes to lines of %0d dirty sector%s: %0d sectors in and %0d out per 1,000 cycles, below 1,000 each way",
+                        dirty, dirty == 1 ? "" : "s", ingress, egress));
+      end
+    end
+  endtask
+
   // sustained workload: figures and activity for power
   task automatic test_workload();
     longint ingress_start;
     longint egress_start;
     longint ingress;
     longint egress;
+    longint merged_ingress;
+    longint merged_egress;
+    longint dense_ingress;
+    longint dense_egress;
     sector_address_t base;
 
     offer_percent = 100;
@@ -2318,8 +2746,16 @@ module wmu_tb;
     random_traffic(1500, 48, 40, 0, 0);
     drain_and_check("workload");
 
+    // steady windows of partial writes, over lines of one dirty sector and of four
+    merged_window(1, merged_ingress, merged_egress);
+    merged_window(4, dense_ingress, dense_egress);
+
     $display("FIGURE ingress_sectors_per_kcycle %0d", ingress);
     $display("FIGURE egress_sectors_per_kcycle %0d", egress);
+    $display("FIGURE merged_ingress_sectors_per_kcycle %0d", merged_ingress);
+    $display("FIGURE merged_egress_sectors_per_kcycle %0d", merged_egress);
+    $display("FIGURE merged_dense_ingress_sectors_per_kcycle %0d", dense_ingress);
+    $display("FIGURE merged_dense_egress_sectors_per_kcycle %0d", dense_egress);
     $display("FIGURE fill_to_l2_max_cycles %0d", fill_to_l2_max);
     $display("FIGURE cycles %0d", cycle);
     if (fill_to_l2_count == 0) error("workload: no beat was measured with the bank free");
@@ -2361,18 +2797,34 @@ module wmu_tb;
     wait_reset_done();
     wait_cycles(4);
 
+    // the sign-off bench allows twelve runs, so the later directed sweeps also run inside the run they extend
     case (test_name)
       "random":       test_random();
       "hot":          test_hot();
       "ports":        test_ports();
       "ecc":          test_ecc();
       "config":       test_config();
-      "merge":        test_merge();
+      "merge": begin
+        test_merge();
+        test_beat_pair();
+        test_held_merge();
+      end
       "back_to_back": test_back_to_back();
       "bank_toggle":  test_bank_toggle();
-      "reset":        test_reset();
+      "reset": begin
+        test_reset();
+        test_reset_async();
+      end
       "workload":     test_workload();
-      "cases":        test_cases();
+      "cases": begin
+        test_cases();
+        test_stale_valid();
+      end
+      "stale_valid":  test_stale_valid();
+      "beat_pair":    test_beat_pair();
+      "held_merge":   test_held_merge();
+      "reset_async":  test_reset_async();
+      "merged_rate":  test_merged_rate();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     if (!finished) finish_run();

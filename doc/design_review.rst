@@ -146,7 +146,7 @@ so.
        line whose flag is clear is classified from its sector states in one cycle with no read, and the drain takes a
        line per cycle. A line stays in the directory while its miss entry is live, so rule 2 is a per-line check, and a
        write in W2 waits for a beat only while its line's entry is live.
-     - Measured with a partial-write stream outside the bench: 1,000 sectors in and out per 1,000 cycles for one and
-       for four written sectors a line, with beats returned up to 12 cycles after their request. Both Murphi models
-       with the read flag and both drain courses pass. A bench run with partial writes in the throughput window is
-       planned.
+          - ``workload`` prints 1,000 sectors in and 1,000 out per 1,000 cycles in its partial-write windows over lines of
+       one and of four dirty sectors, and ``merged_rate``, which fails below 1,000, passes outside the twelve runs. A
+       stream outside the bench keeps the rate with beats returned up to 12 cycles after their request. Both Murphi
+       models with the read flag and both drain courses pass.

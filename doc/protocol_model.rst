@@ -38,7 +38,7 @@ that have not been read.
      - 2, 2 (masks low, high, full)
    * - Writes, queue slots, skid entries per port
      - 4, 4, 2
-      * - States, time
+   * - States, time
      - 3,207,225 states in 163 s with three threads (liveness included)
 
 The model leaves out ECC, configuration packets, reset, the zero mask and all timing. The drain policy is replaced
@@ -46,9 +46,10 @@ by a drain of any drainable line at any time, which includes oldest first, and a
 issue its request, which includes the lowest-numbered one.
 
 The invariants are data and order as above, at most one live miss entry per line (rule 2), a line in the directory for
-every live entry, no queued write for a sector whose fill has been requested and not merged (rule 3), agreement of the directory's WANTED sectors with the
-live entries, and a drained bank that holds every write. Deadlock is checked by rumur, and the liveness property
-requires that every state can reach the state in which all writes have been taken and drained.
+every live entry, no queued write for a sector whose fill has been requested and not merged (rule 3), agreement of the
+directory's WANTED sectors with the live entries, and a drained bank that holds every write. Deadlock is checked by
+rumur, and the liveness property requires that every state can reach the state in which all writes have been taken and
+drained.
 
 Removing the rule 3 compare from the fill request gives a trace of four steps: a full write to A.0 queued for the
 bank, a partial write to A.0, the drain, and a fill request that would read the bank without the first write. Letting
@@ -96,7 +97,7 @@ the egress. The model contains the following RTL logic:
      - 1, 1, 2
    * - Write buffer, slots from F3 to ``l2_wr``
      - 2, 5
-      * - States, time
+   * - States, time
      - 2,502,545 states in 91 s with three threads
 
 Three writes to another line are needed to fill the four slots after F3 and hold a merge in F3, because the rule 3
@@ -111,11 +112,11 @@ line in the directory (tags, sharing of a line index, blocking at the queue fron
 The liveness property is not checked at this size, so only rumur's deadlock check applies.
 
 Besides data, order and rule 3, the model checks that a beat accepted with the bank free afterwards reaches
-``l2_wr_valid`` within 7 edges, that the merge register is never overwritten while it is held and never meets a
-direct write at the encoder, that the directory's WANTED and COMPLETE_PENDING sectors agree with the miss entry,
-the pending allocation and the complete job, that a beat reads only a WANTED sector and a complete read only a
-COMPLETE_PENDING one, that a line is allocated only with every sector EMPTY, that a live miss entry keeps its line, and that no write lands
-on a freed line.
+``l2_wr_valid`` within 7 edges, that the merge register is never overwritten while it is held and never meets a direct
+write at the encoder, that the directory's WANTED and COMPLETE_PENDING sectors agree with the miss entry, the pending
+allocation and the complete job, that a beat reads only a WANTED sector and a complete read only a COMPLETE_PENDING one,
+that a line is allocated only with every sector EMPTY, that a live miss entry keeps its line, and that no write lands on
+a freed line.
 
 .. list-table:: Broken copies of the pipeline model
    :header-rows: 1
@@ -164,11 +165,11 @@ The RTL removes both by its own rules, which the models now follow:
   BUFFERED there, from the byte-valid words read at ``d``. Writes to the drain line wait in W2 through ``d`` and
   ``d+1``, and a write still waiting at ``d+1`` keeps the line at the queue front, so the line is drained again
   after the write lands. This removes the first violation.
-* A sector closes at the edge that captures its F1 read (``e1`` for a beat, ``r`` for a complete read). A write in
-  W2 while F2 or F3 holds its sector joins that sector there, also while F3 is held, and does not write the macros.
-  A write that left W1 at or before the close edge therefore either landed before it or joins the merge, and a
-  write that leaves W1 after it finds the sector EMPTY and is a first write. A line is not released while W1, W2, F2 or F3 names it. The second
-  violation cannot occur.
+* A sector closes at the edge that captures its F1 read (``e1`` for a beat, ``r`` for a complete read). A write in W2
+  while F2 or F3 holds its sector joins that sector there, also while F3 is held, and does not write the macros. A write
+  that left W1 at or before the close edge therefore either landed before it or joins the merge, and a write that leaves
+  W1 after it finds the sector EMPTY and is a first write. A line is not released while W1, W2, F2 or F3 names it. The
+  second violation cannot occur.
 * The complete path reads the data in a free F1 slot and follows F2 and F3 with the same folds.
 * A beat enters F1 only if at most four of the five slots from F3 to the ``l2_wr`` register are taken, counting
   F2, and the return ready is given only if both skid buffers together will hold at most one beat after the edge.

@@ -55,13 +55,12 @@ set_output_delay {*}$launch -max 445 $south_outputs
 set_output_delay {*}$launch -min 0 $south_outputs
 
 # reset
-# OpenSTA does not time through a flop's asynchronous clear unless told to, and the synchronizer's clear
-# arc is a real path: it pulls down the ready, valid and status outputs as soon as rst_n is asserted.
+# OpenSTA does not time through a flop's asynchronous clear unless told to. The synchronizer's clear arc
+# ends at the first plain flop behind it, which resamples the fall, and is bounded with the clear pins.
 set sta_preset_clear_arcs_enabled 1
 
-# rst_n is asserted asynchronously, so it has no input delay and one cycle as its bound, to the
-# synchronizer's reset pins and through it to every register; at the outputs the output delay comes off
-# the cycle as for a clocked output.
+# rst_n is asserted asynchronously and reaches only the synchronizer, so it has no input delay and one
+# cycle as its bound
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_n]
 # release is synchronized, so the asynchronous pins have no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]

@@ -150,3 +150,17 @@ so.
        one and of four dirty sectors, and ``merged_rate``, which fails below 1,000, passes outside the twelve runs. A
        stream outside the bench keeps the rate with beats returned up to 12 cycles after their request. Both Murphi
        models with the read flag and both drain courses pass.
+   * - R19
+     - ``rst_n`` falls within a cycle while traffic runs. The synchronizer's output falls at once and reaches the
+       synchronous reset inputs, the clock-gate enables and the port gates between edges. Falling just before an edge,
+       it changes inside the setup window of the control flops, and an unstable ``l2_wr_valid`` or ready can reach a
+       slice that is not in reset. Timing analysis does not follow the path through the clear, and RTL simulation has
+       no setup window.
+     - serious
+     - Two plain flops after the synchronizer bring the assertion onto the clock, the first with a cycle to settle.
+       ``rst_sync`` and the port gate come from the second and its twin, so the logic and the ports enter and leave
+       reset at the same clock edges. ``rst_n`` reaches only the synchronizer and the first plain flop.
+     - Four-state reset simulation, which fails when an output changes between edges as ``rst_n`` falls (it does on
+       the earlier synchronizer) and when a ready or valid output is high once the reset has acted. ``reset`` (each
+       interface busy at reset, transfers at the two edges before the reset acts, an access in the first cycle after
+       it). Both pass.

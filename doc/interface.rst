@@ -41,9 +41,9 @@ sender holds valid and its payload unchanged until the transfer.
 Ports
 -----
 
-Every output is a flop. Each ready and valid output and each status output is that flop ANDed with the inverse of the
-synchronized reset, and falls as soon as ``rst_n`` falls. The Reset column gives the value while the synchronized
-reset is asserted. Payload outputs are not reset and are unknown until their register is first loaded.
+Every output is a flop. Each ready and valid output and each status output is that flop ANDed with the inverse of a copy
+of the synchronized reset, so it changes only at rising edges of ``clk``. The Reset column gives the value while the
+synchronized reset is asserted. Payload outputs are not reset and are unknown until their register is first loaded.
 
 Clock, reset, test and status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -75,7 +75,7 @@ Clock, reset, test and status
      - none
      - two-flop synchronizer
      - n/a
-     - Reset, active low. Asserted asynchronously, released through the synchronizer.
+          - Reset, active low, taken asynchronously. The block enters and leaves reset at clock edges.
    * - ``scan_en``
      - in
      - 1
@@ -477,9 +477,9 @@ listed here are ignored.
        line from its third cycle in the queue.
      - On the drain choice from the cycle after the packet leaves W1.
 
-A directory with no free line always drains its oldest queued line, whatever the watermark. The drain policy is visible at the
-ports only through timing. With the longest timeout (65535) and watermark 127, 65 distinct partial lines still all reach
-``l2_wr``, because the 65th forces a drain.
+A directory with no free line always drains its oldest queued line, whatever the watermark. The drain policy is visible
+at the ports only through timing. With the longest timeout (65535) and watermark 127, 65 distinct partial lines still
+all reach ``l2_wr``, because the 65th forces a drain.
 
 Fills and returns
 -----------------
@@ -508,13 +508,16 @@ poisoned word, where it is the clean check byte XOR ``8'h03``.
 Reset
 -----
 
-While the synchronized reset is asserted, from the fall of ``rst_n`` until two edges after its rise, every ready and
-valid output and both status outputs are low, and no transfer takes place on any port. The reset clears the directory,
-the miss table, the write buffer and the skid buffers and returns the configuration to its reset values. Buffered data
-is lost. The slice must reset its return logic with the block, so that no beat requested before a reset is returned
-after it. After the reset ends, ``xbar_req_ready``, ``fill_rsp_ready`` and ``l2_rd_ready`` rise within a few cycles. A
-request offered in the first cycle after the reset ends is accepted as soon as its ready is high, and is handled
-normally.
+The synchronized reset is asserted from the second rising edge after ``rst_n`` falls and released at the fourth rising
+edge after it rises, each one edge later if ``rst_n`` changes too close to an edge. While it is asserted, every ready
+and valid output and both status outputs are low, and no transfer takes place on any port. Before it is asserted the
+block works normally, and a transfer at the first or second rising edge after ``rst_n`` falls takes place. After
+power-on the outputs are unknown until the second rising edge after ``rst_n`` falls, so ``clk`` must run during reset.
+The reset clears the directory, the miss table, the write buffer and the skid buffers and returns the configuration to
+its reset values. Buffered data is lost. The slice must reset its return logic with the block, so that no beat requested
+before a reset is returned after it, and its return outputs must stay synchronous to ``clk`` while it is in reset. At
+the edge after the reset ends, ``xbar_req_ready`` and one of the two return readies rise. A request offered in the first
+cycle after the reset ends is accepted as soon as its ready is high, and is handled normally.
 
 Requests that meet
 ------------------
@@ -566,11 +569,10 @@ the sectors of one fill on different ports.
 A fill beat and a drain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The fill beat goes first. A drain that must read a line's byte-valid words does so only in a cycle in
-which no beat is in F1, and a complete-sector read takes F1 only when no beat waits at either port. A line whose
-sectors were each written once with a partial mask is drained without that read, in any cycle. A direct write waits in W1 while
-the merge register holds a sector and while the fill pipeline needs the free slots. The 7-cycle bound holds for every
-beat.
+The fill beat goes first. A drain that must read a line's byte-valid words does so only in a cycle in which no beat is
+in F1, and a complete-sector read takes F1 only when no beat waits at either port. A line whose sectors were each
+written once with a partial mask is drained without that read, in any cycle. A direct write waits in W1 while the merge
+register holds a sector and while the fill pipeline needs the free slots. The 7-cycle bound holds for every beat.
 
 A configuration packet and traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -584,9 +586,10 @@ and watermark changes are visible only in timing.
 Reset and traffic
 ~~~~~~~~~~~~~~~~~
 
-A reset ends every transfer. A transfer at the edge at which ``rst_n`` falls may or may not take
-place. Either way its effect is cleared by the reset, because the slice is reset at the same time. Requests accepted
-before the reset, buffered data and outstanding fills are lost. Nothing is written to ``l2_wr`` after the reset for a
+A reset ends every transfer. A transfer at the first or second rising edge after ``rst_n`` falls takes
+place normally. A word taken by the bank then stays written, and a request or beat taken by the block is cleared by
+the reset, as the slice is reset at the same time. Requests accepted before the reset, buffered data and outstanding
+fills are lost. Nothing is written to ``l2_wr`` after the reset for a
 request accepted before it.
 
 A beat for an entry that is not live, or a sector not wanted

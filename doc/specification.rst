@@ -415,26 +415,47 @@ which ``l2_wr_valid`` rises for the sector when the write buffer is passed.
 Reset
 -----
 
-The block has one clock domain, and a reset of the block is a reset of that domain. ``rst_n`` is asserted
-asynchronously and released through ``wmu_reset_sync``, two flops with asynchronous reset. Its output, ``rst_sync``, is
-a synchronous reset for every other flop, because no ASAP7 scan flop has an asynchronous reset. ``rst_sync`` is asserted
-from the fall of ``rst_n`` until the second rising edge after ``rst_n`` rises (the third, if ``rst_n`` rises too close
-to an edge for the first flop). In scan mode it is forced inactive.
+The block has one clock domain, and a reset of the block is a reset of that domain. The logic enters and leaves reset
+only at rising edges of ``clk``, whatever the time at which ``rst_n`` changes. ``rst_n`` is asserted asynchronously
+into ``wmu_reset_sync``, a two-flop synchronizer whose flops it clears and which releases through its first flop. The
+synchronizer's output can therefore fall at any time, and two plain flops bring it onto the clock. The first may go
+metastable when the output falls and has a whole cycle to settle. The second drives ``rst_sync``, a synchronous reset
+for every other flop, because no ASAP7 scan flop has an asynchronous reset. In scan mode ``rst_sync`` is forced
+inactive.
+
+.. list-table:: Reset timing, in rising edges of ``clk`` after the change of ``rst_n``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Edge
+   * - ``rst_sync`` and ``rst_gate`` asserted after ``rst_n`` falls
+     - second (third if ``rst_n`` falls too close to the first)
+   * - Flops take their reset values
+     - from the edge after that
+   * - ``rst_sync`` and ``rst_gate`` released after ``rst_n`` rises
+     - fourth (fifth if ``rst_n`` rises too close to the first)
+   * - First transfer possible on a port
+     - two edges after the release
+
+Until ``rst_sync`` is asserted the block runs normally, so a transfer at the first or second rising edge after ``rst_n``
+falls takes place and its effect is then cleared with the rest of the block's contents. A low pulse of ``rst_n`` of any
+length, even one between two edges, asserts ``rst_sync`` for at least two cycles. After power-on the outputs are
+unknown until ``rst_sync`` is first asserted, so ``clk`` must run while ``rst_n`` is low.
 
 Only control state is reset. A reset empties the directory, the miss table, the write buffer, the skid buffers and every
 pipeline valid bit, and returns the configuration to its reset values. Data registers and macro contents are not reset,
 and buffered data is lost. ``rst_sync`` is ORed into the enable of every clock gate whose registers have a reset value,
 so that the reset reaches them while their gate would otherwise be closed.
 
-Every ready and valid output and both status outputs are driven by a flop ANDed with the inverse of ``rst_gate``, the
-output of a third flop in ``wmu_reset_sync``. This flop is set asynchronously by ``rst_n`` and released by the first
-synchronizer flop, so ``rst_gate`` is asserted and released at the same times as ``rst_sync``. It drives only the
-gates of these seven outputs, which keeps the reset tree off their paths. It is set rather than cleared and stores the
-inverse, so that synthesis cannot merge it with the second synchronizer flop. The outputs fall as soon as ``rst_n``
-falls, not at the next edge, and stay low while the reset is asserted. No port accepts or
-offers a transfer while the block is in reset (rule 6). The slice resets its fill and L2 read return logic with the
-block, and no beat requested before a reset returns after it. ``rst_n`` is an asynchronous input with a two-flop
-synchronizer, and its paths are bounded by a maximum delay rather than timed to the clock.
+Every ready and valid output and both status outputs are driven by a flop ANDed with the inverse of ``rst_gate``. It
+comes from a twin of the flop that drives ``rst_sync``, loaded from the same settling flop, so it is asserted and
+released at the same edges. It drives only the gates of these seven outputs, which keeps the reset tree off their
+paths, and it stores the inverse so that synthesis cannot merge the twins. The outputs therefore change only at clock
+edges, are low in every cycle in which the logic behind them is in reset, and no port accepts or offers a transfer
+then (rule 6). The slice resets its fill and L2 read return logic with the block, and no beat requested before a reset
+returns after it. ``rst_n`` reaches only the synchronizer's clear pins and, through their clear arc, the first plain
+flop, so its paths are bounded by a maximum delay rather than timed to the clock.
 
 Memories
 --------
@@ -500,8 +521,9 @@ SS, TT and FF. Maximum transition is 90 ps (70 ps in B0).
 Test
 ----
 
-The block has full scan. Every flop except the three flops of ``wmu_reset_sync`` is replaced by a scan flop after
-floorplanning.
+The block has full scan. Every flop except the five flops of ``wmu_reset_sync`` is replaced by a scan flop after
+floorplanning. They stay plain and out of the chains, so that no chain passes through the synchronizer or the flops
+that settle its output.
 After global placement the flops are stitched by location into 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, by the
 project's own odb script, about 690 flops a chain by the plan's estimate. ``scan_out`` is tied low in the RTL until
 stitching. Clock gates are instantiated through ``wmu_clock_gate``, one for each register group with a common enable,

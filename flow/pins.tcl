@@ -103,8 +103,8 @@ set control [list l2_rd_valid l2_rd_ready {*}[bits l2_rd_id 0 5] {*}[bits l2_rd_
 spread $control north [lindex [dict get $lanes 1] 1] [lindex [dict get $lanes 2] 0]
 
 # South edge: the clock at the west corner, then reset, test controls and status, and the chain ends under
-# their stripes. The status outputs stand next to rst_n because they fall with it, through the reset
-# synchronizer's port gate, within the output budget.
+# their stripes. The status outputs stand next to rst_n, close to the reset synchronizer whose port gate
+# holds them low during reset.
 set position [expr {$core_x0 + 1.0}]
 foreach name {clk rst_n scan_en scan_mode stat_ecc_corrected stat_ecc_uncorrectable} {
   place_on $name south $position

@@ -8,7 +8,9 @@ module wmu_reset_sync (
 
   logic meta_n;
   logic sync_n;
-  logic gate_q;
+  logic settle_q;
+  logic reset_q;
+  logic gate_n_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -20,19 +22,21 @@ module wmu_reset_sync (
     end
   end
 
-  // a third flop drives only the port gates, which keeps the reset tree off their path
-  // it is set rather than cleared and stores the inverse, so synthesis cannot merge it away
-  // the ports come out of reset one cycle after the logic behind them
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gate_q <= 1'b1;
-    end else begin
-      gate_q <= ~sync_n;
-    end
+  // sync_n falls at any time, so two plain flops bring the assertion onto the clock
+  // settle_q may go metastable on that fall and has a whole cycle to resolve
+  always_ff @(posedge clk) begin
+    settle_q <= ~sync_n;
+    reset_q  <= settle_q;
+  end
+
+  // a twin of reset_q drives only the port gates, which keeps the reset tree off their path
+  // it stores the inverse, so synthesis cannot merge it with reset_q
+  always_ff @(posedge clk) begin
+    gate_n_q <= ~settle_q;
   end
 
   // scan mode holds the block out of reset so that shift reaches every flop
-  assign rst_sync = ~sync_n & ~scan_mode;
-  assign rst_gate = gate_q & ~scan_mode;
+  assign rst_sync = reset_q & ~scan_mode;
+  assign rst_gate = ~gate_n_q & ~scan_mode;
 
 endmodule

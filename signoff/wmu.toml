@@ -25,7 +25,7 @@ reason = "scan flops are swapped in after floorplan and stitched into 16 chains 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion from the slice, released through the two-flop synchronizer"
+reason = "asynchronous assertion into the two-flop synchronizer, whose output two plain flops bring onto the clock for both assertion and release"
 
 [[crossing]]
 scheme = "other"

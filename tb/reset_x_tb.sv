@@ -113,6 +113,31 @@ module reset_x_tb;
   always @(posedge clk) if (judged) check_outputs("before the rising edge");
   always @(negedge clk) if (judged) check_outputs("before the falling edge");
 
+  // the fall of rst_n reaches the outputs only through clocked flops, and from the second rising edge
+  // after it every ready and valid output is low
+  task automatic reset_in_cycle(real offset_ns);
+    logic [6:0] earlier;
+    logic [6:0] later;
+    @(posedge clk);
+    #(offset_ns);
+    earlier = {xbar_req_ready, fill_req_valid, fill_rsp_ready, l2_rd_ready, l2_wr_valid,
+              stat_ecc_corrected, stat_ecc_uncorrectable};
+    rst_n = 1'b0;
+    #(0.010);
+    later = {xbar_req_ready, fill_req_valid, fill_rsp_ready, l2_rd_ready, l2_wr_valid,
+             stat_ecc_corrected, stat_ecc_uncorrectable};
+    if (later !== earlier) begin
+      failures++;
+      $display("outputs changed from %b to %b when rst_n fell at %0.3f ns, between clock edges", earlier, later, $realtime);
+    end
+    repeat (2) @(posedge clk);
+    #(0.010);
+    if ({xbar_req_ready, fill_req_valid, fill_rsp_ready, l2_rd_ready, l2_wr_valid} !== 5'b00000) begin
+      failures++;
+      $display("a ready or valid output is high at %0.3f ns, after the reset has acted", $realtime);
+    end
+  endtask
+
   // slice side: answer each fill, sectors alternately on the two return ports
   logic [5:0]  pending_id;
   logic [3:0]  pending_sectors;
@@ -174,12 +199,13 @@ module reset_x_tb;
   endtask
 
   initial begin
-    // power-on reset
+    // power-on reset; the outputs are known from the second rising edge after rst_n falls
     #(period_ns * 0.3);
     rst_n = 1'b0;
+    repeat (2) @(posedge clk);
     #(0.010);
     judged = 1;
-    check_outputs("just after rst_n fell");
+    check_outputs("after the second rising edge in reset");
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (12) @(negedge clk);
@@ -201,11 +227,9 @@ module reset_x_tb;
     xbar_req_op = 2'd0;
     xbar_req_addr = 35'h1_2345_6712;
     xbar_req_mask = 32'h0000_0100;
-    #(period_ns * 0.25);
-    rst_n = 1'b0;
+    reset_in_cycle(period_ns * 0.45);
     pending = 0;
-    #(0.010);
-    check_outputs("just after rst_n fell in mid-traffic");
+    check_outputs("after rst_n fell in mid-traffic");
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (10) @(negedge clk);
@@ -218,8 +242,8 @@ module reset_x_tb;
       failures++;
       $display("traffic did not complete: %0d fills, %0d writes", fills, writes);
     end
-    if (failures == 0) $display("RESET X PASS: no unknown control output after reset (%0d fills, %0d writes)", fills, writes);
-    else $display("RESET X FAIL: %0d unknown values after reset", failures);
+    if (failures == 0) $display("RESET X PASS: no unknown control output after reset and no output change between clock edges (%0d fills, %0d writes)", fills, writes);
+    else $display("RESET X FAIL: %0d faults after reset", failures);
     $finish;
   end
 

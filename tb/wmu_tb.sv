@@ -305,10 +305,14 @@ module wmu_tb;
   logic [34:0]   previous_wr_addr;
   logic [255:0]  previous_wr_data;
   logic [31:0]   previous_wr_check;
-  int            release_edges = 2;
+  // the reset reaches the logic and the port gates at the second rising edge after rst_n falls, so the
+  // ports may still transfer at the first two; after rst_n rises the outputs stay low through the fifth
+  int            fall_edges = 0;
+  bit            reset_acted = 0;
+  int            release_edges = 5;
 
   function automatic bit in_reset();
-    return !rst_n || release_edges < 2;
+    return (!rst_n && (fall_edges >= 2 || !reset_acted)) || (rst_n && release_edges < 5);
   endfunction
 
   function automatic sector_address_t sector_of(line_address_t line, logic [1:0] sector);
@@ -611,10 +615,13 @@ module wmu_tb;
     cycle++;
 
     if (in_reset()) begin
-      if (cycle > 1) check_quiet_outputs("during reset");
-      if (xbar_req_valid && xbar_req_ready) error("rule 6: crossbar transfer at an edge in reset");
-      if (fill_req_valid && fill_req_ready) error("rule 6: fill request transfer at an edge in reset");
-      if (l2_wr_valid && l2_bank_free) error("rule 6: l2 write transfer at an edge in reset");
+      // after power-on the outputs are unknown until the reset has acted
+      if (reset_acted) begin
+        check_quiet_outputs("during reset");
+        if (xbar_req_valid && xbar_req_ready) error("rule 6: crossbar transfer at an edge in reset");
+        if (fill_req_valid && fill_req_ready) error("rule 6: fill request transfer at an edge in reset");
+        if (l2_wr_valid && l2_bank_free) error("rule 6: l2 write transfer at an edge in reset");
+      end
       if (fill_rsp_valid || l2_rd_valid) error("bench return valid high during reset");
       previous_fill_valid = 0;
       previous_wr_valid = 0;
@@ -731,7 +738,9 @@ module wmu_tb;
         model.seen_uncorrectable = model.possible_uncorrectable;
       end
     end
-    if (release_edges < 2) release_edges++;
+    if (!rst_n && fall_edges < 2) fall_edges++;
+    if (!rst_n && fall_edges >= 2) reset_acted = 1;
+    if (rst_n && release_edges < 5) release_edges++;
 
     // next values
     if (!xbar_busy && xbar_queue.size() > 0 && xbar_queue[0].earliest <= cycle && chance(offer_percent)) begin
@@ -896,8 +905,8 @@ module wmu_tb;
   task automatic apply_reset(int low_cycles);
     #(period_ns / 4.0);
     rst_n = 1'b0;
-    #(0.010);
-    check_quiet_outputs("just after rst_n fell");
+    fall_edges = 0;
+    repeat (2) @(negedge clk);
     beat_pool.delete();
     port_busy[0] = 0;
     port_busy[1] = 0;
@@ -1740,8 +1749,8 @@ module wmu_tb;
       apply_reset(2 + round);
       release_cycle = cycle;
       address = sector_of(fresh_line(), round);
-      // rst_n rose at this falling edge, so the synchronized reset ends at the second rising edge
-      send(2'd0, address, round[0] ? 32'hFFFF_FFFF : 32'h00FF_FF00, random_sector(), release_cycle + 2);
+      // rst_n rose at this falling edge, so the synchronized reset ends at the fourth rising edge
+      send(2'd0, address, round[0] ? 32'hFFFF_FFFF : 32'h00FF_FF00, random_sector(), release_cycle + 4);
       wait_reset_done();
       wait_xbar_idle();
       if (xbar_last_accept - release_cycle > 10) begin
@@ -2597,8 +2606,11 @@ module wmu_tb;
     traffic_stop = 1;
     xbar_queue.delete();
     rst_n = 1'b0;
+    fall_edges = 0;
+    // the reset acts at the second rising edge after the fall, and transfers at the first two still count
+    repeat (2) @(posedge clk);
     #(0.001);
-    check_quiet_outputs($sformatf("1 ps after rst_n fell %s", where));
+    check_quiet_outputs($sformatf("1 ps after the second rising edge after rst_n fell %s", where));
     beat_pool.delete();
     port_busy[0] = 0;
     port_busy[1] = 0;
@@ -2616,7 +2628,7 @@ module wmu_tb;
     release_edges = 0;
     release_cycle = cycle;
     send(2'd0, sector_of(fresh_line(), interface_index), interface_index[0] ? 32'hFFFF_FFFF : 32'h0FF0_0FF0, random_sector(),
-         release_cycle + 2);
+         release_cycle + 4);
     wait_reset_done();
     wait_xbar_idle();
     if (xbar_last_accept - release_cycle > 10) begin
@@ -2791,6 +2803,7 @@ module wmu_tb;
     // power-on reset, asserted away from the clock edge
     #(period_ns / 4.0);
     rst_n = 1'b0;
+    fall_edges = 0;
     wait_cycles(6);
     rst_n = 1'b1;
     release_edges = 0;

@@ -27,7 +27,7 @@ so.
      - W1 compares and updates the directory in one stage. A hit in the directory or in a live miss entry blocks the
        direct path.
      - ``back_to_back``, ``wmu_messages.m`` and ``wmu_pipeline.m``. The models follow the rules of the RTL and pass
-       (3,207,225 and 2,502,545 states, 163 s and 91 s with three threads). ``back_to_back`` passes.
+       (3,209,345 and 2,502,545 states, 185 s and 108 s with three threads). ``back_to_back`` passes.
    * - R2
      - Write N sets its valid bits by a read-modify-write at the edge where write N+1 reads the same word, so N+1 reads
        an unknown word and completeness or N's bytes are lost.
@@ -43,7 +43,7 @@ so.
      - Merge window from ``e1`` to ``e3``. A write meeting a read of its word waits one cycle. Every write landing in
        the window is folded at its landing edge.
      - ``merge`` (write offsets from before F1 to after F4) and ``wmu_pipeline.m``. The model follows the rules of the
-       RTL and passes (2,502,545 states in 91 s). ``merge`` passes.
+       RTL and passes (2,502,545 states in 108 s). ``merge`` passes.
    * - R4
      - A write's valid read in W2 and a beat's read in F1 need the single read port of one valid macro in one cycle,
        so neither the throughput nor the 7-cycle bound holds.
@@ -164,3 +164,17 @@ so.
        the earlier synchronizer) and when a ready or valid output is high once the reset has acted. ``reset`` (each
        interface busy at reset, transfers at the two edges before the reset acts, an access in the first cycle after
        it). Both pass.
+
+Three further cases of the later review were worked through the RTL and do not occur in it.
+
+* A drain that takes the stale byte-valid bits of a reused line as a complete sector. A sector becomes BUFFERED only
+  when its first write lands, and that write sets the whole valid field. A drain with a read classifies only the
+  sectors that were BUFFERED at its read edge, and writes to the line wait in W2 through that edge and the next. A
+  drain without a read sees only sectors written once with a partial mask and never takes them as complete. Covered
+  by ``stale_valid`` in the ``cases`` run.
+* A write joining a merge held in F2 by a busy bank. F2 never holds, because an item enters F1 only when it has a
+  slot from F3 to the ``l2_wr`` register, so the merge register is never held while F2 has an item. Covered by
+  ``held_merge`` in the ``merge`` run and by the pipeline model's check that a held merge register is never
+  overwritten.
+* A write to a sector in F2 while F1 reads the other sector of its pair. The write joins F2 in that cycle, because a
+  join takes precedence over the hold for the read. Covered by ``beat_pair`` in the ``merge`` run.

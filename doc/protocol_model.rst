@@ -21,8 +21,9 @@ request's transfer. A beat for an entry that is not live, or for a sector that i
 is dropped, and the sector is closed when its beat is taken into the fill path. Any other message that the
 receiving state does not expect is an error.
 
-The drain follows the RTL in three points. It waits until every complete sector of the line drained before it has
-been read, it takes a free miss entry even when the line has no partial sector, and it skips a line that has a live
+The drain follows the RTL in three points. A drain that may find a complete sector waits until every complete sector of
+the line drained before it has been read, while one that finds none stands for the drain without a read and may run at
+any time. Every drain takes a free miss entry even when the line has no partial sector, and skips a line that has a live
 entry of its own. A line stays in the directory while a miss entry of it is live. The fill request makes no rule 2
 compare, so rule 2 rests on the drain alone. Its rule 3 compare covers the queue and the complete sectors of the line
 that have not been read.
@@ -38,8 +39,8 @@ that have not been read.
      - 2, 2 (masks low, high, full)
    * - Writes, queue slots, skid entries per port
      - 4, 4, 2
-   * - States, time
-     - 3,207,225 states in 163 s with three threads (liveness included)
+      * - States, time
+     - 3,209,345 states in 185 s with three threads (liveness included)
 
 The model leaves out ECC, configuration packets, reset, the zero mask and all timing. The drain policy is replaced
 by a drain of any drainable line at any time, which includes oldest first, and any live unrequested entry may
@@ -53,11 +54,11 @@ drained.
 
 Removing the rule 3 compare from the fill request gives a trace of four steps: a full write to A.0 queued for the
 bank, a partial write to A.0, the drain, and a fill request that would read the bank without the first write. Letting
-the drain ignore live entries gives two live entries for one line in eight steps, because no other compare stands in
-the way. Removing the live-entry compare from the direct-path decision gives no failure at this level (3,359,437
-states), because a line stays in the directory until its last merged sector has entered the queue. The compare is
-kept, because the pipeline does not give that order for free. A variant with one directory line, which exercises the
-W1 stall on a full directory, gives 592,857 states without error.
+the drain ignore the line's live entries gives two live entries for one line in eight steps, because no other compare
+stands in the way. Removing the live-entry compare from the direct-path decision gives no failure at this level
+(3,209,345 states), because a line stays in the directory until its miss entry is released. The compare is kept,
+because it costs little and does not rest on the release rule. A variant with one directory line, which exercises
+the W1 stall on a full directory, gives 467,153 states without error.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -97,13 +98,13 @@ the egress. The model contains the following RTL logic:
      - 1, 1, 2
    * - Write buffer, slots from F3 to ``l2_wr``
      - 2, 5
-   * - States, time
-     - 2,502,545 states in 91 s with three threads
+      * - States, time
+     - 2,502,545 states in 108 s with three threads
 
 Three writes to another line are needed to fill the four slots after F3 and hold a merge in F3, because the rule 3
-compare keeps every write to line A out of the egress while its fill is requested. A run with four writes to line A
-and one to another line, which reaches no held merge register, gives 11,462,433 states in 222 s without error and is
-not part of ``formal/run.sh``.
+compare keeps every write to line A out of the egress while its fill is requested. A run with four writes to line A and
+one to another line, which reaches no held merge register, gives 6,834,857 states in 280 s with three threads without
+error and is not part of ``formal/run.sh``.
 
 The two return ports are folded into one skid buffer with one ready, which admits every order of beats that the
 grant allows. One miss entry and one directory line are enough for one line address, because a line has at most one
@@ -124,31 +125,36 @@ a freed line.
 
    * - Removed
      - Result
-   * - Line kept at the queue front while a write waits
-     - Deadlock in 12 edges. A first write to A.1 enters W2 at the drain's read edge and waits through the
-       classification. The line leaves the queue, the write lands after it, and A.1 is never drained.
+      * - Line kept at the queue front while a write waits
+     - Deadlock in 20 edges. A first write to A.0 lands at the edge at which the line is classified without a read.
+       The line leaves the queue, A.0 stays BUFFERED, and it is never drained.
    * - Forwarding compare in W1
      - A full write right behind the partial write that allocates the line misses in the skid-head compare and
-       goes direct, and the drain later writes the older bytes over it (13 edges).
+       goes direct, and the drain later writes the older bytes over it (14 edges).
    * - W2 hold for a beat read
      - A write lands at the edge that captures the beat's read, and the merged sector carries unknown bytes
-       (17 edges).
+       (15 edges).
    * - Fold at F2
-     - A write in W2 during F2 lands behind the closed sector while the next write joins F3, so the merged sector
-       holds write 3 without write 2 (17 edges).
+     - A write in W2 during F2 lands behind the closed sector while the next write joins F3, so writes to the sector
+       reach the bank out of order (24 edges).
    * - Fold at F3
-     - No failure (3,995,493 states). The write lands instead and is drained again as a new partial write. Valid
+     - No failure (2,515,381 states). The write lands instead and is drained again as a new partial write. Valid
        bits left from before the close belong to bytes that the merge has already written.
-   * - W2 hold at the classification edge
-     - No failure (4,049,481 states). The classification reads only the states and valid words captured at ``d``.
+   * - W2 hold at the classification edge of a drain with a read
+     - No failure (2,550,593 states). The classification reads only the states and valid words captured at ``d``.
    * - Complete job, F2 and F3 in the rule 3 compare
-     - No failure (4,093,817 states). A complete sector in flight is never a sector that the same line's fill
+     - No failure (2,580,593 states). A complete sector in flight is never a sector that the same line's fill
        wants, so the line-wide compare is stricter than the data needs.
    * - F2 in the F1 slot reservation
-     - No failure, with the same 3,972,753 states, so the F2 term never decides at this size.
+     - No failure, with the same 2,502,545 states, so the F2 term never decides at this size.
+   * - Read flag (every line classified without a read)
+     - No failure (2,696,715 states). A sector completed by two writes is then filled instead of written whole, so
+       the flag decides only whether a complete sector skips its fill.
 
-The first four counterexamples are covered by the testbench cases ``drain_keeps_line_for_held_write``,
-``r1_back_to_back``, ``r3_fold_in_window`` and ``merge_close_first_write_behind`` in ``tests/cases``.
+The first four counterexamples, as the earlier model gave them, are covered by the testbench cases
+``drain_keeps_line_for_held_write``, ``r1_back_to_back``, ``r3_fold_in_window`` and ``merge_close_first_write_behind``
+in ``tests/cases``. The deadlock of the first row now arises in a drain without a read, which no directed case
+replays yet.
 
 Decisions
 ~~~~~~~~~
@@ -161,8 +167,8 @@ sector (at ``e3``) was lost, because the line could be freed at the close.
 
 The RTL removes both by its own rules, which the models now follow:
 
-* The drain captures the line's sector states at the read edge ``d`` and classifies only the sectors that were
-  BUFFERED there, from the byte-valid words read at ``d``. Writes to the drain line wait in W2 through ``d`` and
+* A drain with a read captures the line's sector states at the read edge ``d`` and classifies only the sectors that
+  were BUFFERED there, from the byte-valid words read at ``d``. Writes to the drain line wait in W2 through ``d`` and
   ``d+1``, and a write still waiting at ``d+1`` keeps the line at the queue front, so the line is drained again
   after the write lands. This removes the first violation.
 * A sector closes at the edge that captures its F1 read (``e1`` for a beat, ``r`` for a complete read). A write in W2
@@ -170,6 +176,9 @@ The RTL removes both by its own rules, which the models now follow:
   that left W1 at or before the close edge therefore either landed before it or joins the merge, and a write that leaves
   W1 after it finds the sector EMPTY and is a first write. A line is not released while W1, W2, F2 or F3 names it. The
   second violation cannot occur.
+* A line whose read flag is clear holds only sectors written once with a partial mask, and is classified from its
+  states in one cycle with no read and no W2 hold. A write landing at that edge on a sector being classified adds
+  its bytes and valid bits, which the merge reads at F1, and one landing on an EMPTY sector keeps the line queued.
 * The complete path reads the data in a free F1 slot and follows F2 and F3 with the same folds.
 * A beat enters F1 only if at most four of the five slots from F3 to the ``l2_wr`` register are taken, counting
   F2, and the return ready is given only if both skid buffers together will hold at most one beat after the edge.

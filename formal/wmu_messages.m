@@ -356,20 +356,22 @@ ruleset line: line_t; sector: sector_t; mask_code: 1..3 do
   end;
 end;
 
--- drain: valid read, complete sectors and one miss entry for the partial ones
--- a drain waits until the complete sectors of the one before have all been read, and takes a free
--- entry even when it needs none
+-- drain: complete sectors and one miss entry for the partial ones
+-- a drain that may find a complete sector reads the valid words, and waits until the complete sectors of
+-- the one before have all been read; a drain with no complete sector to find stands for the one without
+-- a read, which may run while complete sectors wait; both take a free entry even when they need none
 
 ruleset slot: slot_t; e: entry_t do
   rule "drain"
     directory[slot].valid
     & (exists s: sector_t do directory[slot].state[s] = BUFFERED endexists)
-    & (forall s: sector_t do
-         directory[slot].state[s] != WANTED & directory[slot].state[s] != COMPLETE_PENDING
-       endforall)
+    & (forall s: sector_t do directory[slot].state[s] != WANTED endforall)
     & !(exists other: entry_t do entries[other].live & entries[other].slot = slot endexists)
     & !entries[e].live
-    & !CompletePending()
+    & (!CompletePending()
+       | (forall s: sector_t do
+            directory[slot].state[s] = BUFFERED -> !FullMask(directory[slot].byte_valid[s])
+          endforall))
   ==>
   var
     partial: boolean;

@@ -35,8 +35,8 @@ typical-only view are estimates.
 | Throughput | 1,000 sectors in and out per 1,000 cycles | 1000 and 1000 with full-mask direct writes, and 1000 and 1000 with partial writes over lines of one and of four dirty sectors | bench `workload`, `merged_rate` | met (RTL); `merged_rate` runs outside the twelve bench runs |
 | Fill to L2 | at most 7 cycles | 4 cycles | bench `workload` | met (RTL) |
 | Size | about 50,000 cells and 18 macros | 59,600 synthesized, 67,464 placed without taps, 18 macros | runs 07, 09 | 35% over the estimate; MISS_ENTRIES at its floor of 24 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `make ci-function` | met |
-| Coverage | 90% of lines and branches | 100% of 620 lines, 100% of 172 branches | `signoff --only coverage` | met (RTL) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor is a read flag stuck at 0, which costs only a needless fill | `signoff --only mutants` | met |
+| Coverage | 90% of lines and branches | 100% of 657 lines, 100% of 190 branches | `signoff --only coverage` | met (RTL) |
 
 ## Status
 

@@ -757,14 +757,14 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
 
     -- sector states
     for x: sector_t do
-      if complete[x] then
+      if beat_merge & beat_sector = x then
+        state[x] := EMPTY;
+      elsif complete[x] then
         state[x] := COMPLETE_PENDING;
       elsif partial[x] then
         state[x] := WANTED;
       elsif w2_write & old_w2.sector = x & old_state[x] = EMPTY then
         state[x] := BUFFERED;
-      elsif beat_merge & beat_sector = x then
-        state[x] := EMPTY;
       elsif admit_complete & complete_sector = x then
         state[x] := EMPTY;
       end;

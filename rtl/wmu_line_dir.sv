@@ -434,6 +434,8 @@ module wmu_line_dir
 
   // sector states
   // an invalid line holds only empty sectors, so allocation leaves them alone
+  // a beat closes only a WANTED sector of a line with a live entry, which no other
+  // update touches, so its close is tested first to keep the late lookup at the last stage
   logic [63:0][3:0][1:0] line_state_next;
 
   always_comb begin
@@ -441,14 +443,14 @@ module wmu_line_dir
       logic [3:0][1:0] states;
       states = line_state_q[i];
       for (int s = 0; s < 4; s++) begin
-        if (front_select[i] & drain_complete[s]) begin
+        if (beat_select[i] & (beat_sector == 2'(s))) begin
+          states[s] = SECTOR_EMPTY;
+        end else if (front_select[i] & drain_complete[s]) begin
           states[s] = SECTOR_PENDING;
         end else if (front_select[i] & drain_partial[s]) begin
           states[s] = SECTOR_WANTED;
         end else if (w2_write & w2_select[i] & (w2_sector == 2'(s)) & (states[s] == SECTOR_EMPTY)) begin
           states[s] = SECTOR_BUFFERED;
-        end else if (beat_select[i] & (beat_sector == 2'(s))) begin
-          states[s] = SECTOR_EMPTY;
         end else if (complete_select[i] & (complete_sector == 2'(s))) begin
           states[s] = SECTOR_EMPTY;
         end

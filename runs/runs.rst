@@ -22,6 +22,7 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 09    admission ahead     detailed placement  -39.2     -2.57     9.8        0         n/a    9,665.1     52.1%
 10    as 08               clock tree trials   -58.8     -13.3     13.9       0         n/a    9,643.0     52.1%
 11    as 09               global route        6.0       0         -2.3       0         n/a    10,782.8    56.3%
+12    drain per cycle     detailed placement  -28.6     -1.08     9.9        0         n/a    9,692.4     52.2%
 ====  ==================  ==================  ========  ========  =========  ========  =====  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps

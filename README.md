@@ -20,7 +20,7 @@ typical-only view are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS | 888.9 ps, slack >= 0 | WNS -39.2 ps at placement (run 09); +6.0 ps after the tree and repair at global route, estimated parasitics | runs 09, 11 | open: not routed |
+| Core clock at SS | 888.9 ps, slack >= 0 | WNS -28.6 ps at placement (run 12); +6.0 ps after the tree and repair at global route on the RTL of run 09, estimated parasitics | runs 11, 12 | open: not routed, and run 12 not taken past placement |
 | Hold at SS and FF | slack >= 0 with 5 ps uncertainty | +19.6 ps at SS, -2.3 ps at FF at global route | run 11 | open |
 | Scan shift | 10 ns in mode `shift` | constraints pass `signoff --early` | run 09 | open: not timed on a layout |
 | Uncertainty | setup 27 ps, hold 5 ps | in both SDCs, `signoff --early` sdc passes | run 09 | met in the SDC |

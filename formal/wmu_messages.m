@@ -227,21 +227,29 @@ begin
   queue.count := queue.count + 1;
 end;
 
+-- a line is kept while a miss entry of it is live
 procedure FreeIfIdle(slot: slot_t);
 begin
-  if forall s: sector_t do directory[slot].state[s] = EMPTY endforall then
+  if (forall s: sector_t do directory[slot].state[s] = EMPTY endforall)
+     & !(exists e: entry_t do entries[e].live & entries[e].slot = slot endexists) then
     undefine directory[slot];
     directory[slot].valid := false;
   end;
 end;
 
 procedure Retire(e: entry_t);
+var
+  slot: slot_t;
 begin
+  slot := entries[e].slot;
   undefine entries[e];
   entries[e].live := false;
   for s: sector_t do
     undefine slice[e][s];
     slice[e][s].held := false;
+  end;
+  if directory[slot].valid then
+    FreeIfIdle(slot);
   end;
 end;
 
@@ -348,20 +356,22 @@ ruleset line: line_t; sector: sector_t; mask_code: 1..3 do
   end;
 end;
 
--- drain: valid read, complete sectors and one miss entry for the partial ones
--- a drain waits until the complete sectors of the one before have all been read, and takes a free
--- entry even when it needs none
+-- drain: complete sectors and one miss entry for the partial ones
+-- a drain that may find a complete sector reads the valid words, and waits until the complete sectors of
+-- the one before have all been read; a drain with no complete sector to find stands for the one without
+-- a read, which may run while complete sectors wait; both take a free entry even when they need none
 
 ruleset slot: slot_t; e: entry_t do
   rule "drain"
     directory[slot].valid
     & (exists s: sector_t do directory[slot].state[s] = BUFFERED endexists)
-    & (forall s: sector_t do
-         directory[slot].state[s] != WANTED & directory[slot].state[s] != COMPLETE_PENDING
-       endforall)
-    & !LiveEntryFor(directory[slot].tag)
+    & (forall s: sector_t do directory[slot].state[s] != WANTED endforall)
+    & !(exists other: entry_t do entries[other].live & entries[other].slot = slot endexists)
     & !entries[e].live
-    & !CompletePending()
+    & (!CompletePending()
+       | (forall s: sector_t do
+            directory[slot].state[s] = BUFFERED -> !FullMask(directory[slot].byte_valid[s])
+          endforall))
   ==>
   var
     partial: boolean;
@@ -598,7 +608,13 @@ begin
   resting := false;
 end;
 
--- rule 2
+-- rule 2 rests on the line's own entries, because the line stays while one is live
+invariant "a live miss entry keeps its line"
+  forall e: entry_t do
+    entries[e].live ->
+      (directory[entries[e].slot].valid & directory[entries[e].slot].tag = entries[e].line)
+  endforall;
+
 invariant "one live miss entry per line"
   forall a: entry_t do
     forall b: entry_t do

@@ -35,7 +35,12 @@ proc reroute_moved {} {
 # buffers' inputs reached 99 ps of slew.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The first pass's detailed routing stalled on M2 and M3 (end-of-line keep-outs on M2, shorts on M3,
+# 4,583 markers after three iterations) while M5 to M7 carried a tenth of their capacity, so the global
+# router keeps more of M2 and M3 free for pin access.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
 if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbose} message]} {
   write_db [file rootname $::env(OUTPUT_DB)]_failed.odb
   error "global route: $message"

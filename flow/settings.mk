@@ -11,8 +11,8 @@ export SLOW_LIB_FILES = $(call corner_libs,SS)
 export FAST_LIB_FILES = $(call corner_libs,FF)
 
 # floorplan: 1.5:1 die and core, core on whole rows and sites
-export DIE_AREA = 0 0 204.12 136.08
-export CORE_AREA = 1.62 1.08 202.50 135.00
+export DIE_AREA = 0 0 208.98 139.32
+export CORE_AREA = 1.62 1.08 207.36 138.24
 export MACRO_CHANNEL = 12
 export MACRO_HALO = 1.0 1.08
 export MACRO_SHIFT_Y = 6.48

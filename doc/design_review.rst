@@ -146,7 +146,7 @@ so.
        line whose flag is clear is classified from its sector states in one cycle with no read, and the drain takes a
        line per cycle. A line stays in the directory while its miss entry is live, so rule 2 is a per-line check, and a
        write in W2 waits for a beat only while its line's entry is live.
-          - ``workload`` prints 1,000 sectors in and 1,000 out per 1,000 cycles in its partial-write windows over lines of
+     - ``workload`` prints 1,000 sectors in and 1,000 out per 1,000 cycles in its partial-write windows over lines of
        one and of four dirty sectors, and ``merged_rate``, which fails below 1,000, passes outside the twelve runs. A
        stream outside the bench keeps the rate with beats returned up to 12 cycles after their request. Both Murphi
        models with the read flag and both drain courses pass.
@@ -165,7 +165,8 @@ so.
        interface busy at reset, transfers at the two edges before the reset acts, an access in the first cycle after
        it). Both pass.
 
-Three further cases of the later review were worked through the RTL and do not occur in it.
+Rows R18 and R19 come from a second review of the plan, which worked its cases from the plan and the requirements. Four
+further cases of that review were worked through the RTL and the constraints and do not occur in them.
 
 * A drain that takes the stale byte-valid bits of a reused line as a complete sector. A sector becomes BUFFERED only
   when its first write lands, and that write sets the whole valid field. A drain with a read classifies only the
@@ -178,3 +179,8 @@ Three further cases of the later review were worked through the RTL and do not o
   overwritten.
 * A write to a sector in F2 while F1 reads the other sector of its pair. The write joins F2 in that cycle, because a
   join takes precedence over the hold for the read. Covered by ``beat_pair`` in the ``merge`` run.
+* Port budgets that leave out the clock's insertion delay, so that every registered input needs about 320 ps of hold
+  buffering and the hold buffers pass 10% of the cell area. The port delays count from the mean clock arrival at the
+  registers (``at_mean_arrival`` in the constraints, which adds the tree's latency once it is built), so the insertion
+  delay enters neither the input hold checks nor the output budgets. All hold buffers, those on port paths included,
+  took 3.70% of the cell area at global route in run 12 and 4.89% with the first tree.

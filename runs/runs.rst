@@ -6,7 +6,9 @@ SS with 5% OCV and 27 ps of setup uncertainty, with ideal clocks and placement p
 timing repair, and hold is the estimate at placement. From run 11 on, slacks are those after timing
 repair at the last stage reached, with the built tree, and hold is the worst of SS and FF. Overflow is
 that of a global route. Cell area leaves out taps and register files. Paths into and out of the
-register files rest on their typical-only view, so those figures are estimates.
+register files rest on their typical-only view, so those figures are estimates. Run 13 is the RTL at freeze
+through placement on the first outline. Run 14 was stopped in detailed routing, and its DRC figure is
+the router's own marker count after three iterations ("detailed route, 3"); slacks are those at global route.
 
 ====  ==================  ==================  ========  ========  =========  ========  =====  ==========  ===========
 Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Area (um2)  Utilization
@@ -24,6 +26,7 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 11    as 09               global route        6.0       0         -2.3       0         n/a    10,782.8    56.3%
 12    as 09               global route        -12.6     -0.117    1.2        0         n/a    10,500.8    55.2%
 13    drain per cycle     detailed placement  -28.6     -1.08     9.9        0         n/a    9,692.4     52.2%
+14    as 09               detailed route, 3   -13.2     -0.075    -5.1       0         4,583  10,789.1    56.3%
 ====  ==================  ==================  ========  ========  =========  ========  =====  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps

@@ -543,36 +543,40 @@ Floorplan
 ---------
 
 The outline is a 1.5:1 rectangle with 54% utilization, counting cells, taps and macros over the core area on the routed
-layout. Scan flops, taps, the clock tree, repair and hold buffers add about a third to the synthesized cell area.
+layout. It was fixed at RTL freeze from the first full pass (run record "First full pass"), taken at global route,
+where the set of cells is final. Scan, the clock tree, design repair and 7,142 hold buffers had added 12% to the placed
+cell area, more than the plan's estimate. The frozen RTL synthesizes 736 cells more than that of the first pass.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Quantity
-     - Plan's estimate
-   * - Synthesized cell area
-     - 8,000 um²
-   * - Routed cell area, a third more
-     - about 10,700 um²
+     - First full pass
+   * - Cells after scan, tree, repair and hold buffers
+     - 10,789.1 um²
+   * - Taps
+     - 146.3 um²
    * - Macros, 18 x 8.36 x 28 um
-     - 4,213 um²
-   * - Core at 54%, (10,700 + 4,213) / 0.54
-     - about 27,600 um²
+     - 4,213.4 um²
+   * - Core at 54%, 15,148.8 / 0.54
+     - 28,053.3 um²
    * - 1.5:1 rectangle of that area
-     - about 204 x 136 um
-   * - First outline
-     - 201 x 134 um (26,934 um²)
+     - 205.13 x 136.76 um
+   * - Core, on whole rows (0.27 um) and sites (0.054 um)
+     - 205.74 x 137.16 um (508 rows, 3,810 sites)
+   * - Die, with 1.62 um and 1.08 um margins
+     - 208.98 x 139.32 um (29,115.1 um²)
 
-The first outline holds the same content at 55%, which is within the accuracy of the estimate. At RTL freeze the
-outline is fixed from the routed area of the first full pass (R11).
+The row count is even, so that the core stays exactly 1.5:1 on whole sites. The first pass's content fills this core
+to 53.7%. The first outline, 204.12 x 136.08 um, was sized from the plan's estimate and held it at 56.3%.
 
 The datapath is sliced by Hsiao word. Word ``w`` of every sector forms lane ``w``, and lane 0 lies at the west. The
 macros stand in two rows across the middle of the core. The north row holds sectors 0 and 1 and the south row sectors 2
 and 3. Within a lane, the two macros of a row face each other across a channel of about 12 um (MY on the west, R0 on the
 east). The channel holds the lane's macro input registers, their hold buffers and the read multiplexers. A lane is
 therefore about 2 x 8.36 + 12 = 29 um wide, and the lanes meet back to back. Each row's byte-valid macro stands between
-lanes 1 and 2, mirrored so that its pins face a channel of their own. The two rows take 56 um of the 134 um height.
+lanes 1 and 2, mirrored so that its pins face a channel of their own. The two rows take 56 um of the 137 um height.
 
 The north band holds the return-port registers, SEC-DED, merge, encoder and write buffer, lane by lane under the lane's
 own ``l2_*`` pins. The south band holds the line directory and the miss table. The ingress skid buffer lies along the
@@ -603,9 +607,18 @@ Signals route on M2 to M7. Pins, macros, blockages and the grid are placed by sc
 Clock tree
 ----------
 
-The clock enters at the south-west corner from the slice spine. The tree is built and balanced by the tree builder from
-the clock pin over every flop and clock gate. A hand-built trunk is not used, because it leaves the gated branches
-unbalanced. Clock wires are estimated on M5, with a double-width, double-spacing rule on the upper levels.
+The clock enters at the south-west corner from the slice spine. The tree is built by the tree builder from the clock
+pin, of SLVT buffers, over every ungated flop and every clock gate. A hand-built trunk is not used. Clock wires are
+estimated on M5 and routed on M4 to M7.
+
+Clock gates stand at the leaves of the tree. Before the tree is built, each gate of the netlist is cloned into one gate
+for each group of at most 24 of its registers within a 20 um tile, sized by its load (ICGx2 up to 6 registers, ICGx3 up
+to 12, ICGx5 above) and placed at the middle of its registers, which it drives directly. A gate is then one more sink of
+the tree, and a gated register is clocked one stage after a leaf buffer, as an ungated one is. With the gates higher up,
+each gated net got a subtree of its own, the gated branches ended two or three stages deeper than the ungated ones, and
+insertion at SS was 423 ps (run record "Clock gates at the leaves"). After the tree, each leaf group (the registers
+that one tree buffer drives, or one gate's clock pin) whose latest arrival is early is delayed by buffers put between it
+and its driver, until it comes within one buffer (20 ps) of the latest group.
 
 The macros' clock pins are taken off the clock net before the tree is built and are connected to the register tree after
 it (R13). Otherwise the tree builder gives them a tree of their own and clocks them early. Any early tap of the macro
@@ -645,8 +658,8 @@ the block's own share, counted from its M9 pins. The drop in the grid above the 
      - 21.6 mW
    * - Block, rounded up
      - 50 mW, 71 mA at 0.70 V
-   * - Average current density over 26,934 um²
-     - 2.65 uA/um²
+   * - Average current density over the 28,219 um² core
+     - 2.52 uA/um²
    * - Cell current density (26 mW over 22,700 um²), doubled for the datapath band
      - 3.3 uA/um²
    * - M1 and M2 rails in parallel, 70 and 46 ohm/um by the platform's layer RC
@@ -669,8 +682,8 @@ At that pitch each crossing feeds 30 um of rail, 53 uA. With two via stacks per 
 drop is 53 uA x 40 ohm = 2.1 mV.
 
 The M9 straps are 2 um wide (0.2 ohm/um), matching the M8 straps, for which 2 um is the widest the rules allow. A strap
-collects 2.65 uA/um² x 30 um = 80 uA for each um of its length. Between feed points ``B`` apart the drop is ``80 uA/um x
-0.2 ohm/um x B² / 8``, which stays within 4 mV for ``B`` up to 45 um. Fed only at its two ends (``B`` = 134 um) a strap
+collects 2.52 uA/um² x 30 um = 76 uA for each um of its length. Between feed points ``B`` apart the drop is ``76 uA/um x
+0.2 ohm/um x B² / 8``, which stays within 4 mV for ``B`` up to 45 um. Fed only at its two ends (``B`` = 137 um) a strap
 would drop 36 mV. The top level must therefore land its supply on every M9 strap at least every 45 um, by a bump pattern
 or a grid above. The sign-off check feeds each net over its pin shapes on M9. Where those are the whole straps, the
 strap term vanishes.

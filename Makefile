@@ -121,9 +121,9 @@ picture:
 bench:
 	signoff run signoff/wmu.toml --only design,bench --out build/signoff-bench
 
-# what every landing must keep: the lock, the bench and its mutants
+# what every landing must keep: the lock, the bench, its mutants and, from RTL freeze on, coverage
 ci-function:
-	signoff run signoff/wmu.toml --only lock,design,bench,mutants --out build/signoff-function -j $(THREADS)
+	signoff run signoff/wmu.toml --only lock,design,bench,mutants,coverage --out build/signoff-function -j $(THREADS)
 
 # four-state simulation of the RTL from reset
 reset-x:

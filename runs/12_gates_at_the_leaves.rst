@@ -49,6 +49,8 @@ after the tree and repair: latest (ps)         425.0         323.7
 at global route: insertion, SS (ps)            423.3         324.0
 at global route: skew, SS (ps)                 73.9          26.7
 at global route: clock transition, SS (ps)     45.4          51.2
+at global route: insertion, TT and FF (ps)     325.1, 270.4  248.8, 209.9
+at global route: skew, TT and FF (ps)          55.0, 44.0    23.2, 24.8
 clock buffers, gates and balancing buffers     2,355         1,949
 hold buffers at global route                   7,142         5,225
 hold buffers, share of cell area               4.89%         3.70%
@@ -63,4 +65,5 @@ global routes ended with a design repair after hold repair and no setup repair a
 where the 13 ps of setup were lost. The global route script now routes clock nets on M4 to M7 and
 repairs setup once more after that design repair (``4e1edec``); neither was in this run.
 
-Not checked here: the tree at TT and FF, and the tree after detailed routing and extraction.
+The old tree's TT and FF figures are those of run 11, on the same database. Not checked here: the tree after
+detailed routing and extraction.

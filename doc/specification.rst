@@ -58,6 +58,10 @@ without taps (run record "Miss-table size from placed counts"). Each entry costs
 in the range reaches the estimate, and the excess is mostly buffering on the wide buses.
 The plan's estimate is about 11,000 flops and 50,000 placed cells.
 
+The RTL was frozen at commit ``b3de2c5``, after the changes for R18 and R19 of the design review. From then on an RTL
+change needs a reason from a report, a review or a failing test, and the outline was fixed from the first full pass
+(see Floorplan).
+
 Interfaces
 ----------
 
@@ -618,7 +622,7 @@ the tree, and a gated register is clocked one stage after a leaf buffer, as an u
 each gated net got a subtree of its own, the gated branches ended two or three stages deeper than the ungated ones, and
 insertion at SS was 423 ps (run record "Clock gates at the leaves"). After the tree, each leaf group (the registers
 that one tree buffer drives, or one gate's clock pin) whose latest arrival is early is delayed by buffers put between it
-and its driver, until it comes within one buffer (20 ps) of the latest group.
+and its driver, until it comes within one buffer (25 ps) of the latest group.
 
 The macros' clock pins are taken off the clock net before the tree is built and are connected to the register tree after
 it (R13). Otherwise the tree builder gives them a tree of their own and clocks them early. Any early tap of the macro

@@ -219,9 +219,14 @@ proc sink_groups {} {
         continue
       }
       set arrival [sta::time_sta_ui [$path arrival]]
+      # a gate or a register file's own buffer is delayed at its input, since a small buffer at its
+      # output would drive all of its load
       if {[string match ICG* [[$driver getMaster] getName]]} {
         set key [$driver getName]
         set member [$driver findITerm CLK]
+      } elseif {[string match clkbuf_macro_* [$driver getName]]} {
+        set key [$driver getName]
+        set member [$driver findITerm A]
       } else {
         set key [$driver getName]
         set member $iterm
@@ -247,17 +252,18 @@ proc ends {groups} {
 
 set_propagated_clock [all_clocks]
 set padding [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set step 20.0
+set step 25.0
 set padded 0
 set groups [sink_groups]
 set target [tcl::mathfunc::max {*}[lmap {key value} $groups {lindex $value 0}]]
 puts "groups [dict size $groups] end [ends $groups] before balancing"
-for {set pass 0} {$pass < 3} {incr pass} {
+# One buffer is added to a group in each pass and the tree is timed again, because the last buffer of a
+# chain drives the whole group and is slower than the step.
+for {set pass 0} {$pass < 6} {incr pass} {
   set added 0
   dict for {key value} $groups {
     lassign $value arrival members
-    set count [expr {int(($target - $arrival) / $step)}]
-    if {$count < 1} {
+    if {$target - $arrival < $step} {
       continue
     }
     set sum_x 0
@@ -267,23 +273,19 @@ for {set pass 0} {$pass < 3} {incr pass} {
       incr sum_x $x
       incr sum_y $y
     }
-    set x [expr {$sum_x / [llength $members]}]
-    set y [expr {$sum_y / [llength $members]}]
-    for {set i 0} {$i < $count} {incr i} {
-      set buffer [odb::dbInst_create $block $padding clkpad_$padded]
-      set net [odb::dbNet_create $block clknet_pad_$padded]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [[lindex $members 0] getNet]
-      foreach member $members {
-        $member disconnect
-        $member connect $net
-      }
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr padded
-      incr added
+    set buffer [odb::dbInst_create $block $padding clkpad_$padded]
+    set net [odb::dbNet_create $block clknet_pad_$padded]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[lindex $members 0] getNet]
+    foreach member $members {
+      $member disconnect
+      $member connect $net
     }
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr padded
+    incr added
   }
   set groups [sink_groups]
   puts "balance pass $pass: $added buffers, groups end [ends $groups]"

@@ -7,10 +7,13 @@ and writes the merged sectors to the slice's 288-bit data-bank port. Complete se
 implemented flat as the level `wmu` in ASAP7 at 1.125 GHz (888.9 ps at SS, 0.63 V, 100 C), with 18 `fakeregfile_64x64`
 register files. Stepping B0 (`wmu_b0`) is a hold and transition ECO on the routed A0 database.
 
-![Placed wmu, run 09: placement density with the two rows of register files](runs/placement.png)
+![Placed wmu, run 15: placement density on the frozen outline, with the two rows of register files](runs/placement.png)
 
-The design is not signed off. It is placed on its first floorplan, and the first full pass has reached global route
-(run 11); detailed routing, GDS and the sign-off runs are still to come.
+The design is not signed off, and it has not been routed to the end. The RTL is frozen at commit `b3de2c5`, and the
+outline was fixed then from the first full pass: a die of 208.98 x 139.32 um (specification, "Floorplan"). The first
+full pass, on the RTL before freeze, stopped in detailed routing after three iterations at 4,583 router markers, nine
+tenths of them on M2 and M3 (run 14). The frozen RTL is placed on the new outline and taken through the clock tree and
+global routing (run 15). There is no GDS and no whole `signoff run` yet.
 
 ## Targets and results
 

@@ -147,7 +147,7 @@ so.
        line per cycle. A line stays in the directory while its miss entry is live, so rule 2 is a per-line check, and a
        write in W2 waits for a beat only while its line's entry is live.
      - ``workload`` prints 1,000 sectors in and 1,000 out per 1,000 cycles in its partial-write windows over lines of
-       one and of four dirty sectors, and ``merged_rate``, which fails below 1,000, passes outside the twelve runs. A
+       one and of four dirty sectors, and fails when any of the four figures falls below 1,000. A
        stream outside the bench keeps the rate with beats returned up to 12 cycles after their request. Both Murphi
        models with the read flag and both drain courses pass.
    * - R19

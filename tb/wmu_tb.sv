@@ -2693,15 +2693,20 @@ module wmu_tb;
     drain_and_check($sformatf("partial writes to lines of %0d dirty sector%s", dirty, dirty == 1 ? "" : "s"));
   endtask
 
+  // one sector in and one merged sector out per cycle
+  function automatic void merged_bar(int dirty, longint ingress, longint egress);
+    if (ingress < 1000 || egress < 1000) begin
+      error($sformatf("partial writes to lines of %0d dirty sector%s: %0d sectors in and %0d out per 1,000 cycles, below 1,000 each way",
+                      dirty, dirty == 1 ? "" : "s", ingress, egress));
+    end
+  endfunction
+
   task automatic test_merged_rate();
     longint ingress;
     longint egress;
     for (int dirty = 1; dirty <= 4; dirty += 3) begin
       merged_window(dirty, ingress, egress);
-      if (ingress < 1000 || egress < 1000) begin
-        error($sformatf("partial writes to lines of %0d dirty sector%s: %0d sectors in and %0d out per 1,000 cycles, below 1,000 each way",
-                        dirty, dirty == 1 ? "" : "s", ingress, egress));
-      end
+      merged_bar(dirty, ingress, egress);
     end
   endtask
 
@@ -2770,6 +2775,8 @@ module wmu_tb;
     $display("FIGURE merged_dense_egress_sectors_per_kcycle %0d", dense_egress);
     $display("FIGURE fill_to_l2_max_cycles %0d", fill_to_l2_max);
     $display("FIGURE cycles %0d", cycle);
+    merged_bar(1, merged_ingress, merged_egress);
+    merged_bar(4, dense_ingress, dense_egress);
     if (fill_to_l2_count == 0) error("workload: no beat was measured with the bank free");
   endtask
 

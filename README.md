@@ -32,7 +32,7 @@ typical-only view are estimates.
 | Outline | 1.5:1, 54% utilization | 204.12 x 136.08 um die, 52.1% at placement, 56.3% at global route | runs 09, 11 | open: fixed at RTL freeze from the routed area |
 | Pin edges, layers | xbar west, l2 north, fill east, clock south-west; signals M2 to M7, grid M8 and M9 | `make check-floorplan` passes | run 09 | met at placement |
 | Static IR drop | 2% per rail | hand estimate in the specification | | open: no sign-off run |
-| Throughput | 1,000 sectors in and out per 1,000 cycles | 1000 and 1000 with full-mask direct writes, and 1000 and 1000 with partial writes over lines of one and of four dirty sectors | bench `workload`, `merged_rate` | met (RTL); `merged_rate` runs outside the twelve bench runs |
+| Throughput | 1,000 sectors in and out per 1,000 cycles | 1000 and 1000 with full-mask direct writes, and 1000 and 1000 with partial writes over lines of one and of four dirty sectors | bench `workload`, which fails when a partial-write window falls below 1,000 | met (RTL) |
 | Fill to L2 | at most 7 cycles | 4 cycles | bench `workload` | met (RTL) |
 | Size | about 50,000 cells and 18 macros | 59,600 synthesized, 67,464 placed without taps, 18 macros | runs 07, 09 | 35% over the estimate; MISS_ENTRIES at its floor of 24 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor is a read flag stuck at 0, which costs only a needless fill | `signoff --only mutants` | met |

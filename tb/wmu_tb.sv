@@ -2560,6 +2560,161 @@ module wmu_tb;
     port_mode = PORT_EITHER;
   endtask
 
+  // sectors made complete by separate partial writes, drained by the timeout with the read of the valid words
+  localparam int COMPLETE_TIMEOUT = 160;
+  localparam int COMPLETE_ROUNDS = 40;
+
+  // masks whose union is every byte, none of them full
+  function automatic void complete_split(int style, ref byte_mask_t masks [$]);
+    masks.delete();
+    case (style)
+      0: begin
+        masks.push_back(LOW_HALF);
+        masks.push_back(HIGH_HALF);
+      end
+      1: for (int q = 0; q < 4; q++) masks.push_back(32'hFF << (8 * q));
+      2: begin
+        masks.push_back(32'h5555_5555);
+        masks.push_back(32'hAAAA_AAAA);
+      end
+      3: begin
+        byte_mask_t first;
+        byte_mask_t second;
+        first = partial_mask();
+        second = ~first | (byte_mask_t'(random64()) & first);
+        if (second == ALL_BYTES) second = ~first;
+        masks.push_back(first);
+        masks.push_back(second);
+      end
+      default: begin
+        int parts;
+        int start;
+        parts = random_range(2, 4);
+        start = random_below(32);
+        for (int k = 0; k < parts; k++) masks.push_back('0);
+        for (int b = 0; b < 32; b++) begin
+          int part;
+          part = b < parts ? b : random_below(parts);
+          masks[part][(start + b) % 32] = 1'b1;
+        end
+      end
+    endcase
+  endfunction
+
+  // one or two writes that leave at least one byte unwritten
+  function automatic void partial_split(ref byte_mask_t masks [$]);
+    int hole;
+    int count;
+    masks.delete();
+    hole = random_below(32);
+    count = random_range(1, 2);
+    for (int k = 0; k < count; k++) begin
+      byte_mask_t mask;
+      mask = partial_mask() & ~(32'h1 << hole);
+      if (mask == '0) mask = 32'h1 << ((hole + 1) % 32);
+      masks.push_back(mask);
+    end
+  endfunction
+
+  typedef struct {
+    sector_address_t address;
+    byte_mask_t      mask;
+  } planned_t;
+
+  task automatic test_complete_sectors();
+    int splits [int];
+    int complete_count = 0;
+    int partial_count = 0;
+    int errors_before;
+    bit logging;
+    offer_percent = 100;
+    fill_ready_mode = DRIVE_ALWAYS;
+    bank_free_mode = DRIVE_ALWAYS;
+    return_valid_percent = 100;
+    return_delay_min = 0;
+    return_delay_max = 4;
+    port_mode = PORT_EITHER;
+    single_error_percent = 0;
+    double_error_percent = 0;
+    spurious_percent = 0;
+    errors_before = error_count;
+    logging = case_logging;
+    send_config(1, COMPLETE_TIMEOUT, 64);
+    wait_xbar_idle();
+    wait_cycles(8);
+
+    for (int round = 0; round < COMPLETE_ROUNDS; round++) begin
+      line_address_t line;
+      planned_t plan [$];
+      logic [3:0] complete;
+      logic [3:0] partial;
+      logic [3:0] wanted;
+      int fills;
+      int writes [4];
+      string label;
+
+      // the first four rounds complete sectors 0 to 3 in turn and write nothing else to the line
+      line = fresh_line();
+      complete = '0;
+      partial = '0;
+      for (int s = 0; s < 4; s++) begin
+        byte_mask_t masks [$];
+        int kind;
+        kind = round < 4 ? (s == round ? 1 : 0) : random_below(3);
+        if (round >= 4 && s == round % 4) kind = 1;
+        if (kind == 1) begin
+          int style;
+          style = round < 4 ? round : random_below(5);
+          splits[style] = 1;
+          complete_split(style, masks);
+          complete[s] = 1'b1;
+        end else if (kind == 2) begin
+          partial_split(masks);
+          partial[s] = 1'b1;
+        end
+        foreach (masks[k]) plan.push_back('{address: sector_of(line, s), mask: masks[k]});
+      end
+      plan.shuffle();
+      complete_count += $countones(complete);
+      partial_count += $countones(partial);
+
+      // every write lands well inside the timeout, so the line is drained once with its read flag set
+      case_log.delete();
+      case_logging = 1;
+      foreach (plan[k]) begin
+        send_write(plan[k].address, plan[k].mask, random_sector());
+        wait_cycles(random_range(2, 6));
+      end
+      wait_xbar_idle();
+      wait_quiet(COMPLETE_TIMEOUT + 400);
+      case_logging = logging;
+
+      label = $sformatf("complete sectors on line %h (complete %b, partial %b)", line, complete, partial);
+      fills = 0;
+      wanted = '0;
+      writes = '{0, 0, 0, 0};
+      foreach (case_log[i]) begin
+        if (case_log[i].address[34:2] != line) continue;
+        if (case_log[i].kind == SEEN_FILL) begin
+          fills++;
+          wanted |= case_log[i].sectors;
+        end
+        if (case_log[i].kind == SEEN_WRITE) writes[case_log[i].address[1:0]]++;
+      end
+      if (wanted & complete) error($sformatf("%s: fill requested for complete sectors %b", label, wanted & complete));
+      if (partial != '0 && (fills != 1 || wanted != partial)) begin
+        error($sformatf("%s: %0d fill requests wanting sectors %b, expected one wanting %b", label, fills, wanted, partial));
+      end
+      if (partial == '0 && fills != 0) error($sformatf("%s: %0d fill requests, expected none", label, fills));
+      for (int s = 0; s < 4; s++) begin
+        if ((complete[s] || partial[s]) && writes[s] != 1) error($sformatf("%s: %0d l2 writes of sector %0d, expected one", label, writes[s], s));
+      end
+    end
+    drain_and_check("complete sectors");
+    note($sformatf("complete sectors: %0d lines, %0d complete and %0d partial sectors, mask splits %s, %0d errors",
+                   COMPLETE_ROUNDS, complete_count, partial_count, int_set(splits), error_count - errors_before));
+  endtask
+
   // reset asserted at a chosen point of the cycle while an interface holds valid and ready high
   function automatic bit about_to_transfer(int interface_index);
     case (interface_index)
@@ -2828,6 +2983,7 @@ module wmu_tb;
         test_merge();
         test_beat_pair();
         test_held_merge();
+        test_complete_sectors();
       end
       "back_to_back": test_back_to_back();
       "bank_toggle":  test_bank_toggle();
@@ -2843,6 +2999,7 @@ module wmu_tb;
       "stale_valid":  test_stale_valid();
       "beat_pair":    test_beat_pair();
       "held_merge":   test_held_merge();
+      "complete_sectors": test_complete_sectors();
       "reset_async":  test_reset_async();
       "merged_rate":  test_merged_rate();
       default:        error($sformatf("unknown test %s", test_name));

@@ -153,8 +153,10 @@ a freed line.
 
 The first four counterexamples, as the earlier model gave them, are covered by the testbench cases
 ``drain_keeps_line_for_held_write``, ``r1_back_to_back``, ``r3_fold_in_window`` and ``merge_close_first_write_behind``
-in ``tests/cases``. The deadlock of the first row now arises in a drain without a read, which no directed case
-replays yet.
+in ``tests/cases``. The deadlock of the first row now arises in a drain without a read and is replayed by
+``drain_without_read_keeps_line``. Because the RTL drains a line only from its third cycle in the queue, the write
+that queues the line again has landed before the drain, and the write waiting in W2 at the classification edge is a
+second one, sent two cycles later.
 
 Decisions
 ~~~~~~~~~

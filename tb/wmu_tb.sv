@@ -2001,6 +2001,18 @@ module wmu_tb;
     end
   endfunction
 
+  // the line's fill requests want every required sector between them, and no sector outside the optional ones
+  function automatic void expect_fill_sectors(string label, logic [3:0] required, logic [3:0] optional = '0);
+    logic [3:0] wanted = '0;
+    foreach (case_log[i]) begin
+      if (case_log[i].kind == SEEN_FILL && case_log[i].address[34:2] == CASE_LINE) wanted |= case_log[i].sectors;
+    end
+    if ((wanted & required) != required || (wanted & ~(required | optional)) != '0) begin
+      error($sformatf("%s: fill requests for line %h want sectors %b, expected %b with %b optional", label, CASE_LINE, wanted,
+                      required, optional));
+    end
+  endfunction
+
   function automatic void expect_writes(string label, sector_address_t address, int count);
     int writes = 0;
     foreach (case_log[i]) if (case_log[i].kind == SEEN_WRITE && case_log[i].address == address) writes++;
@@ -2144,6 +2156,20 @@ module wmu_tb;
         case_free(12);
         case_ready(12);
       end
+      "drain_without_read_keeps_line": begin
+        case_write(case_sector(1), HIGH_HALF, 2);
+        case_write(case_sector(1), LOW_HALF, 3);
+        // writes are numbered in the order sent, so a swept write goes ahead of the later writes to B
+        for (int k = 0; k < 4; k++) begin
+          if (case_swept == 0 && (k == 3 || swept <= 7 + k)) begin
+            case_write(case_sector(0), LOW_HALF, swept, 1);
+            if (variant > 0) case_write(case_sector(1), LOW_HALF, swept + variant);
+          end
+          if (k < 3) case_write(CASE_OTHER, ALL_BYTES, 7 + k);
+        end
+        case_free(1);
+        case_ready(24);
+      end
       "rule3_fill_behind_direct_write": begin
         case_write(case_sector(0), ALL_BYTES, 1);
         case_write(case_sector(0), LOW_HALF, 2, 1);
@@ -2208,6 +2234,18 @@ module wmu_tb;
         expect_sector(label, case_sector(0), 8'h11, 8'h22);
         expect_sector(label, case_sector(1), 8'h33, 8'h00);
       end
+      "drain_without_read_keeps_line": begin
+        // the later write to A.1 joins the complete sector if it lands before the read of the valid words, and needs a
+        // fill only once A.1 has closed, which is certain once A.1 has been written
+        if (variant == 0) expect_fill_sectors(label, 4'b0001);
+        else if (first_event(SEEN_WRITE, case_sector(1)) < case_request(case_swept + 1)) expect_fill_sectors(label, 4'b0011);
+        else expect_fill_sectors(label, 4'b0001, 4'b0010);
+        expect_one_live_entry(label);
+        expect_sector(label, CASE_OTHER, 8'h11 * (case_swept > 5 ? 5 : case_writes), 8'h11 * (case_swept > 5 ? 5 : case_writes));
+        expect_sector(label, case_sector(0), 8'h11 * case_swept, 8'h00);
+        if (variant > 0) expect_sector(label, case_sector(1), 8'h11 * (case_swept + 1), 8'h11);
+        else expect_sector(label, case_sector(1), 8'h22, 8'h11);
+      end
       "rule3_fill_behind_direct_write": begin
         expect_fill_after_write(label, case_sector(0));
         expect_sector(label, case_sector(0), 8'h22, 8'h11);
@@ -2246,6 +2284,7 @@ module wmu_tb;
     sweeps.push_back('{"rule2_second_entry", 0, 0, 2, 12, 1});
     sweeps.push_back('{"drain_keeps_line_for_held_write", 0, 0, 3, 10, 0});
     sweeps.push_back('{"rule3_fill_behind_direct_write", 0, 0, 8, 18, 0});
+    sweeps.push_back('{"drain_without_read_keeps_line", 0, 3, 4, 18, 0});
 
     foreach (sweeps[k]) begin
       int variant;

@@ -23,35 +23,36 @@ typical-only view are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS | 888.9 ps, slack >= 0 | WNS -28.6 ps at placement (run 13); +6.0 ps after the tree and repair at global route on the RTL of run 09, estimated parasitics | runs 11, 13 | open: not routed, and run 13 not taken past placement |
-| Hold at SS and FF | slack >= 0 with 5 ps uncertainty | +19.6 ps at SS, -2.3 ps at FF at global route | run 11 | open |
-| Scan shift | 10 ns in mode `shift` | constraints pass `signoff --early` | run 09 | open: not timed on a layout |
-| Uncertainty | setup 27 ps, hold 5 ps | in both SDCs, `signoff --early` sdc passes | run 09 | met in the SDC |
-| Max transition | 90 ps | 107 pins over after timing repair at global route, worst 124.7 ps; clock nets 45.4 ps at SS | run 11 | open |
-| Port budgets | xbar 480/445, fill 355/400, l2 320/355 ps | in the SDC through `at_mean_arrival`, `--early` passes | run 09 | open: not timed after the tree |
-| Clock tree | 350 ps insertion, 80 ps skew | 423.3 ps and 73.9 ps at SS, 270.4 ps and 44.0 ps at FF | run 11 | open: insertion 73 ps over |
-| Hold buffers | under 10% of cell area | 4.9% | run 11 | met at global route |
-| SLVT share | at most 25% of cells | 4.4% placed, 7.8% with the SLVT clock tree | runs 09, 11 | met at global route |
-| Outline | 1.5:1, 54% utilization | 204.12 x 136.08 um die, 52.1% at placement, 56.3% at global route | runs 09, 11 | open: fixed at RTL freeze from the routed area |
-| Pin edges, layers | xbar west, l2 north, fill east, clock south-west; signals M2 to M7, grid M8 and M9 | `make check-floorplan` passes | run 09 | met at placement |
+| Core clock at SS | 888.9 ps, slack >= 0 | WNS -21.5 ps, TNS -0.18 ns at placement on the frozen RTL and outline (run 15); -13.2 ps after repair at global route on the RTL before freeze (run 14) | runs 14, 15 | open: not routed |
+| Hold at SS and FF | slack >= 0 with 5 ps uncertainty | +9.8 ps at SS, -5.1 ps at FF after repair at global route (run 14); +17.8 and +1.2 ps with the clock gates at the leaves (run 12) | runs 12, 14 | open: not routed |
+| Scan shift | 10 ns in mode `shift`, every chain flushed | constraints pass `signoff --early`; `make scan-flush` passes all 16 chains of 668 flops on a netlist stitched by the current script | runs 14, 15 | open: not timed on a layout, no final netlist |
+| Uncertainty | setup 27 ps, hold 5 ps | in both SDCs, `signoff --early` sdc passes | run 15 | met in the SDC |
+| Max transition | 90 ps | after repair at global route only some leaf buffer inputs of the tree, up to 99 ps, routed on M2 and M3 (run 14, mended for later runs); clock pins at most 51.2 ps at SS (run 12) | runs 12, 14 | open: not routed |
+| Port budgets | xbar 480/445, fill 355/400, l2 320/355 ps | in the SDC from the mean clock arrival (`at_mean_arrival`), `--early` passes | run 15 | open: not timed on a routed layout |
+| Clock tree | 350 ps insertion, 80 ps skew | 324.0 and 26.7 ps at SS, 248.8 and 23.2 ps at TT, 209.9 and 24.8 ps at FF at global route with the clock gates at the leaves (run 12); the first tree gave 423.3 ps at SS (run 14) | runs 12, 14 | met at global route; not routed |
+| Hold buffers | under 10% of cell area | 3.70% at global route (run 12), 4.89% with the first tree (run 14) | runs 12, 14 | met at global route |
+| SLVT share | at most 25% of cells | 5.6% placed (run 15), 7.25% at global route with the SLVT tree (run 12) | runs 12, 15 | met at global route |
+| Outline | 1.5:1, 54% utilization | 208.98 x 139.32 um die, fixed at RTL freeze from the first full pass's 15,148.8 um² at global route (53.7%); 49.8% at placement on the frozen RTL | runs 14, 15 | fixed; not measured routed |
+| Pin edges, layers | xbar west, l2 north, fill east, clock south-west; signals M2 to M7, grid M8 and M9 | `make check-floorplan` passes | run 15 | met at placement |
 | Static IR drop | 2% per rail | hand estimate in the specification | | open: no sign-off run |
 | Throughput | 1,000 sectors in and out per 1,000 cycles | 1000 and 1000 with full-mask direct writes, and 1000 and 1000 with partial writes over lines of one and of four dirty sectors | bench `workload`, which fails when a partial-write window falls below 1,000 | met (RTL) |
 | Fill to L2 | at most 7 cycles | 4 cycles | bench `workload` | met (RTL) |
-| Size | about 50,000 cells and 18 macros | 59,600 synthesized, 67,464 placed without taps, 18 macros | runs 07, 09 | 35% over the estimate; MISS_ENTRIES at its floor of 24 |
+| Size | about 50,000 cells and 18 macros | 60,336 synthesized, 67,819 placed without taps, 18 macros | run 15 | 36% over the estimate; MISS_ENTRIES at its floor of 24 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor is a read flag stuck at 0, which costs only a needless fill | `signoff --only mutants` | met |
 | Coverage | 90% of lines and branches | 100% of 657 lines, 100% of 190 branches | `signoff --only coverage` | met (RTL) |
 
 ## Status
 
-Closed: the specification, interface and review table in `doc/`; the Murphi models of the messages and the pipeline;
-the full-size RTL of every unit; the reference model and the testbench, whose twelve runs pass on the RTL, the twelfth replaying every protocol-model case; the
-constraints of both modes; and the flow through detailed placement on the designed floorplan with its own checks.
+Closed: the specification, interface and review table in `doc/`, with both plan reviews; the Murphi models of the
+messages and the pipeline; the full-size RTL of every unit, frozen at `b3de2c5`; the reference model and the
+testbench, whose twelve runs pass on the RTL; the constraints of both modes; the outline from the first full pass; the
+flow through global routing with its own checks; and the scan flush, which passes on a netlist stitched by the
+current script.
 
-Open: detailed routing, fill and the GDS (the stages exist and have not run to the end), the scan shift simulation on
-the final netlist (`make scan-flush` fails on the global-routed netlist, because stitching leaves a second driver on
-every `scan_out` bit), the whole `signoff run`, RTL freeze and the outline derived from the routed area, the B0 ECO, and
-the hand-off views. The clock tree misses 350 ps of insertion at SS, hold at FF misses by 2.3 ps, and utilization at
-global route is already 56.3% against 54%. `signoff/pending` lists every sign-off check that has not passed, with its figure or reason.
+Open: detailed routing to the end (the first full pass stopped at 4,583 router markers after three iterations), fill
+and the GDS, the scan flush of a final netlist, the whole `signoff run` and `make signoff` on a clean checkout, the B0
+ECO and the hand-off views. `signoff/pending` lists every sign-off check that has not passed, with its figure or
+reason, and the own checks that have not run on a routed layout.
 
 ## Tools
 
@@ -63,10 +64,11 @@ Verilator and Icarus Verilog as installed. `make model` needs rumur (Debian pack
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench and mutants by `signoff`, the four-state reset simulation, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage by `signoff`, the four-state reset simulation, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, macros, pins, taps, grid, scan replacement, global placement, chain stitching, repair, detailed placement and the timing report, in `build/flow` |
 | `make gds` | the clock tree with setup and hold repair, global route with repair and antenna check, detailed route, fill and the GDS |
 | `make check-routed` | the own checks on the routed layout: insertion and skew at SS, TT and FF, hold-buffer and SLVT shares, outline |
+| `make signoff` | everything from the checkout to GDS, then `signoff run` and the own scripts (`check-routed`, `scan-flush`, `reset-x`); hours, outside CI |
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
 | `make scan-flush` | the scan shift simulation of a gate-level netlist, `NETLIST` (by default `build/flow/final.v`), under Verilator |
 | `make model` | both Murphi models (outside CI) |

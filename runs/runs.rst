@@ -27,6 +27,7 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 12    as 09               global route        -12.6     -0.117    1.2        0         n/a    10,500.8    55.2%
 13    drain per cycle     detailed placement  -28.6     -1.08     9.9        0         n/a    9,692.4     52.2%
 14    as 09               detailed route, 3   -13.2     -0.075    -5.1       0         4,583  10,789.1    56.3%
+15    frozen, b3de2c5     global route        5.6       0         3.4        0         n/a    10,584.9    53.0%
 ====  ==================  ==================  ========  ========  =========  ========  =====  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps

@@ -23,16 +23,16 @@ typical-only view are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS | 888.9 ps, slack >= 0 | WNS -21.5 ps, TNS -0.18 ns at placement on the frozen RTL and outline (run 15); -13.2 ps after repair at global route on the RTL before freeze (run 14) | runs 14, 15 | open: not routed |
-| Hold at SS and FF | slack >= 0 with 5 ps uncertainty | +9.8 ps at SS, -5.1 ps at FF after repair at global route (run 14); +17.8 and +1.2 ps with the clock gates at the leaves (run 12) | runs 12, 14 | open: not routed |
+| Core clock at SS | 888.9 ps, slack >= 0 | +5.6 ps after the tree and repair at global route on the frozen RTL and outline, estimated parasitics; WNS -21.5 ps at placement before repair (run 15) | run 15 | open: not routed |
+| Hold at SS and FF | slack >= 0 with 5 ps uncertainty | +16.3 ps at SS, +3.4 ps at FF after repair at global route (run 15) | run 15 | open: not routed |
 | Scan shift | 10 ns in mode `shift`, every chain flushed | constraints pass `signoff --early`; `make scan-flush` passes all 16 chains of 668 flops on a netlist stitched by the current script | runs 14, 15 | open: not timed on a layout, no final netlist |
 | Uncertainty | setup 27 ps, hold 5 ps | in both SDCs, `signoff --early` sdc passes | run 15 | met in the SDC |
-| Max transition | 90 ps | after repair at global route only some leaf buffer inputs of the tree, up to 99 ps, routed on M2 and M3 (run 14, mended for later runs); clock pins at most 51.2 ps at SS (run 12) | runs 12, 14 | open: not routed |
+| Max transition | 90 ps | 64 pins over after the last repair at global route, worst 106.4 ps at an input of a leaf buffer of the tree; clock pins at most 56.8 ps at SS (run 15) | run 15 | open |
 | Port budgets | xbar 480/445, fill 355/400, l2 320/355 ps | in the SDC from the mean clock arrival (`at_mean_arrival`), `--early` passes | run 15 | open: not timed on a routed layout |
-| Clock tree | 350 ps insertion, 80 ps skew | 324.0 and 26.7 ps at SS, 248.8 and 23.2 ps at TT, 209.9 and 24.8 ps at FF at global route with the clock gates at the leaves (run 12); the first tree gave 423.3 ps at SS (run 14) | runs 12, 14 | met at global route; not routed |
-| Hold buffers | under 10% of cell area | 3.70% at global route (run 12), 4.89% with the first tree (run 14) | runs 12, 14 | met at global route |
-| SLVT share | at most 25% of cells | 5.6% placed (run 15), 7.25% at global route with the SLVT tree (run 12) | runs 12, 15 | met at global route |
-| Outline | 1.5:1, 54% utilization | 208.98 x 139.32 um die, fixed at RTL freeze from the first full pass's 15,148.8 um² at global route (53.7%); 49.8% at placement on the frozen RTL | runs 14, 15 | fixed; not measured routed |
+| Clock tree | 350 ps insertion, 80 ps skew | 338.2 and 27.3 ps at SS, 263.4 and 26.1 ps at TT, 223.1 and 26.3 ps at FF at global route with the clock gates at the leaves (run 15); the first tree gave 423.3 ps at SS (run 14) | runs 14, 15 | met at global route; not routed |
+| Hold buffers | under 10% of cell area | 3.60% at global route (run 15), 4.89% with the first tree (run 14) | runs 14, 15 | met at global route |
+| SLVT share | at most 25% of cells | 9.12% at global route (run 15) | run 15 | met at global route |
+| Outline | 1.5:1, 54% utilization | 208.98 x 139.32 um die, fixed at RTL freeze from the first full pass's 15,148.8 um² at global route (53.7%); 49.8% at placement and 53.0% at global route on the frozen RTL | runs 14, 15 | fixed; not measured routed |
 | Pin edges, layers | xbar west, l2 north, fill east, clock south-west; signals M2 to M7, grid M8 and M9 | `make check-floorplan` passes | run 15 | met at placement |
 | Static IR drop | 2% per rail | hand estimate in the specification | | open: no sign-off run |
 | Throughput | 1,000 sectors in and out per 1,000 cycles | 1000 and 1000 with full-mask direct writes, and 1000 and 1000 with partial writes over lines of one and of four dirty sectors | bench `workload`, which fails when a partial-write window falls below 1,000 | met (RTL) |

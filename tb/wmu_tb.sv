@@ -2600,8 +2600,8 @@ module wmu_tb;
   endtask
 
   // sectors made complete by separate partial writes, drained by the timeout with the read of the valid words
-  localparam int COMPLETE_TIMEOUT = 160;
-  localparam int COMPLETE_ROUNDS = 40;
+  localparam int COMPLETE_TIMEOUT = 3000;
+  localparam int COMPLETE_ROUNDS = 48;
 
   // masks whose union is every byte, none of them full
   function automatic void complete_split(int style, ref byte_mask_t masks [$]);
@@ -2666,6 +2666,9 @@ module wmu_tb;
     int partial_count = 0;
     int errors_before;
     bit logging;
+    line_address_t lines [COMPLETE_ROUNDS];
+    logic [3:0] complete [COMPLETE_ROUNDS];
+    logic [3:0] partial [COMPLETE_ROUNDS];
     offer_percent = 100;
     fill_ready_mode = DRIVE_ALWAYS;
     bank_free_mode = DRIVE_ALWAYS;
@@ -2682,20 +2685,17 @@ module wmu_tb;
     wait_xbar_idle();
     wait_cycles(8);
 
+    // every line stays in the directory until the timeout, so the lines take directory lines 0 up to COMPLETE_ROUNDS - 1
+    // and each read flag of those is exercised
+    case_log.delete();
+    case_logging = 1;
     for (int round = 0; round < COMPLETE_ROUNDS; round++) begin
-      line_address_t line;
       planned_t plan [$];
-      logic [3:0] complete;
-      logic [3:0] partial;
-      logic [3:0] wanted;
-      int fills;
-      int writes [4];
-      string label;
 
-      // the first four rounds complete sectors 0 to 3 in turn and write nothing else to the line
-      line = fresh_line();
-      complete = '0;
-      partial = '0;
+      // the first four lines complete sectors 0 to 3 in turn and write nothing else
+      lines[round] = fresh_line();
+      complete[round] = '0;
+      partial[round] = '0;
       for (int s = 0; s < 4; s++) begin
         byte_mask_t masks [$];
         int kind;
@@ -2706,47 +2706,51 @@ module wmu_tb;
           style = round < 4 ? round : random_below(5);
           splits[style] = 1;
           complete_split(style, masks);
-          complete[s] = 1'b1;
+          complete[round][s] = 1'b1;
         end else if (kind == 2) begin
           partial_split(masks);
-          partial[s] = 1'b1;
+          partial[round][s] = 1'b1;
         end
-        foreach (masks[k]) plan.push_back('{address: sector_of(line, s), mask: masks[k]});
+        foreach (masks[k]) plan.push_back('{address: sector_of(lines[round], s), mask: masks[k]});
       end
       plan.shuffle();
-      complete_count += $countones(complete);
-      partial_count += $countones(partial);
-
-      // every write lands well inside the timeout, so the line is drained once with its read flag set
-      case_log.delete();
-      case_logging = 1;
+      complete_count += $countones(complete[round]);
+      partial_count += $countones(partial[round]);
       foreach (plan[k]) begin
         send_write(plan[k].address, plan[k].mask, random_sector());
-        wait_cycles(random_range(2, 6));
+        wait_cycles(random_range(1, 3));
       end
-      wait_xbar_idle();
-      wait_quiet(COMPLETE_TIMEOUT + 400);
-      case_logging = logging;
+    end
+    wait_xbar_idle();
+    wait_quiet(COMPLETE_TIMEOUT + 2000);
+    case_logging = logging;
 
-      label = $sformatf("complete sectors on line %h (complete %b, partial %b)", line, complete, partial);
+    for (int round = 0; round < COMPLETE_ROUNDS; round++) begin
+      logic [3:0] wanted;
+      int fills;
+      int writes [4];
+      string label;
+      label = $sformatf("complete sectors on line %h (complete %b, partial %b)", lines[round], complete[round], partial[round]);
       fills = 0;
       wanted = '0;
       writes = '{0, 0, 0, 0};
       foreach (case_log[i]) begin
-        if (case_log[i].address[34:2] != line) continue;
+        if (case_log[i].address[34:2] != lines[round]) continue;
         if (case_log[i].kind == SEEN_FILL) begin
           fills++;
           wanted |= case_log[i].sectors;
         end
         if (case_log[i].kind == SEEN_WRITE) writes[case_log[i].address[1:0]]++;
       end
-      if (wanted & complete) error($sformatf("%s: fill requested for complete sectors %b", label, wanted & complete));
-      if (partial != '0 && (fills != 1 || wanted != partial)) begin
-        error($sformatf("%s: %0d fill requests wanting sectors %b, expected one wanting %b", label, fills, wanted, partial));
+      if (wanted & complete[round]) error($sformatf("%s: fill requested for complete sectors %b", label, wanted & complete[round]));
+      if (partial[round] != '0 && (fills != 1 || wanted != partial[round])) begin
+        error($sformatf("%s: %0d fill requests wanting sectors %b, expected one wanting %b", label, fills, wanted, partial[round]));
       end
-      if (partial == '0 && fills != 0) error($sformatf("%s: %0d fill requests, expected none", label, fills));
+      if (partial[round] == '0 && fills != 0) error($sformatf("%s: %0d fill requests, expected none", label, fills));
       for (int s = 0; s < 4; s++) begin
-        if ((complete[s] || partial[s]) && writes[s] != 1) error($sformatf("%s: %0d l2 writes of sector %0d, expected one", label, writes[s], s));
+        if ((complete[round][s] || partial[round][s]) && writes[s] != 1) begin
+          error($sformatf("%s: %0d l2 writes of sector %0d, expected one", label, writes[s], s));
+        end
       end
     end
     drain_and_check("complete sectors");

@@ -8,8 +8,8 @@ design. A later change to the architecture is reviewed in the same way.
 
 Each serious finding is covered by a testbench run (``+test=NAME``), a Murphi model run by ``make model``, or a flow
 run. The twelve bench runs pass on the RTL through ``signoff run --only bench``, both Murphi models pass, and the
-four-state reset simulation passes. The flow runs after placement have not run yet, and each row that rests on one says
-so.
+four-state reset simulation passes. The flow has run through global routing (run records "Clock gates at the leaves"
+and "Frozen RTL on the frozen outline") but not yet to a routed layout, and each row that rests on a later run says so.
 
 .. list-table::
    :header-rows: 1
@@ -95,30 +95,33 @@ so.
      - serious
      - The outline is fixed at RTL freeze from the routed area of the first full pass. The first floorplan is about
        201 x 134 um.
-     - First full pass with the utilization script on the routed layout, then the die area goal at RTL freeze. Planned.
-       The full pass and the script are still missing.
+     - First full pass: its global-routed content (15,148.8 um², 56.3% of the first core) fixed the outline at
+       freeze, 208.98 x 139.32 um. The frozen RTL reads 53.0% at global route (``scripts/check_floorplan.tcl``). The
+       die area goal stands in the sign-off configuration. Not yet measured on a routed layout.
    * - R12
      - An M9 mesh at the drop-derived pitch of about 30 um misses the 8.4 um supply stripes of some macros.
      - serious
      - One VDD and one VSS M9 strap across each macro, found by query, besides the mesh.
      - CI flow through global placement (unconnected supplies), then the sign-off macro and grid checks on the first
-       full pass. Planned. The first full pass is still missing.
+       full pass. The CI check passes at every landing; the sign-off checks wait for a routed layout.
    * - R13
      - A hand-built trunk leaves about 100 gated branches unbalanced, and the tree builder puts the macros on a tree of
        their own, clocked early.
      - serious
      - The tree builder builds the whole tree from the pin. Macro clock pins are moved onto the register tree after
        it.
-     - First clock tree run, with the insertion and skew script over every flop and macro clock pin at each corner.
-       Planned. The run and the script are still missing.
+     - ``scripts/check_clock.tcl`` over every flop and macro clock pin at each corner. The first tree gave 423.3 ps of
+       insertion at SS, so the clock gates were taken to the leaves of the tree: 338.2 ps and 27.3 ps of skew at SS at
+       global route on the frozen outline, macro clock pins among the latest sinks. Not yet measured routed.
    * - R14
      - The B0 limit of 70 ps applies to clock nets, and B0 may not add clock buffers or move the macro clock tap, so a
        tree built to 90 ps can fail B0 with no legal fix.
      - serious (raised as minor)
      - A0 builds every clock net to 70 ps at SS, decides any macro clock tap, and leaves room for B0's hold buffers
        beside the macro inputs.
-     - First full pass (clock transition at SS in the sign-off electrical check) and the B0 ECO run. Planned. Both are
-       still missing.
+     - Clock pins at most 56.8 ps at SS at global route by the own check, but some inputs of the tree's leaf buffers
+       read up to 106 ps on global-route parasitics. The sign-off electrical check on a routed layout and the B0 ECO
+       run are still missing.
    * - R15
      - A watermark above 64 with a long timeout stalls a full directory for up to 65,535 cycles, and a packet lowering
        it waits behind the stall.

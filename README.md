@@ -38,8 +38,8 @@ typical-only view are estimates.
 | Throughput | 1,000 sectors in and out per 1,000 cycles | 1000 and 1000 with full-mask direct writes, and 1000 and 1000 with partial writes over lines of one and of four dirty sectors | bench `workload`, which fails when a partial-write window falls below 1,000 | met (RTL) |
 | Fill to L2 | at most 7 cycles | 4 cycles | bench `workload` | met (RTL) |
 | Size | about 50,000 cells and 18 macros | 60,336 synthesized, 67,819 placed without taps, 18 macros | run 15 | 36% over the estimate; MISS_ENTRIES at its floor of 24 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20; line 32's read flag stuck at 0, the survivor of the run before, is caught by the `complete_sectors` check | `make ci-function` on a clean clone of `7a60264` | met |
-| Coverage | 90% of lines and branches | 100% of 657 lines, 100% of 190 branches | `make ci-function` on a clean clone of `7a60264` | met (RTL) |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20; line 32's read flag stuck at 0, the survivor of the run before, is caught by the `complete_sectors` check | `make ci-function` on a clean clone of `79de895` | met |
+| Coverage | 90% of lines and branches | 100% of 657 lines, 100% of 190 branches | `make ci-function` on a clean clone of `79de895` | met (RTL) |
 
 ## Status
 

@@ -17,7 +17,7 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 define stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	STAGE_SETTINGS="$(FLOW_SETTINGS)" flow/stage.sh $(BUILD)/$(1).odb $(2) flow/$(1).tcl flow/load.tcl $(SDC_FILE) -- \
-	  env INPUT_DB=$(2) OUTPUT_DB=$(BUILD)/$(1).odb REPORTS=$(BUILD)/reports $(if $(3),THREADS=$(3)) \
+	  env INPUT_DB=$(2) OUTPUT_DB=$(BUILD)/$(1).odb REPORTS=$(BUILD)/reports $(if $(3),THREADS=$(3)) $(4) \
 	  $(OPENROAD) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
 endef
 
@@ -56,6 +56,11 @@ place: global-place
 # Routing runs on a thread count of its own, which the stamps hold, so that a routed database can be
 # repeated exactly while the stages before it keep theirs.
 ROUTE_THREADS ?= $(THREADS)
+# Detailed routing has a thread count and an iteration limit of its own, held in its stamp only. With
+# the limit, the router stops after that many iterations and writes what it has, markers and all; a
+# later run of the stage on the written database goes on from its wires.
+DRT_THREADS ?= 12
+DRT_END_ITER ?= 6
 
 cts: place
 	$(call stage,cts,$(BUILD)/detail_place.odb)
@@ -64,7 +69,7 @@ global-route: cts
 	$(call stage,global_route,$(BUILD)/cts.odb,$(ROUTE_THREADS))
 
 route: global-route
-	$(call stage,detail_route,$(BUILD)/global_route.odb,$(ROUTE_THREADS))
+	$(call stage,detail_route,$(BUILD)/global_route.odb,$(DRT_THREADS),DRT_END_ITER=$(DRT_END_ITER))
 
 final: route
 	$(call stage,final,$(BUILD)/detail_route.odb,$(ROUTE_THREADS))

@@ -2,7 +2,11 @@ read_db $::env(INPUT_DB)
 set_thread_count $::env(THREADS)
 set reports $::env(REPORTS)
 
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -drc_report_iter_step 10
+set limit {}
+if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne {}} {
+  set limit [list -droute_end_iter $::env(DRT_END_ITER)]
+}
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -drc_report_iter_step 1 {*}$limit
 
 check_antennas -report_file $reports/antennas_detail_route.rpt
 write_db $::env(OUTPUT_DB)

@@ -119,9 +119,11 @@ check-routed:
 	exit $$status
 
 PICTURE ?= runs/placement.png
+# the routed layout: PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" with PLACED_DB=$(BUILD)/final.odb
+PICTURE_LAYERS ?=
 
 picture:
-	env PLACED_DB=$(PLACED_DB) PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/picture.tcl
+	env PLACED_DB=$(PLACED_DB) PICTURE=$(PICTURE) PICTURE_LAYERS="$(PICTURE_LAYERS)" QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/picture.tcl
 
 bench:
 	signoff run signoff/wmu.toml --only design,bench --out build/signoff-bench
@@ -145,9 +147,13 @@ model:
 
 # Everything from the checkout to GDS, then the sign-off command and the own scripts. A failing item does
 # not stop the rest; the target fails if any did.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_CORES ?= 12
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	@status=0; \
-	signoff run signoff/wmu.toml --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/wmu.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \

@@ -17,8 +17,12 @@ done
 
 # The stamp holds a hash of the inputs' contents, the command and the settings named in STAGE_SETTINGS,
 # not their dates, so a touched but unchanged file redoes nothing.
+# The checkout's own path is taken out of the command, so that another checkout of the same files finds
+# the stages up to date.
 settings=$(for name in ${STAGE_SETTINGS:-}; do printf '%s=%s\n' "$name" "${!name-}"; done)
-hash=$( { sha256sum "${inputs[@]}"; printf '%s\n' "$*" "$settings"; } | sha256sum | cut -d' ' -f1)
+command="$*"
+command=${command//"$PWD/"/}
+hash=$( { sha256sum "${inputs[@]}"; printf '%s\n' "$command" "$settings"; } | sha256sum | cut -d' ' -f1)
 
 stamp=$output.stamp
 if [ -e "$output" ] && [ -e "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then

@@ -2994,6 +2994,35 @@ module wmu_tb;
     $finish;
   endfunction
 
+  // each test runs in a process of its own, because Verilator inlines every task into its caller and a single
+  // process calling them all became one C++ function that took gcc 14 minutes to compile
+  typedef enum int {
+    NO_TEST, TEST_RANDOM, TEST_HOT, TEST_PORTS, TEST_ECC, TEST_CONFIG, TEST_MERGE, TEST_BEAT_PAIR, TEST_HELD_MERGE,
+    TEST_COMPLETE_SECTORS, TEST_BACK_TO_BACK, TEST_BANK_TOGGLE, TEST_RESET, TEST_RESET_ASYNC, TEST_WORKLOAD, TEST_CASES,
+    TEST_STALE_VALID, TEST_MERGED_RATE
+  } test_t;
+
+  test_t current_test = NO_TEST;
+  test_t tests [$];
+
+  initial begin wait (current_test == TEST_RANDOM); test_random(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_HOT); test_hot(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_PORTS); test_ports(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_ECC); test_ecc(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_CONFIG); test_config(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_MERGE); test_merge(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_BEAT_PAIR); test_beat_pair(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_HELD_MERGE); test_held_merge(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_COMPLETE_SECTORS); test_complete_sectors(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_BACK_TO_BACK); test_back_to_back(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_BANK_TOGGLE); test_bank_toggle(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_RESET); test_reset(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_RESET_ASYNC); test_reset_async(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_WORKLOAD); test_workload(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_CASES); test_cases(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_STALE_VALID); test_stale_valid(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_MERGED_RATE); test_merged_rate(); current_test = NO_TEST; end
+
   initial begin
     model = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
@@ -3017,36 +3046,29 @@ module wmu_tb;
 
     // the sign-off bench allows twelve runs, so the later directed sweeps also run inside the run they extend
     case (test_name)
-      "random":       test_random();
-      "hot":          test_hot();
-      "ports":        test_ports();
-      "ecc":          test_ecc();
-      "config":       test_config();
-      "merge": begin
-        test_merge();
-        test_beat_pair();
-        test_held_merge();
-        test_complete_sectors();
-      end
-      "back_to_back": test_back_to_back();
-      "bank_toggle":  test_bank_toggle();
-      "reset": begin
-        test_reset();
-        test_reset_async();
-      end
-      "workload":     test_workload();
-      "cases": begin
-        test_cases();
-        test_stale_valid();
-      end
-      "stale_valid":  test_stale_valid();
-      "beat_pair":    test_beat_pair();
-      "held_merge":   test_held_merge();
-      "complete_sectors": test_complete_sectors();
-      "reset_async":  test_reset_async();
-      "merged_rate":  test_merged_rate();
+      "random":       tests = '{TEST_RANDOM};
+      "hot":          tests = '{TEST_HOT};
+      "ports":        tests = '{TEST_PORTS};
+      "ecc":          tests = '{TEST_ECC};
+      "config":       tests = '{TEST_CONFIG};
+      "merge":        tests = '{TEST_MERGE, TEST_BEAT_PAIR, TEST_HELD_MERGE, TEST_COMPLETE_SECTORS};
+      "back_to_back": tests = '{TEST_BACK_TO_BACK};
+      "bank_toggle":  tests = '{TEST_BANK_TOGGLE};
+      "reset":        tests = '{TEST_RESET, TEST_RESET_ASYNC};
+      "workload":     tests = '{TEST_WORKLOAD};
+      "cases":        tests = '{TEST_CASES, TEST_STALE_VALID};
+      "stale_valid":  tests = '{TEST_STALE_VALID};
+      "beat_pair":    tests = '{TEST_BEAT_PAIR};
+      "held_merge":   tests = '{TEST_HELD_MERGE};
+      "complete_sectors": tests = '{TEST_COMPLETE_SECTORS};
+      "reset_async":  tests = '{TEST_RESET_ASYNC};
+      "merged_rate":  tests = '{TEST_MERGED_RATE};
       default:        error($sformatf("unknown test %s", test_name));
     endcase
+    foreach (tests[i]) begin
+      current_test = tests[i];
+      wait (current_test == NO_TEST);
+    end
     if (!finished) finish_run();
   end
 

@@ -137,14 +137,23 @@ module wmu_tb;
     $display("note: cycle %0d: %s", cycle, message);
   endfunction
 
-  // random source (xorshift64*), independent of the simulator's own
-  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+  // random source (xorshift64*), independent of the simulator's own, held in a class because Verilator inlines a
+  // module function at each of its call sites but compiles a class method once
+  class random_source;
+    longint unsigned state = 64'h2545_F491_4F6C_DD1D;
+
+    function longint unsigned next();
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      return state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+  endclass
+
+  random_source source = new();
 
   function automatic longint unsigned random64();
-    random_state ^= random_state >> 12;
-    random_state ^= random_state << 25;
-    random_state ^= random_state >> 27;
-    return random_state * 64'h2545_F491_4F6C_DD1D;
+    return source.next();
   endfunction
 
   function automatic int unsigned random_below(int unsigned limit);
@@ -3027,7 +3036,7 @@ module wmu_tb;
     model = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    random_state = mix64(longint'(seed) ^ 64'h5A5A_0F0F_3C3C_9696);
+    source.state = mix64(longint'(seed) ^ 64'h5A5A_0F0F_3C3C_9696);
     line_base = {random64()} & 33'h1_FFF0_0000;
     port_busy[0] = 0;
     port_busy[1] = 0;

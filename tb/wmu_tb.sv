@@ -851,15 +851,28 @@ module wmu_tb;
            && !port_busy[0] && !port_busy[1] && !fill_req_valid && !l2_wr_valid;
   endfunction
 
+  // read-only views of the model, kept in a class like the random source because every wait for a quiet block
+  // runs them
+  class model_view;
+    static function int unwritten_sectors(wmu_scoreboard model);
+      int count = 0;
+      foreach (model.pending[address]) begin
+        sector_data_t image;
+        image = model.read_data(address);
+        foreach (model.pending[address][k]) image = overlay(image, model.pending[address][k].mask, model.pending[address][k].data);
+        if (image != model.read_data(address)) count++;
+      end
+      return count;
+    endfunction
+
+    static function string oldest_unwritten(wmu_scoreboard model);
+      foreach (model.pending[address]) return $sformatf("; sector %h unwritten since cycle %0d", address, model.pending[address][0].cycle);
+      return "";
+    endfunction
+  endclass
+
   function automatic int unwritten_sectors();
-    int count = 0;
-    foreach (model.pending[address]) begin
-      sector_data_t image;
-      image = model.read_data(address);
-      foreach (model.pending[address][k]) image = overlay(image, model.pending[address][k].mask, model.pending[address][k].data);
-      if (image != model.read_data(address)) count++;
-    end
-    return count;
+    return model_view::unwritten_sectors(model);
   endfunction
 
   function automatic string state_summary();
@@ -869,11 +882,7 @@ module wmu_tb;
     text = {text, $sformatf(" xbar valid %b ready %b, fill_req valid %b ready %b, fill_rsp valid %b ready %b, l2_rd valid %b ready %b, l2_wr valid %b free %b",
                             xbar_req_valid, xbar_req_ready, fill_req_valid, fill_req_ready, fill_rsp_valid, fill_rsp_ready,
                             l2_rd_valid, l2_rd_ready, l2_wr_valid, l2_bank_free)};
-    foreach (model.pending[address]) begin
-      text = {text, $sformatf("; sector %h unwritten since cycle %0d", address, model.pending[address][0].cycle)};
-      break;
-    end
-    return text;
+    return {text, model_view::oldest_unwritten(model)};
   endfunction
 
   task automatic wait_quiet(int limit);

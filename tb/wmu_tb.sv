@@ -1203,6 +1203,12 @@ module wmu_tb;
   endtask
 
   // a partial write and a fill beat with chosen error bits, then check data, check bits and pulses
+  typedef struct {
+    byte_mask_t mask;
+    int         positions [$];
+    string      label;
+  } ecc_plan_t;
+
   task automatic ecc_case(byte_mask_t mask, int positions [$], int port, string label);
     sector_address_t address;
     longint corrected_before;
@@ -1220,6 +1226,7 @@ module wmu_tb;
   endtask
 
   task automatic test_ecc();
+    ecc_plan_t plans [$];
     offer_percent = 100;
     fill_ready_mode = DRIVE_ALWAYS;
     bank_free_mode = DRIVE_ALWAYS;
@@ -1229,20 +1236,23 @@ module wmu_tb;
     send_config(1, 65535, 0);
     wait_cycles(20);
 
+    // single errors
+    plans.push_back('{32'h0000_000F, '{64 * 0 + 45}, "single error, byte kept from the beat"});
+    plans.push_back('{32'h0000_00FF, '{64 * 0 + 5}, "single error in a fully written word"});
+    plans.push_back('{32'h0000_0001, '{64 * 0 + 3}, "single error in the written byte"});
+    plans.push_back('{32'h0000_0F00, '{256 + 8 * 2 + 6}, "single error in a check bit"});
+    plans.push_back('{32'h0000_0100, '{64 * 3 + 60, 64 * 1 + 7}, "single errors in two words"});
+    // double errors (R9)
+    plans.push_back('{32'h0000_000F, '{64 * 0 + 40, 64 * 0 + 50}, "double error, word partly written"});
+    plans.push_back('{32'h0000_00FF | 32'h0000_0F00, '{64 * 0 + 10, 64 * 0 + 20}, "double error, word fully written"});
+    plans.push_back('{32'h0000_00FF, '{64 * 2 + 1, 256 + 8 * 2 + 4}, "double error, word not written"});
+    plans.push_back('{32'h00FF_00F0, '{64 * 1 + 9, 64 * 1 + 30, 64 * 3 + 0, 64 * 3 + 63}, "double errors in two words"});
+    plans.push_back('{32'hFF00_0000, '{64 * 3 + 2, 64 * 3 + 5, 64 * 2 + 8}, "double error written over, single error kept"});
+    plans.push_back('{32'h0000_0000, '{64 * 0 + 1, 64 * 0 + 2}, "double error under a write with no bytes"});
+
+    // each case on the fill port, then each on the read port
     for (int port = 0; port < 2; port++) begin
-      // single errors
-      ecc_case(32'h0000_000F, '{64 * 0 + 45}, port, "single error, byte kept from the beat");
-      ecc_case(32'h0000_00FF, '{64 * 0 + 5}, port, "single error in a fully written word");
-      ecc_case(32'h0000_0001, '{64 * 0 + 3}, port, "single error in the written byte");
-      ecc_case(32'h0000_0F00, '{256 + 8 * 2 + 6}, port, "single error in a check bit");
-      ecc_case(32'h0000_0100, '{64 * 3 + 60, 64 * 1 + 7}, port, "single errors in two words");
-      // double errors (R9)
-      ecc_case(32'h0000_000F, '{64 * 0 + 40, 64 * 0 + 50}, port, "double error, word partly written");
-      ecc_case(32'h0000_00FF | 32'h0000_0F00, '{64 * 0 + 10, 64 * 0 + 20}, port, "double error, word fully written");
-      ecc_case(32'h0000_00FF, '{64 * 2 + 1, 256 + 8 * 2 + 4}, port, "double error, word not written");
-      ecc_case(32'h00FF_00F0, '{64 * 1 + 9, 64 * 1 + 30, 64 * 3 + 0, 64 * 3 + 63}, port, "double errors in two words");
-      ecc_case(32'hFF00_0000, '{64 * 3 + 2, 64 * 3 + 5, 64 * 2 + 8}, port, "double error written over, single error kept");
-      ecc_case(32'h0000_0000, '{64 * 0 + 1, 64 * 0 + 2}, port, "double error under a write with no bytes");
+      foreach (plans[k]) ecc_case(plans[k].mask, plans[k].positions, port, plans[k].label);
     end
     port_mode = PORT_EITHER;
     drain_and_check("ecc directed");

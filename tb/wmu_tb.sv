@@ -137,14 +137,23 @@ module wmu_tb;
     $display("note: cycle %0d: %s", cycle, message);
   endfunction
 
-  // random source (xorshift64*), independent of the simulator's own
-  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+  // random source (xorshift64*), independent of the simulator's own, held in a class because Verilator inlines a
+  // module function at each of its call sites but compiles a class method once
+  class random_source;
+    longint unsigned state = 64'h2545_F491_4F6C_DD1D;
+
+    function longint unsigned next();
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      return state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+  endclass
+
+  random_source source = new();
 
   function automatic longint unsigned random64();
-    random_state ^= random_state >> 12;
-    random_state ^= random_state << 25;
-    random_state ^= random_state >> 27;
-    return random_state * 64'h2545_F491_4F6C_DD1D;
+    return source.next();
   endfunction
 
   function automatic int unsigned random_below(int unsigned limit);
@@ -842,15 +851,28 @@ module wmu_tb;
            && !port_busy[0] && !port_busy[1] && !fill_req_valid && !l2_wr_valid;
   endfunction
 
+  // read-only views of the model, kept in a class like the random source because every wait for a quiet block
+  // runs them
+  class model_view;
+    static function int unwritten_sectors(wmu_scoreboard model);
+      int count = 0;
+      foreach (model.pending[address]) begin
+        sector_data_t image;
+        image = model.read_data(address);
+        foreach (model.pending[address][k]) image = overlay(image, model.pending[address][k].mask, model.pending[address][k].data);
+        if (image != model.read_data(address)) count++;
+      end
+      return count;
+    endfunction
+
+    static function string oldest_unwritten(wmu_scoreboard model);
+      foreach (model.pending[address]) return $sformatf("; sector %h unwritten since cycle %0d", address, model.pending[address][0].cycle);
+      return "";
+    endfunction
+  endclass
+
   function automatic int unwritten_sectors();
-    int count = 0;
-    foreach (model.pending[address]) begin
-      sector_data_t image;
-      image = model.read_data(address);
-      foreach (model.pending[address][k]) image = overlay(image, model.pending[address][k].mask, model.pending[address][k].data);
-      if (image != model.read_data(address)) count++;
-    end
-    return count;
+    return model_view::unwritten_sectors(model);
   endfunction
 
   function automatic string state_summary();
@@ -860,11 +882,7 @@ module wmu_tb;
     text = {text, $sformatf(" xbar valid %b ready %b, fill_req valid %b ready %b, fill_rsp valid %b ready %b, l2_rd valid %b ready %b, l2_wr valid %b free %b",
                             xbar_req_valid, xbar_req_ready, fill_req_valid, fill_req_ready, fill_rsp_valid, fill_rsp_ready,
                             l2_rd_valid, l2_rd_ready, l2_wr_valid, l2_bank_free)};
-    foreach (model.pending[address]) begin
-      text = {text, $sformatf("; sector %h unwritten since cycle %0d", address, model.pending[address][0].cycle)};
-      break;
-    end
-    return text;
+    return {text, model_view::oldest_unwritten(model)};
   endfunction
 
   task automatic wait_quiet(int limit);
@@ -1185,6 +1203,12 @@ module wmu_tb;
   endtask
 
   // a partial write and a fill beat with chosen error bits, then check data, check bits and pulses
+  typedef struct {
+    byte_mask_t mask;
+    int         positions [$];
+    string      label;
+  } ecc_plan_t;
+
   task automatic ecc_case(byte_mask_t mask, int positions [$], int port, string label);
     sector_address_t address;
     longint corrected_before;
@@ -1202,6 +1226,7 @@ module wmu_tb;
   endtask
 
   task automatic test_ecc();
+    ecc_plan_t plans [$];
     offer_percent = 100;
     fill_ready_mode = DRIVE_ALWAYS;
     bank_free_mode = DRIVE_ALWAYS;
@@ -1211,20 +1236,23 @@ module wmu_tb;
     send_config(1, 65535, 0);
     wait_cycles(20);
 
+    // single errors
+    plans.push_back('{32'h0000_000F, '{64 * 0 + 45}, "single error, byte kept from the beat"});
+    plans.push_back('{32'h0000_00FF, '{64 * 0 + 5}, "single error in a fully written word"});
+    plans.push_back('{32'h0000_0001, '{64 * 0 + 3}, "single error in the written byte"});
+    plans.push_back('{32'h0000_0F00, '{256 + 8 * 2 + 6}, "single error in a check bit"});
+    plans.push_back('{32'h0000_0100, '{64 * 3 + 60, 64 * 1 + 7}, "single errors in two words"});
+    // double errors (R9)
+    plans.push_back('{32'h0000_000F, '{64 * 0 + 40, 64 * 0 + 50}, "double error, word partly written"});
+    plans.push_back('{32'h0000_00FF | 32'h0000_0F00, '{64 * 0 + 10, 64 * 0 + 20}, "double error, word fully written"});
+    plans.push_back('{32'h0000_00FF, '{64 * 2 + 1, 256 + 8 * 2 + 4}, "double error, word not written"});
+    plans.push_back('{32'h00FF_00F0, '{64 * 1 + 9, 64 * 1 + 30, 64 * 3 + 0, 64 * 3 + 63}, "double errors in two words"});
+    plans.push_back('{32'hFF00_0000, '{64 * 3 + 2, 64 * 3 + 5, 64 * 2 + 8}, "double error written over, single error kept"});
+    plans.push_back('{32'h0000_0000, '{64 * 0 + 1, 64 * 0 + 2}, "double error under a write with no bytes"});
+
+    // each case on the fill port, then each on the read port
     for (int port = 0; port < 2; port++) begin
-      // single errors
-      ecc_case(32'h0000_000F, '{64 * 0 + 45}, port, "single error, byte kept from the beat");
-      ecc_case(32'h0000_00FF, '{64 * 0 + 5}, port, "single error in a fully written word");
-      ecc_case(32'h0000_0001, '{64 * 0 + 3}, port, "single error in the written byte");
-      ecc_case(32'h0000_0F00, '{256 + 8 * 2 + 6}, port, "single error in a check bit");
-      ecc_case(32'h0000_0100, '{64 * 3 + 60, 64 * 1 + 7}, port, "single errors in two words");
-      // double errors (R9)
-      ecc_case(32'h0000_000F, '{64 * 0 + 40, 64 * 0 + 50}, port, "double error, word partly written");
-      ecc_case(32'h0000_00FF | 32'h0000_0F00, '{64 * 0 + 10, 64 * 0 + 20}, port, "double error, word fully written");
-      ecc_case(32'h0000_00FF, '{64 * 2 + 1, 256 + 8 * 2 + 4}, port, "double error, word not written");
-      ecc_case(32'h00FF_00F0, '{64 * 1 + 9, 64 * 1 + 30, 64 * 3 + 0, 64 * 3 + 63}, port, "double errors in two words");
-      ecc_case(32'hFF00_0000, '{64 * 3 + 2, 64 * 3 + 5, 64 * 2 + 8}, port, "double error written over, single error kept");
-      ecc_case(32'h0000_0000, '{64 * 0 + 1, 64 * 0 + 2}, port, "double error under a write with no bytes");
+      foreach (plans[k]) ecc_case(plans[k].mask, plans[k].positions, port, plans[k].label);
     end
     port_mode = PORT_EITHER;
     drain_and_check("ecc directed");
@@ -2994,11 +3022,40 @@ module wmu_tb;
     $finish;
   endfunction
 
+  // each test runs in a process of its own, because Verilator inlines every task into its caller and a single
+  // process calling them all became one C++ function that took gcc 14 minutes to compile
+  typedef enum int {
+    NO_TEST, TEST_RANDOM, TEST_HOT, TEST_PORTS, TEST_ECC, TEST_CONFIG, TEST_MERGE, TEST_BEAT_PAIR, TEST_HELD_MERGE,
+    TEST_COMPLETE_SECTORS, TEST_BACK_TO_BACK, TEST_BANK_TOGGLE, TEST_RESET, TEST_RESET_ASYNC, TEST_WORKLOAD, TEST_CASES,
+    TEST_STALE_VALID, TEST_MERGED_RATE
+  } test_t;
+
+  test_t current_test = NO_TEST;
+  test_t tests [$];
+
+  initial begin wait (current_test == TEST_RANDOM); test_random(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_HOT); test_hot(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_PORTS); test_ports(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_ECC); test_ecc(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_CONFIG); test_config(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_MERGE); test_merge(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_BEAT_PAIR); test_beat_pair(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_HELD_MERGE); test_held_merge(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_COMPLETE_SECTORS); test_complete_sectors(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_BACK_TO_BACK); test_back_to_back(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_BANK_TOGGLE); test_bank_toggle(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_RESET); test_reset(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_RESET_ASYNC); test_reset_async(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_WORKLOAD); test_workload(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_CASES); test_cases(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_STALE_VALID); test_stale_valid(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_MERGED_RATE); test_merged_rate(); current_test = NO_TEST; end
+
   initial begin
     model = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    random_state = mix64(longint'(seed) ^ 64'h5A5A_0F0F_3C3C_9696);
+    source.state = mix64(longint'(seed) ^ 64'h5A5A_0F0F_3C3C_9696);
     line_base = {random64()} & 33'h1_FFF0_0000;
     port_busy[0] = 0;
     port_busy[1] = 0;
@@ -3017,36 +3074,29 @@ module wmu_tb;
 
     // the sign-off bench allows twelve runs, so the later directed sweeps also run inside the run they extend
     case (test_name)
-      "random":       test_random();
-      "hot":          test_hot();
-      "ports":        test_ports();
-      "ecc":          test_ecc();
-      "config":       test_config();
-      "merge": begin
-        test_merge();
-        test_beat_pair();
-        test_held_merge();
-        test_complete_sectors();
-      end
-      "back_to_back": test_back_to_back();
-      "bank_toggle":  test_bank_toggle();
-      "reset": begin
-        test_reset();
-        test_reset_async();
-      end
-      "workload":     test_workload();
-      "cases": begin
-        test_cases();
-        test_stale_valid();
-      end
-      "stale_valid":  test_stale_valid();
-      "beat_pair":    test_beat_pair();
-      "held_merge":   test_held_merge();
-      "complete_sectors": test_complete_sectors();
-      "reset_async":  test_reset_async();
-      "merged_rate":  test_merged_rate();
+      "random":       tests = '{TEST_RANDOM};
+      "hot":          tests = '{TEST_HOT};
+      "ports":        tests = '{TEST_PORTS};
+      "ecc":          tests = '{TEST_ECC};
+      "config":       tests = '{TEST_CONFIG};
+      "merge":        tests = '{TEST_MERGE, TEST_BEAT_PAIR, TEST_HELD_MERGE, TEST_COMPLETE_SECTORS};
+      "back_to_back": tests = '{TEST_BACK_TO_BACK};
+      "bank_toggle":  tests = '{TEST_BANK_TOGGLE};
+      "reset":        tests = '{TEST_RESET, TEST_RESET_ASYNC};
+      "workload":     tests = '{TEST_WORKLOAD};
+      "cases":        tests = '{TEST_CASES, TEST_STALE_VALID};
+      "stale_valid":  tests = '{TEST_STALE_VALID};
+      "beat_pair":    tests = '{TEST_BEAT_PAIR};
+      "held_merge":   tests = '{TEST_HELD_MERGE};
+      "complete_sectors": tests = '{TEST_COMPLETE_SECTORS};
+      "reset_async":  tests = '{TEST_RESET_ASYNC};
+      "merged_rate":  tests = '{TEST_MERGED_RATE};
       default:        error($sformatf("unknown test %s", test_name));
     endcase
+    foreach (tests[i]) begin
+      current_test = tests[i];
+      wait (current_test == NO_TEST);
+    end
     if (!finished) finish_run();
   end
 

@@ -24,6 +24,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched into 16 chains after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["fill_req_id[5]"]
+reason = "the id field is six bits wide for up to 48 miss entries, and with MISS_ENTRIES at 24 its top bit is always 0 (specification, Structure)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -635,7 +635,9 @@ module wmu_tb;
       previous_fill_valid = 0;
       previous_wr_valid = 0;
     end else begin
-      if (scan_out !== 16'h0000) error($sformatf("scan_out is %h in functional use", scan_out));
+      // Once the chains are stitched, scan_out follows each chain's last flop in functional use, so the
+      // netlist is held only to known values there.
+      if ($isunknown(scan_out)) error($sformatf("scan_out is %h in functional use", scan_out));
       if ($isunknown({xbar_req_ready, fill_req_valid, fill_rsp_ready, l2_rd_ready, l2_wr_valid, stat_ecc_corrected, stat_ecc_uncorrectable})) begin
         error("control output unknown");
       end

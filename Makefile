@@ -27,7 +27,7 @@ define report
 	  env INPUT_DB=$(1) REPORTS=$(BUILD)/reports $(OPENROAD) -log $(BUILD)/logs/report.log flow/report.tcl
 endef
 
-.PHONY: all synth floorplan global-place place cts global-route route final gds check-routed ci-flow ci-function reset-x early check-floorplan picture clean bench model signoff scan-flush
+.PHONY: all synth floorplan global-place place cts global-route route eco final gds check-routed ci-flow ci-function reset-x early check-floorplan picture clean bench model signoff scan-flush
 
 all: place
 
@@ -70,6 +70,14 @@ global-route: cts
 
 route: global-route
 	$(call stage,detail_route,$(BUILD)/global_route.odb,$(DRT_THREADS),DRT_END_ITER=$(DRT_END_ITER))
+
+# Repair on the extracted routed layout: new and changed cells are placed, their nets routed again.
+ECO_HOLD_MARGIN ?= 10
+ECO_END_ITER ?= 30
+ECO_THREADS ?= $(DRT_THREADS)
+
+eco: route
+	$(call stage,eco,$(BUILD)/detail_route.odb,$(ECO_THREADS),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DRT_END_ITER=$(ECO_END_ITER))
 
 final: route
 	$(call stage,final,$(BUILD)/detail_route.odb,$(ROUTE_THREADS))

@@ -9,26 +9,30 @@ that of a global route. Cell area leaves out taps and register files. Paths into
 register files rest on their typical-only view, so those figures are estimates. Run 13 is the RTL at freeze
 through placement on the first outline. Run 14 was stopped in detailed routing, and its DRC figure is
 the router's own marker count after three iterations ("detailed route, 3"); slacks are those at global route.
+Run 16 is the first routed layout: its slacks are sign-off's worst over modes and corners on extracted parasitics,
+with no repair after routing, and its DRC figure is the router's markers plus the deck's (12 + 211, the deck on 59 of
+294 windows).
 
-====  ==================  ==================  ========  ========  =========  ========  =====  ==========  ===========
-Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Area (um2)  Utilization
-====  ==================  ==================  ========  ========  =========  ========  =====  ==========  ===========
-01    before freeze       detailed placement  -236.1    -292.7    13.9       0         n/a    9,287.8     50.7%
-02    as 01               detailed placement  -232.3    -243.0    12.7       0         n/a    9,212.0     50.4%
-03    in rework           detailed placement  -153.9    -214.5    10.0       0         n/a    9,842.2     52.8%
-04    reworked            detailed placement  -34.4     -0.047    10.6       0         n/a    10,227.0    54.2%
-05    as 04               detailed placement  -21.4     -1.18     12.0       0         n/a    10,217.3    54.2%
-06    24 miss entries     detailed placement  -16.6     -0.46     13.4       0         n/a    9,636.7     52.0%
-07    sizing, 24/32/48    detailed placement  -6.3      -0.020    11.1       0         n/a    9,640.5     52.0%
-08    reset gate          detailed placement  -58.8     -13.3     13.9       0         n/a    9,643.0     52.1%
-09    admission ahead     detailed placement  -39.2     -2.57     9.8        0         n/a    9,665.1     52.1%
-10    as 08               clock tree trials   -58.8     -13.3     13.9       0         n/a    9,643.0     52.1%
-11    as 09               global route        6.0       0         -2.3       0         n/a    10,782.8    56.3%
-12    as 09               global route        -12.6     -0.117    1.2        0         n/a    10,500.8    55.2%
-13    drain per cycle     detailed placement  -28.6     -1.08     9.9        0         n/a    9,692.4     52.2%
-14    as 09               detailed route, 3   -13.2     -0.075    -5.1       0         4,583  10,789.1    56.3%
-15    frozen, b3de2c5     global route        5.6       0         3.4        0         n/a    10,584.9    53.0%
-====  ==================  ==================  ========  ========  =========  ========  =====  ==========  ===========
+====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
+Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area (um2)  Utilization
+====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
+01    before freeze       detailed placement  -236.1    -292.7    13.9       0         n/a     9,287.8     50.7%
+02    as 01               detailed placement  -232.3    -243.0    12.7       0         n/a     9,212.0     50.4%
+03    in rework           detailed placement  -153.9    -214.5    10.0       0         n/a     9,842.2     52.8%
+04    reworked            detailed placement  -34.4     -0.047    10.6       0         n/a     10,227.0    54.2%
+05    as 04               detailed placement  -21.4     -1.18     12.0       0         n/a     10,217.3    54.2%
+06    24 miss entries     detailed placement  -16.6     -0.46     13.4       0         n/a     9,636.7     52.0%
+07    sizing, 24/32/48    detailed placement  -6.3      -0.020    11.1       0         n/a     9,640.5     52.0%
+08    reset gate          detailed placement  -58.8     -13.3     13.9       0         n/a     9,643.0     52.1%
+09    admission ahead     detailed placement  -39.2     -2.57     9.8        0         n/a     9,665.1     52.1%
+10    as 08               clock tree trials   -58.8     -13.3     13.9       0         n/a     9,643.0     52.1%
+11    as 09               global route        6.0       0         -2.3       0         n/a     10,782.8    56.3%
+12    as 09               global route        -12.6     -0.117    1.2        0         n/a     10,500.8    55.2%
+13    drain per cycle     detailed placement  -28.6     -1.08     9.9        0         n/a     9,692.4     52.2%
+14    as 09               detailed route, 3   -13.2     -0.075    -5.1       0         4,583   10,789.1    56.3%
+15    frozen, b3de2c5     global route        5.6       0         3.4        0         n/a     10,584.9    53.0%
+16    as 15               GDS, sign-off       -0.6      -0.0006   -4.5       0         12+211  10,584.9    53.0%
+====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
 5, grid 67, scan replacement 6, global placement 556, stitching 6, repair 35, detailed placement 11,

@@ -299,13 +299,17 @@ foreach net_name {VDD VSS} {
     "$net_name shapes on [lsort [dict keys $layers]], pins on [dict keys $pin_layers]"
 }
 set high 0
+set top_level [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set segments [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    set layer [$shape getTechLayer]
-    if {[$layer getRoutingLevel] > [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]} {
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $segments && [[$decoder getLayer] getRoutingLevel] > $top_level} {
       incr high
     }
   }

@@ -7,13 +7,15 @@ and writes the merged sectors to the slice's 288-bit data-bank port. Complete se
 implemented flat as the level `wmu` in ASAP7 at 1.125 GHz (888.9 ps at SS, 0.63 V, 100 C), with 18 `fakeregfile_64x64`
 register files. Stepping B0 (`wmu_b0`) is a hold and transition ECO on the routed A0 database.
 
-![Placed wmu, run 15: placement density on the frozen outline, with the two rows of register files](runs/placement.png)
+![Routed wmu, run 16: wires on M4 to M7 over the two rows of register files](runs/routed.png)
 
-The design is not signed off, and it has not been routed to the end. The RTL is frozen at commit `b3de2c5`, and the
-outline was fixed then from the first full pass: a die of 208.98 x 139.32 um (specification, "Floorplan"). The first
-full pass, on the RTL before freeze, stopped in detailed routing after three iterations at 4,583 router markers, nine
-tenths of them on M2 and M3 (run 14). The frozen RTL is placed on the new outline and taken through the clock tree and
-global routing (run 15). There is no GDS and no whole `signoff run` yet.
+The design is routed and streamed to GDS, and it is not signed off. The RTL is frozen at commit `b3de2c5`, and the
+outline was fixed then from the first full pass: a die of 208.98 x 139.32 um (specification, "Floorplan"). Run 16
+routed the frozen RTL on that outline with 12 router markers left, all on M3 against the grid's via stacks, and
+`make signoff` on a clean checkout then ran the whole `signoff run` and the own scripts on it. What sign-off still
+finds on the layout is in `signoff/pending`: hold at FF 4.5 ps short at 34 register-file inputs, one setup endpoint
+0.6 ps short at SS, 57 pins over the slew limit at SS, the 12 router markers (2 of them shorts that LVS sees), and
+211 DRC markers in the grid's via arrays, and a static drop of 3.88% on VDD and 5.31% on VSS, against 2%, at the die's edges. The placement picture of run 15 is `runs/placement.png`.
 
 ## Targets and results
 
@@ -23,36 +25,37 @@ typical-only view are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS | 888.9 ps, slack >= 0 | +5.6 ps after the tree and repair at global route on the frozen RTL and outline, estimated parasitics; WNS -21.5 ps at placement before repair (run 15) | run 15 | open: not routed |
-| Hold at SS and FF | slack >= 0 with 5 ps uncertainty | +16.3 ps at SS, +3.4 ps at FF after repair at global route (run 15) | run 15 | open: not routed |
-| Scan shift | 10 ns in mode `shift`, every chain flushed | constraints pass `signoff --early`; `make scan-flush` passes all 16 chains of 668 flops on a netlist stitched by the current script | runs 14, 15 | open: not timed on a layout, no final netlist |
-| Uncertainty | setup 27 ps, hold 5 ps | in both SDCs, `signoff --early` sdc passes | run 15 | met in the SDC |
-| Max transition | 90 ps | 64 pins over after the last repair at global route, worst 106.4 ps at an input of a leaf buffer of the tree; clock pins at most 56.8 ps at SS (run 15) | run 15 | open |
-| Port budgets | xbar 480/445, fill 355/400, l2 320/355 ps | in the SDC from the mean clock arrival (`at_mean_arrival`), `--early` passes | run 15 | open: not timed on a routed layout |
-| Clock tree | 350 ps insertion, 80 ps skew | 338.2 and 27.3 ps at SS, 263.4 and 26.1 ps at TT, 223.1 and 26.3 ps at FF at global route with the clock gates at the leaves (run 15); the first tree gave 423.3 ps at SS (run 14) | runs 14, 15 | met at global route; not routed |
-| Hold buffers | under 10% of cell area | 3.60% at global route (run 15), 4.89% with the first tree (run 14) | runs 14, 15 | met at global route |
-| SLVT share | at most 25% of cells | 9.12% at global route (run 15) | run 15 | met at global route |
-| Outline | 1.5:1, 54% utilization | 208.98 x 139.32 um die, fixed at RTL freeze from the first full pass's 15,148.8 um² at global route (53.7%); 49.8% at placement and 53.0% at global route on the frozen RTL | runs 14, 15 | fixed; not measured routed |
-| Pin edges, layers | xbar west, l2 north, fill east, clock south-west; signals M2 to M7, grid M8 and M9 | `make check-floorplan` passes | run 15 | met at placement |
-| Static IR drop | 2% per rail | hand estimate in the specification | | open: no sign-off run |
+| Core clock at SS | 888.9 ps, slack >= 0 | -0.6 ps at one endpoint at func/SS, TNS -0.6 ps; +142.6 ps at TT, +190.2 ps at FF; shift +4,440.8 ps at SS (`signoff run`, run 16) | run 16 | open: no repair on the routed layout |
+| Hold at SS and FF | slack >= 0 with 5 ps uncertainty | +7.5 ps at SS, +0.6 ps at TT, -4.5 ps at FF in both modes, 34 endpoints at register-file write-data inputs (run 16) | run 16 | open |
+| Scan shift | 10 ns in mode `shift`, every chain flushed | `make scan-flush` passes all 16 chains of 669 or 670 flops (10,707) on the final netlist, 2,220 clocks; shift setup +4,440.8 ps at SS | run 16 | met, but for hold at FF |
+| Uncertainty | setup 27 ps, hold 5 ps | in both SDCs, `signoff` sdc passes | run 16 | met in the SDC |
+| Max transition | 90 ps | 57 pins over at SS (worst 109.2 ps at `place26452/A`), 17 at TT, 11 at FF; clock pins at most 30.0 ps at SS | run 16 | open |
+| Port budgets | xbar 480/445, fill 355/400, l2 320/355 ps | in the SDC from the mean clock arrival (`at_mean_arrival`); output setup +112.2 ps and output hold +38.9 ps at worst; port skew 18.5 ps | run 16 | met |
+| Clock tree | 350 ps insertion, 80 ps skew | 232.5 and 53.8 ps at SS, 179.2 and 42.8 ps at TT, 149.3 and 36.3 ps at FF by `make check-routed` on extracted wires (run 16); `signoff` reads 289.9 ps of latency at SS with its derates and 36.5 ps of skew | run 16 | met |
+| Hold buffers | under 10% of cell area | 3.60% (run 16) | run 16 | met |
+| SLVT share | at most 25% of cells | 9.12% (run 16) | run 16 | met |
+| Outline | 1.5:1, 54% utilization | 208.98 x 139.32 um die, fixed at RTL freeze from the first full pass's 15,148.8 um² at global route; routed 53.0%, die and core 1.500:1 | runs 14, 16 | met |
+| Pin edges, layers | xbar west, l2 north, fill east, clock south-west; signals M2 to M7, grid M8 and M9 | `make check-floorplan` passes on the routed database, no signal wire above M7 | run 16 | met |
+| Routing and DRC | no marker | 12 router markers on M3, 2 of them shorts that LVS finds; 211 DRC markers in 3 rules of the grid's via arrays on 59 of 294 windows; no antenna rule in the kit | run 16 | open |
+| Static IR drop | 2% per rail | 3.88% on VDD and 5.31% on VSS at 169.0 mW of workload power, worst at the east and west edges beyond the outer M9 straps (`signoff run --only gatesim,power,ir` on the bench of `54b3c74`) | run 16 | open |
 | Throughput | 1,000 sectors in and out per 1,000 cycles | 1000 and 1000 with full-mask direct writes, and 1000 and 1000 with partial writes over lines of one and of four dirty sectors | bench `workload`, which fails when a partial-write window falls below 1,000 | met (RTL) |
 | Fill to L2 | at most 7 cycles | 4 cycles | bench `workload` | met (RTL) |
-| Size | about 50,000 cells and 18 macros | 60,336 synthesized, 67,819 placed without taps, 18 macros | run 15 | 36% over the estimate; MISS_ENTRIES at its floor of 24 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20; line 32's read flag stuck at 0, the survivor of the run before, is caught by the `complete_sectors` check | `make ci-function` on a clean clone of `79de895` | met |
-| Coverage | 90% of lines and branches | 100% of 657 lines, 100% of 190 branches | `make ci-function` on a clean clone of `79de895` | met (RTL) |
+| Size | about 50,000 cells and 18 macros | 60,318 synthesized, 76,331 routed without taps and fill, 18 macros | run 16 | 36% over the estimate; MISS_ENTRIES at its floor of 24 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | whole `signoff run` of run 16 | met |
+| Coverage | 90% of lines and branches | 100% of 657 lines, 100% of 190 branches | whole `signoff run` of run 16 | met (RTL) |
 
 ## Status
 
 Closed: the specification, interface and review table in `doc/`, with both plan reviews; the Murphi models of the
 messages and the pipeline; the full-size RTL of every unit, frozen at `b3de2c5`; the reference model and the
-testbench, whose twelve runs pass on the RTL; the constraints of both modes; the outline from the first full pass; the
-flow through global routing with its own checks; and the scan flush, which passes on a netlist stitched by the
-current script.
+testbench, whose twelve runs pass on the RTL and on both netlists; the constraints of both modes; the outline from
+the first full pass; the flow to GDS with its own checks; and the scan flush of the final netlist.
 
-Open: detailed routing to the end (the first full pass stopped at 4,583 router markers after three iterations), fill
-and the GDS, the scan flush of a final netlist, the whole `signoff run` and `make signoff` on a clean checkout, the B0
-ECO and the hand-off views. `signoff/pending` lists every sign-off check that has not passed, with its figure or
-reason, and the own checks that have not run on a routed layout.
+Open: a repair stage on the routed layout for hold and slew (a first version, `make eco`, ends in congestion at its
+incremental global route and is not part of `make signoff`), the grid's via stacks and arrays behind the router
+markers and the DRC markers, the B0 ECO and the hand-off views. `signoff/pending` lists every sign-off check that
+fails, with its figure. `runs/signoff.csv` holds the figures of the whole run of run 16, written by
+`signoff run --record`, which later whole runs are compared with.
 
 ## Tools
 
@@ -66,14 +69,14 @@ Verilator and Icarus Verilog as installed. `make model` needs rumur (Debian pack
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench, mutants and coverage by `signoff`, the four-state reset simulation, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, macros, pins, taps, grid, scan replacement, global placement, chain stitching, repair, detailed placement and the timing report, in `build/flow` |
-| `make gds` | the clock tree with setup and hold repair, global route with repair and antenna check, detailed route, fill and the GDS |
+| `make gds` | the clock tree with setup and hold repair, global route with repair and antenna check, detailed route (12 threads, at most six iterations), fill and the GDS |
 | `make check-routed` | the own checks on the routed layout: insertion and skew at SS, TT and FF, hold-buffer and SLVT shares, outline |
 | `make signoff` | everything from the checkout to GDS, then `signoff run` and the own scripts (`check-routed`, `scan-flush`, `reset-x`); hours, outside CI |
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
 | `make scan-flush` | the scan shift simulation of a gate-level netlist, `NETLIST` (by default `build/flow/final.v`), under Verilator |
 | `make model` | both Murphi models (outside CI) |
 | `make bench` | the testbench through `signoff` |
-| `make picture` | the layout picture |
+| `make picture` | the layout picture; with `PICTURE_LAYERS` and `PLACED_DB=build/flow/final.odb`, the routed one |
 
 Each flow stage writes its own database and is redone only when the content of its inputs changes. `build/` may be a
 link to a cache folder.

@@ -14,8 +14,9 @@ outline was fixed then from the first full pass: a die of 208.98 x 139.32 um (sp
 routed the frozen RTL on that outline with 12 router markers left, all on M3 against the grid's via stacks, and
 `make signoff` on a clean checkout then ran the whole `signoff run` and the own scripts on it. What sign-off still
 finds on the layout is in `signoff/pending`: hold at FF 4.5 ps short at 34 register-file inputs, one setup endpoint
-0.6 ps short at SS, 57 pins over the slew limit at SS, the 12 router markers (2 of them shorts that LVS sees), and
-211 DRC markers in the grid's via arrays, and a static drop of 3.88% on VDD and 5.31% on VSS, against 2%, at the die's edges. The placement picture of run 15 is `runs/placement.png`.
+0.6 ps short at SS, 57 pins over the slew limit at SS, the 12 router markers (2 of them shorts that LVS sees), 211
+DRC markers in the grid's via arrays, and a static drop of 3.88% on VDD and 5.31% on VSS, against 2%, at the core's
+east and west edges. The placement picture of run 15 is `runs/placement.png`.
 
 ## Targets and results
 
@@ -40,7 +41,7 @@ typical-only view are estimates.
 | Static IR drop | 2% per rail | 3.88% on VDD and 5.31% on VSS at 169.0 mW of workload power, worst at the east and west edges beyond the outer M9 straps (`signoff run --only gatesim,power,ir` on the bench of `54b3c74`) | run 16 | open |
 | Throughput | 1,000 sectors in and out per 1,000 cycles | 1000 and 1000 with full-mask direct writes, and 1000 and 1000 with partial writes over lines of one and of four dirty sectors | bench `workload`, which fails when a partial-write window falls below 1,000 | met (RTL) |
 | Fill to L2 | at most 7 cycles | 4 cycles | bench `workload` | met (RTL) |
-| Size | about 50,000 cells and 18 macros | 60,318 synthesized, 76,331 routed without taps and fill, 18 macros | run 16 | 36% over the estimate; MISS_ENTRIES at its floor of 24 |
+| Size | about 50,000 cells and 18 macros | 60,318 synthesized, 76,331 routed without taps and fill, 18 macros | run 16 | 21% over the estimate synthesized, 53% routed; MISS_ENTRIES at its floor of 24 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | whole `signoff run` of run 16 | met |
 | Coverage | 90% of lines and branches | 100% of 657 lines, 100% of 190 branches | whole `signoff run` of run 16 | met (RTL) |
 
@@ -53,7 +54,7 @@ the first full pass; the flow to GDS with its own checks; and the scan flush of 
 
 Open: a repair stage on the routed layout for hold and slew (a first version, `make eco`, ends in congestion at its
 incremental global route and is not part of `make signoff`), the grid's via stacks and arrays behind the router
-markers and the DRC markers, the B0 ECO and the hand-off views. `signoff/pending` lists every sign-off check that
+markers and the DRC markers, M9 straps at the core's edges for the static drop, the B0 ECO and the hand-off views. `signoff/pending` lists every sign-off check that
 fails, with its figure. `runs/signoff.csv` holds the figures of the whole run of run 16, written by
 `signoff run --record`, which later whole runs are compared with.
 

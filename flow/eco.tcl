@@ -48,7 +48,21 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis $test_controls
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 20
 set_case_analysis 0 $test_controls
+
+# Cells that the repair left alone stay where they are, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets on a new, resized or moved cell lose their wires, so that the router connects them afresh.
 set changed [dict create]

@@ -122,7 +122,10 @@ Open after this run
   first repair stage (``make eco``: extraction, setup and hold repair, placement of new cells, incremental global and
   detailed routing) was tried. Hold repair took the flow's worst hold from -25.7 to -13.9 ps with a 10 ps margin and
   stopped at a scan-input path, and the incremental global route then ended in congestion (GRT-0116) after 2,363 nets
-  lost their wires. The stage is not part of ``make signoff``.
+  lost their wires. With the untouched cells locked during legalization, 1,254 nets were on changed cells and the
+  incremental route ended in the same error. Its cause was not found: the stage sets neither the routing layers nor
+  the layer adjustments of the global route stage, and the router reported no congested region. The stage is not
+  part of ``make signoff``.
 - Slew: repair at global route runs on estimated parasitics and leaves 57 pins over at SS.
 - Grid: narrower rail stacks under the M9 straps for M3, and wider cut pitches in the M8 to M9 and register-file via
   arrays for the three DRC rules.

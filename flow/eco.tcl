@@ -40,6 +40,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# the global router's layers and adjustments of the global route stage
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+
 # repair, with the test controls freed for hold as in the earlier stages
 global_route -start_incremental
 set test_controls [get_ports {scan_en scan_mode}]
@@ -87,7 +94,8 @@ dict for {name net} $changed {
   }
 }
 puts "eco: [dict size $changed] nets on changed cells, $rewired wires removed"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# an overflow of a few edges is left to the detailed router
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -verbose -allow_congestion
 global_connect
 
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)

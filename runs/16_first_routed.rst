@@ -123,9 +123,11 @@ Open after this run
   detailed routing) was tried. Hold repair took the flow's worst hold from -25.7 to -13.9 ps with a 10 ps margin and
   stopped at a scan-input path, and the incremental global route then ended in congestion (GRT-0116) after 2,363 nets
   lost their wires. With the untouched cells locked during legalization, 1,254 nets were on changed cells and the
-  incremental route ended in the same error. Its cause was not found: the stage sets neither the routing layers nor
-  the layer adjustments of the global route stage, and the router reported no congested region. The stage is not
-  part of ``make signoff``.
+  incremental route ended in the same error. With the routing layers and adjustments of the global route stage set,
+  the incremental route found 12,623 of demand and an overflow of 6 edges, and with that overflow allowed the
+  detailed router took up the whole block again: 922,443 markers at 30% of its first iteration, 28 GB of memory,
+  stopped there. The global router had failed to restore 21 nets from their guides at the start of the stage. The
+  stage is not part of ``make signoff``.
 - Slew: repair at global route runs on estimated parasitics and leaves 57 pins over at SS.
 - Grid: narrower rail stacks under the M9 straps for M3, and wider cut pitches in the M8 to M9 and register-file via
   arrays for the three DRC rules.

@@ -52,8 +52,8 @@ messages and the pipeline; the full-size RTL of every unit, frozen at `b3de2c5`;
 testbench, whose twelve runs pass on the RTL and on both netlists; the constraints of both modes; the outline from
 the first full pass; the flow to GDS with its own checks; and the scan flush of the final netlist.
 
-Open: a repair stage on the routed layout for hold and slew (a first version, `make eco`, ends in congestion at its
-incremental global route and is not part of `make signoff`), the grid's via stacks and arrays behind the router
+Open: a repair stage on the routed layout for hold and slew (a first version, `make eco`, does not work yet: its
+incremental routing took up the whole block again, and it is not part of `make signoff`), the grid's via stacks and arrays behind the router
 markers and the DRC markers, M9 straps at the core's edges for the static drop, the B0 ECO and the hand-off views. `signoff/pending` lists every sign-off check that
 fails, with its figure. `runs/signoff.csv` holds the figures of the whole run of run 16, written by
 `signoff run --record`, which later whole runs are compared with.

@@ -74,6 +74,13 @@ edge, and the rails carry the current from there on M1 and M2. The structure fin
 with its reason. A bench that no longer checks ``scan_out`` in functional use would let a mutant of the RTL's tie-off
 survive. That value is not specified before stitching, so such a mutant changes nothing the specification states.
 
+A second ``make signoff`` on a clean checkout of ``ee572a0``, with the pending list written from the first run, the
+fixed bench and the listed constant output, passed 21 checks, left routing, IR, DRC, LVS, slack and electrical open
+under their rows, and failed only ``record``: the first run's ``runs/signoff.csv`` had no power figure, since power
+had not run. A third whole run (``signoff run --record`` on a clean checkout of ``62a22e0``) rewrote the record with
+every figure, and ended SIGNOFF OPEN: 21 checks passed, the six above open under their rows, and the lock, frozen,
+antenna, rebuilt, levels, faults and record checks had nothing to judge (the record was written, not compared).
+
 Slack per mode and corner, from this run (ps):
 
 =====  =========  ========  ========  ========
@@ -113,7 +120,8 @@ from 27.3 to 53.8 ps, as the balancing was done on the estimate.
 
 The flow's own timing after extraction (one RC model, both corners) read setup +117.7 ps at SS and hold -15.0 ps at SS
 and -25.7 ps at FF, on the same register-file inputs that sign-off finds 4.5 ps short. The two disagree by 21 ps on
-these paths, which was not traced in this run.
+these paths, which was not traced in this run. Sign-off's extraction script sets a resistance on each cut layer
+before it extracts and times one corner a session; the flow's final stage does neither.
 
 Open after this run
 -------------------

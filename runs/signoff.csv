@@ -15,6 +15,7 @@ wmu,exceptions,8
 wmu,hold_slack_ns,-0.004478
 wmu,max_delays_ns,10.8889
 wmu,period_ns,0.8889
+wmu,power_mw,169.006
 wmu,setup_slack_ns,-0.000575
 wmu,synth_cells,60318
 wmu,timed_endpoints,49960

@@ -12,7 +12,8 @@ register files. Stepping B0 (`wmu_b0`) is a hold and transition ECO on the route
 The design is routed and streamed to GDS, and it is not signed off. The RTL is frozen at commit `b3de2c5`, and the
 outline was fixed then from the first full pass: a die of 208.98 x 139.32 um (specification, "Floorplan"). Run 16
 routed the frozen RTL on that outline with 12 router markers left, all on M3 against the grid's via stacks, and
-`make signoff` on a clean checkout then ran the whole `signoff run` and the own scripts on it. What sign-off still
+`make signoff` on a clean checkout then ran the whole `signoff run` and the own scripts on it. The last whole run
+ended SIGNOFF OPEN. What sign-off still
 finds on the layout is in `signoff/pending`: hold at FF 4.5 ps short at 34 register-file inputs, one setup endpoint
 0.6 ps short at SS, 57 pins over the slew limit at SS, the 12 router markers (2 of them shorts that LVS sees), 211
 DRC markers in the grid's via arrays, and a static drop of 3.88% on VDD and 5.31% on VSS, against 2%, at the core's
@@ -55,7 +56,7 @@ the first full pass; the flow to GDS with its own checks; and the scan flush of 
 Open: a repair stage on the routed layout for hold and slew (a first version, `make eco`, does not work yet: its
 incremental routing took up the whole block again, and it is not part of `make signoff`), the grid's via stacks and arrays behind the router
 markers and the DRC markers, M9 straps at the core's edges for the static drop, the B0 ECO and the hand-off views. `signoff/pending` lists every sign-off check that
-fails, with its figure. `runs/signoff.csv` holds the figures of the whole run of run 16, written by
+fails, with its figure. `runs/signoff.csv` holds the figures of the last whole run of run 16, written by
 `signoff run --record`, which later whole runs are compared with.
 
 ## Tools

@@ -1022,9 +1022,9 @@ round. A0 keeps local density near the average, so that the ECO's cells legalize
 
 Read with B0's constraints, A0's signed-off layout has 2,025 pins over 70 ps at SS and 73 at FF, and misses hold at FF
 by 2.9 ps. No clock-net load is over 58.6 ps, because A0 builds the tree for B0's limit (section Clock tree). The
-rounds of run 22 took the layout as follows, on the stage's own extraction:
+rounds of runs 22 and 23, which gave the same figures, took the layout as follows, on the stage's own extraction:
 
-.. list-table:: B0 repair rounds, run 22
+.. list-table:: B0 repair rounds, runs 22 and 23
    :header-rows: 1
    :widths: 12 9 9 9 9 10 12 10 10 10
 

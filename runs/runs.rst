@@ -44,6 +44,8 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 21    as 15               GDS, sign-off       +5.7      0         +2.6       0         0       10,801.0    53.7%
 22    as 15               A0 and B0 sign-off  +5.7      0         +2.6       0         0       10,801.0    53.7%
 22B0  as 15               B0 ECO, sign-off    +5.0      0         +3.0       0         0 (3)   10,957.8    54.3%
+23    as 15               A0 and B0 sign-off  +5.7      0         +2.6       0         0       10,801.0    53.7%
+23B0  as 15               B0 ECO, sign-off    +5.0      0         +3.0       0         0 (3)   10,957.8    54.3%
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -52,4 +54,6 @@ report with global route 50. The flow through global placement and its checks (m
 minutes from a changed RTL.
 
 Run 22 rebuilt A0 to the figures of run 21 and built B0 from it. In its B0 row, the DRC column gives sign-off's count
-and, in parentheses, the markers that the router's own check left under the clock trunk's non-default spacing.
+and, in parentheses, the markers that the router's own check left under the clock trunk's non-default spacing. Run 23,
+release 1.0, rebuilt both levels from one clean checkout at ``06a52b7`` in a single ``make signoff`` and repeated run
+22's figures for both.

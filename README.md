@@ -7,24 +7,25 @@ and writes the merged sectors to the slice's 288-bit data-bank port. Complete se
 implemented flat as the level `wmu` in ASAP7 at 1.125 GHz (888.9 ps at SS, 0.63 V, 100 C), with 18 `fakeregfile_64x64`
 register files. Stepping B0 (`wmu_b0`) is a hold and transition ECO on the routed A0 database.
 
-![Routed wmu, runs 21 and 22: the two rows of register files (green), the cell area (tinted), wires on M6 and M7 and the M9 straps in pairs and groups of four](runs/routed.png)
+![Routed wmu, runs 21 to 23: the two rows of register files (green), the cell area (tinted), wires on M6 and M7 and the M9 straps in pairs and groups of four](runs/routed.png)
 
-Both steppings are **signed off**. `make signoff` rebuilt A0 (`wmu`) from a clean checkout to GDS with its repair
-stage, and gave SIGNOFF PASS with the locked A0 limits. B0 (`wmu_b0`), the ECO script on A0's routed database, gave
-SIGNOFF PASS with the locked B0 limits, equivalence with A0's netlist and A0's frozen layout included. Every own
-script of `make signoff` passes on the same databases. B0's floorplan check, which `make signoff` does not run on B0,
-fails on utilization alone (54.3% against 54%), because B0's cells go into A0's frozen outline. The RTL is frozen at
-`b3de2c5`, and the outline was fixed then from the first full pass: a die of 208.98 x 139.32 um (specification,
-"Floorplan"). The figures below come from run 22 (`runs/22_release.rst`): A0 at commits `17c6fbd` and `0273f6c`,
-with the same figures, and B0 at `0273f6c`, whose clone took A0's stage databases from the first by their content
-stamps. A0's figures equal run 21's to the last digit. The placement picture of run 15 is `runs/placement.png`.
+Both steppings are **signed off**, and this is release 1.0: commit `06a52b7`, tagged `v1.0`. One `make signoff`
+in a fresh clone at that commit (run 23, `runs/23_release.rst`) rebuilt A0 (`wmu`) to GDS with its repair stage and
+gave SIGNOFF PASS with the locked A0 limits, then built B0 (`wmu_b0`), the ECO script on A0's routed database, and gave
+SIGNOFF PASS with the locked B0 limits, equivalence with A0's netlist and A0's frozen layout included. Every own script
+of `make signoff` passed on the same databases, and `make views` and `make views-b0` built and read back every view
+of both levels in that clone. The figures below are run 23's, committed in `b4e2fbe`; they equal run 22's to the last
+digit. B0's floorplan check, which `make signoff` does not run on B0, fails on utilization alone (54.3% against 54%),
+because B0's cells go into A0's frozen outline. The RTL is frozen at `b3de2c5`, and the outline was fixed then from the
+first full pass: a die of 208.98 x 139.32 um (specification, "Floorplan"). The placement picture of run 15 is
+`runs/placement.png`.
 
 ## Targets and results
 
 Figures that rest on the register files' typical-only view are estimates. B0 is measured with its own limits: 10 ps of
 hold uncertainty and 70 ps of maximum transition.
 
-| Target | Specification | A0 (`wmu`), run 22 | B0 (`wmu_b0`), run 22 | State |
+| Target | Specification | A0 (`wmu`), run 23 | B0 (`wmu_b0`), run 23 | State |
 |---|---|---|---|---|
 | Core clock at SS | 888.9 ps, slack >= 0 | func +5.7 ps at SS, +115.0 at TT, +170.3 at FF; TNS 0 | func +5.0 ps at SS, +114.9 at TT, +169.9 at FF; TNS 0 | met in both |
 | Hold at SS and FF | slack >= 0 with 5 ps (A0) or 10 ps (B0) of uncertainty | +16.4 ps at SS, +7.4 at TT, +2.6 at FF in both modes | +18.6 ps at SS, +8.7 at TT, +3.0 at FF in both modes | met in both |
@@ -50,25 +51,28 @@ Closed: the specification, interface and review table in `doc/`; the Murphi mode
 the full-size RTL of every unit, frozen at `b3de2c5`; the reference model and the testbench, whose runs pass on the
 RTL and on the netlists; the constraints of both modes and both steppings; the grid, sized from the workload's power
 (specification, "Power grid"); the flow to GDS with the repair stage on the routed layout; A0, signed off by runs 21
-and 22 from clean checkouts; B0, signed off by run 22, with its own checks and record; and the hand-off views of both levels
-(`make views`, `make views-b0`).
+to 23 from clean checkouts; B0, signed off by runs 22 and 23, with its own checks and record; the hand-off views of both
+levels (`make views`, `make views-b0`); and release 1.0, both levels from one clean checkout in run 23.
 
 Open, and weaknesses found:
 
-- Release 1.0 waits for one `make signoff` that rebuilds both levels in a single fresh clone. Run 22 built them in
-  two clones, because B0's third round was added after the first clone's B0 failed setup.
 - The router's own check leaves three spacing markers in B0, on the clock trunk nets `net29202` and
-  `clknet_0_clk_regs` against the VDD rail on M1 and M2 (`runs/22_release.rst`). Both nets carry the tree's
-  non-default rule of 36 nm spacing, twice the LEF's. Sign-off holds such nets to the LEF's spacing and its deck ran on
-  59 of 294 windows, so it passes them; they miss the project's own clock rule, not the kit's. The repair stage judges a
-  round clean on timing and slew alone, so it did not try again.
+  `clknet_0_clk_regs` against the VDD rail on M1 and M2 (`runs/22_release.rst`, `runs/23_release.rst`). Both nets
+  carry the tree's non-default rule of 36 nm spacing, twice the LEF's. Sign-off holds such nets to the LEF's spacing and
+  its deck ran on 59 of 294 windows, so it passes them; they miss the project's own clock rule, not the kit's.
+  `net29202` keeps A0's wire exactly, which A0's routing sessions passed. Routing the marked nets again from their
+  guides left as many markers, and the router's full schedule over the block cleared them only by rerouting nets far
+  from the trunk (43 minutes, 25 GB), so neither was taken into the flow.
+- The repair stage tells a new router marker from one in its input with the router's standalone check, which does not
+  apply non-default spacing. Its count of markers "in the input already" is therefore blind to the clock trunk's
+  rule, and its clean test reads timing and slew alone.
 - A0's worst data transition is 89.97 ps against 90 ps, a margin of 0.03 ps; B0's is 66.5 ps against 70 ps.
 - Setup at SS keeps +5.7 ps in A0 and +5.0 ps in B0.
-- Each repair round spends 5 to 16 minutes in the router's pin access and its first pass over every window, however
-  few the changed nets.
-- CI takes about 26 minutes against its 20-minute aim, most of it in global placement.
+- Each repair round spends 6 to 14 minutes in the router's pin access and its first pass over every window (run 23),
+  however few the changed nets.
 
-`runs/signoff.csv` holds the figures of both levels from run 22, written by `signoff run --record`.
+`runs/signoff.csv` holds the figures of both levels, written by `signoff run --record` in run 22 and rewritten with
+the same values in run 23.
 
 ## Tools
 

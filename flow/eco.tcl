@@ -111,14 +111,39 @@ proc clock_slew {} {
   return [list $worst $where]
 }
 
-# nets of each router marker
-proc marker_sources {report} {
+# router markers in a report: type, layer, nets and box (um) of each
+proc read_markers {report} {
   set file [open $report]
   set text [read $file]
   close $file
-  return [lmap {line sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
-    lsort [lsearch -all -inline [split [string trim $sources]] net:*]
-  }]
+  set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)}
+  set markers {}
+  foreach {all type sources x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
+    lappend markers [list [string trim $type] $layer [lsort [lsearch -all -inline [split [string trim $sources]] net:*]] \
+      $x0 $y0 $x1 $y1]
+  }
+  if {[llength $markers] != [regexp -all -line {^\s*violation type:} $text]} {
+    error "eco: $report holds a marker that could not be read"
+  }
+  return $markers
+}
+
+# A marker was in the input when the input holds one of the same type, layer and nets whose box lies within
+# 1 um of it. Both sides are the router's own markers, so a non-default rule's spacing counts.
+proc new_markers {markers kept} {
+  lmap marker $markers {
+    lassign $marker type layer nets x0 y0 x1 y1
+    set found 0
+    foreach old $kept {
+      lassign $old old_type old_layer old_nets ox0 oy0 ox1 oy1
+      if {$old_type eq $type && $old_layer eq $layer && $old_nets eq $nets
+          && $ox0 <= $x1 + 1 && $ox1 >= $x0 - 1 && $oy0 <= $y1 + 1 && $oy1 >= $y0 - 1} {
+        set found 1
+        break
+      }
+    }
+    expr {$found ? [continue] : $marker}
+  }
 }
 
 # defaults
@@ -621,35 +646,6 @@ if {$part eq "repair"} {
   exit
 }
 
-# markers already in the input, by their nets
-if {$part eq "markers"} {
-  read_db $::env(INPUT_DB)
-  set_thread_count $::env(THREADS)
-  set file [open $::env(REPORTS)/eco_drc.rpt]
-  set text [read $file]
-  close $file
-  set pattern {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)}
-  set found [regexp -all -inline $pattern $text]
-  set old 0
-  set checked 0
-  foreach {all sources x0 y0 x1 y1} [lrange $found 0 [expr {50 * 6 - 1}]] {
-    set box [lmap value [list [expr {$x0 - 1}] [expr {$y0 - 1}] [expr {$x1 + 1}] [expr {$y1 + 1}]] {
-      expr {round($value * 1000)}
-    }]
-    drt::check_drc -box $box -output_file $::env(REPORTS)/eco_drc_input.rpt
-    set file [open $::env(REPORTS)/eco_drc_input.rpt]
-    set input [read $file]
-    close $file
-    incr checked
-    if {[lsearch -exact [regexp -all -inline -line {srcs: .*$} $input] "srcs: $sources"] >= 0} {
-      incr old
-    }
-  }
-  note "router markers left: [expr {[llength $found] / 6}], of which $old of the $checked compared were in the input already"
-  puts "part peak memory: [peak_memory_mb] MB"
-  exit
-}
-
 # Routing, one iteration at a time. The first iteration routes only the unrouted nets but still visits
 # every window, so it uses windows of 42 gcells: in the router's 7 the block passed 15 GB. The next two
 # rip up routed wires where markers are, which the router's own second and third iterations never do.
@@ -674,16 +670,14 @@ if {$part eq "route"} {
       dict set kept_wires [$net getName] [drt::route_layer_lengths [$net getWire]]
     }
   }
-  # markers kept in the input
-  set input_markers [dict create]
+  # markers kept in the input by the last routing session
+  set kept {}
   set category [$block findMarkerCategory DRC]
   if {$category ne "NULL"} {
     $category writeTR $reports/eco_drc_kept.rpt
-    foreach sources [marker_sources $reports/eco_drc_kept.rpt] {
-      dict set input_markers $sources 1
-    }
+    set kept [read_markers $reports/eco_drc_kept.rpt]
   }
-  note "router markers kept in the input: [dict size $input_markers] sets of nets"
+  note "router markers kept in the input: [llength $kept]"
   #   size offset maze_iterations drc_cost marker_cost fixed_shape_cost marker_decay ripup follow_guide
   # ripup: 0 nets in markers, 1 all nets, 2 nets near markers, 3 unrouted nets only
   set schedule {
@@ -694,6 +688,8 @@ if {$part eq "route"} {
     {7 -2 8 32 32 32 0.95 0 0} {7 -4 8 32 32 80 0.95 0 0} {7 -6 8 64 64 80 0.95 0 0}
   }
   set last [expr {min($::env(DRT_END_ITER), [llength $schedule] - 1)}]
+  # reports of an earlier round
+  file delete {*}[glob -nocomplain $reports/eco_drc.rpt $reports/eco_drc.rpt-*.rpt]
   set start [clock milliseconds]
   detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1 -single_step_dr
   set markers {}
@@ -705,9 +701,7 @@ if {$part eq "route"} {
     # new markers, reported from the second iteration on
     set new [lindex $markers end]
     if {$iteration > 0 && [file exists $reports/eco_drc.rpt-$iteration.rpt]} {
-      set new [llength [lmap sources [marker_sources $reports/eco_drc.rpt-$iteration.rpt] {
-        expr {[dict exists $input_markers $sources] ? [continue] : 1}
-      }]]
+      set new [llength [new_markers [read_markers $reports/eco_drc.rpt-$iteration.rpt] $kept]]
     }
     puts "router iteration $iteration: [lindex $markers end] markers, $new not in the input, at [lindex $times end] s"
     if {$new == 0} {
@@ -716,6 +710,21 @@ if {$part eq "route"} {
   }
   drt::step_end
   note "router markers after each iteration: [join $markers {, }]"
+  set left [lindex $markers end]
+  set new {}
+  if {$left > 0} {
+    set final [read_markers $reports/eco_drc.rpt]
+    if {[llength $final] != $left} {
+      error "eco: the router counted $left markers and its report holds [llength $final]"
+    }
+    set new [new_markers $final $kept]
+  }
+  note "router markers left: $left, not in the input: [llength $new]"
+  foreach marker [lrange $new 0 19] {
+    lassign $marker type layer nets x0 y0 x1 y1
+    note "new marker: $type on $layer, [join $nets { }], ($x0, $y0) - ($x1, $y1)"
+  }
+  puts "eco-pass: ECO_NEW_MARKERS [llength $new]"
   note "router seconds: [lindex $times 0] to its first iteration, then at the end of each: [join [lrange $times 1 end] {, }]"
 
   set open_nets 0
@@ -825,7 +834,6 @@ foreach kind $kinds {
   }
   run_part repair $log.repair.log [dict merge $settings $round_settings [dict create ECO_SPEF $spef ECO_PLACED $output.placed.odb]]
   run_part route $log.routing.log [dict merge $settings [dict create ECO_PLACED $output.placed.odb]]
-  run_part markers $log.markers.log $settings
   file delete $output.placed.odb
   if {$round > 1} {
     file delete $input $spef
@@ -834,13 +842,15 @@ foreach kind $kinds {
   run_part extract $log.extraction.log [dict merge $settings [dict create ECO_DB $result ECO_SPEF $spef]]
   run_part timing $log.timing.log [dict merge $settings [dict create ECO_DB $result ECO_SPEF $spef]]
   set input $result
-  if {$kind eq "repair" && [dict get $passed ECO_CLEAN]} {
+  if {$kind eq "repair" && [dict get $passed ECO_CLEAN] && [dict get $passed ECO_NEW_MARKERS] == 0} {
     break
   }
 }
 file rename -force $input $::env(OUTPUT_DB)
 file delete $output.input.spef $spef
 lappend lines "rounds: $round, the last [expr {[dict get $passed ECO_CLEAN] ? {without} : {with}}] a timing or slew miss"
+set new_markers [dict get $passed ECO_NEW_MARKERS]
+lappend lines "router markers of the last round not in its input: $new_markers"
 lappend lines "peak memory: [tcl::mathfunc::max {*}$memory] MB (each part runs alone)"
 puts "eco: [lindex $lines end]"
 
@@ -850,3 +860,9 @@ foreach line $lines {
   puts $file $line
 }
 close $file
+
+# Sign-off holds a net with a non-default rule to the LEF's spacing, so only the router sees a miss of the
+# rule's own spacing. A round that leaves such a marker, or any other new one, fails the stage.
+if {$new_markers > 0} {
+  error "eco: the last round left $new_markers router markers that were not in its input (see [file tail $::env(REPORTS)]/eco.rpt)"
+}

@@ -651,7 +651,7 @@ if {$part eq "repair"} {
 # rip up routed wires where markers are, which the router's own second and third iterations never do.
 # With 100 markers or fewer the router stays on the guides of the marked nets, and an iteration that
 # clears nothing widens to 9 windows round each marker, so the costs change every iteration.
-# Routing stops once every marker left was in the input already (the grid's M3 landings), else it runs
+# Routing stops once every marker left was in the stage's input already, else it runs
 # the whole schedule.
 if {$part eq "route"} {
   read_db $::env(ECO_PLACED)
@@ -670,14 +670,18 @@ if {$part eq "route"} {
       dict set kept_wires [$net getName] [drt::route_layer_lengths [$net getWire]]
     }
   }
-  # markers kept in the input by the last routing session
-  set kept {}
-  set category [$block findMarkerCategory DRC]
-  if {$category ne "NULL"} {
-    $category writeTR $reports/eco_drc_kept.rpt
-    set kept [read_markers $reports/eco_drc_kept.rpt]
+  # Markers are judged against those that the last routing session kept in the stage's input, which the
+  # first round writes out. A later round's input holds the earlier rounds' markers too.
+  set kept_report $reports/eco_drc_input.rpt
+  if {![file exists $kept_report]} {
+    close [open $kept_report w]
+    set category [$block findMarkerCategory DRC]
+    if {$category ne "NULL"} {
+      $category writeTR $kept_report
+    }
   }
-  note "router markers kept in the input: [llength $kept]"
+  set kept [read_markers $kept_report]
+  note "router markers kept in the stage's input: [llength $kept]"
   #   size offset maze_iterations drc_cost marker_cost fixed_shape_cost marker_decay ripup follow_guide
   # ripup: 0 nets in markers, 1 all nets, 2 nets near markers, 3 unrouted nets only
   set schedule {
@@ -703,7 +707,7 @@ if {$part eq "route"} {
     if {$iteration > 0 && [file exists $reports/eco_drc.rpt-$iteration.rpt]} {
       set new [llength [new_markers [read_markers $reports/eco_drc.rpt-$iteration.rpt] $kept]]
     }
-    puts "router iteration $iteration: [lindex $markers end] markers, $new not in the input, at [lindex $times end] s"
+    puts "router iteration $iteration: [lindex $markers end] markers, $new not in the stage's input, at [lindex $times end] s"
     if {$new == 0} {
       break
     }
@@ -719,7 +723,7 @@ if {$part eq "route"} {
     }
     set new [new_markers $final $kept]
   }
-  note "router markers left: $left, not in the input: [llength $new]"
+  note "router markers left: $left, not in the stage's input: [llength $new]"
   foreach marker [lrange $new 0 19] {
     lassign $marker type layer nets x0 y0 x1 y1
     note "new marker: $type on $layer, [join $nets { }], ($x0, $y0) - ($x1, $y1)"
@@ -816,6 +820,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 }
 set input $::env(INPUT_DB)
 set spef $output.input.spef
+file delete $::env(REPORTS)/eco_drc_input.rpt
 run_part extract $output.input_extraction.log [dict create ECO_ROUND 1 ECO_DB $input ECO_SPEF $spef]
 set round 0
 set first_repair 1
@@ -850,7 +855,7 @@ file rename -force $input $::env(OUTPUT_DB)
 file delete $output.input.spef $spef
 lappend lines "rounds: $round, the last [expr {[dict get $passed ECO_CLEAN] ? {without} : {with}}] a timing or slew miss"
 set new_markers [dict get $passed ECO_NEW_MARKERS]
-lappend lines "router markers of the last round not in its input: $new_markers"
+lappend lines "router markers of the last round not in the stage's input: $new_markers"
 lappend lines "peak memory: [tcl::mathfunc::max {*}$memory] MB (each part runs alone)"
 puts "eco: [lindex $lines end]"
 
@@ -864,5 +869,5 @@ close $file
 # Sign-off holds a net with a non-default rule to the LEF's spacing, so only the router sees a miss of the
 # rule's own spacing. A round that leaves such a marker, or any other new one, fails the stage.
 if {$new_markers > 0} {
-  error "eco: the last round left $new_markers router markers that were not in its input (see [file tail $::env(REPORTS)]/eco.rpt)"
+  error "eco: the last round left $new_markers router markers that were not in the stage's input (see [file tail $::env(REPORTS)]/eco.rpt)"
 }

@@ -201,6 +201,17 @@ a later run says so.
        ECO ran three rounds of the same stage (3,131, 143 and 16 nets routed again, 45 cells moved). Its third round
        left three markers under the clock trunk's non-default spacing, because the stage's clean test reads timing
        and slew alone.
+   * - R22
+     - B0's last repair round leaves three spacing markers on the clock trunk (``net29202``, ``clknet_0_clk_regs``),
+       18 to 27 nm from the VDD rail on M1 and M2 against the tree's non-default 36 nm. The router reads no taper back
+       from a database, so every session after the first holds the tree's pin access to the rule's full spacing, and
+       the stage's marker check, the router's standalone check, applies no non-default spacing, so the round passed.
+     - serious
+     - B0's copies of the tree's rules keep the double spacing on M4 to M7, where the clock routes, and the LEF's rule
+       below, so pin access keeps the default rule that the taper gave it in A0. The repair stage judges the
+       router's own markers against those kept in its input and stops when its last round leaves a new one.
+     - Run 24 (release 1.1): B0's rounds left no router marker. The stage stopped on a copy of B0 with a trunk piece
+       moved 2 nm toward a VSS via stack, 46 nm against the rule's 48 nm.
 
 Rows R18 and R19 come from a second review of the plan, which worked its cases from the plan and the requirements. Four
 further cases of that review were worked through the RTL and the constraints and do not occur in them.

@@ -1013,6 +1013,14 @@ hold margin is 3 ps on top of the 10 ps, like A0's, since the stage reads the sa
 splits clock nets nor takes hold buffers out, because it may not change the clock tree and needs its hold buffers.
 The fill, database, DEF, netlist, SPEF and GDS are then written in ``build/b0``.
 
+Ahead of the rounds, B0 gives the tree's eleven clock nets copies of the tree builder's two non-default rules that
+keep the double spacing on M4 to M7, where the clock routes, and take the LEF's width and spacing on M1 to M3. The
+router tapers a non-default net to the default rule at its pins, but it reads no taper back from a database, so in
+every later session the tree's own rules hold each pin access to 36 nm, which a cell pin beside a rail cannot give.
+A round is clean only when it leaves no timing or slew miss and no router marker that the stage's input did not
+hold, compared by type, layer, nets and place. The stage stops with an error when its last round leaves such a
+marker, because sign-off holds a non-default net to the LEF's spacing and would not see it.
+
 Setup must stay clean in both modes, hold must pass at SS and FF with 10 ps, and hold buffers must stay under 10% of
 cell area. ``signoff run signoff/wmu_b0.toml`` proves B0's netlist equivalent to A0's synthesized one and compares
 the layout with A0's routed database for logic, ports, pins, pin order, outline and the clock tree. ``make check-eco``
@@ -1022,9 +1030,9 @@ round. A0 keeps local density near the average, so that the ECO's cells legalize
 
 Read with B0's constraints, A0's signed-off layout has 2,025 pins over 70 ps at SS and 73 at FF, and misses hold at FF
 by 2.9 ps. No clock-net load is over 58.6 ps, because A0 builds the tree for B0's limit (section Clock tree). The
-rounds of runs 22 and 23, which gave the same figures, took the layout as follows, on the stage's own extraction:
+rounds of run 24, release 1.1, took the layout as follows, on the stage's own extraction:
 
-.. list-table:: B0 repair rounds, runs 22 and 23
+.. list-table:: B0 repair rounds, run 24
    :header-rows: 1
    :widths: 12 9 9 9 9 10 12 10 10 10
 
@@ -1049,8 +1057,8 @@ rounds of runs 22 and 23, which gave the same figures, took the layout as follow
      -
      - 0
    * - round 1
-     - +2.3
-     - +18.5
+     - +2.6
+     - +18.4
      - +2.0
      - 5
      - 1,782
@@ -1059,31 +1067,31 @@ rounds of runs 22 and 23, which gave the same figures, took the layout as follow
      - 3,131
      - 0
    * - round 2
-     - -5.4
-     - +18.2
+     - -5.1
+     - +18.4
      - +3.0
      - 0
-     - 80
+     - 77
      - 2 (2)
      - 1
-     - 143
+     - 137
      - 0
    * - round 3
-     - +5.0
-     - +18.6
+     - +5.4
+     - +18.4
      - +3.0
      - 0
-     - 7
-     - 2 (1)
+     - 4
      - 2
-     - 16
-     - 3
+     - 2
+     - 12
+     - 0
 
-Setup at FF stays at +171.1 ps and the worst clock-net load at 60.1 ps throughout. Most of the added cells are slew
-buffers on long nets, and 413 are hold buffers for the FF misses at the register-file inputs, in the room that A0 left
-beside them. The second round's slew buffers put a long net of the directory's age compare 7.7 ps over its estimate,
-which the third round repaired. Sign-off then passed B0 with 29 checks. The third round's router left three markers on
-the clock trunk nets ``net29202`` and ``clknet_0_clk_regs``, spacing against the VDD rail on M1 and M2 under the tree's
-non-default rule of 36 nm, which the kit's own spacing of 18 nm does not require. The stage judges a round clean on
-timing and slew alone, so it did not route them again.
-
+Setup at FF stays at +171.1 ps and the worst clock-net load at 60.0 ps throughout. Most of the added cells are slew
+buffers on long nets, and 411 are hold buffers for the FF misses at the register-file inputs, in the room that A0 left
+beside them. The second round's slew buffers left setup 5.1 ps short at SS on the routed wires, which the third round
+repaired. Sign-off then passed B0 with 29 checks, and no routing session left a router marker. Release
+1.0 (runs 22 and 23) ran the same rounds with the tree's own rules. Its first round made the same repairs, its later
+rounds added 6 cells more, and its third round left three spacing markers on the clock trunk, M1 and M2 pin access 18
+to 27 nm from the VDD rail against 36 nm, which its marker check could not see (run record "Release 1.1 run: B0's clock
+trunk on the tree's own rule").

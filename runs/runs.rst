@@ -46,6 +46,8 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 22B0  as 15               B0 ECO, sign-off    +5.0      0         +3.0       0         0 (3)   10,957.8    54.3%
 23    as 15               A0 and B0 sign-off  +5.7      0         +2.6       0         0       10,801.0    53.7%
 23B0  as 15               B0 ECO, sign-off    +5.0      0         +3.0       0         0 (3)   10,957.8    54.3%
+24    as 15               A0 and B0 sign-off  +5.7      0         +2.6       0         0       10,801.0    53.7%
+24B0  as 15               B0 ECO, sign-off    +5.4      0         +2.9       0         0       10,957.3    54.3%
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -56,4 +58,5 @@ minutes from a changed RTL.
 Run 22 rebuilt A0 to the figures of run 21 and built B0 from it. In its B0 row, the DRC column gives sign-off's count
 and, in parentheses, the markers that the router's own check left under the clock trunk's non-default spacing. Run 23,
 release 1.0, rebuilt both levels from one clean checkout at ``06a52b7`` in a single ``make signoff`` and repeated run
-22's figures for both.
+22's figures for both. Run 24, release 1.1, rebuilt both levels from one clean checkout at ``4fc355d``: A0 to run 23's databases, and B0 with
+its copies of the clock tree's rules, which left no router marker in any of its routing sessions.

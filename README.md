@@ -7,42 +7,42 @@ and writes the merged sectors to the slice's 288-bit data-bank port. Complete se
 implemented flat as the level `wmu` in ASAP7 at 1.125 GHz (888.9 ps at SS, 0.63 V, 100 C), with 18 `fakeregfile_64x64`
 register files. Stepping B0 (`wmu_b0`) is a hold and transition ECO on the routed A0 database.
 
-![Routed wmu, runs 21 to 23: the two rows of register files (green), the cell area (tinted), wires on M6 and M7 and the M9 straps in pairs and groups of four](runs/routed.png)
+![Routed wmu, runs 21 to 24: the two rows of register files (green), the cell area (tinted), wires on M6 and M7 and the M9 straps in pairs and groups of four](runs/routed.png)
 
-Both steppings are **signed off**, and this is release 1.0: commit `06a52b7`, tagged `v1.0`. One `make signoff`
-in a fresh clone at that commit (run 23, `runs/23_release.rst`) rebuilt A0 (`wmu`) to GDS with its repair stage and
-gave SIGNOFF PASS with the locked A0 limits, then built B0 (`wmu_b0`), the ECO script on A0's routed database, and gave
-SIGNOFF PASS with the locked B0 limits, equivalence with A0's netlist and A0's frozen layout included. Every own script
-of `make signoff` passed on the same databases, and `make views` and `make views-b0` built and read back every view
-of both levels in that clone. The figures below are run 23's, committed in `b4e2fbe`; they equal run 22's to the last
-digit. B0's floorplan check, which `make signoff` does not run on B0, fails on utilization alone (54.3% against 54%),
-because B0's cells go into A0's frozen outline. The RTL is frozen at `b3de2c5`, and the outline was fixed then from the
-first full pass: a die of 208.98 x 139.32 um (specification, "Floorplan"). The placement picture of run 15 is
-`runs/placement.png`.
+Both steppings are **signed off**, and this is release 1.1: commit `4fc355d`. One `make signoff` in a fresh clone at
+that commit (run 24, `runs/24_release.rst`) rebuilt A0 (`wmu`) to GDS, database for database equal to release 1.0's,
+and gave SIGNOFF PASS with the locked A0 limits. It then built B0 (`wmu_b0`), the ECO script on A0's routed database,
+with B0's copies of the clock tree's non-default rules, and gave SIGNOFF PASS with the locked B0 limits, equivalence with
+A0's netlist and A0's frozen layout included. No B0 routing session left a router marker. Every own script of
+`make signoff` passed on the same databases, and `make views-b0` built and read back B0's views in that clone. The
+figures below are run 24's, committed with its record. Release 1.0 is commit `06a52b7` (run 23). B0's floorplan check,
+which `make signoff` does not run on B0, fails on utilization alone (54.3% against 54%), because B0's cells go
+into A0's frozen outline. The RTL is frozen at `b3de2c5`, and the outline was fixed then from the first full pass: a
+die of 208.98 x 139.32 um (specification, "Floorplan"). The placement picture of run 15 is `runs/placement.png`.
 
 ## Targets and results
 
 Figures that rest on the register files' typical-only view are estimates. B0 is measured with its own limits: 10 ps of
 hold uncertainty and 70 ps of maximum transition.
 
-| Target | Specification | A0 (`wmu`), run 23 | B0 (`wmu_b0`), run 23 | State |
+| Target | Specification | A0 (`wmu`), run 24 | B0 (`wmu_b0`), run 24 | State |
 |---|---|---|---|---|
-| Core clock at SS | 888.9 ps, slack >= 0 | func +5.7 ps at SS, +115.0 at TT, +170.3 at FF; TNS 0 | func +5.0 ps at SS, +114.9 at TT, +169.9 at FF; TNS 0 | met in both |
-| Hold at SS and FF | slack >= 0 with 5 ps (A0) or 10 ps (B0) of uncertainty | +16.4 ps at SS, +7.4 at TT, +2.6 at FF in both modes | +18.6 ps at SS, +8.7 at TT, +3.0 at FF in both modes | met in both |
-| Scan shift | 10 ns in mode `shift`, every chain flushed | shift setup +4,446.3 ps at SS; `make scan-flush` passes 16 chains (10,707 flops) | shift setup +4,445.9 ps at SS; the scan flush of B0's netlist passes 16 chains | met in both |
-| Max transition | 90 ps (A0), 70 ps (B0), clock nets included | worst 89.97 ps at SS (`_059679_/A`); clock-net loads at most 58.6 ps | no pin over 70 ps; worst 66.5 ps at SS (`_092689_/B`); clock-net loads at most 60.1 ps at SS, 55.1 at TT, 53.8 at FF | met in both |
-| Port budgets | xbar 480/445, fill 355/400, l2 320/355 ps | from the mean clock arrival (`at_mean_arrival`); port skew 31.6 ps at SS | port skew 31.7 ps at SS | met in both |
-| Clock tree | 350 ps insertion, 80 ps skew | 319.1 and 56.3 ps at SS, 247.4 and 45.4 at TT, 209.4 and 40.6 at FF (`make check-routed`) | 319.6 and 56.6 ps at SS, 247.7 and 45.6 at TT, 209.9 and 40.9 at FF (`make check-routed` on B0's database) | met in both |
-| Hold buffers | under 10% of cell area | 4.98% (7,262 cells) | 5.18% (568.0 um², 413 added) (`make check-eco`) | met in both |
-| SLVT share | at most 25% of cells | 8.93% of 79,043 cells | 8.84% (7,149 cells) | met in both |
-| Outline | 1.5:1, 54% utilization, fixed at RTL freeze | 208.98 x 139.32 um; 53.7% | the same die, frozen; 54.3%, so `make check-floorplan` fails B0 on utilization alone | met in A0; B0 adds 156.8 um² of cells inside A0's frozen outline |
-| ECO | at most 2% of instances moved; outline, pins, macros, clock tree frozen; equivalent to A0 | n/a | 1,869 cells added, 100 resized, 45 moved (0.06% of A0's 79,061), none removed; every register file in place; equivalence and the frozen logic, ports, pins, pin order, outline and clock tree pass | met |
+| Core clock at SS | 888.9 ps, slack >= 0 | func +5.7 ps at SS, +115.0 at TT, +170.3 at FF; TNS 0 | func +5.4 ps at SS, +115.0 at TT, +169.5 at FF; TNS 0 | met in both |
+| Hold at SS and FF | slack >= 0 with 5 ps (A0) or 10 ps (B0) of uncertainty | +16.4 ps at SS, +7.4 at TT, +2.6 at FF in both modes | +18.4 ps at SS, +8.7 at TT, +2.9 at FF in both modes | met in both |
+| Scan shift | 10 ns in mode `shift`, every chain flushed | shift setup +4,446.3 ps at SS; `make scan-flush` passes 16 chains (10,707 flops) | shift setup +4,445.1 ps at SS; the scan flush of B0's netlist passes 16 chains | met in both |
+| Max transition | 90 ps (A0), 70 ps (B0), clock nets included | worst 89.97 ps at SS (`_059679_/A`); clock-net loads at most 58.6 ps | no pin over 70 ps; worst 66.5 ps at SS (`_092689_/B`); clock-net loads at most 60.0 ps at SS, 55.1 at TT, 53.7 at FF | met in both |
+| Port budgets | xbar 480/445, fill 355/400, l2 320/355 ps | from the mean clock arrival (`at_mean_arrival`); port skew 31.6 ps at SS | port skew 31.6 ps at SS | met in both |
+| Clock tree | 350 ps insertion, 80 ps skew | 319.1 and 56.3 ps at SS, 247.4 and 45.4 at TT, 209.4 and 40.6 at FF (`make check-routed`) | 319.2 and 56.5 ps at SS, 247.1 and 45.3 at TT, 209.3 and 40.6 at FF (`make check-routed` on B0's database) | met in both |
+| Hold buffers | under 10% of cell area | 4.98% (7,262 cells) | 5.18% (567.8 um², 411 added) (`make check-eco`) | met in both |
+| SLVT share | at most 25% of cells | 8.93% of 79,043 cells | 8.83% (7,148 cells) | met in both |
+| Outline | 1.5:1, 54% utilization, fixed at RTL freeze | 208.98 x 139.32 um; 53.7% | the same die, frozen; 54.3%, so `make check-floorplan` fails B0 on utilization alone | met in A0; B0 adds 156.3 um² of cells inside A0's frozen outline |
+| ECO | at most 2% of instances moved; outline, pins, macros, clock tree frozen; equivalent to A0 | n/a | 1,863 cells added, 99 resized, 45 moved (0.06% of A0's 79,061), none removed; every register file in place; equivalence and the frozen logic, ports, pins, pin order, outline and clock tree pass | met |
 | Pins, layers | xbar west, l2 north, fill east, clock south-west; signals M2 to M7, grid M8 and M9 | `make check-floorplan` passes; no signal wire above M7 | pins and outline frozen (sign-off `frozen`) | met in both |
-| Routing and DRC | no marker | 0 router markers; 0 judged deck markers; LVS passes | 0 judged deck markers on 59 of 294 windows, sign-off's routing check passes, LVS passes; the router's own check leaves 3 markers on the clock trunk under its double-spacing rule (see Open) | met in both |
-| Static IR drop | 2% per rail | 1.20% on VDD, 1.14% on VSS at 169.1 mW | 1.20% at 169.2 mW | met in both (estimate) |
+| Routing and DRC | no marker | 0 router markers; 0 judged deck markers; LVS passes | 0 router markers in every routing session, with the tree's double spacing on M4 to M7; 0 judged deck markers on 59 of 294 windows; sign-off's routing check and LVS pass | met in both |
+| Static IR drop | 2% per rail | 1.20% on VDD, 1.14% on VSS at 169.1 mW | 1.20% on VDD, 1.14% on VSS at 169.2 mW | met in both (estimate) |
 | Throughput | 1,000 sectors in and out per 1,000 cycles | 1000 and 1000 in the bench's `workload` run | same RTL, netlist equivalent | met (RTL) |
 | Fill to L2 | at most 7 cycles | 4 cycles | same RTL | met (RTL) |
-| Size | about 50,000 cells and 18 macros, corrected from the runs (specification, "Size") | 60,318 synthesized, 79,043 placed, 7,262 of them hold buffers; 18 macros | 80,912 placed | corrected: the estimate was low, with the whole function and MISS_ENTRIES at its floor of 24 |
+| Size | about 50,000 cells and 18 macros, corrected from the runs (specification, "Size") | 60,318 synthesized, 79,043 placed, 7,262 of them hold buffers; 18 macros | 80,906 placed | corrected: the estimate was low, with the whole function and MISS_ENTRIES at its floor of 24 |
 | Mutants, coverage | 85% of 30 and 70% of 20 in control; 90% of lines and branches | 30 of 30, 20 of 20; 100% of 657 lines and 190 branches | the same | met |
 
 ## Status
@@ -51,28 +51,31 @@ Closed: the specification, interface and review table in `doc/`; the Murphi mode
 the full-size RTL of every unit, frozen at `b3de2c5`; the reference model and the testbench, whose runs pass on the
 RTL and on the netlists; the constraints of both modes and both steppings; the grid, sized from the workload's power
 (specification, "Power grid"); the flow to GDS with the repair stage on the routed layout; A0, signed off by runs 21
-to 23 from clean checkouts; B0, signed off by runs 22 and 23, with its own checks and record; the hand-off views of both
-levels (`make views`, `make views-b0`); and release 1.0, both levels from one clean checkout in run 23.
+to 24 from clean checkouts; B0, signed off by runs 22 to 24, with its own checks and records; the hand-off views of
+both levels (`make views`, `make views-b0`); release 1.0 (run 23); and release 1.1 (run 24), in which B0's copies of
+the clock tree's rules and the repair stage's own marker check removed the three router markers that release 1.0 left
+on B0's clock trunk (`runs/24_release.rst`).
+
+`.ci/run` passed all four steps in @@CI@@ in a fresh clone of @@CICOMMIT@@ on this machine (15 cores), with an empty
+`HOME` and no other work running, against an aim of 20 minutes.
 
 Open, and weaknesses found:
 
-- The router's own check leaves three spacing markers in B0, on the clock trunk nets `net29202` and
-  `clknet_0_clk_regs` against the VDD rail on M1 and M2 (`runs/22_release.rst`, `runs/23_release.rst`). Both nets
-  carry the tree's non-default rule of 36 nm spacing, twice the LEF's. Sign-off holds such nets to the LEF's spacing and
-  its deck ran on 59 of 294 windows, so it passes them; they miss the project's own clock rule, not the kit's.
-  `net29202` keeps A0's wire exactly, which A0's routing sessions passed. Routing the marked nets again from their
-  guides left as many markers, and the router's full schedule over the block cleared them only by rerouting nets far
-  from the trunk (43 minutes, 25 GB), so neither was taken into the flow.
-- The repair stage tells a new router marker from one in its input with the router's standalone check, which does not
-  apply non-default spacing. Its count of markers "in the input already" is therefore blind to the clock trunk's
-  rule, and its clean test reads timing and slew alone.
+- B0's copies of the tree's rules hold its pieces on M2 and M3 to the LEF's spacing. A0's detailed route had held its
+  untapered ones there to 36 nm (5 on M2 and 31 on M3, 9.5 um in all). No check of the project measures their spacing
+  in B0. The router does not read a taper back from a database, so the tree's own rules would judge every pin of the
+  trunk at 36 nm in each B0 session (`runs/24_release.rst`).
+- A0's database keeps the tree's rules with the taper lost on most of its pins, since its repair stage routes from a
+  database too. Its sessions ended with no marker, but a later routing session on A0 would flag those pins.
+- The repair stage takes a router marker as one of its input's when the input holds one of the same type, layer and
+  nets within 1 um. A new marker of that kind so close to a kept one would pass.
 - A0's worst data transition is 89.97 ps against 90 ps, a margin of 0.03 ps; B0's is 66.5 ps against 70 ps.
-- Setup at SS keeps +5.7 ps in A0 and +5.0 ps in B0.
-- Each repair round spends 6 to 14 minutes in the router's pin access and its first pass over every window (run 23),
+- Setup at SS keeps +5.7 ps in A0 and +5.4 ps in B0.
+- Each repair round spends 5 to 9 minutes in the router's pin access and its first pass over every window (run 24),
   however few the changed nets.
 
-`runs/signoff.csv` holds the figures of both levels, written by `signoff run --record` in run 22 and rewritten with
-the same values in run 23.
+`runs/signoff.csv` holds the figures of both levels, written by `signoff run --record`: A0's from run 22, rewritten
+with the same values in runs 23 and 24, and B0's from run 24.
 
 ## Tools
 
@@ -86,10 +89,10 @@ Verilator and Icarus Verilog as installed. `make model` needs rumur (Debian pack
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench, mutants and coverage by `signoff`, the four-state reset simulation, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, macros, pins, taps, grid, scan replacement, global placement, chain stitching, repair, detailed placement and the timing report, in `build/flow` |
-| `make gds` | the clock tree with setup and hold repair, global route with repair and antenna check, detailed route (12 threads, at most 40 iterations), the repair stage on the routed layout (`flow/eco.tcl`: clock nets over 60 ps split, spare hold buffers taken out, slew, setup and hold repaired on sign-off's extraction, only the changed nets routed again), fill and the GDS |
+| `make gds` | the clock tree with setup and hold repair, global route with repair and antenna check, detailed route (12 threads, at most 40 iterations), the repair stage on the routed layout (`flow/eco.tcl`: clock nets over 60 ps split, spare hold buffers taken out, slew, setup and hold repaired on sign-off's extraction, only the changed nets routed again, and a stop when the last round leaves a router marker that its input did not hold), fill and the GDS |
 | `make check-routed` | the own checks on the routed layout: insertion and skew at SS, TT and FF, hold-buffer and SLVT shares, outline |
 | `make check-eco` | the own checks of B0 against A0's routed database (`A0_DB`, `B0_DB`): at most 2% of the instances moved, the macros in place, hold buffers under 10% of cell area, and the cells added, removed, resized and moved in `build/b0/reports/eco_cells.rpt` |
-| `make b0` | stepping B0 from A0's `build/flow/final.odb`: up to three repair rounds of `flow/eco.tcl` on B0's constraints with a 3 ps hold margin (`build/b0/eco.odb`, its figures in `build/b0/reports/eco.rpt`), then fill, database, DEF, netlist `build/b0/final.v`, SPEF and timing by `flow/final.tcl`, and the GDS, all in `build/b0`; `A0_STAGE=` takes `A0_DB` as it is, without building A0 |
+| `make b0` | stepping B0 from A0's `build/flow/final.odb`: B0's copies of the clock tree's rules (`eco/trunk_rule.tcl`, `build/b0/trunk.odb`), then up to three repair rounds of `flow/eco.tcl` on B0's constraints with a 3 ps hold margin (`build/b0/eco.odb`, its figures in `build/b0/reports/eco.rpt`), then fill, database, DEF, netlist `build/b0/final.v`, SPEF and timing by `flow/final.tcl`, and the GDS, all in `build/b0`; `A0_STAGE=` takes `A0_DB` as it is, without building A0 |
 | `make views` | the hand-off views of a routed level (GDS, abstract LEF, netlist, SPEF and timing models at SS, TT and FF, the SDCs), read back and checked, in `build/flow/views`; `VIEWS_DB`, `VIEWS_DIR`, `VIEWS_SDC_FUNC` and `VIEWS_SDC_SHIFT` name another level |
 | `make views-b0` | B0's views after `make b0`, in `build/b0/views` |
 | `make signoff` | everything from the checkout to GDS, then `signoff run` and the own scripts (`check-routed`, `scan-flush`, `reset-x`), then B0 (`make signoff-b0`: `make b0`, `signoff run signoff/wmu_b0.toml`, `make check-eco` and the scan flush of `build/b0/final.v`); hours, outside CI |
@@ -112,7 +115,7 @@ link to a cache folder.
 | `formal/` | the Murphi models and their script |
 | `tests/cases/` | directed cases from the protocol models |
 | `constraints/` | the SDC of each mode |
-| `eco/` | B0's SDC of each mode, which reads A0's and sets 10 ps of hold uncertainty and 70 ps of maximum transition, and B0's make rules (`b0.mk`) |
+| `eco/` | B0's SDC of each mode, which reads A0's and sets 10 ps of hold uncertainty and 70 ps of maximum transition, B0's copies of the clock tree's rules (`trunk_rule.tcl`) and B0's make rules (`b0.mk`) |
 | `flow/`, `scripts/` | synthesis settings, the flow's own stages and the project's own checks |
 | `signoff/` | the sign-off configurations of A0 (`wmu.toml`) and B0 (`wmu_b0.toml`), the locked limits, and the pending list, which holds the open checks of both levels (`wmu:CHECK`, `wmu_b0:CHECK`) because `signoff` reads only that one file |
 | `doc/` | specification, interface, design review and integration notes |

@@ -8,10 +8,11 @@ obstructs every layer from M1 to M9 over the whole outline, so the top routes no
 the level ``wmu``. Stepping B0 (``wmu_b0``) is a hold and transition ECO on A0's routed database, with the same
 outline, pins, macros and clock tree.
 
-Every figure names the run it comes from. A0 is signed off on the layout that runs 21 to 23 built (run records
-"Clean checkout with the repair stage", "Release run of both levels" and "Release 1.0 run of both levels"), and B0 on
-the ECO of it that runs 22 and 23 built. Release 1.0 is run 23, which rebuilt both levels from one clean checkout to
-the same figures as run 22. The ports, their widths and their protocols are given in the Paihia-WMU interface specification.
+Every figure names the run it comes from. A0 is signed off on the layout that runs 21 to 24 built (run records
+"Clean checkout with the repair stage", "Release run of both levels", "Release 1.0 run of both levels" and "Release
+1.1 run: B0's clock trunk on the tree's own rule"). Release 1.0 is run 23, which rebuilt both levels from one clean
+checkout to the same figures as run 22. Release 1.1 is run 24, which rebuilt A0 to run 23's databases and built B0
+again with its copies of the clock tree's rules. B0 is signed off on run 24's ECO. The ports, their widths and their protocols are given in the Paihia-WMU interface specification.
 
 Pins
 ----
@@ -307,7 +308,7 @@ The SDC files are the block's own constraints. They source the sign-off command'
 ``at_mean_arrival`` finds the reference pin on the loaded layout, so they are read with the block's database and
 parasitics.
 
-A0's views of runs 22 and 23 come from the signed-off layout, which run 21 first built. Their models read clock tree paths of
+A0's views of runs 22 and 23 come from the signed-off layout, which run 21 first built and run 24 rebuilt unchanged. Their models read clock tree paths of
 244.3 to 309.7 ps at SS, 189.5 to 241.5 ps at TT and 159.7 to 205.5 ps at FF, and a worst clock to output of 627.2,
 472.3 and 386.0 ps. Views of earlier runs are superseded.
 
@@ -348,9 +349,11 @@ Steppings A0 and B0
 
 B0's abstract has the same size, pins, supply pins and obstructions as A0's, so a top floorplanned, routed and
 gridded against A0 keeps its layout for B0. B0's netlist, models, SPEF and GDS are new, and the top must be timed with
-B0's models. Runs 22 and 23 built B0 from A0's signed-off layout in the same three repair rounds: 1,869 cells
-added (most of them slew buffers, 413 hold buffers), 100 resized and 45 moved, with the clock tree's cells and
-connections as A0 built them. The mean clock arrival at the port registers (290.1 ps at SS) and the port skew (31.7
-ps) are within 0.2 ps of A0's, and the worst clock-net load reads 60.1 ps at SS against A0's 58.6 ps. Both steppings are signed off. The router's own check left three spacing markers in B0 on the
-clock trunk, where its wires stand 18 to 27 nm from the VDD rail, within the kit's 18 nm but short of the tree's
-double spacing of 36 nm (run records "Release run of both levels" and "Release 1.0 run of both levels").
+B0's models. Run 24 built B0 from A0's signed-off layout in three repair rounds: 1,863 cells added (most of them slew
+buffers, 411 hold buffers), 99 resized and 45 moved, with the clock tree's cells and connections as A0 built them.
+The mean clock arrival at the port registers (289.7 ps at SS) and the port skew (31.6 ps) are within 0.3 ps of A0's,
+and the worst clock-net load reads 60.0 ps at SS against A0's 58.6 ps. Both steppings are signed off. B0's database
+and DEF give the tree's eleven clock nets the rules ``CTS_NDR_0_M4_M7`` and ``CTS_NDR_1_M4_M7``, with double spacing on
+M4 to M7 and the LEF's rule below, where A0's carry the tree builder's ``CTS_NDR_0`` and ``CTS_NDR_1``. No router marker
+is left in either database. B0's views of run 24 read clock tree paths of 244.1 to 309.8 ps at SS, 189.3 to 241.2 ps
+at TT and 159.6 to 205.4 ps at FF, and a worst clock to output of 629.5, 474.1 and 387.6 ps.

@@ -201,6 +201,15 @@ cells. Its floorplan part failed on utilization alone::
     FAIL  utilization 54.3% (at most 54%)
     check_floorplan: 1 targets missed
 
+Continuous integration
+----------------------
+
+``.ci/run`` ran in a fresh clone of ``a8e7c01``, this record's first commit, on this machine (15 cores and 48 GB), with
+an empty ``HOME`` and no other work running, and passed all four steps in 451 s::
+
+    4 passed, 0 failed
+    ci status 0 after 451 s
+
 Left open
 ---------
 

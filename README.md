@@ -12,13 +12,14 @@ register files. Stepping B0 (`wmu_b0`) is a hold and transition ECO on the route
 Both steppings are **signed off**, and this is release 1.1: commit `4fc355d`. One `make signoff` in a fresh clone at
 that commit (run 24, `runs/24_release.rst`) rebuilt A0 (`wmu`) to GDS, database for database equal to release 1.0's,
 and gave SIGNOFF PASS with the locked A0 limits. It then built B0 (`wmu_b0`), the ECO script on A0's routed database,
-with B0's copies of the clock tree's non-default rules, and gave SIGNOFF PASS with the locked B0 limits, equivalence with
-A0's netlist and A0's frozen layout included. No B0 routing session left a router marker. Every own script of
+with B0's copies of the clock tree's non-default rules, and gave SIGNOFF PASS with the locked B0 limits, equivalence
+with A0's netlist and A0's frozen layout included. No B0 routing session left a router marker. Every own script of
 `make signoff` passed on the same databases, and `make views-b0` built and read back B0's views in that clone. The
-figures below are run 24's, committed with its record. Release 1.0 is commit `06a52b7` (run 23). B0's floorplan check,
-which `make signoff` does not run on B0, fails on utilization alone (54.3% against 54%), because B0's cells go
-into A0's frozen outline. The RTL is frozen at `b3de2c5`, and the outline was fixed then from the first full pass: a
-die of 208.98 x 139.32 um (specification, "Floorplan"). The placement picture of run 15 is `runs/placement.png`.
+figures below are run 24's, committed with its record in `a8e7c01`. Release 1.0 is commit `06a52b7` (run 23). B0's
+floorplan check, which `make signoff` does not run on B0, fails on utilization alone (54.3% against 54%), because B0's
+cells go into A0's frozen outline. The RTL is frozen at `b3de2c5`, and the outline was fixed then from the first full
+pass: a die of 208.98 x 139.32 um (specification, "Floorplan"). The placement picture of run 15 is
+`runs/placement.png`.
 
 ## Targets and results
 
@@ -56,8 +57,8 @@ both levels (`make views`, `make views-b0`); release 1.0 (run 23); and release 1
 the clock tree's rules and the repair stage's own marker check removed the three router markers that release 1.0 left
 on B0's clock trunk (`runs/24_release.rst`).
 
-`.ci/run` passed all four steps in @@CI@@ in a fresh clone of @@CICOMMIT@@ on this machine (15 cores), with an empty
-`HOME` and no other work running, against an aim of 20 minutes.
+`.ci/run` passed all four steps in 451 s (7.5 minutes) in a fresh clone of `a8e7c01` on this machine (15 cores), with
+an empty `HOME` and no other work running, against an aim of 20 minutes (`runs/24_release.rst`).
 
 Open, and weaknesses found:
 

@@ -103,9 +103,10 @@ it could not route the piece again. Both rounds reported the marker, and the sta
     rounds: 2, the last without a timing or slew miss
     Error: eco.tcl, 873 eco: the last round left 1 router markers that were not in the stage's input (see reports/eco.rpt)
 
-The three markers of release 1.0 were among those kept in that input, and none of them came back under B0's rule. A
-first run of the same copy moved the piece 6 nm, which also left a minimum-area marker on the shortened M5 stub, and
-a run on A0's database with B0's rule and nothing moved ended its first iteration with no marker.
+The three markers of release 1.0 were among those kept in that input, and none of them came back under B0's rule.
+Before that, the route part alone ran on two copies of A0's final database with B0's rules: with the piece moved 6 nm
+it found the spacing marker and a minimum-area marker on the shortened M5 stub, and with nothing moved its first
+iteration ended with no marker.
 
 A0
 --
@@ -120,13 +121,13 @@ of its rounds and found no marker to judge::
     router markers after each iteration: 198, 52, 0
     router markers left: 0, not in the stage's input: 0
 
-A0 took 1 hour 6 minutes from the checkout to GDS (1 hour 43 minutes in run 23, on a machine shared with other work):
+A0 took 1 hour 6 minutes from the checkout to GDS (1 hour 43 minutes in run 23):
 global placement 219 s, clock tree 324 s, global route 337 s, detailed route 1,506 s, repair stage 1,233 s and final
 88 s. Sign-off took 13 minutes, and ``--record`` left the figures of ``wmu`` in ``runs/signoff.csv`` as they were::
 
     SIGNOFF PASS wmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every figure equals run 23's: setup +5.7, +115.0 and +170.3 ps at SS, TT and FF, hold +16.4, +7.4 and +2.6 ps, shift
+Each of the 252 items of sign-off's report reads as in run 23, apart from the path of the deck's marker file: setup +5.7, +115.0 and +170.3 ps at SS, TT and FF, hold +16.4, +7.4 and +2.6 ps, shift
 setup +4,446.3 ps at SS, worst transition 89.97 ps, IR drop 1.20% at 169.1 mW, DRC 0 judged markers, LVS passed, 0
 router markers, port skew 31.6 ps, 53.7% utilization. The own scripts passed with run 23's figures (insertion and skew
 319.1 and 56.3 ps at SS, 247.4 and 45.4 at TT, 209.4 and 40.6 at FF, hold buffers 4.98%, SLVT 8.93%, scan flush of 16

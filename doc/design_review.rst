@@ -212,6 +212,27 @@ a later run says so.
        router's own markers against those kept in its input and stops when its last round leaves a new one.
      - Run 24 (release 1.1): B0's rounds left no router marker. The stage stopped on a copy of B0 with a trunk piece
        moved 2 nm toward a VSS via stack, 46 nm against the rule's 48 nm.
+   * - R23
+     - In the 1.2 GHz grade a clock gate's enable is checked at the gate's own clock, about 45 ps ahead of its
+       registers' after common-path pessimism, and the skid buffer's gate ``u_ingress.u_gate_first`` at the west edge
+       takes its enable from ``u_return.lookup_id``, whose upper bits are captured beside the L2 read return pins at
+       the north edge. The path runs about 330 um, down to the compare logic, across the die and up the west edge.
+       Placement parasitics read it 27 to 37 ps better than global routing, so the tree stage's repairs and its useful
+       skew judge it passing, and it ends global routing 12 to 19 ps short (run 28).
+     - serious (grade)
+     - A wider useful-skew threshold at the tree (run 29) delayed every clone of the gate and did not help. The
+       grade's repair stage moves the five upper bits and their buffer chains to where their fanout first branches
+       (run 30), and no enable is then among the 20 worst endpoints at global route. An RTL revision would register
+       the enable's compare one stage earlier.
+     - Runs 28 to 30, the grade's global route and sign-off figures.
+   * - R24
+     - The grade's cells fill 57% of A0's core at global route (run 28), against the outline target of 54%, since
+       the outline is A0's and frozen. The threshold-voltage plan swaps in place, but hold repair with 10 ps of
+       uncertainty and the setup repairs give 11,752 um² of cells at global route, against A0's 10,801 um² routed.
+     - minor (grade)
+     - None: the outline and pins are kept for the slot. The floorplan check's miss stands in the pending list under
+       a key of its own, with its figure.
+     - The grade's ``make check-floorplan`` on its routed database.
 
 Rows R18 and R19 come from a second review of the plan, which worked its cases from the plan and the requirements. Four
 further cases of that review were worked through the RTL and the constraints and do not occur in them.

@@ -1196,3 +1196,10 @@ A leaf clock gate's enable is checked against the gate's own clock, one stage ah
 misses 10 ps after the tree's repairs and the gate's registers launch with two balancing steps to spare beyond that,
 the gate gets one more padding buffer, so that it and its registers are clocked about one step later, ending at most
 10 ps after the latest group. The floorplan, macros, pins and grid are A0's.
+
+Bits 7 to 11 of ``u_return.lookup_id`` are captured from the L2 read return at the north edge, and global placement
+leaves them there, each with a buffer chain about 90 um long down to the compare logic that they feed. Every path from
+them to the miss table, the line directory and the skid buffer's clock gates crossed that distance twice. The grade's
+repair stage therefore moves these five registers, with their single-load buffer chains, to the middle of the cells
+where their fanout first branches (``flow/pull.tcl``), before buffering and legalization. No path into them failed at
+placement or at the end of global routing in run 30.

@@ -4,6 +4,11 @@
 
 GRADE_BUILD = build/wmu_1200
 
+# Register pull: the five upper bits of the return path's lookup ID are captured beside the L2 read return pins at
+# the north edge, 90 um from every cell that they feed, and each of their paths ran that far twice
+# (specification, "1.2 GHz speed grade").
+GRADE_PLACE = PULL_REGISTERS='u_return.lookup_id??[7-9]* u_return.lookup_id??1[01]*'
+
 # Threshold-voltage plan: after each setup repair of the tree and global route stages, every cell on a path still
 # under 10 ps (tree) or 17 ps (global route) of setup slack goes to SLVT, up to 20% of the cells, which leaves 5 points
 # of the 25% limit to the repairs' own swaps (specification, "1.2 GHz speed grade").
@@ -17,7 +22,7 @@ GRADE_ECO = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=2 ECO_AREA=150 ECO_CLO
   ECO_SLVT_SLACK=10 SLVT_SHARE=20
 
 GRADE = LEVEL=wmu_1200 BUILD=$(GRADE_BUILD) SDC_FILE=grade/func.sdc SHIFT_SDC_FILE=grade/shift.sdc \
-  ABC_CLOCK_PERIOD_IN_PS=833.3 CTS_MARGINS="$(GRADE_CTS)" GRT_MARGINS="$(GRADE_GRT)" \
+  ABC_CLOCK_PERIOD_IN_PS=833.3 PLACE_SETTINGS="$(GRADE_PLACE)" CTS_MARGINS="$(GRADE_CTS)" GRT_MARGINS="$(GRADE_GRT)" \
   ECO_SETTINGS="$(GRADE_ECO)"
 
 grade-%:

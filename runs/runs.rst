@@ -51,6 +51,11 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 25    as 15, 833.3 ps     global route        -44.8     -0.64     +6.1       0         n/a     n/a         n/a
 26    as 25               global route        -7.1      -0.018    +6.4       0         n/a     11,750.5    57.1%
 27    as 26               repair stage        +10.2     0         +3.1       0         0       n/a         n/a
+28    as 15               A0 and B0 sign-off  +5.7      0         +2.6       0         0       10,801.0    53.7%
+28B0  as 15               B0 ECO, sign-off    +5.4      0         +2.9       0         0       10,957.3    54.3%
+28G   as 25               global route        -18.8     -0.156    +6.0       0         n/a     11,752.0    57%
+29    as 25               global route        -32.7     -0.214    +7.6       0         n/a     n/a         57%
+30    as 25               global route        -16.5     -0.695    +6.1       0         n/a     n/a         57%
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -68,3 +73,7 @@ Runs 25 to 27 are the 1.2 GHz grade (``wmu_1200``) at 833.3 ps with 10 ps of hol
 flow's own at SS, and their hold is the worst of SS and FF. Run 25 is the first trial with A0's settings, run 26 the
 threshold-voltage plan (trial A of its record), and run 27 trial A routed with the repair stage, on the stage's own
 extraction; sign-off has not judged the grade yet.
+
+Run 28 rebuilt A0 and B0 on a new machine from a fresh clone at ``109f7bc`` to run 24's figures, and then the grade
+through ``make`` (row 28G). Run 29 is the grade with a wider useful-skew threshold at the tree, and run 30 the grade
+with the lookup register's upper bits pulled to their fanout.

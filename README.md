@@ -63,19 +63,31 @@ on B0's clock trunk (`runs/24_release.rst`).
 (7.9 minutes) in a fresh clone of `6833f2d` on this machine (15 cores), with an empty `HOME` and no other work running,
 against an aim of 20 minutes.
 
+Run 28 (`runs/28_new_machine.rst`) rebuilt A0 and B0 on a new machine in one `make signoff` from a fresh clone at
+`109f7bc`: both gave SIGNOFF PASS with run 24's figures, `runs/signoff.csv` was rewritten unchanged, and A0's routed
+picture equals `runs/routed.png` byte for byte. The record lists the SHA-256 sums of both levels' databases, DEF and
+netlists, so that a later machine can compare files and not only figures.
+
 The 1.2 GHz grade (`wmu_1200`, `make grade-TARGET` in `build/wmu_1200`) has its level, constraints, make targets and
 CI steps. With A0's settings it ended global routing 44.8 ps short at SS (run 25). The threshold-voltage plan
-(`flow/vt_plan.tcl`) took it to -7.1 ps at global route with 10.5% SLVT (run 26), and that layout, routed and repaired,
-read +10.2 ps of setup at SS, +3.1 ps of hold at FF and no pin over 70 ps on the repair stage's extraction (run 27).
-The grade has not yet been through `signoff run`, its own checks or its views, and its targets column waits for that.
+(`flow/vt_plan.tcl`) took it to -7.1 ps at global route with 10.5% SLVT (run 26), and that layout, routed and repaired
+outside `make`, read +10.2 ps of setup at SS, +3.1 ps of hold at FF and no pin over 70 ps on the repair stage's
+extraction (run 27). Through `make`, with the plan repeated and the useful skew at clock gates, it ended global routing
+at -18.8 ps (run 28), on the skid buffer's clock gate enables fed from `u_return.lookup_id`. A wider useful-skew
+threshold made that worse (run 29). Moving the register's five upper bits from the north edge to their fanout (run 30)
+took the tree stage to +8.9 ps and global routing to -16.5 ps, now on the line directory's state registers fed from a
+stamp register that the tree's balancing clocks late. The grade is not signed off; its targets column waits for its
+sign-off run.
 
 Open, and weaknesses found:
 
-- The grade's global route result moves by about 17 ps with small upstream changes; the skid buffer's clock gate
-  enables are its limiting paths (runs 26 and 27). The useful skew at clock gates is in the make settings but not yet
-  judged at global route.
-- The grade's hold buffers are 8.60% of cell area at global route (run 26) against 10%, and its utilization about 57%
-  in A0's outline, over the 54% target.
+- The grade misses setup at global route by 16.5 ps (run 30). Its limiting paths were the skid buffer's clock gate
+  enables at the west edge, fed from `u_return.lookup_id` at the north edge, about 330 um, which placement parasitics
+  read 27 to 37 ps better than global routing (runs 28 and 29, review row R23). With the register pulled to its
+  fanout, they are `u_line_dir.front_stamp_q` to the line directory's state registers, whose launch the tree's
+  balancing pass pads late; a balancing pass that spares critical launch groups is not written yet.
+- The grade's hold buffers are 8.60% of cell area at global route (run 26) against 10%, and its utilization 57% in A0's
+  outline at global route (run 28), over the 54% target (review row R24).
 
 - B0's copies of the tree's rules hold its pieces on M2 and M3 to the LEF's spacing. A0's detailed route had held its
   untapered ones there to 36 nm (5 on M2 and 31 on M3, 9.5 um in all). No check of the project measures their spacing

@@ -1,7 +1,6 @@
 # Register pull for the 1.2 GHz grade. Global placement can leave a register beside its driver, at the edge the
-# data comes from, with a chain of buffers running to the logic that it feeds. Each register that matches one of
-# the patterns in PULL_REGISTERS is moved, with that chain, to the middle of the cells where its fanout first
-# branches.
+# data comes from, with a chain of buffers running to the logic that it feeds. The bits PULL_BITS of the register
+# PULL_REGISTERS are each moved, with that chain, to the middle of the cells where their fanout first branches.
 
 proc output_nets {inst} {
   set nets {}
@@ -27,13 +26,16 @@ proc loads {net} {
 set block [ord::get_db_block]
 set registers {}
 foreach inst [$block getInsts] {
-  foreach pattern $::env(PULL_REGISTERS) {
-    if {[string match $pattern [$inst getName]]} {
+  foreach bit [split $::env(PULL_BITS) ,] {
+    if {[string first "$::env(PULL_REGISTERS)\\\[$bit\\\]" [$inst getName]] == 0} {
       lappend registers $inst
-      break
     }
   }
 }
+if {![llength $registers]} {
+  error "register pull: no bit $::env(PULL_BITS) of $::env(PULL_REGISTERS) found"
+}
+
 foreach register $registers {
   set chain [list $register]
   while {1} {

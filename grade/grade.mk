@@ -7,7 +7,7 @@ GRADE_BUILD = build/wmu_1200
 # Register pull: the five upper bits of the return path's lookup ID are captured beside the L2 read return pins at
 # the north edge, 90 um from every cell that they feed, and each of their paths ran that far twice
 # (specification, "1.2 GHz speed grade").
-GRADE_PLACE = PULL_REGISTERS='u_return.lookup_id??[7-9]* u_return.lookup_id??1[01]*'
+GRADE_PLACE = PULL_REGISTERS=u_return.lookup_id PULL_BITS=7,8,9,10,11
 
 # Threshold-voltage plan: after each setup repair of the tree and global route stages, every cell on a path still
 # under 10 ps (tree) or 17 ps (global route) of setup slack goes to SLVT, up to 20% of the cells, which leaves 5 points

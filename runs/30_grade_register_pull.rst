@@ -23,7 +23,9 @@ Fix
 
 ``flow/pull.tcl``, run by the repair stage for the registers named in ``PULL_REGISTERS``, moves each register, with
 its chain of single-load buffers, to the middle of the cells where its fanout first branches, before the stage's
-buffering and legalization. The grade names the five upper bits (``GRADE_PLACE`` in ``grade/grade.mk``). A0 and B0
+buffering and legalization. The grade names the five upper bits (``GRADE_PLACE`` in ``grade/grade.mk``). The run
+named them by two quoted glob patterns, which the make command line passed down to the synthesis flow's own make, where
+the space split them and synthesis stopped in CI's clean clone; they are now given as a register and a list of bits. A0 and B0
 name none, and A0's repair and detailed placement databases came out byte-identical to run 28's with the script in
 place.
 

@@ -51,7 +51,7 @@ global-place: floorplan
 	$(call stage,scan_stitch,$(BUILD)/global_place.odb)
 
 place: global-place
-	$(call stage,repair,$(BUILD)/scan_stitch.odb,,$(PLACE_SETTINGS),flow/pull.tcl)
+	$(call stage,repair,$(BUILD)/scan_stitch.odb)
 	$(call stage,detail_place,$(BUILD)/repair.odb)
 	$(call report,$(BUILD)/detail_place.odb)
 

@@ -220,10 +220,11 @@ a later run says so.
        Placement parasitics read it 27 to 37 ps better than global routing, so the tree stage's repairs and its useful
        skew judge it passing, and it ends global routing 12 to 19 ps short (run 28).
      - serious (grade)
-     - A wider useful-skew threshold at the tree (run 29) delayed every clone of the gate and did not help. The
-       grade's repair stage moves the five upper bits and their buffer chains to where their fanout first branches
-       (run 30), and no enable is then among the 20 worst endpoints at global route. An RTL revision would register
-       the enable's compare one stage earlier.
+     - The extracted wires read 28.6 ps better than global routing, and run 28's routed grade met setup at sign-off
+       with +10.3 ps at SS. A wider useful-skew threshold at the tree (run 29) made global routing worse. Moving the
+       five upper bits to where their fanout first branches (run 30) took the enables off the worst list at global
+       route, but was not routed and is not in the flow. An RTL revision would register the enable's compare one
+       stage earlier.
      - Runs 28 to 30, the grade's global route and sign-off figures.
    * - R24
      - The grade's cells fill 57% of A0's core at global route (run 28), against the outline target of 54%, since
@@ -233,6 +234,15 @@ a later run says so.
      - None: the outline and pins are kept for the slot. The floorplan check's miss stands in the pending list under
        a key of its own, with its figure.
      - The grade's ``make check-floorplan`` on its routed database.
+   * - R25
+     - The repair stage on the routed layout takes out the wires of the nets that its repairs change and routes them
+       again, and judges each routing session by router markers alone. In the grade's run 28 it left
+       ``l2_wr_data[27]``, from ``output41446`` to its north pin, with no wire at all, which gives no marker, so the
+       stage passed and sign-off's routing, LVS and parasitics checks failed on it.
+     - serious
+     - Open: the stage must fail when a net with a driver and a load has no wire after its last session. A0's and
+       B0's sign-off runs found no open net.
+     - Run 28's grade sign-off; A0's and B0's routing and LVS checks in runs 23, 24 and 28.
 
 Rows R18 and R19 come from a second review of the plan, which worked its cases from the plan and the requirements. Four
 further cases of that review were worked through the RTL and the constraints and do not occur in them.

@@ -1197,9 +1197,7 @@ misses 10 ps after the tree's repairs and the gate's registers launch with two b
 the gate gets one more padding buffer, so that it and its registers are clocked about one step later, ending at most
 10 ps after the latest group. The floorplan, macros, pins and grid are A0's.
 
-Bits 7 to 11 of ``u_return.lookup_id`` are captured from the L2 read return at the north edge, and global placement
-leaves them there, each with a buffer chain about 90 um long down to the compare logic that they feed. Every path from
-them to the miss table, the line directory and the skid buffer's clock gates crossed that distance twice. The grade's
-repair stage therefore moves these five registers, with their single-load buffer chains, to the middle of the cells
-where their fanout first branches (``flow/pull.tcl``), before buffering and legalization. No path into them failed at
-placement or at the end of global routing in run 30.
+The routed grade met setup with these settings alone: sign-off read +10.3 ps at SS on run 28's layout, whose extracted
+wires came out 28.6 ps better than global routing had estimated. The repair stage on the routed layout uses a 6 ps hold
+margin, against A0's 3 ps, because sign-off read the input paths from ``l2_rd_data`` 3.6 ps worse at FF than the
+stage did.

@@ -2,10 +2,6 @@ source flow/load.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-if {[info exists ::env(PULL_REGISTERS)]} {
-  source flow/pull.tcl
-}
-
 # The test controls are freed for repair, so the scan enable net and the shift paths are buffered too;
 # under case analysis the repair passes over them.
 unset_case_analysis [get_ports {scan_en scan_mode}]

@@ -4,11 +4,6 @@
 
 GRADE_BUILD = build/wmu_1200
 
-# Register pull: the five upper bits of the return path's lookup ID are captured beside the L2 read return pins at
-# the north edge, 90 um from every cell that they feed, and each of their paths ran that far twice
-# (specification, "1.2 GHz speed grade").
-GRADE_PLACE = PULL_REGISTERS=u_return.lookup_id PULL_BITS=7,8,9,10,11
-
 # Threshold-voltage plan: after each setup repair of the tree and global route stages, every cell on a path still
 # under 10 ps (tree) or 17 ps (global route) of setup slack goes to SLVT, up to 20% of the cells, which leaves 5 points
 # of the 25% limit to the repairs' own swaps (specification, "1.2 GHz speed grade").
@@ -18,11 +13,13 @@ GRADE_CTS = CTS_SETUP_MARGIN=5 CTS_HOLD_MARGIN=15 CTS_SLVT_SLACK=10 SLVT_SHARE=2
 # group (specification, "1.2 GHz speed grade").
 GRADE_SKEW = CTS_SKEW_SLACK=10 CTS_SKEW_ROOM=10
 GRADE_GRT = GRT_SETUP_MARGIN=12 GRT_HOLD_MARGIN=10 GRT_SLEW_MARGIN=15 GRT_SLVT_SLACK=17 SLVT_SHARE=20
-GRADE_ECO = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=2 ECO_AREA=150 ECO_CLOCK_SLEW=60 DRT_END_ITER=$(ECO_END_ITER) \
+# The repair stage's hold margin is 6 ps, against A0's 3, because sign-off read the grade's input port paths at FF
+# 3.6 ps worse than the stage did (run 28).
+GRADE_ECO = ECO_HOLD_MARGIN=6 ECO_ROUNDS=2 ECO_AREA=150 ECO_CLOCK_SLEW=60 DRT_END_ITER=$(ECO_END_ITER) \
   ECO_SLVT_SLACK=10 SLVT_SHARE=20
 
 GRADE = LEVEL=wmu_1200 BUILD=$(GRADE_BUILD) SDC_FILE=grade/func.sdc SHIFT_SDC_FILE=grade/shift.sdc \
-  ABC_CLOCK_PERIOD_IN_PS=833.3 PLACE_SETTINGS="$(GRADE_PLACE)" CTS_MARGINS="$(GRADE_CTS)" GRT_MARGINS="$(GRADE_GRT)" \
+  ABC_CLOCK_PERIOD_IN_PS=833.3 CTS_MARGINS="$(GRADE_CTS)" GRT_MARGINS="$(GRADE_GRT)" \
   ECO_SETTINGS="$(GRADE_ECO)"
 
 grade-%:

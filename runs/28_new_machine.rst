@@ -47,15 +47,16 @@ and picture are the evidence here.
 The grade
 ---------
 
-The grade's stages are the make flow's, so a second build of them in the working checkout, with the same settings and
-thread counts, ran ahead of this run to the end of global routing and gave the same figures.
+The grade's stages ran after B0's. A second build of them in the working checkout, with the same settings and thread
+counts, ran ahead to the end of global routing and gave the same figures to the last digit. Slacks to global route are
+the flow's own at SS, those of the repair stage on its extraction.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 15 15
 
-   * - Stage (flow's own, SS)
-     - Setup (ps)
+   * - Stage
+     - Setup SS (ps)
      - TNS (ps)
      - Hold SS (ps)
      - Hold FF (ps)
@@ -74,9 +75,80 @@ thread counts, ran ahead of this run to the end of global routing and gave the s
      - -155.9
      - +26.1
      - +6.0
+   * - detailed route (0 markers, 29.7 min on 12 threads, 28.3 GB peak)
+     - +9.8
+     - 0
+     - +22.7
+     - +0.9
+   * - repair round 1 (clock nets split)
+     - +7.3
+     - 0
+     - +8.6
+     - -6.7
+   * - repair round 2 (2,056 hold buffers out, 91 cells in)
+     - +10.3
+     - 0
+     - +18.0
+     - +2.5
 
 The tree stage's threshold-voltage plan swapped 1,660 cells in four passes (11.8% SLVT) and the useful skew delayed
-23 gates, the groups then ending 329.4 to 364.9 ps on placement parasitics. Hold repair added 2,209 buffers there and
-4 at global route. Global routing ended with SLVT at 10.5% and 57% utilization. The worst endpoints at its end are
-seven clones of the skid buffer's clock gate, ``u_ingress.u_gate_first``, all fed from ``u_return.lookup_id[8]``
-(record "1.2 GHz grade: useful skew at a wider slack").
+23 gates. Hold repair added 2,209 buffers at the tree and 4 at global route. The worst endpoints at the end of global
+routing were seven clones of the skid buffer's clock gate, ``u_ingress.u_gate_first``, all fed from
+``u_return.lookup_id[8]`` (run 29), and the extracted wires read 28.6 ps better than global routing.
+
+This was the grade's first sign-off run:
+
+.. code-block:: text
+
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 1 of 90135 loaded nets have no or partial parasitics (unrouted or open?): l2_wr_data[27]
+    FAIL  slack        40 of 42 items passed
+            fail hold/func/FF: -0.001144 ns (at least 0), l2_rd_data[47] to u_return.gen_port[1].entry_second_q[79]$_DFF_P_/D; 35 of 24611 endpoints miss, by 0.01325 ns in all
+            fail hold/shift/FF: -0.001144 ns (at least 0), l2_rd_data[47] to u_return.gen_port[1].entry_second_q[79]$_DFF_P_/D; 35 of 24611 endpoints miss, by 0.01325 ns in all
+    FAIL  lvs          6 of 7 items passed
+            fail opens: 1 of 90137 nets open: l2_wr_data[27] (output41446/Y on M1 at 47.664 133.074 um does not reach port l2_wr_data[27])
+    FAIL  routing      5 of 6 items passed
+    SIGNOFF FAIL wmu_1200 (not signed off): 25 passed; failed: routing, lvs, parasitics, slack; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: The grade's figures, sign-off and own scripts
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - SS
+     - TT
+     - FF
+   * - func setup (ps)
+     - +10.3
+     - +111.0
+     - +155.7
+   * - shift setup (ps)
+     - +4,482.5
+     - +4,606.8
+     - +4,673.8
+   * - hold, both modes (ps)
+     - +13.4
+     - +4.8
+     - -1.1
+   * - worst transition (ps, limit 70)
+     - 66.4
+     - 58.1
+     - 59.7
+   * - insertion / skew (ps, own check)
+     - 325.3 / 49.1
+     - 252.9 / 40.8
+     - 213.4 / 36.7
+
+Setup therefore meets 833.3 ps at every corner with the frozen RTL. The clock transition is at most 58.8 ps, port skew
+23.6 ps and IR drop 1.26% on VDD and 1.21% on VSS at 179.1 mW. DRC, equivalence, crossings, the frozen ports, pins, pin
+order and outline, and the electrical and clock checks passed. ``make check-routed`` gave hold buffers 7.53% of cell
+area and SLVT 10.66% of cells, and failed on utilization, 56.6% against 54%. The scan flush of the grade's netlist
+passed (16 chains, 10,707 flops). ``make signoff`` ended with status 2, after 6 h 19 min.
+
+Two misses are the flow's. The repair stage left ``l2_wr_data[27]`` without any wire: the detailed route database holds
+its route from ``output41446`` up to the M5 pin at the north edge, and the final database has none. The stage checks
+that its routing sessions leave no new router marker, and an unrouted net gives no marker, so it passed. The hold
+misses are 35 input paths from ``l2_rd_data``, which sign-off read 3.6 ps worse at FF than the stage's last round
+(+2.5 ps with a 3 ps margin). The grade's repair stage now has a 6 ps hold margin (``grade/grade.mk``); the missing
+check for unrouted nets in the repair stage is not written yet. Both misses, and the utilization, stand in the pending
+list with their figures.

@@ -89,6 +89,7 @@ launches at 361.0 ps, late in the tree. In run 28 the same group read -5.3 ps, s
 moves with changes elsewhere. SLVT ended at 10.0%, and hold repair added 1,252 buffers at the tree and 109 at global
 route, against 2,209 and 4 in run 28.
 
-The pull stays in the grade's settings, because it removes the cause of the paths that it was written for. The
-remaining gap is a launch register clocked late by the balancing pass; a balancing pass that leaves the groups which
-launch critical paths early is the next step, and is not written yet. This layout was not routed in this run.
+The pull removed the cause of the paths that it was written for, and the remaining gap at global route was a launch
+register clocked late by the balancing pass. This layout was not routed. Run 28's grade, built without the pull, then
+met setup at sign-off with +10.3 ps at SS once routed, its extracted wires reading 28.6 ps better than global routing.
+The pull was therefore taken out of the flow again, so that the grade's settings stay those that sign-off judged.

@@ -53,7 +53,7 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 27    as 26               repair stage        +10.2     0         +3.1       0         0       n/a         n/a
 28    as 15               A0 and B0 sign-off  +5.7      0         +2.6       0         0       10,801.0    53.7%
 28B0  as 15               B0 ECO, sign-off    +5.4      0         +2.9       0         0       10,957.3    54.3%
-28G   as 25               global route        -18.8     -0.156    +6.0       0         n/a     11,752.0    57%
+28G   as 25               GDS, sign-off       +10.3     0         -1.1       0         0       11,609.8    56.6%
 29    as 25               global route        -32.7     -0.214    +7.6       0         n/a     n/a         57%
 30    as 25               global route        -16.5     -0.695    +6.1       0         n/a     n/a         57%
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
@@ -75,5 +75,6 @@ threshold-voltage plan (trial A of its record), and run 27 trial A routed with t
 extraction; sign-off has not judged the grade yet.
 
 Run 28 rebuilt A0 and B0 on a new machine from a fresh clone at ``109f7bc`` to run 24's figures, and then the grade
-through ``make`` (row 28G). Run 29 is the grade with a wider useful-skew threshold at the tree, and run 30 the grade
-with the lookup register's upper bits pulled to their fanout.
+through ``make`` to its first sign-off run (row 28G, sign-off's figures, with one net left open by the repair stage
+besides the DRC column's count). Run 29 is the grade with a wider useful-skew threshold at the tree, and run 30
+the grade with the lookup register's upper bits pulled to their fanout, both judged at global route.

@@ -74,21 +74,25 @@ CI steps. With A0's settings it ended global routing 44.8 ps short at SS (run 25
 (`flow/vt_plan.tcl`) took it to -7.1 ps at global route with 10.5% SLVT (run 26), and that layout, routed and repaired
 outside `make`, read +10.2 ps of setup at SS, +3.1 ps of hold at FF and no pin over 70 ps on the repair stage's
 extraction (run 27). Through `make`, with the plan repeated and the useful skew at clock gates, it ended global routing
-at -18.8 ps (run 28), on the skid buffer's clock gate enables fed from `u_return.lookup_id`. A wider useful-skew
-threshold made that worse (run 29). Moving the register's five upper bits from the north edge to their fanout (run 30)
-took the tree stage to +8.9 ps and global routing to -16.5 ps, now on the line directory's state registers fed from a
-stamp register that the tree's balancing clocks late. The grade is not signed off; its targets column waits for its
-sign-off run.
+at -18.8 ps (run 28), on the skid buffer's clock gate enables fed from `u_return.lookup_id`, but its extracted wires
+read 28.6 ps better: routed and repaired, it went through `signoff run` for the first time in run 28 and met setup at
+every corner (+10.3 ps at SS, +111.0 at TT, +155.7 at FF). It is **not signed off**. Sign-off failed it on hold at FF
+(-1.1 ps on 35 input paths from `l2_rd_data`) and on one net, `l2_wr_data[27]`, that the repair stage left without a
+wire; the own checks passed insertion, skew, hold-buffer and SLVT shares and failed utilization (56.6%). These misses
+stand in `signoff/pending`. A wider useful-skew threshold (run 29) and a register pull for the lookup ID (run 30) were
+judged at global route and are not in the flow.
 
 Open, and weaknesses found:
 
-- The grade misses setup at global route by 16.5 ps (run 30). Its limiting paths were the skid buffer's clock gate
-  enables at the west edge, fed from `u_return.lookup_id` at the north edge, about 330 um, which placement parasitics
-  read 27 to 37 ps better than global routing (runs 28 and 29, review row R23). With the register pulled to its
-  fanout, they are `u_line_dir.front_stamp_q` to the line directory's state registers, whose launch the tree's
-  balancing pass pads late; a balancing pass that spares critical launch groups is not written yet.
-- The grade's hold buffers are 8.60% of cell area at global route (run 26) against 10%, and its utilization 57% in A0's
-  outline at global route (run 28), over the 54% target (review row R24).
+- The grade misses hold at FF by 1.1 ps on 35 input paths from `l2_rd_data`, which sign-off reads 3.6 ps worse than
+  the repair stage did; its repair stage now has a 6 ps hold margin, not yet judged by sign-off (run 28).
+- The repair stage can leave a changed net without a wire and pass, since it counts router markers only; it left
+  `l2_wr_data[27]` open in the grade (run 28, review row R25).
+- The grade's setup margin rests on the extracted wires. Global routing read the grade 28.6 ps worse than extraction,
+  on paths from `u_return.lookup_id` at the north edge to the skid buffer's clock gate enables at the west edge, and
+  placement parasitics read those paths 27 to 37 ps better than global routing (runs 28 and 29, review row R23).
+- The grade's hold buffers are 7.53% of cell area and its utilization 56.6% in A0's outline (run 28), over the 54%
+  target (review row R24).
 
 - B0's copies of the tree's rules hold its pieces on M2 and M3 to the LEF's spacing. A0's detailed route had held its
   untapered ones there to 36 nm (5 on M2 and 31 on M3, 9.5 um in all). No check of the project measures their spacing
@@ -146,6 +150,6 @@ link to a cache folder.
 | `constraints/` | the SDC of each mode |
 | `eco/` | B0's SDC of each mode, which reads A0's and sets 10 ps of hold uncertainty and 70 ps of maximum transition, B0's copies of the clock tree's rules (`trunk_rule.tcl`) and B0's make rules (`b0.mk`) |
 | `flow/`, `scripts/` | synthesis settings, the flow's own stages and the project's own checks |
-| `signoff/` | the sign-off configurations of A0 (`wmu.toml`) and B0 (`wmu_b0.toml`), the locked limits, and the pending list, which holds the open checks of both levels (`wmu:CHECK`, `wmu_b0:CHECK`) because `signoff` reads only that one file |
+| `signoff/` | the sign-off configurations of A0 (`wmu.toml`) and B0 (`wmu_b0.toml`), the locked limits, and the pending list, which holds the open checks of every level (`wmu:CHECK`, `wmu_b0:CHECK`, `wmu_1200:CHECK`, and the own scripts' misses under keys without a colon) because `signoff` reads only that one file |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and a record of each run that decided something |

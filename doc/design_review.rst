@@ -240,8 +240,9 @@ a later run says so.
        ``l2_wr_data[27]``, from ``output41446`` to its north pin, with no wire at all, which gives no marker, so the
        stage passed and sign-off's routing, LVS and parasitics checks failed on it.
      - serious
-     - Open: the stage must fail when a net with a driver and a load has no wire after its last session. A0's and
-       B0's sign-off runs found no open net.
+     - The stage had counted the net in its log (``signal nets with two or more pins and no wire: 1``) and now
+       stops on any such net, naming it. It was seen to stop on run 28's grade database and to pass A0's. Why the
+       router left the net unrouted is not found yet. A0's and B0's sign-off runs found no open net.
      - Run 28's grade sign-off; A0's and B0's routing and LVS checks in runs 23, 24 and 28.
 
 Rows R18 and R19 come from a second review of the plan, which worked its cases from the plan and the requirements. Four

@@ -738,14 +738,18 @@ if {$part eq "route"} {
   puts "eco-pass: ECO_NEW_MARKERS [llength $new]"
   note "router seconds: [lindex $times 0] to its first iteration, then at the end of each: [join [lrange $times 1 end] {, }]"
 
-  set open_nets 0
+  # An unrouted net gives the router no marker, so it is counted here, and the stage stops on one.
+  set open_nets {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL"
         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr open_nets
+      lappend open_nets [$net getName]
     }
   }
-  note "signal nets with two or more pins and no wire: $open_nets"
+  note "signal nets with two or more pins and no wire: [llength $open_nets]"
+  if {[llength $open_nets]} {
+    error "eco: nets left without a wire: [join [lrange $open_nets 0 19] {, }]"
+  }
   set rewired 0
   dict for {name lengths} $kept_wires {
     set net [$block findNet $name]

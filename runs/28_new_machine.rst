@@ -149,6 +149,8 @@ Two misses are the flow's. The repair stage left ``l2_wr_data[27]`` without any 
 its route from ``output41446`` up to the M5 pin at the north edge, and the final database has none. The stage checks
 that its routing sessions leave no new router marker, and an unrouted net gives no marker, so it passed. The hold
 misses are 35 input paths from ``l2_rd_data``, which sign-off read 3.6 ps worse at FF than the stage's last round
-(+2.5 ps with a 3 ps margin). The grade's repair stage now has a 6 ps hold margin (``grade/grade.mk``); the missing
-check for unrouted nets in the repair stage is not written yet. Both misses, and the utilization, stand in the pending
+(+2.5 ps with a 3 ps margin). The grade's repair stage now has a 6 ps hold margin (``grade/grade.mk``). The stage's
+routing part had counted the net (``signal nets with two or more pins and no wire: 1`` in round 2) without stopping;
+it now stops on such a net and names it, and was seen to do so on this run's grade database and to pass A0's. Why the
+router left the net unrouted is not found yet. Both misses, and the utilization, stand in the pending
 list with their figures.

@@ -86,8 +86,8 @@ Open, and weaknesses found:
 
 - The grade misses hold at FF by 1.1 ps on 35 input paths from `l2_rd_data`, which sign-off reads 3.6 ps worse than
   the repair stage did; its repair stage now has a 6 ps hold margin, not yet judged by sign-off (run 28).
-- The repair stage can leave a changed net without a wire and pass, since it counts router markers only; it left
-  `l2_wr_data[27]` open in the grade (run 28, review row R25).
+- The repair stage left `l2_wr_data[27]` without a wire in the grade and passed, since it judged router markers only
+  (run 28, review row R25). It now stops on any net left without a wire; why the router skipped the net is not found.
 - The grade's setup margin rests on the extracted wires. Global routing read the grade 28.6 ps worse than extraction,
   on paths from `u_return.lookup_id` at the north edge to the skid buffer's clock gate enables at the west edge, and
   placement parasitics read those paths 27 to 37 ps better than global routing (runs 28 and 29, review row R23).

@@ -357,3 +357,46 @@ and DEF give the tree's eleven clock nets the rules ``CTS_NDR_0_M4_M7`` and ``CT
 M4 to M7 and the LEF's rule below, where A0's carry the tree builder's ``CTS_NDR_0`` and ``CTS_NDR_1``. No router marker
 is left in either database. B0's views of run 24 read clock tree paths of 244.1 to 309.8 ps at SS, 189.3 to 241.2 ps
 at TT and 159.6 to 205.4 ps at FF, and a worst clock to output of 629.5, 474.1 and 387.6 ps.
+
+Speed grade ``wmu_1200``
+------------------------
+
+The 1.2 GHz grade is the same RTL in the same slot, built at 833.3 ps (specification, "1.2 GHz speed grade"). It is
+not signed off yet, and no views of it are written, so the figures below are those of its first sign-off run (run 28)
+and may change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - A0, ``wmu``
+     - Grade, ``wmu_1200``
+   * - ``core_clk`` period
+     - 888.9 ps
+     - 833.3 ps
+   * - Hold uncertainty, maximum transition
+     - 5 ps, 90 ps
+     - 10 ps, 70 ps, clock nets included
+   * - Crossbar input / output delay
+     - 480 / 445 ps
+     - 450 / 417 ps
+   * - Fill input / output delay
+     - 355 / 400 ps
+     - 333 / 375 ps
+   * - L2 input / output delay
+     - 320 / 355 ps
+     - 300 / 333 ps
+   * - Outline, pins, pin layers, supply straps
+     - as above
+     - A0's (sign-off's frozen check compares ports, pins, pin order and outline with A0's routed database)
+   * - Mean clock arrival at the port registers at SS, port skew
+     - run 24's layout
+     - 296.6 ps, 23.6 ps
+   * - Insertion and skew at SS (own check)
+     - 319.1 and 56.3 ps
+     - 325.3 and 49.1 ps
+
+A top floorplanned and routed against A0's abstract keeps its layout for the grade, since outline, pins and grid
+straps are A0's. The netlist, SPEF and timing models are the grade's own, and the top must be timed with them and with
+the budgets above. The grade's cells are placed and routed anew, so nothing inside the block matches A0's.

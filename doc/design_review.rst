@@ -242,8 +242,9 @@ a later run says so.
      - serious
      - The stage had counted the net in its log (``signal nets with two or more pins and no wire: 1``) and now
        stops on any such net, naming it. It was seen to stop on run 28's grade database and to pass A0's. Why the
-       router left the net unrouted is not found yet. A0's and B0's sign-off runs found no open net.
-     - Run 28's grade sign-off; A0's and B0's routing and LVS checks in runs 23, 24 and 28.
+       router left the net unrouted is not found yet; run 31 lost the same net in the same round. A0's and B0's
+       sign-off runs found no open net.
+     - Runs 28 and 31, the grade's sign-off; A0's and B0's routing and LVS checks in runs 23, 24 and 28.
 
 Rows R18 and R19 come from a second review of the plan, which worked its cases from the plan and the requirements. Four
 further cases of that review were worked through the RTL and the constraints and do not occur in them.

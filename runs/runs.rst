@@ -56,6 +56,7 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 28G   as 25               GDS, sign-off       +10.3     0         -1.1       0         0       11,609.8    56.6%
 29    as 25               global route        -32.7     -0.214    +7.6       0         n/a     n/a         57%
 30    as 25               global route        -16.5     -0.695    +6.1       0         n/a     n/a         57%
+31    as 25               repair, sign-off    +10.2     0         +0.8       0         n/a     n/a         n/a
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -77,4 +78,5 @@ extraction; sign-off has not judged the grade yet.
 Run 28 rebuilt A0 and B0 on a new machine from a fresh clone at ``109f7bc`` to run 24's figures, and then the grade
 through ``make`` to its first sign-off run (row 28G, sign-off's figures, with one net left open by the repair stage
 besides the DRC column's count). Run 29 is the grade with a wider useful-skew threshold at the tree, and run 30
-the grade with the lookup register's upper bits pulled to their fanout, both judged at global route.
+the grade with the lookup register's upper bits pulled to their fanout, both judged at global route. Run 31 is run
+28's grade with the repair stage's hold margin at 6 ps, judged by sign-off's timing, routing and LVS checks only.

@@ -78,16 +78,19 @@ at -18.8 ps (run 28), on the skid buffer's clock gate enables fed from `u_return
 read 28.6 ps better: routed and repaired, it went through `signoff run` for the first time in run 28 and met setup at
 every corner (+10.3 ps at SS, +111.0 at TT, +155.7 at FF). It is **not signed off**. Sign-off failed it on hold at FF
 (-1.1 ps on 35 input paths from `l2_rd_data`) and on one net, `l2_wr_data[27]`, that the repair stage left without a
-wire; the own checks passed insertion, skew, hold-buffer and SLVT shares and failed utilization (56.6%). These misses
-stand in `signoff/pending`. A wider useful-skew threshold (run 29) and a register pull for the lookup ID (run 30) were
+wire; the own checks passed insertion, skew, hold-buffer and SLVT shares and failed utilization (56.6%). A 6 ps hold
+margin in the repair stage closed the hold miss on the same routed layout (run 31), and the same net was left without
+a wire again. The open net and the utilization stand in `signoff/pending`. A wider useful-skew threshold (run 29) and a register pull for the lookup ID (run 30) were
 judged at global route and are not in the flow.
 
 Open, and weaknesses found:
 
-- The grade misses hold at FF by 1.1 ps on 35 input paths from `l2_rd_data`, which sign-off reads 3.6 ps worse than
-  the repair stage did; its repair stage now has a 6 ps hold margin, not yet judged by sign-off (run 28).
+- The grade missed hold at FF by 1.1 ps on 35 input paths from `l2_rd_data` (run 28). With the repair stage's hold
+  margin at 6 ps it passed sign-off's timing check, at +0.8 ps at FF and +10.2 ps of setup at SS (run 31), but the
+  other checks were not run on that layout.
 - The repair stage left `l2_wr_data[27]` without a wire in the grade and passed, since it judged router markers only
-  (run 28, review row R25). It now stops on any net left without a wire; why the router skipped the net is not found.
+  (runs 28 and 31, review row R25). It now stops on any net left without a wire, so the grade's make flow stops there
+  until the cause, not yet found, is fixed.
 - The grade's setup margin rests on the extracted wires. Global routing read the grade 28.6 ps worse than extraction,
   on paths from `u_return.lookup_id` at the north edge to the skid buffer's clock gate enables at the west edge, and
   placement parasitics read those paths 27 to 37 ps better than global routing (runs 28 and 29, review row R23).

@@ -125,7 +125,7 @@ Verilator and Icarus Verilog as installed. `make model` needs rumur (Debian pack
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench, mutants and coverage by `signoff`, the four-state reset simulation, the flow through global placement with its checks for A0 and for the grade, and `signoff run --early` on each placed database |
 | `make place` | synthesis, floorplan, macros, pins, taps, grid, scan replacement, global placement, chain stitching, repair, detailed placement and the timing report, in `build/flow` |
-| `make gds` | the clock tree with setup and hold repair, global route with repair and antenna check, detailed route (12 threads, at most 40 iterations), the repair stage on the routed layout (`flow/eco.tcl`: clock nets over 60 ps split, spare hold buffers taken out, slew, setup and hold repaired on sign-off's extraction, only the changed nets routed again, and a stop when the last round leaves a router marker that its input did not hold), fill and the GDS |
+| `make gds` | the clock tree with setup and hold repair, global route with repair and antenna check, detailed route (12 threads, at most 40 iterations), the repair stage on the routed layout (`flow/eco.tcl`: clock nets over 60 ps split, spare hold buffers taken out, slew, setup and hold repaired on sign-off's extraction, only the changed nets routed again, and a stop when the last round leaves a router marker that its input did not hold, or a net without a wire), fill and the GDS |
 | `make check-routed` | the own checks on the routed layout: insertion and skew at SS, TT and FF, hold-buffer and SLVT shares, outline |
 | `make check-eco` | the own checks of B0 against A0's routed database (`A0_DB`, `B0_DB`): at most 2% of the instances moved, the macros in place, hold buffers under 10% of cell area, and the cells added, removed, resized and moved in `build/b0/reports/eco_cells.rpt` |
 | `make b0` | stepping B0 from A0's `build/flow/final.odb`: B0's copies of the clock tree's rules (`eco/trunk_rule.tcl`, `build/b0/trunk.odb`), then up to three repair rounds of `flow/eco.tcl` on B0's constraints with a 3 ps hold margin (`build/b0/eco.odb`, its figures in `build/b0/reports/eco.rpt`), then fill, database, DEF, netlist `build/b0/final.v`, SPEF and timing by `flow/final.tcl`, and the GDS, all in `build/b0`; `A0_STAGE=` takes `A0_DB` as it is, without building A0 |

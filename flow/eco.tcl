@@ -738,7 +738,11 @@ if {$part eq "route"} {
   puts "eco-pass: ECO_NEW_MARKERS [llength $new]"
   note "router seconds: [lindex $times 0] to its first iteration, then at the end of each: [join [lrange $times 1 end] {, }]"
 
-  # An unrouted net gives the router no marker, so it is counted here, and the stage stops on one.
+  # An unrouted net gives the router no marker, so it is counted here. The router can take up the wire of a
+  # net that it was not asked to route and leave the net without one, with no marker and no message (the 1.2 GHz
+  # grade's first repair round lost l2_wr_data[27] so, beside new markers at the top edge, in runs 28 and 31).
+  # The database is then written without fillers, and a routing session of its own routes such nets from
+  # their guides, as the first iteration does for new nets. The stage stops on a net still open after it.
   set open_nets {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL"
@@ -747,8 +751,15 @@ if {$part eq "route"} {
     }
   }
   note "signal nets with two or more pins and no wire: [llength $open_nets]"
+  puts "eco-pass: ECO_OPEN_NETS [llength $open_nets]"
   if {[llength $open_nets]} {
-    error "eco: nets left without a wire: [join [lrange $open_nets 0 19] {, }]"
+    if {[info exists ::env(ECO_OPEN_RETRY)]} {
+      error "eco: nets left without a wire after a session of their own: [join [lrange $open_nets 0 19] {, }]"
+    }
+    note "nets without a wire, routed again in a session of their own: [join [lrange $open_nets 0 19] {, }]"
+    write_db $::env(OUTPUT_DB)
+    puts "part peak memory: [peak_memory_mb] MB"
+    exit
   }
   set rewired 0
   dict for {name lengths} $kept_wires {
@@ -850,6 +861,13 @@ foreach kind $kinds {
   }
   run_part repair $log.repair.log [dict merge $settings $round_settings [dict create ECO_SPEF $spef ECO_PLACED $output.placed.odb]]
   run_part route $log.routing.log [dict merge $settings [dict create ECO_PLACED $output.placed.odb]]
+  if {[dict get $passed ECO_OPEN_NETS] > 0} {
+    lappend lines "round $round: [dict get $passed ECO_OPEN_NETS] nets left without a wire, routed in a session of their own"
+    puts "eco: [lindex $lines end]"
+    file rename -force $result $output.open.odb
+    run_part route $log.routing_open.log [dict merge $settings [dict create ECO_PLACED $output.open.odb ECO_OPEN_RETRY 1]]
+    file delete $output.open.odb
+  }
   file delete $output.placed.odb
   if {$round > 1} {
     file delete $input $spef

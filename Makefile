@@ -14,11 +14,19 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=$(abspath $(BUILD))/orfs DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
+# Detailed routing and the repair rounds take 19 to 28 GB each and a sign-off run up to 23 GB, and a sign-off
+# run writes the run table. make signoff builds the 1.2 GHz grade beside A0 and B0 on 48 GB, so these stages and
+# the sign-off runs wait on one lock and run one at a time, while the lighter stages run beside them. A lock only
+# orders the runs; every stage keeps its own thread count, so the results are those of a run alone.
+MEMORY_STAGES = detail_route eco
+HEAVY_LOCK = flock build/.heavy.lock
+memory_lock = $(if $(filter $(1),$(MEMORY_STAGES)),$(HEAVY_LOCK))
+
 # stage NAME, INPUT[, THREADS, SETTINGS, SCRIPTS]: rerun flow/NAME.tcl when its inputs' contents change; SCRIPTS are
 # those that it sources besides flow/load.tcl
 define stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	STAGE_SETTINGS="$(FLOW_SETTINGS)" flow/stage.sh $(BUILD)/$(1).odb $(2) flow/$(1).tcl flow/load.tcl $(SDC_FILE) $(5) -- \
+	STAGE_SETTINGS="$(FLOW_SETTINGS)" $(call memory_lock,$(1)) flow/stage.sh $(BUILD)/$(1).odb $(2) flow/$(1).tcl flow/load.tcl $(SDC_FILE) $(5) -- \
 	  env INPUT_DB=$(2) OUTPUT_DB=$(BUILD)/$(1).odb REPORTS=$(BUILD)/reports $(if $(3),THREADS=$(3)) $(4) \
 	  $(OPENROAD) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
 endef
@@ -212,25 +220,33 @@ model:
 	formal/run.sh
 
 # Everything from the checkout to GDS, then the sign-off command and the own scripts, for A0, then the same for
-# B0 (make signoff-b0) and for the 1.2 GHz grade (make grade-signoff-level). A failing item does not stop the
-# rest; the target fails if any did.
+# B0 (make signoff-b0), and beside them for the 1.2 GHz grade (make grade-signoff-level), whose output follows
+# at the end. A failing item does not stop the rest; the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, each level's under its own name.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 
-signoff: gds
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-level || status=1; \
-	$(MAKE) --no-print-directory reset-x || status=1; \
-	$(MAKE) --no-print-directory signoff-b0 || status=1; \
-	$(MAKE) --no-print-directory grade-signoff-level || status=1; \
+signoff:
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory grade-signoff-level > build/grade-signoff.log 2>&1 & grade=$$!; \
+	if $(MAKE) --no-print-directory gds; then \
+	  $(MAKE) --no-print-directory signoff-level || status=1; \
+	  $(MAKE) --no-print-directory reset-x || status=1; \
+	  $(MAKE) --no-print-directory signoff-b0 || status=1; \
+	else \
+	  echo "signoff: A0 did not build; A0's and B0's sign-off were not run"; \
+	  status=1; \
+	fi; \
+	wait $$grade || status=1; \
+	echo "=== make grade-signoff-level (build/grade-signoff.log)"; \
+	cat build/grade-signoff.log; \
 	exit $$status
 
 # the sign-off command and the own scripts on the level routed in $(BUILD)
 .PHONY: signoff-level
 signoff-level: gds
 	@status=0; \
-	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
+	$(HEAVY_LOCK) signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	exit $$status

@@ -26,7 +26,7 @@ B0_SETTINGS = $(filter-out SDC_FILE THREADS,$(FLOW_SETTINGS))
 # b0_stage OUTPUT, INPUT, SCRIPT, REPORTS, SETTINGS
 define b0_stage
 	@mkdir -p $(B0_BUILD)/logs $(4)
-	STAGE_SETTINGS="$(B0_SETTINGS)" flow/stage.sh $(B0_BUILD)/$(1).odb $(2) $(3) $(B0_SDC) $(SDC_FILE) -- \
+	STAGE_SETTINGS="$(B0_SETTINGS)" $(call memory_lock,$(1)) flow/stage.sh $(B0_BUILD)/$(1).odb $(2) $(3) $(B0_SDC) $(SDC_FILE) -- \
 	  env INPUT_DB=$(2) OUTPUT_DB=$(B0_BUILD)/$(1).odb REPORTS=$(4) THREADS=$(B0_THREADS) SDC_FILE=$(B0_SDC) $(5) \
 	  openroad -exit -no_init -threads $(B0_THREADS) -log $(B0_BUILD)/logs/$(1).log $(3)
 endef
@@ -69,7 +69,7 @@ signoff-b0:
 	  exit 1; \
 	fi; \
 	status=0; \
-	signoff run signoff/wmu_b0.toml -j $(SIGNOFF_CORES) --out $(B0_BUILD)/signoff $(SIGNOFF_B0_FLAGS) || status=1; \
+	$(HEAVY_LOCK) signoff run signoff/wmu_b0.toml -j $(SIGNOFF_CORES) --out $(B0_BUILD)/signoff $(SIGNOFF_B0_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-eco || status=1; \
 	scripts/scan_flush.sh $(B0_BUILD)/final.v $(B0_BUILD)/scan_flush || status=1; \
 	exit $$status

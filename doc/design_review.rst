@@ -240,11 +240,14 @@ a later run says so.
        ``l2_wr_data[27]``, from ``output41446`` to its north pin, with no wire at all, which gives no marker, so the
        stage passed and sign-off's routing, LVS and parasitics checks failed on it.
      - serious
-     - The stage had counted the net in its log (``signal nets with two or more pins and no wire: 1``) and now
-       stops on any such net, naming it. It was seen to stop on run 28's grade database and to pass A0's. Why the
-       router left the net unrouted is not found yet; run 31 lost the same net in the same round. A0's and B0's
-       sign-off runs found no open net.
-     - Runs 28 and 31, the grade's sign-off; A0's and B0's routing and LVS checks in runs 23, 24 and 28.
+     - The stage had counted the net in its log (``signal nets with two or more pins and no wire: 1``). Run 32
+       found that the net kept its wire up to the routing part's input and lost it inside the detailed router, with
+       no marker and no message, beside new markers at the north edge; which step of the router drops it was not
+       traced. Such a net now gets a routing session of its own, and the stage stops, naming it, if it is still
+       open after that. In run 32 the session routed ``l2_wr_data[27]`` and sign-off's routing, LVS and
+       parasitics checks passed on the grade. A0's and B0's rounds leave no such net and take the same path as
+       before.
+     - Runs 28, 31 and 32, the grade's sign-off; A0's and B0's routing and LVS checks in runs 23, 24 and 28.
 
 Rows R18 and R19 come from a second review of the plan, which worked its cases from the plan and the requirements. Four
 further cases of that review were worked through the RTL and the constraints and do not occur in them.

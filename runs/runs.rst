@@ -57,6 +57,7 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 29    as 25               global route        -32.7     -0.214    +7.6       0         n/a     n/a         57%
 30    as 25               global route        -16.5     -0.695    +6.1       0         n/a     n/a         57%
 31    as 25               repair, sign-off    +10.2     0         +0.8       0         n/a     n/a         n/a
+32    as 25               GDS, sign-off       +10.2     0         +1.3       0         0       11,613.8    56.6%
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -79,4 +80,6 @@ Run 28 rebuilt A0 and B0 on a new machine from a fresh clone at ``109f7bc`` to r
 through ``make`` to its first sign-off run (row 28G, sign-off's figures, with one net left open by the repair stage
 besides the DRC column's count). Run 29 is the grade with a wider useful-skew threshold at the tree, and run 30
 the grade with the lookup register's upper bits pulled to their fanout, both judged at global route. Run 31 is run
-28's grade with the repair stage's hold margin at 6 ps, judged by sign-off's timing, routing and LVS checks only.
+28's grade with the repair stage's hold margin at 6 ps, judged by sign-off's timing, routing and LVS checks only. Run 32
+is run 28's grade through the repair stage with a routing session for nets that the router leaves without a wire,
+judged by the grade's whole sign-off run (sign-off's figures).

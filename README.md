@@ -79,21 +79,26 @@ every corner (+10.3 ps at SS, +111.0 at TT, +155.7 at FF). It is **not signed of
 (-1.1 ps on 35 input paths from `l2_rd_data`) and on one net, `l2_wr_data[27]`, that the repair stage left without a
 wire; the own checks passed insertion, skew, hold-buffer and SLVT shares and failed utilization (56.6%). A 6 ps hold
 margin in the repair stage closed the hold miss on the same routed layout (run 31), and the same net was left without
-a wire again. The open net and the utilization stand in `signoff/pending`. A wider useful-skew threshold (run 29) and a register pull for the lookup ID (run 30) were
-judged at global route and are not in the flow.
+a wire again. Run 32 (`runs/32_grade_open_net.rst`) found that the detailed router itself drops that net's wire, with no
+marker, and the repair stage now routes any such net in a routing session of its own. On run 28's routed layout the
+grade's whole sign-off run then passed every check but the record check, which needs a `--record` run, and the
+pending rows it no longer needed (removed): setup +10.2 / +111.5 / +155.8 ps and hold +21.1 / +9.2 / +1.3 ps at SS /
+TT / FF, worst transition 65.8 ps, IR 1.26%. The own checks passed but for utilization (56.6%), which stands in
+`signoff/pending`. A wider useful-skew threshold (run 29) and a register pull for the lookup ID (run 30) were
+judged at global route and are not in the flow. `make signoff` now builds the grade beside A0 and B0, and lets
+detailed routing, the repair rounds and the sign-off runs take one lock, since two of them do not fit in 48 GB.
 
 Open, and weaknesses found:
 
-- The grade missed hold at FF by 1.1 ps on 35 input paths from `l2_rd_data` (run 28). With the repair stage's hold
-  margin at 6 ps it passed sign-off's timing check, at +0.8 ps at FF and +10.2 ps of setup at SS (run 31), but the
-  other checks were not run on that layout.
-- The repair stage left `l2_wr_data[27]` without a wire in the grade and passed, since it judged router markers only
-  (runs 28 and 31, review row R25). It now stops on any net left without a wire, so the grade's make flow stops there
-  until the cause, not yet found, is fixed.
+- The grade is not yet signed off from a fresh clone: runs 31 and 32 ran the repair stage and sign-off on run 28's
+  routed layout, and `runs/signoff.csv` has no rows for `wmu_1200`. Its hold at FF keeps +1.3 ps (run 32).
+- The detailed router can take up the wire of a net that it was not asked to route and leave the net open without a
+  marker (runs 28, 31 and 32, review row R25). The repair stage routes such a net in a session of its own and stops
+  if it is still open; which step of the router drops the wire was not traced.
 - The grade's setup margin rests on the extracted wires. Global routing read the grade 28.6 ps worse than extraction,
   on paths from `u_return.lookup_id` at the north edge to the skid buffer's clock gate enables at the west edge, and
   placement parasitics read those paths 27 to 37 ps better than global routing (runs 28 and 29, review row R23).
-- The grade's hold buffers are 7.53% of cell area and its utilization 56.6% in A0's outline (run 28), over the 54%
+- The grade's hold buffers are 7.56% of cell area and its utilization 56.6% in A0's outline (run 32), over the 54%
   target (review row R24).
 
 - B0's copies of the tree's rules hold its pieces on M2 and M3 to the LEF's spacing. A0's detailed route had held its

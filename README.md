@@ -61,7 +61,8 @@ on B0's clock trunk (`runs/24_release.rst`).
 
 `.ci/run` passed all six steps, the grade's flow to global placement and its early sign-off run included, in 476 s
 (7.9 minutes) in a fresh clone of `6833f2d` on this machine (15 cores), with an empty `HOME` and no other work running,
-against an aim of 20 minutes. On `ca9a7a0` it passed in 514 s in a fresh clone with an empty `HOME` on a quiet machine.
+against an aim of 20 minutes. On `ca9a7a0` it passed in 514 s in a fresh clone with an empty `HOME` on a quiet machine, and on `218922b` in 668 s
+in a fresh clone with an empty `HOME`, beside a `make signoff` run.
 
 Run 28 (`runs/28_new_machine.rst`) rebuilt A0 and B0 on a new machine in one `make signoff` from a fresh clone at
 `109f7bc`: both gave SIGNOFF PASS with run 24's figures, `runs/signoff.csv` was rewritten unchanged, and A0's routed

@@ -1200,4 +1200,6 @@ the gate gets one more padding buffer, so that it and its registers are clocked 
 The routed grade met setup with these settings alone: sign-off read +10.3 ps at SS on run 28's layout, whose extracted
 wires came out 28.6 ps better than global routing had estimated. The repair stage on the routed layout uses a 6 ps hold
 margin, against A0's 3 ps, because sign-off read the input paths from ``l2_rd_data`` 3.6 ps worse at FF than the
-stage did.
+stage did. In the grade's first repair round the detailed router took up the wire of ``l2_wr_data[27]``, which
+the round had not changed, and left the net open without a marker; the stage now routes any net left without a wire in
+a routing session of its own and stops if one is still open (run 32).

@@ -248,6 +248,17 @@ a later run says so.
        parasitics checks passed on the grade. A0's and B0's rounds leave no such net and take the same path as
        before.
      - Runs 28, 31 and 32, the grade's sign-off; A0's and B0's routing and LVS checks in runs 23, 24 and 28.
+   * - R26
+     - Hold at FF inside the block keeps little margin: +2.6 ps in A0, +2.9 ps in B0 and +1.3 ps in the grade
+       (runs 24 and 32). The sign-off command's notes on closing ("asap7, at 20,000 cells and more") report that a
+       top timed flat, with each block's netlist and SPEF, read hold inside a block 4 to 6 ps worse than the block
+       timed alone. A top timed that way may therefore find hold misses inside this block that the block's own
+       sign-off does not show.
+     - minor
+     - None in the block: the released layouts are frozen, and the margin that the notes advise was not kept. The
+       integration notes ask the top to time hold at FF flat, with the block's netlist and SPEF, and not only with
+       the timing models.
+     - Not covered: no top is built here. The block's figures are its sign-off runs'.
 
 Rows R18 and R19 come from a second review of the plan, which worked its cases from the plan and the requirements. Four
 further cases of that review were worked through the RTL and the constraints and do not occur in them.

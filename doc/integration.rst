@@ -300,6 +300,11 @@ block, and the top times its own. Note also that the models carry no derate, so 
 clock-to-output arcs hold the late arrival only. ``fill_req_id[5]`` has no arc, because it is constant 0 with 24 miss
 entries, and ``rst_n`` has a setup arc only, from the bound on its path to the synchronizer.
 
+Hold inside the block has little margin at FF: +2.6 ps in A0, +2.9 ps in B0 and +1.3 ps in the grade, at sign-off
+(runs 24 and 32). A top timed flat has been seen to read hold inside a block 4 to 6 ps worse than the block timed
+alone (the sign-off command's notes on closing, "asap7, at 20,000 cells and more"). The models hold no path inside
+the block, so the top must time hold at FF flat, with the block's netlist and SPEF (review row R26).
+
 The models are made in func mode. In shift mode the timer passes no clock edge through a clock gate whose test enable
 is held at 1, so a shift model would leave out the gated registers' arcs. The func models hold the arcs of
 ``scan_in`` and ``scan_out``, and both modes use the same tree.

@@ -58,6 +58,9 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 30    as 25               global route        -16.5     -0.695    +6.1       0         n/a     n/a         57%
 31    as 25               repair, sign-off    +10.2     0         +0.8       0         n/a     n/a         n/a
 32    as 25               GDS, sign-off       +10.2     0         +1.3       0         0       11,613.8    56.6%
+33    as 15               A0 and B0 sign-off  +5.7      0         +2.6       0         0       10,801.0    53.7%
+33B0  as 15               B0 ECO, sign-off    +5.4      0         +2.9       0         0       10,957.3    54.3%
+33G   as 25               GDS, sign-off       +10.2     0         +1.3       0         0       11,613.8    56.6%
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -83,3 +86,7 @@ the grade with the lookup register's upper bits pulled to their fanout, both jud
 28's grade with the repair stage's hold margin at 6 ps, judged by sign-off's timing, routing and LVS checks only. Run 32
 is run 28's grade through the repair stage with a routing session for nets that the router leaves without a wire,
 judged by the grade's whole sign-off run (sign-off's figures).
+
+Run 33, release 1.2, built A0, B0 and the grade from one clean checkout at ``0fe25ec`` in a single ``make signoff``:
+A0 to run 24's databases, B0 to run 24's figures, and the grade to run 32's layout and figures, with its first
+sign-off rows recorded.

@@ -250,7 +250,7 @@ a later run says so.
      - Runs 28, 31 and 32, the grade's sign-off; A0's and B0's routing and LVS checks in runs 23, 24 and 28.
    * - R26
      - Hold at FF inside the block keeps little margin: +2.6 ps in A0, +2.9 ps in B0 and +1.3 ps in the grade
-       (runs 24 and 32). The sign-off command's notes on closing ("asap7, at 20,000 cells and more") report that a
+       (runs 24 and 33). The sign-off command's notes on closing ("asap7, at 20,000 cells and more") report that a
        top timed flat, with each block's netlist and SPEF, read hold inside a block 4 to 6 ps worse than the block
        timed alone. A top timed that way may therefore find hold misses inside this block that the block's own
        sign-off does not show.

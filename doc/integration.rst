@@ -301,7 +301,7 @@ clock-to-output arcs hold the late arrival only. ``fill_req_id[5]`` has no arc, 
 entries, and ``rst_n`` has a setup arc only, from the bound on its path to the synchronizer.
 
 Hold inside the block has little margin at FF: +2.6 ps in A0, +2.9 ps in B0 and +1.3 ps in the grade, at sign-off
-(runs 24 and 32). A top timed flat has been seen to read hold inside a block 4 to 6 ps worse than the block timed
+(runs 24 and 33). A top timed flat has been seen to read hold inside a block 4 to 6 ps worse than the block timed
 alone (the sign-off command's notes on closing, "asap7, at 20,000 cells and more"). The models hold no path inside
 the block, so the top must time hold at FF flat, with the block's netlist and SPEF (review row R26).
 
@@ -366,9 +366,11 @@ at TT and 159.6 to 205.4 ps at FF, and a worst clock to output of 629.5, 474.1 a
 Speed grade ``wmu_1200``
 ------------------------
 
-The 1.2 GHz grade is the same RTL in the same slot, built at 833.3 ps (specification, "1.2 GHz speed grade"). It is
-not signed off yet, and no views of it are written, so the figures below are those of its first sign-off run (run 28)
-and may change.
+The 1.2 GHz grade is the same RTL in the same slot, built at 833.3 ps (specification, "1.2 GHz speed grade"). Release
+1.2 (run 33, run record "Release 1.2 run: A0, B0 and the 1.2 GHz grade from one checkout") built it from a clean
+checkout beside A0 and B0, and sign-off passed it with its locked limits. The project's own floorplan check fails it
+on utilization alone, 56.6% of A0's core, because its cells go into A0's frozen outline. The figures below are run
+33's.
 
 .. list-table::
    :header-rows: 1
@@ -397,11 +399,22 @@ and may change.
      - A0's (sign-off's frozen check compares ports, pins, pin order and outline with A0's routed database)
    * - Mean clock arrival at the port registers at SS, port skew
      - run 24's layout
-     - 296.6 ps, 23.6 ps
+     - 296.6 ps, 23.7 ps
    * - Insertion and skew at SS (own check)
      - 319.1 and 56.3 ps
-     - 325.3 and 49.1 ps
+     - 325.4 and 49.1 ps
+   * - Setup and hold at SS, TT and FF
+     - run 24's, above
+     - setup +10.2, +111.5 and +155.8 ps, hold +21.1, +9.2 and +1.3 ps
+   * - Worst transition, IR drop
+     - 89.97 ps, 1.20%
+     - 65.8 ps, 1.26% at 179.1 mW
 
 A top floorplanned and routed against A0's abstract keeps its layout for the grade, since outline, pins and grid
 straps are A0's. The netlist, SPEF and timing models are the grade's own, and the top must be timed with them and with
 the budgets above. The grade's cells are placed and routed anew, so nothing inside the block matches A0's.
+``make grade-views`` writes the grade's views into ``build/wmu_1200/views`` with the same files and names as A0's, so
+a top selects the grade by the folder it reads. The grade's models of run 33 read clock tree paths of 258.9 to 317.4
+ps at SS, 199.9 to 247.7 ps at TT and 167.8 to 209.8 ps at FF, and a worst clock to output of 651.2, 484.6 and 391.4
+ps. The grade's clock arrives 4 to 8 ps later than A0's at the latest sink and its outputs up to 24 ps later at SS, so
+a top that moves from A0 to the grade must be timed again with the grade's models and budgets.

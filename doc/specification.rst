@@ -1203,3 +1203,38 @@ margin, against A0's 3 ps, because sign-off read the input paths from ``l2_rd_da
 stage did. In the grade's first repair round the detailed router took up the wire of ``l2_wr_data[27]``, which
 the round had not changed, and left the net open without a marker; the stage now routes any net left without a wire in
 a routing session of its own and stops if one is still open (run 32).
+
+Results
+~~~~~~~
+
+Release 1.2 (run 33) built the grade from a clean checkout beside A0 and B0. Sign-off passed it with its locked
+limits, and the project's own checks passed it except for utilization, which is measured in A0's frozen outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - SS
+     - TT
+     - FF
+   * - func setup (ps)
+     - +10.2
+     - +111.5
+     - +155.8
+   * - hold, with 10 ps of uncertainty (ps)
+     - +21.1
+     - +9.2
+     - +1.3
+   * - worst transition (ps, limit 70)
+     - 65.8
+     - 58.3
+     - 59.8
+   * - insertion / skew (ps)
+     - 325.4 / 49.1
+     - 252.9 / 40.7
+     - 213.5 / 36.6
+
+SLVT cells are 10.65% of 88,523, hold buffers 7.56% of the cell area, and IR drop 1.26% on VDD at 179.1 mW. The cells,
+taps and register files fill 56.6% of the core, against the outline target of 54%, because the grade keeps A0's
+outline for its slot.

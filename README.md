@@ -68,7 +68,9 @@ with its views (`make grade-views`); and release 1.2 (run 33).
 (7.9 minutes) in a fresh clone of `6833f2d` on this machine (15 cores), with an empty `HOME` and no other work running,
 against an aim of 20 minutes. On `ca9a7a0` it passed in 514 s in a fresh clone with an empty `HOME` on a quiet machine, and on `218922b` in 668 s
 in a fresh clone with an empty `HOME`, beside a `make signoff` run. Release 1.2's commit `0fe25ec` differs from
-`218922b` only in the README and the specification.
+`218922b` only in the README and the specification. On `ab801b9`, which adds run 33's records and documents, it passed
+in 836 s (13.9 minutes) in a fresh clone with an empty `HOME`, on a new machine of the same kind with no other work
+running.
 
 Run 28 (`runs/28_new_machine.rst`) rebuilt A0 and B0 on a new machine in one `make signoff` from a fresh clone at
 `109f7bc`: both gave SIGNOFF PASS with run 24's figures, `runs/signoff.csv` was rewritten unchanged, and A0's routed

@@ -20,7 +20,7 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 # orders the runs; every stage keeps its own thread count, so the results are those of a run alone.
 MEMORY_STAGES = detail_route eco
 HEAVY_LOCK = flock build/.heavy.lock
-memory_lock = $(if $(filter $(1),$(MEMORY_STAGES)),$(HEAVY_LOCK))
+memory_lock = $(if $(filter $(1),$(MEMORY_STAGES)),STAGE_LOCK=build/.heavy.lock)
 
 # stage NAME, INPUT[, THREADS, SETTINGS, SCRIPTS]: rerun flow/NAME.tcl when its inputs' contents change; SCRIPTS are
 # those that it sources besides flow/load.tcl

@@ -30,6 +30,13 @@ if [ -e "$output" ] && [ -e "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   exit 0
 fi
 
+# A stage named in STAGE_LOCK takes that lock only once it has to run, so that a stage found up to date
+# never waits behind another level's routing.
+if [ -n "${STAGE_LOCK:-}" ]; then
+  exec {lock}> "$STAGE_LOCK"
+  flock "$lock"
+fi
+
 rm -f "$stamp"
 start=$(date +%s)
 "$@"

@@ -195,8 +195,13 @@ The clock times are those of the run, which started at 02:04. A0's detailed rout
 stage 23. The grade's tree stage took 42 minutes, its detailed route 27 after a wait for the lock, and its repair
 stage 34. B0's three rounds ran after the grade's sign-off. A0's sign-off run waited an hour for the lock without
 need: ``signoff-level`` makes ``gds`` first, and the detailed route and repair stages of A0, already up to date, take
-the lock before their stamps are read, so they queued behind the grade's routing and repair. A stamp check ahead of
-the lock would save that hour. The Makefile is as released, and this stays open.
+the lock before their stamps are read, so they queued behind the grade's routing and repair.
+
+After the run, ``flow/stage.sh`` takes the lock itself, once it has found that a stage has to run (``de1789c``, after
+release 1.2). On this run's build folder, with the lock held by another process, the released Makefile's ``make gds``
+was still waiting on A0's detailed route when it was stopped after 300 s. With the change, ``make gds``, ``make b0``
+and ``make grade-gds`` found every stage up to date in 7, 3 and 2 s, and a stage that had to run waited for the lock
+and ran once it was free. A whole ``make signoff`` has not been run with the change.
 
 The machine's used memory, sampled once a minute, was at most 29.6 GB, during A0's detailed route beside the grade's
 tree stage.

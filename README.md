@@ -103,8 +103,9 @@ Open, and weaknesses found:
 - The grade's setup margin rests on the extracted wires. Global routing read the grade 28.6 ps worse than extraction,
   on paths from `u_return.lookup_id` at the north edge to the skid buffer's clock gate enables at the west edge, and
   placement parasitics read those paths 27 to 37 ps better than global routing (runs 28 and 29, review row R23).
-- In `make signoff`, a detailed route or repair stage that is already up to date waits for the lock before it finds
-  so. In run 33 A0's sign-off run waited about an hour behind the grade's routing for that reason alone.
+- In run 33, A0's detailed route and repair stages, already up to date, waited for the lock before they read their
+  stamps, so A0's sign-off run started about an hour late. Since then `flow/stage.sh` takes the lock only when a
+  stage has to run, which was tried on run 33's build folder but not yet in a whole `make signoff`.
 
 - B0's copies of the tree's rules hold its pieces on M2 and M3 to the LEF's spacing. A0's detailed route had held its
   untapered ones there to 36 nm (5 on M2 and 31 on M3, 9.5 um in all). No check of the project measures their spacing

@@ -70,7 +70,7 @@ against an aim of 20 minutes. On `ca9a7a0` it passed in 514 s in a fresh clone w
 in a fresh clone with an empty `HOME`, beside a `make signoff` run. Release 1.2's commit `0fe25ec` differs from
 `218922b` only in the README and the specification. On `ab801b9`, which adds run 33's records and documents, it passed
 in 836 s (13.9 minutes) in a fresh clone with an empty `HOME`, on a new machine of the same kind with no other work
-running.
+running, and on `680a650`, with the lock taken inside `flow/stage.sh`, in 685 s.
 
 Run 28 (`runs/28_new_machine.rst`) rebuilt A0 and B0 on a new machine in one `make signoff` from a fresh clone at
 `109f7bc`: both gave SIGNOFF PASS with run 24's figures, `runs/signoff.csv` was rewritten unchanged, and A0's routed

@@ -12,8 +12,8 @@ transition limit.
 ![Routed wmu, runs 21 to 24: the two rows of register files (green), the cell area (tinted), wires on M6 and M7 and the M9 straps in pairs and groups of four](runs/routed.png)
 
 This is release 1.2: commit `0fe25ec`. One `make signoff` in a fresh clone at that commit (run 33,
-`runs/33_release.rst`) built the three levels side by side. A0 (`wmu`) came out database for database equal to
-releases 1.0 and 1.1 and gave SIGNOFF PASS with the locked A0 limits. B0 (`wmu_b0`), the ECO script on A0's routed
+`runs/33_release.rst`) built the three levels side by side. A0 (`wmu`) came out byte for byte equal to run 28's
+databases, with the figures of releases 1.0 and 1.1, and gave SIGNOFF PASS with the locked A0 limits. B0 (`wmu_b0`), the ECO script on A0's routed
 database, gave SIGNOFF PASS with the locked B0 limits and run 24's figures, equivalence with A0's netlist and A0's
 frozen layout included. The 1.2 GHz grade (`wmu_1200`) gave SIGNOFF PASS with its locked limits, A0's frozen ports,
 pins and outline included. Every own script of `make signoff` passed on the three levels but one: the grade's

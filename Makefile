@@ -181,6 +181,27 @@ check-routed:
 	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(ROUTED_DB) || status=1; \
 	exit $$status
 
+# Hold floor for flat timing at the top: every hold slack at SS, TT and FF, in both modes, on sign-off's own
+# extraction in SIGNOFF_DIR, at least HOLD_FLOOR ps (specification, "Hold margin for flat timing"). B0 and the
+# 1.2 GHz grade set it; A0 has taped out with less.
+HOLD_FLOOR ?=
+SIGNOFF_DIR ?= $(BUILD)/signoff
+SHIFT_SDC ?= $(SHIFT_SDC_FILE)
+
+.PHONY: check-hold
+check-hold:
+	@status=0; \
+	for corner in SS TT FF; do \
+	  libs=$$(echo "$(SLOW_LIB_FILES)" | sed "s/_SS_/_$${corner}_/g"); \
+	  for mode in func shift; do \
+	    sdc=$(SDC_FILE); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	    env ROUTED_DB=$(ROUTED_DB) CORNER=$$corner MODE=$$mode CORNER_LIB_FILES="$$libs" SDC_FILE=$$sdc \
+	      SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef HOLD_FLOOR=$(HOLD_FLOOR) \
+	      $(OPENROAD) -log $(dir $(ROUTED_DB))logs/check_hold_$${mode}_$$corner.log scripts/check_hold.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
 B0_BUILD ?= build/b0
 A0_DB ?= $(BUILD)/final.odb
 B0_DB ?= $(B0_BUILD)/final.odb
@@ -248,6 +269,7 @@ signoff-level: gds
 	@status=0; \
 	$(HEAVY_LOCK) signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
+	$(if $(HOLD_FLOOR),$(MAKE) --no-print-directory check-hold || status=1;) \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	exit $$status
 

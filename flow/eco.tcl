@@ -47,10 +47,33 @@ proc read_design {db} {
     read_liberty -corner fast $lib
   }
   read_db $db
+  if {!$::env(ECO_SDC_ON_WIRES)} {
+    read_constraints
+  }
+}
+
+# The port budgets count from the register whose clock arrival is nearest the mean (at_mean_arrival), which
+# the SDC picks from the arrivals that it finds when it is read. Read before the parasitics, it ranked the
+# registers without wires, and at FF the pick launched the inputs 3.45 ps later than sign-off's, which reads
+# the SPEF first (run 34). ECO_SDC_ON_WIRES=1 reads it after them; A0 keeps its released order.
+proc read_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   set_max_transition 70 -clock_path [all_clocks]
+}
+
+# With both corners loaded, one register serves both, so each corner's launch can differ from sign-off's
+# by about this offset.
+proc note_port_reference {} {
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    lassign [split $key ,] clock name
+    set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+    set offsets [lmap corner {slow fast} {
+      format "%s %+.2f ps" $corner [expr {[sta::time_sta_ui [dict get $arrivals $corner]] - [mean_clock_arrival $clock $corner]}]
+    }]
+    note "port budgets of $clock count from $name, off the mean arrival by [join $offsets {, }]"
+  }
 }
 
 # one SPEF for both corners
@@ -59,7 +82,8 @@ proc read_parasitics {spef} {
   read_spef -corner fast $spef
 }
 
-# Hold is also read with the test controls free, as hold repair sees it. Returns 1 when nothing misses.
+# Hold is also read with the test controls free, as hold repair sees it. Returns 1 when nothing misses, and
+# hold counts as a miss under ECO_HOLD_TARGET (ps), which B0 and the 1.2 GHz grade set for flat timing at the top.
 proc report_slacks {when} {
   set controls [get_ports {scan_en scan_mode}]
   unset_case_analysis $controls
@@ -80,7 +104,7 @@ proc report_slacks {when} {
     note [format "%s, %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), hold with test controls free %.1f ps, pins over the slew limit %d" \
       $when $corner $setup [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
       $hold [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]] $hold_free($corner) $slew]
-    if {$setup < 0 || $hold < 0 || $hold_free($corner) < 0 || $slew > 0} {
+    if {$setup < 0 || $hold < $::env(ECO_HOLD_TARGET) || $hold_free($corner) < $::env(ECO_HOLD_TARGET) || $slew > 0} {
       set clean 0
     }
   }
@@ -147,7 +171,7 @@ proc new_markers {markers kept} {
 }
 
 # defaults
-foreach {name value} {ECO_ROUNDS 1 ECO_AREA 0 ECO_CLOCK_SLEW 0 ECO_REPAIR 1} {
+foreach {name value} {ECO_ROUNDS 1 ECO_AREA 0 ECO_CLOCK_SLEW 0 ECO_REPAIR 1 ECO_SDC_ON_WIRES 0 ECO_HOLD_TARGET 0} {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
@@ -173,6 +197,10 @@ if {$part eq "extract"} {
 if {$part eq "timing"} {
   read_design $::env(ECO_DB)
   read_parasitics $::env(ECO_SPEF)
+  if {$::env(ECO_SDC_ON_WIRES)} {
+    read_constraints
+  }
+  note_port_reference
   puts "eco-pass: ECO_CLEAN [report_slacks after]"
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $::env(REPORTS)/eco_setup.rpt
   report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $::env(REPORTS)/eco_hold.rpt
@@ -222,6 +250,9 @@ if {$part eq "repair"} {
   global_route -start_incremental
   estimate_parasitics -placement
   read_parasitics $::env(ECO_SPEF)
+  if {$::env(ECO_SDC_ON_WIRES)} {
+    read_constraints
+  }
   step "timing before repair" {
     report_slacks before
   }

@@ -196,7 +196,7 @@ check-hold:
 	  for mode in func shift; do \
 	    sdc=$(SDC_FILE); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
 	    env ROUTED_DB=$(ROUTED_DB) CORNER=$$corner MODE=$$mode CORNER_LIB_FILES="$$libs" SDC_FILE=$$sdc \
-	      SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef HOLD_FLOOR=$(HOLD_FLOOR) \
+	      SIGNOFF_DIR=$(SIGNOFF_DIR) HOLD_FLOOR=$(HOLD_FLOOR) \
 	      $(OPENROAD) -log $(dir $(ROUTED_DB))logs/check_hold_$${mode}_$$corner.log scripts/check_hold.tcl || status=1; \
 	  done; \
 	done; \

@@ -63,14 +63,16 @@ proc read_constraints {} {
   set_max_transition 70 -clock_path [all_clocks]
 }
 
-# With both corners loaded, one register serves both, so each corner's launch can differ from sign-off's
-# by about this offset.
+# With both corners loaded, one register serves both. Sign-off picks one at each corner alone, and on the
+# grade the two launched the FF inputs 0.22 ps apart although both lay within 0.05 ps of the mean (run 34).
 proc note_port_reference {} {
   foreach {key pin} [array get ::clock_arrival::chosen] {
     lassign [split $key ,] clock name
+    # the means first, since measuring them brings the arrivals up to date
+    set means [lmap corner {slow fast} {mean_clock_arrival $clock $corner}]
     set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
-    set offsets [lmap corner {slow fast} {
-      format "%s %+.2f ps" $corner [expr {[sta::time_sta_ui [dict get $arrivals $corner]] - [mean_clock_arrival $clock $corner]}]
+    set offsets [lmap corner {slow fast} mean $means {
+      format "%s %+.2f ps" $corner [expr {[sta::time_sta_ui [dict get $arrivals $corner]] - $mean}]
     }]
     note "port budgets of $clock count from $name, off the mean arrival by [join $offsets {, }]"
   }

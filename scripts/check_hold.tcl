@@ -1,13 +1,18 @@
+# Sign-off's own copy of a view wherever it wrote one. Its copies of the sequential views drop the clock gates'
+# enable conditions, without which OpenSTA passes no clock through a gate whose test enable is held at 1, and the
+# shift mode would leave every gated register untimed.
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+set signoff_dir $::env(SIGNOFF_DIR)
 foreach lib $::env(CORNER_LIB_FILES) {
-  read_liberty $lib
+  set rewritten [file join $signoff_dir liberty [string trimleft $lib /]]
+  read_liberty [expr {[file exists $rewritten] ? $rewritten : $lib}]
 }
 read_db $::env(ROUTED_DB)
 set_thread_count $::env(THREADS)
 
-# Sign-off's own SPEF, read ahead of the constraints as sign-off reads it, so that the port budgets count from
+# sign-off's own SPEF, read ahead of the constraints as sign-off reads it, so that the port budgets count from
 # the register that sign-off picks at this corner.
-set spef $::env(SPEF)
+set spef [file join $signoff_dir parasitics $::env(CORNER).spef]
 if {![file exists $spef]} {
   puts "FAIL  no parasitics at $spef"
   exit 1

@@ -943,8 +943,9 @@ extraction on the same layout (run record "Timing correlation with sign-off").
      - 15% of the limit
      - 8% at the worst pin (run 16)
    * - Hold, repair stage on the routed layout
-     - 3 ps
-     - only the nets routed again, since the stage reads the same extraction as sign-off
+     - 3 ps (A0), 8 ps (B0, grade)
+     - the nets routed again, since the stage reads the same extraction as sign-off, and for B0 and the grade the
+       floor of section Hold margin for flat timing
 
 Most hold buffers go in after the tree, because hold repair at global route routes the changed nets again after each
 buffer and cannot take thousands of endpoints in reasonable time. The margins that cover the estimates leave many
@@ -953,6 +954,36 @@ hold buffers out again, those with the most spare slack first, until 150 um² ha
 the hold slack through it, less its own delay, stays at the stage's 3 ps margin. The clock nets are split in a round
 of their own ahead of the repair rounds, so that the removal and the repairs read the routed clock. The flow's final
 report reads the same figures as sign-off, since it reads the extracted SPEF for each corner as sign-off does.
+
+Hold margin for flat timing
+---------------------------
+
+The GPU top times the block flat, with its netlist and SPEF. The sign-off command's notes on closing (section "asap7,
+at 20,000 cells and more") report that flat timing read hold inside a block 4 to 6 ps worse than the block timed
+alone. B0 and the 1.2 GHz grade therefore keep at least 6 ps of hold slack at SS, TT and FF in both modes, over their
+10 ps of hold uncertainty, on sign-off's extraction. A0 has taped out with +2.6 ps at FF, and the integration notes
+ask the top to time A0's hold flat at FF.
+
+.. list-table:: Hold margin of the repair stage, B0 and grade
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Floor for flat timing at the top
+     - 6.0
+   * - Nets routed again by a repair round, at most (grade, run 33)
+     - 1.3
+   * - One register serving both corners for the port budgets (run 34)
+     - 0.2
+   * - Repair margin, rounded up
+     - 8
+
+The stage reads the constraints after the extracted parasitics, as sign-off does, because ``at_mean_arrival`` picks
+the register that the port budgets count from when the SDC is read. Read over a tree without wires, it picked one
+that launched the grade's inputs 3.45 ps late at FF, and the stage read their hold that much better than sign-off
+(run 34). A round that ends under 6 ps at either corner is followed by another while rounds are left, and ``make
+check-hold`` fails a level whose sign-off extraction gives less than 6 ps anywhere.
 
 Targets
 -------
@@ -1008,8 +1039,8 @@ B0 stepping
 B0's constraints read A0's and set 10 ps of hold uncertainty and 70 ps of maximum transition. ``make b0`` runs the
 flow's repair stage on A0's final database with them: slew, setup and hold repair on sign-off's own extraction, the new
 and resized cells placed among the locked unchanged ones, and only their nets routed again. Up to three rounds are
-run, each on the routed and extracted result of the one before, until a round leaves no timing or slew miss. B0's
-hold margin is 3 ps on top of the 10 ps, like A0's, since the stage reads the same extraction as sign-off. B0 neither
+run, each on the routed and extracted result of the one before, until a round leaves no timing or slew miss and at
+least 6 ps of hold. B0's hold margin is 8 ps on top of the 10 ps (section Hold margin for flat timing). B0 neither
 splits clock nets nor takes hold buffers out, because it may not change the clock tree and needs its hold buffers.
 The fill, database, DEF, netlist, SPEF and GDS are then written in ``build/b0``.
 
@@ -1198,9 +1229,10 @@ the gate gets one more padding buffer, so that it and its registers are clocked 
 10 ps after the latest group. The floorplan, macros, pins and grid are A0's.
 
 The routed grade met setup with these settings alone: sign-off read +10.3 ps at SS on run 28's layout, whose extracted
-wires came out 28.6 ps better than global routing had estimated. The repair stage on the routed layout uses a 6 ps hold
-margin, against A0's 3 ps, because sign-off read the input paths from ``l2_rd_data`` 3.6 ps worse at FF than the
-stage did. In the grade's first repair round the detailed router took up the wire of ``l2_wr_data[27]``, which
+wires came out 28.6 ps better than global routing had estimated. The repair stage on the routed layout uses an 8 ps
+hold margin with the constraints read over the wires (section Hold margin for flat timing). Releases 1.2 and
+earlier used 6 ps with A0's reading order, in which the stage read the input paths from ``l2_rd_data`` 3.45 ps better
+at FF than sign-off. In the grade's first repair round the detailed router took up the wire of ``l2_wr_data[27]``, which
 the round had not changed, and left the net open without a marker; the stage now routes any net left without a wire in
 a routing session of its own and stops if one is still open (run 32).
 

@@ -593,16 +593,27 @@ if {$part eq "repair"} {
   }
   set layouts [dict create]
 
-  # legalize new and resized cells only
+  # Legalize new and resized cells only. With ECO_PADDING, each added cell keeps that many free sites on either
+  # side: in the grade's run 35 a slew buffer legalized against a scan flop's M2 pin, where neither cell could move
+  # and the router left the same end-of-line marker through every iteration of two rounds.
   step placement {
     set locked {}
+    set padded {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
           && [same_layout [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+      } elseif {![dict exists $before $name]} {
+        lappend padded $inst
       }
+    }
+    if {[info exists ::env(ECO_PADDING)] && [llength $padded]} {
+      foreach inst $padded {
+        dpl::set_padding_inst $inst $::env(ECO_PADDING) $::env(ECO_PADDING)
+      }
+      note "added cells padded by $::env(ECO_PADDING) sites on either side: [llength $padded]"
     }
     detailed_placement
     foreach inst $locked {

@@ -90,3 +90,35 @@ judged by the grade's whole sign-off run (sign-off's figures).
 Run 33, release 1.2, built A0, B0 and the grade from one clean checkout at ``0fe25ec`` in a single ``make signoff``:
 A0 to run 24's databases, B0 to run 24's figures, and the grade to run 32's layout and figures, with its first
 sign-off rows recorded.
+
+Run 34 timed run 33's grade and B0 layouts with sign-off's SPEF in the repair stage's reading order and in sign-off's,
+and found why the stage read the grade's input hold at FF better than sign-off; it built nothing.
+
+CI times
+--------
+
+``.ci/run``, the README's test command, in a fresh clone with an empty ``HOME`` on a machine with 15 cores and 48 GB.
+The aim is 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Commit
+     - Time (s)
+     - Conditions
+   * - ``6833f2d``
+     - 476
+     - six steps, the grade's flow to global placement and its early run included, no other work running
+   * - ``ca9a7a0``
+     - 514
+     - quiet machine
+   * - ``218922b``
+     - 668
+     - beside a ``make signoff`` run
+   * - ``ab801b9``
+     - 836
+     - a new machine of the same kind, no other work running
+   * - ``680a650``
+     - 685
+     - the heavy lock taken inside ``flow/stage.sh``

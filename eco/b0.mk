@@ -14,13 +14,14 @@ B0_THREADS = 8
 # Repair reads sign-off's extraction with the constraints over the wires, as sign-off reads them, so the hold
 # margin (ps, over the 10 ps uncertainty) covers the 6 ps that flat timing at the top needs, the rerouted nets
 # (0.7 ps in the trial on run 19's layout, 1.3 ps in the grade's run 33) and the 0.2 ps by which one register
-# serving both corners moves the port budgets at FF (run 34). A round under 6 ps is followed by another.
+# serving both corners moves the port budgets at FF (run 34). A round under 6 ps is followed by another, and a cell
+# at a router marker that a round leaves is moved in the next.
 B0_HOLD_MARGIN ?= 8
 
 # Later rounds catch what only the routed wires show: slew after the first round, and setup after the second,
 # whose slew buffers on a long net read 7.7 ps faster on estimates than routed. B0 neither splits clock nets
 # nor removes hold buffers, since its clock tree is frozen.
-B0_ECO_ENV = ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) ECO_HOLD_TARGET=6 ECO_SDC_ON_WIRES=1 ECO_ROUNDS=3 \
+B0_ECO_ENV = ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) ECO_HOLD_TARGET=6 ECO_SDC_ON_WIRES=1 ECO_MARKER_MOVES=1 ECO_ROUNDS=3 \
   DRT_END_ITER=$(ECO_END_ITER)
 
 # the flow's settings that B0's stages read, less the two that B0 sets itself

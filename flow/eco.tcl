@@ -137,7 +137,7 @@ proc clock_slew {} {
   return [list $worst $where]
 }
 
-# router markers in a report: type, layer, nets and box (um) of each
+# router markers in a report: type, layer, nets, box (um) and instances of each
 proc read_markers {report} {
   set file [open $report]
   set text [read $file]
@@ -145,8 +145,9 @@ proc read_markers {report} {
   set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)}
   set markers {}
   foreach {all type sources x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
-    lappend markers [list [string trim $type] $layer [lsort [lsearch -all -inline [split [string trim $sources]] net:*]] \
-      $x0 $y0 $x1 $y1]
+    set sources [split [string trim $sources]]
+    lappend markers [list [string trim $type] $layer [lsort [lsearch -all -inline $sources net:*]] \
+      $x0 $y0 $x1 $y1 [lsearch -all -inline $sources inst:*]]
   }
   if {[llength $markers] != [regexp -all -line {^\s*violation type:} $text]} {
     error "eco: $report holds a marker that could not be read"
@@ -593,27 +594,53 @@ if {$part eq "repair"} {
   }
   set layouts [dict create]
 
-  # Legalize new and resized cells only. With ECO_PADDING, each added cell keeps that many free sites on either
-  # side: in the grade's run 35 a slew buffer legalized against a scan flop's M2 pin, where neither cell could move
-  # and the router left the same end-of-line marker through every iteration of two rounds.
+  # A marker that the last round left between a net and a cell's own shapes is taken away by moving the net's
+  # cells beside it: in the grade's runs 35 and 37 a slew buffer's output met a scan flop's M2 pin that it abutted,
+  # and the router kept the same three end-of-line markers through every iteration of two rounds, since neither
+  # cell could move. Such a cell is legalized again with a free site on either side, and its nets are routed
+  # again. Only ECO_MARKER_MOVES=1 does this.
+  set marker_cells {}
+  if {[info exists ::env(ECO_MARKER_MOVES)] && $::env(ECO_MARKER_MOVES)
+      && [info exists ::env(ECO_NEW_MARKERS)] && $::env(ECO_NEW_MARKERS) > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {$dbu / 2}]
+    set kept [read_markers $reports/eco_drc_input.rpt]
+    foreach marker [new_markers [read_markers $reports/eco_drc.rpt] $kept] {
+      lassign $marker type layer nets x0 y0 x1 y1 insts
+      foreach source $nets {
+        set net [$block findNet [string range $source 4 end]]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set box [$inst getBBox]
+          if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || "inst:[$inst getName]" in $insts
+              || [$inst getPlacementStatus] ne "PLACED" || $inst in $marker_cells
+              || [$box xMin] > $x1 * $dbu + $reach || [$box xMax] < $x0 * $dbu - $reach
+              || [$box yMin] > $y1 * $dbu + $reach || [$box yMax] < $y0 * $dbu - $reach} {
+            continue
+          }
+          lappend marker_cells $inst
+        }
+      }
+    }
+    note "cells moved away from the last round's router markers: [llength $marker_cells] ([join [lmap inst $marker_cells {$inst getName}] {, }])"
+  }
+
+  # legalize new and resized cells only, and the cells at markers
   step placement {
     set locked {}
-    set padded {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && $inst ni $marker_cells
           && [same_layout [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
-      } elseif {![dict exists $before $name]} {
-        lappend padded $inst
       }
     }
-    if {[info exists ::env(ECO_PADDING)] && [llength $padded]} {
-      foreach inst $padded {
-        dpl::set_padding_inst $inst $::env(ECO_PADDING) $::env(ECO_PADDING)
-      }
-      note "added cells padded by $::env(ECO_PADDING) sites on either side: [llength $padded]"
+    foreach inst $marker_cells {
+      dpl::set_padding_inst $inst 1 1
     }
     detailed_placement
     foreach inst $locked {

@@ -254,11 +254,46 @@ a later run says so.
        top timed flat, with each block's netlist and SPEF, read hold inside a block 4 to 6 ps worse than the block
        timed alone. A top timed that way may therefore find hold misses inside this block that the block's own
        sign-off does not show.
+     - serious (B0, grade), minor (A0)
+     - B0 and the grade keep at least 6 ps of hold at SS, TT and FF in both modes (specification, "Hold margin for
+       flat timing"): the repair stage aims for 8 ps with the constraints read over the wires (R27), a round under 6
+       ps is followed by another, and ``make check-hold`` fails a level under 6 ps on sign-off's extraction. A0 has
+       taped out and keeps its layout; the integration notes ask the top to time A0's hold at FF flat, with A0's
+       netlist and SPEF.
+     - B0: run 36, sign-off hold +24.6, +14.1 and +8.0 ps at SS, TT and FF. Grade: run 37. A0: not covered, since
+       no top is built here.
+   * - R27
+     - The repair stage read the SDC before the SPEF. ``at_mean_arrival`` picks the register that the port budgets
+       count from when the SDC is read, so the stage ranked the registers on a clock tree without wires. On the
+       grade its pick launched the inputs 3.45 ps later at FF than sign-off's, and the stage read the input hold
+       paths from ``l2_rd_data`` that much better: +4.7 ps against sign-off's +1.3 ps (runs 28, 31 and 33).
+     - serious (grade)
+     - B0 and the grade read the constraints after the parasitics, as sign-off does (``ECO_SDC_ON_WIRES``). One
+       register still serves both corners in the stage, where sign-off picks one at each corner alone, which moved
+       the FF launch by 0.22 ps on the grade and 0.12 ps on B0; the margin covers it. A0 keeps the released order,
+       which read A0's input hold at FF 0.7 ps worse than sign-off on run 24's layout.
+     - Run 34: run 33's layouts timed in the stage's order and in sign-off's, on sign-off's SPEF. Runs 36 and 37:
+       the stage's last reading against sign-off's.
+   * - R28
+     - A repair round's routed nets read less hold than their estimates. In B0's run 36 the first two rounds each
+       ended 3.4 ps under the 8 ps that hold repair had reached on estimates, at the input ``wmask_in[39]`` of
+       ``u_data_w1_s3``, and the second round's slew buffers left setup 6.9 ps short at SS.
      - minor
-     - None in the block: the released layouts are frozen, and the margin that the notes advise was not kept. The
-       integration notes ask the top to time hold at FF flat, with the block's netlist and SPEF, and not only with
-       the timing models.
-     - Not covered: no top is built here. The block's figures are its sign-off runs'.
+     - None beyond the rounds: each round repairs on the last round's extraction, and B0's third round ended at
+       +8.0 ps of hold and +3.9 ps of setup at SS. B0 used all three of its rounds, so a change that costs it a
+       round leaves it short; the stage then reports the miss and sign-off fails it.
+     - Run 36, the stage's report of each round.
+   * - R29
+     - The repair stage keeps every unchanged cell where it is. In the grade's run 35 the router kept the same three
+       end-of-line markers on the output net of a slew buffer (``load_slew58830``) that abuts the M2 pin of a scan
+       flop, through every iteration of two rounds, so the stage stopped.
+     - serious (grade)
+     - A first fix kept one free site beside each added cell (run 37), but the buffer had not been added: the global
+       route stage had placed it, and the round had changed only the net's pins, where it took a hold buffer
+       (``hold57131``) out. The marker stayed. Now the next round moves the cells of the marked net that lie beside the
+       marker, with a free site on either side, and routes their nets again (``ECO_MARKER_MOVES=1``, set for the
+       grade and B0).
+     - Run 38, the grade's rounds and sign-off's routing check.
 
 Rows R18 and R19 come from a second review of the plan, which worked its cases from the plan and the requirements. Four
 further cases of that review were worked through the RTL and the constraints and do not occur in them.

@@ -49,16 +49,16 @@ wmu_b0,bench_merged_dense_egress_sectors_per_kcycle,1000
 wmu_b0,bench_merged_dense_ingress_sectors_per_kcycle,1000
 wmu_b0,bench_merged_egress_sectors_per_kcycle,1000
 wmu_b0,bench_merged_ingress_sectors_per_kcycle,1000
-wmu_b0,cell_area_um2,10957.3
+wmu_b0,cell_area_um2,11007.2
 wmu_b0,core_area_um2,28219.3
 wmu_b0,die_area_um2,29115.1
 wmu_b0,excepted_endpoints,16
 wmu_b0,exceptions,8
-wmu_b0,hold_slack_ns,0.002916
+wmu_b0,hold_slack_ns,0.008027
 wmu_b0,max_delays_ns,10.8889
 wmu_b0,period_ns,0.8889
-wmu_b0,power_mw,169.244
-wmu_b0,setup_slack_ns,0.005446
+wmu_b0,power_mw,169.332
+wmu_b0,setup_slack_ns,0.003902
 wmu_b0,synth_cells,60318
 wmu_b0,timed_endpoints,50054
-wmu_b0,wire_length_um,536296
+wmu_b0,wire_length_um,536864

@@ -1060,10 +1060,10 @@ added, removed, resized and moved. The stage's report gives the hold and transit
 round. A0 keeps local density near the average, so that the ECO's cells legalize with few moves.
 
 Read with B0's constraints, A0's signed-off layout has 2,025 pins over 70 ps at SS and 73 at FF, and misses hold at FF
-by 2.9 ps. No clock-net load is over 58.6 ps, because A0 builds the tree for B0's limit (section Clock tree). The
-rounds of run 24, release 1.1, took the layout as follows, on the stage's own extraction:
+by 3.1 ps. No clock-net load is over 58.6 ps, because A0 builds the tree for B0's limit (section Clock tree). The
+rounds of run 36 took the layout as follows, on the stage's own extraction, which sign-off's reading equals:
 
-.. list-table:: B0 repair rounds, run 24
+.. list-table:: B0 repair rounds, run 36
    :header-rows: 1
    :widths: 12 9 9 9 9 10 12 10 10 10
 
@@ -1079,8 +1079,8 @@ rounds of run 24, release 1.1, took the layout as follows, on the stage's own ex
      - Router markers left
    * - A0
      - +5.7
-     - +11.8
-     - -2.9
+     - +9.9
+     - -3.1
      - 2,025
      -
      -
@@ -1088,44 +1088,45 @@ rounds of run 24, release 1.1, took the layout as follows, on the stage's own ex
      -
      - 0
    * - round 1
-     - +2.6
-     - +18.4
-     - +2.0
+     - -1.1
+     - +24.6
+     - +4.6
      - 5
-     - 1,782
+     - 2,437
      - 90 (3)
      - 42
-     - 3,131
+     - 4,387
      - 0
    * - round 2
-     - -5.1
-     - +18.4
-     - +3.0
+     - -6.9
+     - +24.6
+     - +4.6
      - 0
-     - 77
-     - 2 (2)
-     - 1
-     - 137
+     - 107
+     - 4 (3)
+     - 3
+     - 204
      - 0
    * - round 3
-     - +5.4
-     - +18.4
-     - +3.0
+     - +3.9
+     - +24.6
+     - +8.0
      - 0
-     - 4
-     - 2
-     - 2
-     - 12
+     - 3
+     - 0 (1)
+     - 0
+     - 7
      - 0
 
-Setup at FF stays at +171.1 ps and the worst clock-net load at 60.0 ps throughout. Most of the added cells are slew
-buffers on long nets, and 411 are hold buffers for the FF misses at the register-file inputs, in the room that A0 left
-beside them. The second round's slew buffers left setup 5.1 ps short at SS on the routed wires, which the third round
-repaired. Sign-off then passed B0 with 29 checks, and no routing session left a router marker. Release
-1.0 (runs 22 and 23) ran the same rounds with the tree's own rules. Its first round made the same repairs, its later
-rounds added 6 cells more, and its third round left three spacing markers on the clock trunk, M1 and M2 pin access 18
-to 27 nm from the VDD rail against 36 nm, which its marker check could not see (run record "Release 1.1 run: B0's clock
-trunk on the tree's own rule").
+Setup at FF stays near +170 ps and the worst clock-net load at 58.2 ps throughout. Most of the added cells are slew
+buffers on long nets, and 1,088 are hold buffers, most of them at the register-file inputs in the room that A0 left
+beside them. Hold repair reached 8 ps on estimates in every round, and the routed wires of the first two rounds took
+3.4 ps of it. The second round's slew buffers left setup 6.9 ps short at SS on the routed wires, which the third round
+repaired. Sign-off then passed B0 with 29 checks: setup +3.9, +114.0 and +170.0 ps and hold +24.6, +14.1 and +8.0 ps
+at SS, TT and FF in both modes. Releases 1.0 and 1.1 (runs 22 to 24) repaired hold to 3 ps over the 10 ps and left
++2.9 ps at FF. Release 1.0's third round also left three spacing markers on the clock trunk, M1 and M2 pin access 18
+to 27 nm from the VDD rail against the tree's 36 nm, which its marker check could not see (run record "Release 1.1
+run: B0's clock trunk on the tree's own rule").
 
 1.2 GHz speed grade
 -------------------

@@ -12,7 +12,10 @@ Every figure names the run it comes from. A0 is signed off on the layout that ru
 "Clean checkout with the repair stage", "Release run of both levels", "Release 1.0 run of both levels" and "Release
 1.1 run: B0's clock trunk on the tree's own rule"). Release 1.0 is run 23, which rebuilt both levels from one clean
 checkout to the same figures as run 22. Release 1.1 is run 24, which rebuilt A0 to run 23's databases and built B0
-again with its copies of the clock tree's rules. B0 is signed off on run 24's ECO. The ports, their widths and their protocols are given in the Paihia-WMU interface specification.
+again with its copies of the clock tree's rules. Releases 1.1 and 1.2 deliver B0 as run 24 built it. Run 36 (run
+record "B0 with 6 ps of hold at FF for flat timing") built B0 again with 6 ps of hold kept for flat timing at the top,
+and its figures below are the candidate for release 1.3, which is not yet made. The ports, their widths and their
+protocols are given in the Paihia-WMU interface specification.
 
 Pins
 ----
@@ -300,10 +303,12 @@ block, and the top times its own. Note also that the models carry no derate, so 
 clock-to-output arcs hold the late arrival only. ``fill_req_id[5]`` has no arc, because it is constant 0 with 24 miss
 entries, and ``rst_n`` has a setup arc only, from the bound on its path to the synchronizer.
 
-Hold inside the block has little margin at FF: +2.6 ps in A0, +2.9 ps in B0 and +1.3 ps in the grade, at sign-off
-(runs 24 and 33). A top timed flat has been seen to read hold inside a block 4 to 6 ps worse than the block timed
-alone (the sign-off command's notes on closing, "asap7, at 20,000 cells and more"). The models hold no path inside
-the block, so the top must time hold at FF flat, with the block's netlist and SPEF (review row R26).
+A top timed flat has been seen to read hold inside a block 4 to 6 ps worse than the block timed alone (the sign-off
+command's notes on closing, "asap7, at 20,000 cells and more"). B0 and the grade keep at least 6 ps of hold at SS, TT
+and FF in both modes for that reason: +8.0 ps at FF in B0 (run 36) and +7.9 ps in the grade (run 38), at
+sign-off with 10 ps of hold uncertainty. A0 has taped out with +2.6 ps at FF (run 24) and is not changed. The models
+hold no path inside the block, so a top that uses A0 must time hold at FF flat, with A0's netlist and SPEF (review
+row R26).
 
 The models are made in func mode. In shift mode the timer passes no clock edge through a clock gate whose test enable
 is held at 1, so a shift model would leave out the gated registers' arcs. The func models hold the arcs of
@@ -354,23 +359,27 @@ Steppings A0 and B0
 
 B0's abstract has the same size, pins, supply pins and obstructions as A0's, so a top floorplanned, routed and
 gridded against A0 keeps its layout for B0. B0's netlist, models, SPEF and GDS are new, and the top must be timed with
-B0's models. Run 24 built B0 from A0's signed-off layout in three repair rounds: 1,863 cells added (most of them slew
-buffers, 411 hold buffers), 99 resized and 45 moved, with the clock tree's cells and connections as A0 built them.
-The mean clock arrival at the port registers (289.7 ps at SS) and the port skew (31.6 ps) are within 0.3 ps of A0's,
-and the worst clock-net load reads 60.0 ps at SS against A0's 58.6 ps. Both steppings are signed off. B0's database
+B0's models. Run 36 built B0 from A0's signed-off layout in three repair rounds, with 6 ps of hold kept for flat timing
+at the top: 2,547 cells added (1,088 hold buffers, the rest slew and wire buffers), 101 resized and 45 moved, with the
+clock tree's cells and connections as A0 built them. Sign-off read setup +3.9, +114.0 and +170.0 ps and hold +24.6,
++14.1 and +8.0 ps at SS, TT and FF, a worst transition of 66.5 ps and 1.20% of IR drop. The mean clock arrival at the
+port registers (289.6 ps at SS) and the port skew (31.5 ps) are within 0.3 ps of A0's, and the worst clock-net load
+reads 58.2 ps at SS against A0's 58.6 ps. Both steppings are signed off. B0's database
 and DEF give the tree's eleven clock nets the rules ``CTS_NDR_0_M4_M7`` and ``CTS_NDR_1_M4_M7``, with double spacing on
 M4 to M7 and the LEF's rule below, where A0's carry the tree builder's ``CTS_NDR_0`` and ``CTS_NDR_1``. No router marker
-is left in either database. B0's views of run 24 read clock tree paths of 244.1 to 309.8 ps at SS, 189.3 to 241.2 ps
-at TT and 159.6 to 205.4 ps at FF, and a worst clock to output of 629.5, 474.1 and 387.6 ps.
+is left in either database. B0's views of run 36 read clock tree paths of 244.0 to 309.1 ps at SS, 189.3 to 241.8 ps
+at TT and 159.6 to 205.4 ps at FF, and a worst clock to output of 628.3, 473.1 and 386.6 ps.
 
 Speed grade ``wmu_1200``
 ------------------------
 
 The 1.2 GHz grade is the same RTL in the same slot, built at 833.3 ps (specification, "1.2 GHz speed grade"). Release
 1.2 (run 33, run record "Release 1.2 run: A0, B0 and the 1.2 GHz grade from one checkout") built it from a clean
-checkout beside A0 and B0, and sign-off passed it with its locked limits. The project's own floorplan check fails it
-on utilization alone, 56.6% of A0's core, because its cells go into A0's frozen outline. The figures below are run
-33's.
+checkout beside A0 and B0, and sign-off passed it with its locked limits. Run 38 (run record "1.2 GHz grade with 6 ps of
+hold at FF for flat timing") built it again from run 33's detailed route database with 6 ps of hold kept for flat
+timing at the top, and sign-off passed it; its figures below are the candidate for release 1.3, which is not yet made.
+The project's own floorplan check fails the grade on utilization alone, 56.6% of A0's core, because its cells go into
+A0's frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -405,16 +414,16 @@ on utilization alone, 56.6% of A0's core, because its cells go into A0's frozen 
      - 325.4 and 49.1 ps
    * - Setup and hold at SS, TT and FF
      - run 24's, above
-     - setup +10.2, +111.5 and +155.8 ps, hold +21.1, +9.2 and +1.3 ps
+     - setup +10.3, +110.7 and +156.6 ps, hold +26.4, +14.5 and +7.9 ps
    * - Worst transition, IR drop
      - 89.97 ps, 1.20%
-     - 65.8 ps, 1.26% at 179.1 mW
+     - 65.8 ps, 1.26% at 179.2 mW
 
 A top floorplanned and routed against A0's abstract keeps its layout for the grade, since outline, pins and grid
 straps are A0's. The netlist, SPEF and timing models are the grade's own, and the top must be timed with them and with
 the budgets above. The grade's cells are placed and routed anew, so nothing inside the block matches A0's.
 ``make grade-views`` writes the grade's views into ``build/wmu_1200/views`` with the same files and names as A0's, so
-a top selects the grade by the folder it reads. The grade's models of run 33 read clock tree paths of 258.9 to 317.4
-ps at SS, 199.9 to 247.7 ps at TT and 167.8 to 209.8 ps at FF, and a worst clock to output of 651.2, 484.6 and 391.4
-ps. The grade's clock arrives 4 to 8 ps later than A0's at the latest sink and its outputs up to 24 ps later at SS, so
+a top selects the grade by the folder it reads. The grade's models of run 38 read clock tree paths of 258.9 to 317.5
+ps at SS, 199.9 to 247.7 ps at TT and 167.8 to 209.8 ps at FF, and a worst clock to output of 651.0, 484.4 and 391.3
+ps, within 0.2 ps of run 33's. The grade's clock arrives 4 to 8 ps later than A0's at the latest sink and its outputs up to 24 ps later at SS, so
 a top that moves from A0 to the grade must be timed again with the grade's models and budgets.

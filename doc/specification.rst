@@ -1235,13 +1235,17 @@ hold margin with the constraints read over the wires (section Hold margin for fl
 earlier used 6 ps with A0's reading order, in which the stage read the input paths from ``l2_rd_data`` 3.45 ps better
 at FF than sign-off. In the grade's first repair round the detailed router took up the wire of ``l2_wr_data[27]``, which
 the round had not changed, and left the net open without a marker; the stage now routes any net left without a wire in
-a routing session of its own and stops if one is still open (run 32).
+a routing session of its own and stops if one is still open (run 32). A router marker that a round leaves between a
+net and a cell's own shapes, which no unchanged cell could give way to, is taken away in the next round by moving the
+net's cells beside it with a free site on either side (runs 35 and 38).
 
 Results
 ~~~~~~~
 
-Release 1.2 (run 33) built the grade from a clean checkout beside A0 and B0. Sign-off passed it with its locked
-limits, and the project's own checks passed it except for utilization, which is measured in A0's frozen outline.
+Release 1.2 (run 33) built the grade from a clean checkout beside A0 and B0, with +1.3 ps of hold at FF. Run 38 built
+it again from the same detailed route database with the 6 ps hold floor (section Hold margin for flat timing). Sign-off
+passed both with the grade's locked limits, and the project's own checks passed them except for utilization, which
+is measured in A0's frozen outline. The figures are run 38's.
 
 .. list-table::
    :header-rows: 1
@@ -1252,22 +1256,22 @@ limits, and the project's own checks passed it except for utilization, which is 
      - TT
      - FF
    * - func setup (ps)
-     - +10.2
-     - +111.5
-     - +155.8
-   * - hold, with 10 ps of uncertainty (ps)
-     - +21.1
-     - +9.2
-     - +1.3
+     - +10.3
+     - +110.7
+     - +156.6
+   * - hold, with 10 ps of uncertainty, both modes (ps)
+     - +26.4
+     - +14.5
+     - +7.9
    * - worst transition (ps, limit 70)
      - 65.8
-     - 58.3
-     - 59.8
+     - 58.2
+     - 59.6
    * - insertion / skew (ps)
      - 325.4 / 49.1
-     - 252.9 / 40.7
+     - 252.9 / 40.8
      - 213.5 / 36.6
 
-SLVT cells are 10.65% of 88,523, hold buffers 7.56% of the cell area, and IR drop 1.26% on VDD at 179.1 mW. The cells,
+SLVT cells are 10.64% of 88,589, hold buffers 7.60% of the cell area, and IR drop 1.26% on VDD at 179.2 mW. The cells,
 taps and register files fill 56.6% of the core, against the outline target of 54%, because the grade keeps A0's
 outline for its slot.

@@ -122,3 +122,6 @@ B0 against A0 (``make check-eco``): 2,547 cells added (1,088 of them hold buffer
 skew are 318.5 and 55.9 ps at SS, 247.7 and 45.8 ps at TT and 209.3 and 40.6 ps at FF, the clock-net transition at
 most 58.2 ps, SLVT 8.76% of the cells and hold buffers 5.61% of the cell area. Its floorplan part fails B0 on
 utilization alone, 54.5% against 54%, as in earlier releases (54.3%), since B0 keeps A0's outline.
+
+``make views-b0`` in the same clone built and read back B0's views: clock tree paths of 244.0 to 309.1 ps at SS, 189.3
+to 241.8 ps at TT and 159.6 to 205.4 ps at FF, and a worst clock to output of 628.3, 473.1 and 386.6 ps.

@@ -65,6 +65,7 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 35    as 25               repair stage        +10.3     0         +7.9       0         3       n/a         n/a
 36B0  as 15               B0 ECO, sign-off    +3.9      0         +8.0       0         0       11,007.2    54.5%
 37    as 25               repair stage        n/a       n/a       n/a        0         3       n/a         n/a
+38    as 25               GDS, sign-off       +10.3     0         +7.9       0         0       11,618.6    56.6%
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -99,7 +100,8 @@ Run 34 timed run 33's grade and B0 layouts with sign-off's SPEF in the repair st
 and found why the stage read the grade's input hold at FF better than sign-off; it built nothing, and its hold column
 is sign-off's for the grade. Runs 35 to 37 use the finding, with the constraints read over the wires and 8 ps of hold
 margin. Runs 35 and 37 are the grade's repair stage on run 33's detailed route database, stopped on three router
-markers; their figures are the stage's own. Run 36 is B0 from run 33's A0 database, with sign-off's figures.
+markers; their figures are the stage's own. Run 36 is B0 from run 33's A0 database, and run 38 the grade from run
+33's detailed route database with the cells at a router marker moved, both with sign-off's figures.
 
 CI times
 --------

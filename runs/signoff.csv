@@ -28,19 +28,19 @@ wmu_1200,bench_merged_dense_egress_sectors_per_kcycle,1000
 wmu_1200,bench_merged_dense_ingress_sectors_per_kcycle,1000
 wmu_1200,bench_merged_egress_sectors_per_kcycle,1000
 wmu_1200,bench_merged_ingress_sectors_per_kcycle,1000
-wmu_1200,cell_area_um2,11613.8
+wmu_1200,cell_area_um2,11618.6
 wmu_1200,core_area_um2,28219.3
 wmu_1200,die_area_um2,29115.1
 wmu_1200,excepted_endpoints,16
 wmu_1200,exceptions,8
-wmu_1200,hold_slack_ns,0.001262
+wmu_1200,hold_slack_ns,0.007929
 wmu_1200,max_delays_ns,10.8333
 wmu_1200,period_ns,0.8333
-wmu_1200,power_mw,179.097
-wmu_1200,setup_slack_ns,0.010231
+wmu_1200,power_mw,179.162
+wmu_1200,setup_slack_ns,0.010291
 wmu_1200,synth_cells,60318
 wmu_1200,timed_endpoints,50002
-wmu_1200,wire_length_um,545641
+wmu_1200,wire_length_um,545939
 wmu_b0,bench_cycles,10748
 wmu_b0,bench_egress_sectors_per_kcycle,1000
 wmu_b0,bench_fill_to_l2_max_cycles,4

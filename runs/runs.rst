@@ -66,6 +66,7 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 36B0  as 15               B0 ECO, sign-off    +3.9      0         +8.0       0         0       11,007.2    54.5%
 37    as 25               repair stage        n/a       n/a       n/a        0         3       n/a         n/a
 38    as 25               GDS, sign-off       +10.3     0         +7.9       0         0       11,618.6    56.6%
+39    as 15               A0 repair stage     n/a       n/a       n/a        n/a       0       n/a         n/a
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -102,6 +103,11 @@ is sign-off's for the grade. Runs 35 to 37 use the finding, with the constraints
 margin. Runs 35 and 37 are the grade's repair stage on run 33's detailed route database, stopped on three router
 markers; their figures are the stage's own. Run 36 is B0 from run 33's A0 database, and run 38 the grade from run
 33's detailed route database with the cells at a router marker moved, both with sign-off's figures.
+Run 39 ran A0's repair and final stages again at ``842c1de`` on run 33's A0 detailed route database, since the repair
+stage's script had changed for B0 and the grade: ``eco.odb``, ``final.odb``, ``final.def`` and ``final.v`` came out
+with run 28's SHA-256 sums (``a7a8539e``, ``a5f7632e``, ``9d5e989a``, ``ab985c5a``), so A0 keeps its released
+databases. B0's run 36 ran before ``ECO_MARKER_MOVES`` was set for B0; the setting acts only after a round that leaves
+a router marker, which none of run 36's did, but B0 has not been rebuilt with it.
 
 CI times
 --------
@@ -131,3 +137,6 @@ The aim is 20 minutes.
    * - ``680a650``
      - 685
      - the heavy lock taken inside ``flow/stage.sh``
+   * - ``842c1de``
+     - 499
+     - beside run 39's A0 repair stage

@@ -260,7 +260,7 @@ a later run says so.
        ps is followed by another, and ``make check-hold`` fails a level under 6 ps on sign-off's extraction. A0 has
        taped out and keeps its layout; the integration notes ask the top to time A0's hold at FF flat, with A0's
        netlist and SPEF.
-     - B0: run 36, sign-off hold +24.6, +14.1 and +8.0 ps at SS, TT and FF. Grade: run 37. A0: not covered, since
+     - B0: run 36, sign-off hold +24.6, +14.1 and +8.0 ps at SS, TT and FF. Grade: run 38, +26.4, +14.5 and +7.9 ps. A0: not covered, since
        no top is built here.
    * - R27
      - The repair stage read the SDC before the SPEF. ``at_mean_arrival`` picks the register that the port budgets
@@ -272,12 +272,12 @@ a later run says so.
        register still serves both corners in the stage, where sign-off picks one at each corner alone, which moved
        the FF launch by 0.22 ps on the grade and 0.12 ps on B0; the margin covers it. A0 keeps the released order,
        which read A0's input hold at FF 0.7 ps worse than sign-off on run 24's layout.
-     - Run 34: run 33's layouts timed in the stage's order and in sign-off's, on sign-off's SPEF. Runs 36 and 37:
-       the stage's last reading against sign-off's.
+     - Run 34: run 33's layouts timed in the stage's order and in sign-off's, on sign-off's SPEF. Runs 36 and 38:
+       the stage's last reading equals sign-off's to 0.1 ps.
    * - R28
      - A repair round's routed nets read less hold than their estimates. In B0's run 36 the first two rounds each
-       ended 3.4 ps under the 8 ps that hold repair had reached on estimates, at the input ``wmask_in[39]`` of
-       ``u_data_w1_s3``, and the second round's slew buffers left setup 6.9 ps short at SS.
+       ended at +4.6 ps, 3.4 ps under the 8 ps that hold repair had reached on estimates (the second at the input
+       ``wmask_in[39]`` of ``u_data_w1_s3``), and the second round's slew buffers left setup 6.9 ps short at SS.
      - minor
      - None beyond the rounds: each round repairs on the last round's extraction, and B0's third round ended at
        +8.0 ps of hold and +3.9 ps of setup at SS. B0 used all three of its rounds, so a change that costs it a

@@ -972,8 +972,8 @@ ask the top to time A0's hold flat at FF.
      - ps
    * - Floor for flat timing at the top
      - 6.0
-   * - Nets routed again by a repair round, at most (grade, run 33)
-     - 1.3
+   * - Nets routed again by the grade's repair round (1.3 in run 33, 1.4 in run 38)
+     - 1.4
    * - One register serving both corners for the port budgets (run 34)
      - 0.2
    * - Repair margin, rounded up
@@ -982,8 +982,9 @@ ask the top to time A0's hold flat at FF.
 The stage reads the constraints after the extracted parasitics, as sign-off does, because ``at_mean_arrival`` picks
 the register that the port budgets count from when the SDC is read. Read over a tree without wires, it picked one
 that launched the grade's inputs 3.45 ps late at FF, and the stage read their hold that much better than sign-off
-(run 34). A round that ends under 6 ps at either corner is followed by another while rounds are left, and ``make
-check-hold`` fails a level whose sign-off extraction gives less than 6 ps anywhere.
+(run 34). A round can lose more to routing: B0's first two rounds in run 36 each ended at +4.6 ps. A round that ends
+under 6 ps at either corner is therefore followed by another while rounds are left, and ``make check-hold`` fails a
+level whose sign-off extraction gives less than 6 ps anywhere.
 
 Targets
 -------

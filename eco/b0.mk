@@ -14,8 +14,8 @@ B0_THREADS = 8
 # Repair reads sign-off's extraction with the constraints over the wires, as sign-off reads them, so the hold
 # margin (ps, over the 10 ps uncertainty) covers the 6 ps that flat timing at the top needs, the rerouted nets
 # (0.7 ps in the trial on run 19's layout, 1.3 ps in the grade's run 33) and the 0.2 ps by which one register
-# serving both corners moves the port budgets at FF (run 34). A round under 6 ps is followed by another, and a cell
-# at a router marker that a round leaves is moved in the next.
+# serving both corners moves the port budgets at FF (run 34). A round under 6 ps is followed by another, as B0's
+# first two rounds were in run 36 (+4.6 ps), and a cell at a router marker that a round leaves is moved in the next.
 B0_HOLD_MARGIN ?= 8
 
 # Later rounds catch what only the routed wires show: slew after the first round, and setup after the second,

@@ -140,3 +140,6 @@ The aim is 20 minutes.
    * - ``842c1de``
      - 499
      - beside run 39's A0 repair stage
+   * - ``bf0bb2f``
+     - 507
+     - no other work running

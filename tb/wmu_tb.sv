@@ -295,6 +295,7 @@ module wmu_tb;
   latency_t latency_watch [$];
   int       bank_free_run = 0;
   int       fill_to_l2_max = 0;
+  longint   return_latency_max = 0;
   longint   fill_to_l2_count = 0;
 
   // l2 side
@@ -521,6 +522,7 @@ module wmu_tb;
       return;
     end
     live_fill[beat.id].accepted[beat.sector] = 1;
+    if (cycle - live_fill[beat.id].cycle > return_latency_max) return_latency_max = cycle - live_fill[beat.id].cycle;
     void'(model.beat_accepted(address, beat.data, beat.check, live_fill[beat.id].ecc, cycle, message));
     if (message != "") error(message);
     // measure only beats that found the bank free for a while, so no backlog from a busy bank is counted
@@ -2929,12 +2931,135 @@ module wmu_tb;
     end
   endfunction
 
+  // steady writes, each to a sector of a line of its own, a share of them with all 32 mask bits set, every beat
+  // offered a fixed delay after its request's transfer and taken within 12 cycles of it
+  task automatic stream_window(string label, int direct_percent, int timeout, int watermark, int delay,
+                               output longint ingress, output longint egress);
+    longint ingress_start;
+    longint egress_start;
+    offer_percent = 100;
+    fill_ready_mode = DRIVE_ALWAYS;
+    bank_free_mode = DRIVE_ALWAYS;
+    return_valid_percent = 100;
+    return_delay_min = delay;
+    return_delay_max = delay;
+    port_mode = PORT_EITHER;
+    single_error_percent = 0;
+    double_error_percent = 0;
+    spurious_percent = 0;
+    send_config(1, timeout, watermark);
+    wait_xbar_idle();
+    merged_feeding = 1;
+    fork
+      while (merged_feeding) begin
+        while (xbar_queue.size() > 4 && merged_feeding) @(negedge clk);
+        if (!merged_feeding) break;
+        if (chance(direct_percent)) send_write(sector_of(fresh_line(), random_below(4)), 32'hFFFF_FFFF, random_sector());
+        else send_write(sector_of(fresh_line(), random_below(4)), partial_mask(), random_sector());
+      end
+    join_none
+
+    wait_cycles(500);
+    ingress_start = xbar_transfers;
+    egress_start = l2_transfers;
+    return_latency_max = 0;
+    wait_cycles(1000);
+    ingress = xbar_transfers - ingress_start;
+    egress = l2_transfers - egress_start;
+    merged_feeding = 0;
+    xbar_queue.delete();
+    note($sformatf("%s: %0d sectors in and %0d out in 1,000 cycles, beats taken up to %0d cycles after their request",
+                   label, ingress, egress, return_latency_max));
+    if (return_latency_max > 12) error($sformatf("%s: beats were taken up to %0d cycles after their request", label, return_latency_max));
+    if (ingress < 1000 || egress < 1000) error($sformatf("%s: %0d sectors in and %0d out per 1,000 cycles, below 1,000 each way", label, ingress, egress));
+    drain_and_check(label);
+  endtask
+
+  // the reset configuration (timeout 1024, watermark 48) and mixes of direct and partial writes
+  task automatic stream_windows(output longint ingress, output longint egress);
+    longint window_ingress;
+    longint window_egress;
+    ingress = 1000;
+    egress = 1000;
+    stream_window("partial writes at the reset configuration", 0, 1024, 48, 5, window_ingress, window_egress);
+    if (window_ingress < ingress) ingress = window_ingress;
+    if (window_egress < egress) egress = window_egress;
+    $display("FIGURE reset_config_ingress_sectors_per_kcycle %0d", window_ingress);
+    $display("FIGURE reset_config_egress_sectors_per_kcycle %0d", window_egress);
+    for (int percent = 10; percent <= 50; percent += 40) begin
+      stream_window($sformatf("%0d%% direct writes among partial writes", percent), percent, 1024, 0, 4, window_ingress, window_egress);
+      if (window_ingress < ingress) ingress = window_ingress;
+      if (window_egress < egress) egress = window_egress;
+      $display("FIGURE mixed_%0d_ingress_sectors_per_kcycle %0d", percent, window_ingress);
+      $display("FIGURE mixed_%0d_egress_sectors_per_kcycle %0d", percent, window_egress);
+    end
+  endtask
+
   task automatic test_merged_rate();
     longint ingress;
     longint egress;
     for (int dirty = 1; dirty <= 4; dirty += 3) begin
       merged_window(dirty, ingress, egress);
       merged_bar(dirty, ingress, egress);
+    end
+    stream_windows(ingress, egress);
+  endtask
+
+  // a line written in every cycle, or every second, must not hold back a line queued behind it: that line is
+  // drained once its age reaches the timeout, after at most one fill's life behind the front line's live entry
+  task automatic test_hot_line();
+    offer_percent = 100;
+    fill_ready_mode = DRIVE_ALWAYS;
+    bank_free_mode = DRIVE_ALWAYS;
+    return_valid_percent = 100;
+    return_delay_min = 8;
+    return_delay_max = 8;
+    port_mode = PORT_EITHER;
+    single_error_percent = 0;
+    double_error_percent = 0;
+    spurious_percent = 0;
+    for (int period = 1; period <= 2; period++) begin
+      for (int timeout = 0; timeout <= 100; timeout += 100) begin
+        line_address_t hot;
+        line_address_t other;
+        sector_address_t other_sector;
+        int fills_seen;
+        longint sent;
+        longint requested;
+        send_config(1, timeout, timeout == 0 ? 0 : 127);
+        wait_xbar_idle();
+        wait_cycles(4);
+        hot = fresh_line();
+        other = fresh_line();
+        other_sector = sector_of(other, 1);
+        send_write(sector_of(hot, 0), partial_mask(), random_sector());
+        send_write(other_sector, partial_mask(), random_sector());
+        fills_seen = fill_log.size();
+        requested = -1;
+        sent = 0;
+        for (int n = 0; n < 3000 && requested < 0; n++) begin
+          if (n % period == 0 && xbar_queue.size() < 2) send_write(sector_of(hot, random_below(4)), partial_mask(), random_sector());
+          @(negedge clk);
+          for (int k = fills_seen; k < fill_log.size(); k++) begin
+            if (fill_log[k] == other) requested = cycle;
+          end
+          fills_seen = fill_log.size();
+        end
+        xbar_queue.delete();
+        if (write_accept_cycle.exists(other_sector)) sent = write_accept_cycle[other_sector];
+        if (requested < 0) begin
+          error($sformatf("hot line written every %0d cycles, timeout %0d: the line behind it was not requested in 3,000 cycles",
+                          period, timeout));
+        end else begin
+          note($sformatf("hot line written every %0d cycles, timeout %0d: the line behind it was requested %0d cycles after its write",
+                         period, timeout, requested - sent));
+          if (requested - sent > timeout + 64) begin
+            error($sformatf("hot line written every %0d cycles, timeout %0d: the line behind it was requested %0d cycles after its write",
+                            period, timeout, requested - sent));
+          end
+        end
+        drain_and_check($sformatf("hot line every %0d cycles, timeout %0d", period, timeout));
+      end
     end
   endtask
 
@@ -2948,6 +3073,8 @@ module wmu_tb;
     longint merged_egress;
     longint dense_ingress;
     longint dense_egress;
+    longint stream_ingress;
+    longint stream_egress;
     sector_address_t base;
 
     offer_percent = 100;
@@ -2995,6 +3122,18 @@ module wmu_tb;
     merged_window(1, merged_ingress, merged_egress);
     merged_window(4, dense_ingress, dense_egress);
 
+    // the reset configuration and mixed streams, with beats returned within 12 cycles of their request
+    stream_windows(stream_ingress, stream_egress);
+
+    // the throughput figures are those of the slowest window
+    $display("FIGURE direct_ingress_sectors_per_kcycle %0d", ingress);
+    $display("FIGURE direct_egress_sectors_per_kcycle %0d", egress);
+    if (merged_ingress < ingress) ingress = merged_ingress;
+    if (dense_ingress < ingress) ingress = dense_ingress;
+    if (stream_ingress < ingress) ingress = stream_ingress;
+    if (merged_egress < egress) egress = merged_egress;
+    if (dense_egress < egress) egress = dense_egress;
+    if (stream_egress < egress) egress = stream_egress;
     $display("FIGURE ingress_sectors_per_kcycle %0d", ingress);
     $display("FIGURE egress_sectors_per_kcycle %0d", egress);
     $display("FIGURE merged_ingress_sectors_per_kcycle %0d", merged_ingress);
@@ -3029,7 +3168,7 @@ module wmu_tb;
   typedef enum int {
     NO_TEST, TEST_RANDOM, TEST_HOT, TEST_PORTS, TEST_ECC, TEST_CONFIG, TEST_MERGE, TEST_BEAT_PAIR, TEST_HELD_MERGE,
     TEST_COMPLETE_SECTORS, TEST_BACK_TO_BACK, TEST_BANK_TOGGLE, TEST_RESET, TEST_RESET_ASYNC, TEST_WORKLOAD, TEST_CASES,
-    TEST_STALE_VALID, TEST_MERGED_RATE
+    TEST_STALE_VALID, TEST_MERGED_RATE, TEST_HOT_LINE
   } test_t;
 
   test_t current_test = NO_TEST;
@@ -3052,6 +3191,7 @@ module wmu_tb;
   initial begin wait (current_test == TEST_CASES); test_cases(); current_test = NO_TEST; end
   initial begin wait (current_test == TEST_STALE_VALID); test_stale_valid(); current_test = NO_TEST; end
   initial begin wait (current_test == TEST_MERGED_RATE); test_merged_rate(); current_test = NO_TEST; end
+  initial begin wait (current_test == TEST_HOT_LINE); test_hot_line(); current_test = NO_TEST; end
 
   initial begin
     model = new();
@@ -3077,7 +3217,7 @@ module wmu_tb;
     // the sign-off bench allows twelve runs, so the later directed sweeps also run inside the run they extend
     case (test_name)
       "random":       tests = '{TEST_RANDOM};
-      "hot":          tests = '{TEST_HOT};
+      "hot":          tests = '{TEST_HOT, TEST_HOT_LINE};
       "ports":        tests = '{TEST_PORTS};
       "ecc":          tests = '{TEST_ECC};
       "config":       tests = '{TEST_CONFIG};
@@ -3093,6 +3233,7 @@ module wmu_tb;
       "complete_sectors": tests = '{TEST_COMPLETE_SECTORS};
       "reset_async":  tests = '{TEST_RESET_ASYNC};
       "merged_rate":  tests = '{TEST_MERGED_RATE};
+      "hot_line":     tests = '{TEST_HOT_LINE};
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     foreach (tests[i]) begin

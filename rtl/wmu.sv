@@ -143,6 +143,7 @@ module wmu #(
   logic [1:0]  complete_sector;
   logic [32:0] complete_line_address;
   logic        complete_grant;
+  logic [63:0] line_pending;
   logic        beat_merge;
   logic        admit_ok;
   logic        f1_busy;
@@ -220,6 +221,7 @@ module wmu #(
     .complete_sector       (complete_sector),
     .complete_line_address (complete_line_address),
     .complete_grant        (complete_grant),
+    .line_pending          (line_pending),
     .beat_merge            (beat_merge),
     .beat_line             (read_line),
     .beat_sector           (merge_sector),
@@ -271,8 +273,7 @@ module wmu #(
     .retire_valid            (retire_valid),
     .retire_id               (retire_id),
     .retire_sector           (retire_sector),
-    .job_valid               (complete_request),
-    .job_line_address        (complete_line_address),
+    .line_pending            (line_pending),
     .f2_valid                (f2_valid),
     .f2_line_address         (f2_line_address),
     .f3_valid                (f3_valid),

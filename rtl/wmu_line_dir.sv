@@ -62,6 +62,7 @@ module wmu_line_dir
   output logic [1:0]   complete_sector,
   output logic [32:0]  complete_line_address,
   input  logic         complete_grant,
+  output logic [63:0]  line_pending,
 
   // beat merged in F1
   input  logic         beat_merge,
@@ -87,6 +88,7 @@ module wmu_line_dir
   logic [63:0] line_fill_q;
   logic [63:0][32:0]     line_tag_q;
   logic [63:0][3:0][1:0] line_state_q;
+  logic [63:0][3:0]      line_full_q;
 
   drain_state_t drain_state_q;
   logic        drain_pop;
@@ -162,8 +164,13 @@ module wmu_line_dir
   logic        w2_free;
   logic        same_sector_landing;
   logic        requeue;
+  logic        front_requeue;
   logic        push;
   logic [5:0]  push_line;
+  logic        push_first;
+  logic        push_second;
+  logic [5:0]  push_first_line;
+  logic        need_line;
 
   always_comb begin
     w1_sector  = w1_address[1:0];
@@ -174,21 +181,28 @@ module wmu_line_dir
     hit_queued = line_queued_q[hit_line];
 
     go_direct    = w1_write & ~line_hit & ~entry_match & w1_full;
-    allocate     = w1_write & ~line_hit & ~go_direct & free_found_q;
+    direct_load  = go_direct & direct_room;
+    need_line    = w1_write & ~line_hit & ~direct_load;
+    allocate     = need_line & free_found_q;
     w2_free      = ~w2_valid | w2_done;
     w2_load      = w1_write & (line_hit | allocate) & w2_free;
     w2_load_line = line_hit ? hit_line : free_line_q;
-    direct_load  = go_direct & direct_room;
     w1_leave     = w1_valid & (~w1_write | w2_load | direct_load);
 
     // the write ahead in W2 may make the sector buffered at this edge
     same_sector_landing = w2_write & (w2_line == hit_line) & (w2_sector == w1_sector);
     w2_load_first       = ~line_hit | ((hit_state == SECTOR_EMPTY) & ~same_sector_landing);
 
-    // a line popped by the drain at this edge must be queued again
-    requeue   = w2_load & line_hit & (~hit_queued | (drain_dequeue & (front_line_q == hit_line)));
+    // a line popped by the drain at this edge must be queued again, once
+    requeue   = w2_load & line_hit & (~hit_queued | (drain_dequeue & (front_line_q == hit_line)))
+              & ~(front_requeue & (front_line_q == hit_line));
     push      = allocate | requeue;
     push_line = allocate ? free_line_q : hit_line;
+
+    // the drained front line goes ahead of the line that W1 queues at the same edge
+    push_first      = front_requeue | push;
+    push_second     = front_requeue & push;
+    push_first_line = front_requeue ? front_line_q : push_line;
   end
 
   // a line allocated by a write that stays in W1 is a hit for it from then on
@@ -235,6 +249,8 @@ module wmu_line_dir
   // the valid words read at the previous edge, with writes to it held in W2
   // through that edge so that the states captured there are exact
   logic [3:0]  front_buffered;
+  logic [3:0]  front_full;
+  logic        front_complete;
   logic [3:0]  drain_buffered_q;
   logic [3:0]  drain_complete;
   logic [3:0]  drain_partial;
@@ -249,21 +265,26 @@ module wmu_line_dir
 
   always_comb begin
     front_states   = line_state_q[front_line_q];
+    front_full     = line_full_q[front_line_q];
     drain_classify = (drain_state_q == DRAIN_READ);
     for (int s = 0; s < 4; s++) begin
       front_buffered[s] = (front_states[s] == SECTOR_BUFFERED);
-      drain_complete[s] = drain_classify & drain_buffered_q[s] & (&drain_field[s]);
-      drain_partial[s]  = (drain_classify & drain_buffered_q[s] & ~(&drain_field[s])) | (drain_quick & front_buffered[s]);
+      drain_complete[s] = (drain_classify & drain_buffered_q[s] & (&drain_field[s]))
+                        | (drain_quick & front_buffered[s] & front_full[s]);
+      drain_partial[s]  = (drain_classify & drain_buffered_q[s] & ~(&drain_field[s]))
+                        | (drain_quick & front_buffered[s] & ~front_full[s]);
     end
+    front_complete = |(front_buffered & front_full);
   end
 
   always_ff @(posedge clk) begin
     drain_buffered_q <= front_buffered;
   end
 
-  // a write still waiting in W2 for the drain line keeps the line at the
-  // queue front, so the line is drained again once the write has landed
-  assign drain_dequeue = drain_pop & ~(w2_valid & (w2_line == front_line_q));
+  // a write still in W2 for the drained line lands after the classification,
+  // so the line is queued again at the tail and drained once more from there
+  assign drain_dequeue = drain_pop;
+  assign front_requeue = drain_pop & w2_valid & (w2_line == front_line_q);
   assign drain_hold    = drain_classify;
 
   // miss entry request, one edge after the classification
@@ -380,7 +401,7 @@ module wmu_line_dir
         end else if (release_line[i]) begin
           line_valid_q[i] <= 1'b0;
         end
-        if (push & (push_line == 6'(i))) begin
+        if ((push & (push_line == 6'(i))) | (front_requeue & front_select[i])) begin
           line_queued_q[i] <= 1'b1;
         end else if (drain_dequeue & front_select[i]) begin
           line_queued_q[i] <= 1'b0;
@@ -406,16 +427,18 @@ module wmu_line_dir
     end
   end
 
-  // the byte-valid words of a line must be read at drain once a write lands on
-  // a buffered sector, or fills an empty one with a full mask
+  // the byte-valid words of a line must be read at drain once a partial write
+  // lands on a buffered sector that no full-mask write has made complete
   logic [3:0][1:0] landing_states;
   logic [1:0]      landing_state;
+  logic [3:0]      landing_fulls;
   logic            landing_read;
 
   always_comb begin
     landing_states = line_state_q[w2_line];
     landing_state  = landing_states[w2_sector];
-    landing_read   = w2_write & ((landing_state == SECTOR_BUFFERED) | ((landing_state == SECTOR_EMPTY) & w2_full));
+    landing_fulls  = line_full_q[w2_line];
+    landing_read   = w2_write & ~w2_full & (landing_state == SECTOR_BUFFERED) & ~landing_fulls[w2_sector];
   end
 
   always_ff @(posedge clk) begin
@@ -467,6 +490,20 @@ module wmu_line_dir
     end
   end
 
+  // a buffered sector that a full-mask write has landed on is complete
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      line_full_q <= '0;
+    end else begin
+      for (int i = 0; i < 64; i++) begin
+        for (int s = 0; s < 4; s++) begin
+          line_full_q[i][s] <= (line_state_next[i][s] == SECTOR_BUFFERED)
+                             & (line_full_q[i][s] | (w2_write & w2_full & w2_select[i] & (w2_sector == 2'(s))));
+        end
+      end
+    end
+  end
+
   // line tags
   for (genvar i = 0; i < 64; i++) begin : gen_line
     logic line_clk;
@@ -497,19 +534,25 @@ module wmu_line_dir
   logic [6:0]  queue_count_kept;
   logic [6:0]  queue_count_next;
   logic [5:0]  queue_second;
+  logic [5:0]  queue_tail_second;
   logic        front_valid_q;
   logic [16:0] front_stamp_q;
 
   always_comb begin
-    queue_count_kept = queue_count_q - {6'd0, drain_dequeue};
-    queue_count_next = queue_count_kept + {6'd0, push};
-    queue_second     = queue_head_q + 6'd1;
+    queue_count_kept  = queue_count_q - {6'd0, drain_dequeue};
+    queue_count_next  = queue_count_kept + {6'd0, push_first} + {6'd0, push_second};
+    queue_second      = queue_head_q + 6'd1;
+    queue_tail_second = queue_tail_q + 6'd1;
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      queue_line_q[queue_tail_q]  <= push_line;
+    if (push_first) begin
+      queue_line_q[queue_tail_q]  <= push_first_line;
       queue_stamp_q[queue_tail_q] <= now_q;
+    end
+    if (push_second) begin
+      queue_line_q[queue_tail_second]  <= push_line;
+      queue_stamp_q[queue_tail_second] <= now_q;
     end
   end
 
@@ -521,7 +564,7 @@ module wmu_line_dir
       front_valid_q <= 1'b0;
     end else begin
       queue_head_q  <= queue_head_q + {5'd0, drain_dequeue};
-      queue_tail_q  <= queue_tail_q + {5'd0, push};
+      queue_tail_q  <= queue_tail_q + {5'd0, push_first} + {5'd0, push_second};
       queue_count_q <= queue_count_next;
       front_valid_q <= (queue_count_next != 7'd0);
     end
@@ -529,7 +572,7 @@ module wmu_line_dir
 
   always_ff @(posedge clk) begin
     if (queue_count_kept == 7'd0) begin
-      front_line_q  <= push_line;
+      front_line_q  <= push_first_line;
       front_stamp_q <= now_q;
     end else if (drain_dequeue) begin
       front_line_q  <= queue_line_q[queue_second];
@@ -548,13 +591,15 @@ module wmu_line_dir
   // writes that follow its first one land before it is classified
   logic [6:0]  watermark_effective;
   logic [16:0] front_age;
-  logic [3:0]  job_mask_q;
   logic        front_fill;
   logic        front_read;
   logic        drain_settled;
   logic        drain_due;
   logic        drain_ready;
   logic        drain_look;
+  logic        full_drain_q;
+  localparam logic [6:0] FULL_WATERMARK = 7'd32;
+  logic        job_room;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -566,11 +611,13 @@ module wmu_line_dir
     watermark_effective = (drain_watermark > 7'd64) ? 7'd64 : drain_watermark;
     front_age           = now_q - front_stamp_q;
     drain_settled       = (front_age >= 17'd3);
-    drain_due           = drain_settled & ((front_age >= {1'b0, merge_timeout}) | (queue_count_q >= watermark_effective) | ~free_found_q);
-    drain_ready         = (drain_state_q == DRAIN_IDLE) & front_valid_q & drain_due & ~front_fill & entry_free;
+    drain_due           = drain_settled & ((front_age >= {1'b0, merge_timeout}) | (queue_count_q >= watermark_effective)
+                                           | ~free_found_q | (full_drain_q & (queue_count_q >= FULL_WATERMARK)));
+    drain_ready         = (drain_state_q == DRAIN_IDLE) & front_valid_q & drain_due & ~front_fill & entry_free
+                        & (job_room | front_read | ~front_complete);
     drain_quick         = drain_ready & ~front_read;
     drain_look          = drain_ready & front_read;
-    drain_read          = (drain_state_q == DRAIN_LOOK) & (job_mask_q == 4'd0) & ~beat_in_f1;
+    drain_read          = (drain_state_q == DRAIN_LOOK) & job_room & ~beat_in_f1;
     drain_pop           = drain_quick | drain_classify;
     drain_line          = front_line_q;
   end
@@ -597,46 +644,84 @@ module wmu_line_dir
     end
   end
 
-  // complete sectors waiting for a free F1 slot
-  logic [5:0]  job_line_q;
-  logic [32:0] job_tag_q;
+  // full directory
+  // a line leaves the directory only when its fill or complete sectors have
+  // been written, so a directory that drains only when it is full takes a
+  // write in every second cycle at best; once a write has found no free line,
+  // the queue is drained down to FULL_WATERMARK lines, which leaves room for
+  // the lines still being written, until the queue is next empty
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      full_drain_q <= 1'b0;
+    end else begin
+      full_drain_q <= (need_line & ~free_found_q) | (full_drain_q & (queue_count_next != 7'd0));
+    end
+  end
+
+  // complete sectors waiting for a free F1 slot, lines in drain order
+  // a buffered full-mask write needs one F1 slot, and the slots come only
+  // between beats, so the queue is deep enough to keep drains going behind it
+  localparam int JOB_DEPTH = 16;
+
+  logic [JOB_DEPTH-1:0][3:0] job_mask_q;
+  logic [JOB_DEPTH-1:0][5:0] job_line_q;
+  logic [$clog2(JOB_DEPTH)-1:0] job_head_q;
+  logic [$clog2(JOB_DEPTH)-1:0] job_tail_q;
+  logic [$clog2(JOB_DEPTH):0]   job_count_q;
   logic        job_load;
-  logic        job_clk;
+  logic        job_pop;
+  logic [3:0]  job_head_mask;
+  logic [3:0]  job_left;
 
   assign job_load = drain_pop & (|drain_complete);
+  assign job_room = (job_count_q < ($clog2(JOB_DEPTH)+1)'(JOB_DEPTH));
 
   always_comb begin
+    job_head_mask   = job_mask_q[job_head_q];
     complete_sector = 2'd0;
     for (int s = 3; s >= 0; s--) begin
-      if (job_mask_q[s]) begin
+      if (job_head_mask[s]) begin
         complete_sector = 2'(s);
       end
     end
-    complete_request      = (job_mask_q != 4'd0);
-    complete_line         = job_line_q;
-    complete_line_address = job_tag_q;
+    complete_request          = (job_count_q != '0);
+    complete_line             = job_line_q[job_head_q];
+    complete_line_address     = line_tag_q[complete_line];
+    job_left                  = job_head_mask;
+    job_left[complete_sector] = 1'b0;
+    job_pop                   = complete_grant & (job_left == 4'd0);
   end
 
   always_ff @(posedge clk) begin
     if (rst_sync) begin
-      job_mask_q <= '0;
-    end else if (job_load) begin
-      job_mask_q <= drain_complete;
-    end else if (complete_grant) begin
-      job_mask_q[complete_sector] <= 1'b0;
+      job_head_q  <= '0;
+      job_tail_q  <= '0;
+      job_count_q <= '0;
+    end else begin
+      job_head_q  <= job_head_q + {{($clog2(JOB_DEPTH)-1){1'b0}}, job_pop};
+      job_tail_q  <= job_tail_q + {{($clog2(JOB_DEPTH)-1){1'b0}}, job_load};
+      job_count_q <= job_count_q + {{$clog2(JOB_DEPTH){1'b0}}, job_load} - {{$clog2(JOB_DEPTH){1'b0}}, job_pop};
     end
   end
 
-  wmu_clock_gate u_gate_job (
-    .clk         (clk),
-    .enable      (job_load),
-    .test_enable (scan_en),
-    .gated_clk   (job_clk)
-  );
+  always_ff @(posedge clk) begin
+    if (job_load) begin
+      job_mask_q[job_tail_q] <= drain_complete;
+      job_line_q[job_tail_q] <= front_line_q;
+    end
+    if (complete_grant) begin
+      job_mask_q[job_head_q] <= job_left;
+    end
+  end
 
-  always_ff @(posedge job_clk) begin
-    job_line_q <= front_line_q;
-    job_tag_q  <= front_tag;
+  // lines with a complete sector not yet read hold back their fill requests
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      logic [3:0][1:0] states;
+      states = line_state_q[i];
+      line_pending[i] = (states[0] == SECTOR_PENDING) | (states[1] == SECTOR_PENDING)
+                      | (states[2] == SECTOR_PENDING) | (states[3] == SECTOR_PENDING);
+    end
   end
 
   // time base

@@ -42,8 +42,7 @@ module wmu_miss_table #(
   input  logic [1:0]       retire_sector,
 
   // writes still on their way to the bank
-  input  logic             job_valid,
-  input  logic [32:0]      job_line_address,
+  input  logic [63:0]      line_pending,
   input  logic             f2_valid,
   input  logic [32:0]      f2_line_address,
   input  logic             f3_valid,
@@ -136,10 +135,12 @@ module wmu_miss_table #(
   logic        pick_found;
   logic [5:0]  pick_id;
   logic [32:0] pick_line;
+  logic [5:0]  pick_index;
   logic [3:0]  pick_sectors;
   logic        candidate_valid_q;
   logic [5:0]  candidate_id_q;
   logic [32:0] candidate_line_q;
+  logic [5:0]  candidate_index_q;
   logic [3:0]  candidate_sectors_q;
   logic        candidate_blocked;
   logic        candidate_take;
@@ -150,12 +151,14 @@ module wmu_miss_table #(
     pick_found   = 1'b0;
     pick_id      = '0;
     pick_line    = '0;
+    pick_index   = '0;
     pick_sectors = '0;
     for (int k = MISS_ENTRIES - 1; k >= 0; k--) begin
       if (entry_valid_q[k] & ~entry_requested_q[k]) begin
         pick_found   = 1'b1;
         pick_id      = 6'(k);
         pick_line    = entry_line_address_q[k];
+        pick_index   = entry_line_q[k];
         pick_sectors = entry_wanted_q[k];
       end
     end
@@ -163,7 +166,7 @@ module wmu_miss_table #(
 
   // the bank read must see every older write to the line
   always_comb begin
-    candidate_blocked = (job_valid & (job_line_address == candidate_line_q))
+    candidate_blocked = line_pending[candidate_index_q]
                       | (f2_valid & (f2_line_address == candidate_line_q))
                       | (f3_valid & (f3_line_address == candidate_line_q))
                       | (f4_valid & (f4_line_address == candidate_line_q));
@@ -201,6 +204,7 @@ module wmu_miss_table #(
   always_ff @(posedge candidate_clk) begin
     candidate_id_q      <= pick_id;
     candidate_line_q    <= pick_line;
+    candidate_index_q   <= pick_index;
     candidate_sectors_q <= pick_sectors;
   end
 

@@ -33,8 +33,9 @@ set_output_delay {*}$launch -max 5000 [all_outputs]
 set_output_delay {*}$launch -min 0 [all_outputs]
 
 # reset
-# OpenSTA does not time through a flop's asynchronous clear unless told to; the synchronizer's clear
-# arc ends at its first plain flop, whose output scan_mode holds off, and the setting is kept alike in both modes.
+# OpenSTA does not time through a flop's asynchronous clear unless told to. The synchronizer's clear arc ends at
+# its first plain flop, scan_mode holds the synchronized resets rst_sync and rst_gate off, and the setting is kept
+# alike in both modes.
 set sta_preset_clear_arcs_enabled 1
 
 # rst_n is asynchronous and reaches only the synchronizer's reset pins here, bounded by one shift cycle

@@ -69,12 +69,13 @@ SIGNOFF_B0_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: signoff-b0
 signoff-b0:
 	@if ! $(MAKE) --no-print-directory b0; then \
-	  echo "signoff-b0: B0 did not build; its sign-off run, make check-eco and scan flush were not run"; \
+	  echo "signoff-b0: B0 did not build; its sign-off run, make check-eco, check-routed, check-hold and scan flush were not run"; \
 	  exit 1; \
 	fi; \
 	status=0; \
 	$(HEAVY_LOCK) signoff run signoff/wmu_b0.toml -j $(SIGNOFF_CORES) --out $(B0_BUILD)/signoff $(SIGNOFF_B0_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-eco || status=1; \
+	$(MAKE) --no-print-directory check-routed ROUTED_DB=$(B0_DB) BUILD=$(B0_BUILD) LEVEL=wmu_b0 SDC_FILE=$(B0_SDC) || status=1; \
 	$(MAKE) --no-print-directory check-hold HOLD_FLOOR=6 ROUTED_DB=$(B0_DB) SDC_FILE=$(B0_SDC) \
 	  SHIFT_SDC=$(B0_SHIFT_SDC) SIGNOFF_DIR=$(B0_BUILD)/signoff || status=1; \
 	scripts/scan_flush.sh $(B0_BUILD)/final.v $(B0_BUILD)/scan_flush || status=1; \

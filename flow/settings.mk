@@ -17,7 +17,7 @@ export MACRO_CHANNEL = 12
 export MACRO_HALO = 1.0 1.08
 export MACRO_SHIFT_Y = 6.48
 
-# grid: straps on M8 and M9, supply pins on M9
+# grid: straps and supply pins on M9
 export GRID_STRAP_WIDTH = 0.8
 export GRID_PAIR_PITCH = 11
 export GRID_CHANNEL_GROUPS = 1

@@ -11,6 +11,7 @@
     "rtl/wmu_miss_table.sv",
     "rtl/wmu_return.sv",
     "rtl/wmu_merge.sv",
+    "rtl/wmu_direct_queue.sv",
     "rtl/wmu_write_buffer.sv",
     "rtl/wmu.sv"
   ],

@@ -146,7 +146,6 @@ module wmu #(
   logic [63:0] line_pending;
   logic        beat_merge;
   logic        admit_ok;
-  logic        f1_busy;
   logic        read_enable;
   logic        bank_transfer;
   logic [5:0]  read_line;
@@ -282,11 +281,39 @@ module wmu #(
     .f4_line_address         (f4_line_address),
     .bank_queue_valid        (bank_queue_valid),
     .bank_queue_line_address (bank_queue_line_address),
+    .direct_queue_valid        (direct_queue_valid),
+    .direct_queue_line_address (direct_queue_line_address),
     .fill_req_valid          (fill_req_valid),
     .fill_req_ready          (fill_req_ready),
     .fill_req_id             (fill_req_id),
     .fill_req_line           (fill_req_line),
     .fill_req_sectors        (fill_req_sectors)
+  );
+
+  // direct writes ahead of F1
+  logic                        direct_waiting;
+  logic [34:0]                 direct_head_address;
+  logic [255:0]                direct_head_data;
+  logic                        direct_grant;
+  logic                        f1_item;
+  logic                        f2_direct;
+  logic [DIRECT_DEPTH-1:0]       direct_queue_valid;
+  logic [DIRECT_DEPTH-1:0][32:0] direct_queue_line_address;
+
+  wmu_direct_queue u_direct_queue (
+    .clk                (clk),
+    .rst_sync           (rst_sync),
+    .scan_en            (scan_en),
+    .direct_load        (direct_load),
+    .direct_address     (w1_address),
+    .direct_data        (w1_data),
+    .direct_room        (direct_room),
+    .head_valid         (direct_waiting),
+    .head_address       (direct_head_address),
+    .head_data          (direct_head_data),
+    .head_take          (direct_grant),
+    .queue_valid        (direct_queue_valid),
+    .queue_line_address (direct_queue_line_address)
   );
 
   // return ports and F1
@@ -308,13 +335,17 @@ module wmu #(
     .l2_rd_data            (l2_rd_data),
     .l2_rd_check           (l2_rd_check),
     .admit_ok              (admit_ok),
-    .f1_busy               (f1_busy),
     .beat_in_f1            (beat_in_f1),
     .complete_request      (complete_request),
     .complete_line         (complete_line),
     .complete_sector       (complete_sector),
     .complete_line_address (complete_line_address),
     .complete_grant        (complete_grant),
+    .direct_waiting        (direct_waiting),
+    .direct_address        (direct_head_address),
+    .direct_data           (direct_head_data),
+    .direct_grant          (direct_grant),
+    .f1_item               (f1_item),
     .lookup_id             (lookup_id),
     .lookup_sector         (lookup_sector),
     .lookup_live           (lookup_live),
@@ -330,6 +361,7 @@ module wmu #(
     .read_byte_valid       (read_byte_valid),
     .f2_valid              (f2_valid),
     .f2_complete           (f2_complete),
+    .f2_direct             (f2_direct),
     .f2_id                 (f2_id),
     .f2_sector             (f2_sector),
     .f2_line               (f2_line),
@@ -396,6 +428,7 @@ module wmu #(
     .scan_en                (scan_en),
     .f2_valid               (f2_valid),
     .f2_complete            (f2_complete),
+    .f2_direct              (f2_direct),
     .f2_id                  (f2_id),
     .f2_sector              (f2_sector),
     .f2_line                (f2_line),
@@ -411,13 +444,8 @@ module wmu #(
     .w2_mask                (w2_mask),
     .w2_data                (w2_data),
     .w2_join                (w2_join),
-    .direct_load            (direct_load),
-    .direct_address         (w1_address),
-    .direct_data            (w1_data),
-    .f1_busy                (f1_busy),
-    .f1_read                (read_enable),
+    .f1_read                (f1_item),
     .bank_transfer          (bank_transfer),
-    .direct_room            (direct_room),
     .admit_ok               (admit_ok),
     .buffer_count           (buffer_count),
     .output_valid           (output_valid),

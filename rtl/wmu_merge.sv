@@ -9,6 +9,7 @@ module wmu_merge
   // F2 beat or complete sector
   input  logic         f2_valid,
   input  logic         f2_complete,
+  input  logic         f2_direct,
   input  logic [5:0]   f2_id,
   input  logic [1:0]   f2_sector,
   input  logic [5:0]   f2_line,
@@ -27,14 +28,8 @@ module wmu_merge
   input  logic [255:0] w2_data,
   output logic         w2_join,
 
-  // direct path from W1
-  input  logic         direct_load,
-  input  logic [34:0]  direct_address,
-  input  logic [255:0] direct_data,
-  input  logic         f1_busy,
   input  logic         f1_read,
   input  logic         bank_transfer,
-  output logic         direct_room,
   output logic         admit_ok,
 
   // write buffer
@@ -56,6 +51,7 @@ module wmu_merge
   // F3 merge register
   logic         f3_valid_q;
   logic         f3_merge_q;
+  logic         f3_direct_q;
   logic [5:0]   f3_id_q;
   logic [34:0]  f3_address_q;
   logic [5:0]   f3_line_q;
@@ -72,16 +68,17 @@ module wmu_merge
   logic [3:0]   f4_poison_q;
 
   // overlay of buffered bytes on the corrected beat
+  // a direct write has no line in the buffer, so nothing is laid over it
   logic         join_f2;
   logic [255:0] f2_merged;
   logic [31:0]  f2_from_beat;
 
   always_comb begin
-    join_f2 = w2_valid & f2_valid & (w2_line == f2_line) & (w2_sector == f2_sector);
+    join_f2 = w2_valid & f2_valid & ~f2_direct & (w2_line == f2_line) & (w2_sector == f2_sector);
     for (int b = 0; b < 32; b++) begin
       logic buffered;
       logic folded;
-      buffered = f2_complete | sector_byte_valid[b];
+      buffered = ~f2_direct & (f2_complete | sector_byte_valid[b]);
       folded   = join_f2 & w2_mask[b];
       if (folded) begin
         f2_merged[8*b +: 8] = w2_data[8*b +: 8];
@@ -102,7 +99,7 @@ module wmu_merge
   logic         f3_move;
 
   always_comb begin
-    join_f3 = w2_valid & f3_valid_q & (w2_line == f3_line_q) & (w2_sector == f3_address_q[1:0]);
+    join_f3 = w2_valid & f3_valid_q & ~f3_direct_q & (w2_line == f3_line_q) & (w2_sector == f3_address_q[1:0]);
     for (int b = 0; b < 32; b++) begin
       logic folded;
       folded = join_f3 & w2_mask[b];
@@ -139,7 +136,8 @@ module wmu_merge
   );
 
   always_ff @(posedge f3_info_clk) begin
-    f3_merge_q         <= ~f2_complete;
+    f3_merge_q         <= ~f2_complete & ~f2_direct;
+    f3_direct_q        <= f2_direct;
     f3_id_q            <= f2_id;
     f3_address_q       <= {f2_line_address, f2_sector};
     f3_line_q          <= f2_line;
@@ -158,11 +156,11 @@ module wmu_merge
     f3_from_beat_q <= f2_valid ? f2_from_beat : f3_from_beat;
   end
 
-  // F4, the fill path goes first
+  // F4
   logic f4_load;
   logic f4_clk;
 
-  assign f4_load = f3_move | direct_load;
+  assign f4_load = f3_move;
 
   always_ff @(posedge clk) begin
     if (rst_sync) begin
@@ -180,19 +178,11 @@ module wmu_merge
   );
 
   always_ff @(posedge f4_clk) begin
-    if (f3_valid_q) begin
-      f4_merge_q   <= f3_merge_q;
-      f4_id_q      <= f3_id_q;
-      f4_address_q <= f3_address_q;
-      f4_data_q    <= f3_merged;
-      f4_poison_q  <= f3_poison;
-    end else begin
-      f4_merge_q   <= 1'b0;
-      f4_id_q      <= '0;
-      f4_address_q <= direct_address;
-      f4_data_q    <= direct_data;
-      f4_poison_q  <= '0;
-    end
+    f4_merge_q   <= f3_merge_q;
+    f4_id_q      <= f3_id_q;
+    f4_address_q <= f3_address_q;
+    f4_data_q    <= f3_merged;
+    f4_poison_q  <= f3_poison;
   end
 
   // hsiao encoders
@@ -220,14 +210,12 @@ module wmu_merge
 
   always_comb begin
     slots_taken = {2'd0, f3_valid_q} + {2'd0, f4_valid_q} + {1'b0, buffer_count} + {2'd0, output_valid};
-    direct_room = ~f3_valid_q & (~f4_valid_q | (buffer_count != 2'd2))
-                & ((slots_taken + {2'd0, f2_valid} + {2'd0, f1_busy}) <= 3'd4);
   end
 
   // the admission test is made a cycle ahead on next-state counts, which keeps it off the paths from F1 to the directory
-  // items enter the group from F2 and the direct path and leave it only by a bank transfer
+  // items enter the group from F2 and leave it only by a bank transfer
   always_comb begin
-    slots_next = {1'b0, slots_taken} + {3'd0, f2_valid} + {3'd0, direct_load} - {3'd0, bank_transfer};
+    slots_next = {1'b0, slots_taken} + {3'd0, f2_valid} - {3'd0, bank_transfer};
   end
 
   always_ff @(posedge clk) begin

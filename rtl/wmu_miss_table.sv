@@ -1,4 +1,6 @@
-module wmu_miss_table #(
+module wmu_miss_table
+  import wmu_pkg::*;
+#(
   parameter int MISS_ENTRIES = 24
 ) (
   input  logic             clk,
@@ -51,6 +53,8 @@ module wmu_miss_table #(
   input  logic [32:0]      f4_line_address,
   input  logic [2:0]       bank_queue_valid,
   input  logic [2:0][32:0] bank_queue_line_address,
+  input  logic [DIRECT_DEPTH-1:0]       direct_queue_valid,
+  input  logic [DIRECT_DEPTH-1:0][32:0] direct_queue_line_address,
 
   output logic             fill_req_valid,
   input  logic             fill_req_ready,
@@ -172,6 +176,9 @@ module wmu_miss_table #(
                       | (f4_valid & (f4_line_address == candidate_line_q));
     for (int q = 0; q < 3; q++) begin
       candidate_blocked = candidate_blocked | (bank_queue_valid[q] & (bank_queue_line_address[q] == candidate_line_q));
+    end
+    for (int q = 0; q < DIRECT_DEPTH; q++) begin
+      candidate_blocked = candidate_blocked | (direct_queue_valid[q] & (direct_queue_line_address[q] == candidate_line_q));
     end
   end
 

@@ -56,6 +56,9 @@ package wmu_pkg;
     logic [5:0]   id;
   } bank_write_t;
 
+  // direct writes waiting for a free F1 slot
+  localparam int DIRECT_DEPTH = 2;
+
   function automatic logic [7:0] hsiao_check(input logic [63:0] data);
     logic [7:0] check;
     for (int i = 0; i < 8; i++) begin

@@ -22,13 +22,17 @@ module wmu_return
 
   // F1 slot
   input  logic         admit_ok,
-  output logic         f1_busy,
   output logic         beat_in_f1,
   input  logic         complete_request,
   input  logic [5:0]   complete_line,
   input  logic [1:0]   complete_sector,
   input  logic [32:0]  complete_line_address,
   output logic         complete_grant,
+  input  logic         direct_waiting,
+  input  logic [34:0]  direct_address,
+  input  logic [255:0] direct_data,
+  output logic         direct_grant,
+  output logic         f1_item,
 
   // miss table lookups for the head of each port
   output logic [1:0][5:0]  lookup_id,
@@ -50,6 +54,7 @@ module wmu_return
   // F2
   output logic         f2_valid,
   output logic         f2_complete,
+  output logic         f2_direct,
   output logic [5:0]   f2_id,
   output logic [1:0]   f2_sector,
   output logic [5:0]   f2_line,
@@ -191,6 +196,7 @@ module wmu_return
   logic         select;
   logic         beat_waiting;
   logic         admit_beat;
+  logic         admit_direct;
   logic         admit_complete;
   logic [5:0]   head_id;
   logic [5:0]   head_line;
@@ -207,12 +213,13 @@ module wmu_return
     head_data      = first_q[select].data;
     beat_waiting   = |head_valid;
     admit_beat     = beat_waiting & admit_ok;
-    admit_complete = ~beat_waiting & admit_ok & complete_request;
+    admit_direct   = ~beat_waiting & admit_ok & direct_waiting;
+    admit_complete = ~beat_waiting & ~direct_waiting & admit_ok & complete_request;
     pop[0]         = admit_beat & ~select;
     pop[1]         = admit_beat & select;
     beat_in_f1     = admit_beat;
-    f1_busy        = admit_beat | admit_complete;
     complete_grant = admit_complete;
+    direct_grant   = admit_direct;
   end
 
   always_comb begin
@@ -223,6 +230,7 @@ module wmu_return
     read_line       = admit_complete ? complete_line : head_line;
     read_sector     = admit_complete ? complete_sector : head_sector;
     read_byte_valid = beat_merge;
+    f1_item         = read_enable | admit_direct;
   end
 
   // F2 register
@@ -237,35 +245,43 @@ module wmu_return
     if (rst_sync) begin
       f2_valid_q <= 1'b0;
     end else begin
-      f2_valid_q <= read_enable;
+      f2_valid_q <= f1_item;
     end
   end
 
   wmu_clock_gate u_gate_f2_info (
     .clk         (clk),
-    .enable      (read_enable),
+    .enable      (f1_item),
     .test_enable (scan_en),
     .gated_clk   (f2_info_clk)
   );
 
   always_ff @(posedge f2_info_clk) begin
     f2_complete     <= admit_complete;
+    f2_direct       <= admit_direct;
     f2_id           <= head_id;
-    f2_sector       <= read_sector;
+    f2_sector       <= admit_direct ? direct_address[1:0] : read_sector;
     f2_line         <= read_line;
-    f2_line_address <= admit_complete ? complete_line_address : lookup_line_address[select];
-    f2_ecc_q        <= ~admit_complete & lookup_ecc[select];
+    if (admit_direct) begin
+      f2_line_address <= direct_address[34:2];
+    end else if (admit_complete) begin
+      f2_line_address <= complete_line_address;
+    end else begin
+      f2_line_address <= lookup_line_address[select];
+    end
+    f2_ecc_q        <= ~admit_complete & ~admit_direct & lookup_ecc[select];
   end
 
+  // a direct write passes F2 in the beat register, with the check turned off
   wmu_clock_gate u_gate_f2_data (
     .clk         (clk),
-    .enable      (beat_merge),
+    .enable      (beat_merge | admit_direct),
     .test_enable (scan_en),
     .gated_clk   (f2_data_clk)
   );
 
   always_ff @(posedge f2_data_clk) begin
-    f2_beat_q     <= head_data;
+    f2_beat_q     <= admit_direct ? direct_data : head_data;
     f2_syndrome_q <= syndrome[select];
   end
 

@@ -132,6 +132,8 @@ module wmu #(
   logic        w2_write;
   logic        direct_room;
   logic        direct_load;
+  logic [DIRECT_DEPTH-1:0]       direct_queue_valid;
+  logic [DIRECT_DEPTH-1:0][32:0] direct_queue_line_address;
   logic        drain_read;
   logic        drain_hold;
   logic [5:0]  drain_line;
@@ -209,6 +211,8 @@ module wmu #(
     .w2_entry_live         (w2_entry_live),
     .direct_room           (direct_room),
     .direct_load           (direct_load),
+    .direct_queue_valid    (direct_queue_valid),
+    .direct_queue_line_address (direct_queue_line_address),
     .drain_read            (drain_read),
     .drain_hold            (drain_hold),
     .drain_line            (drain_line),
@@ -297,8 +301,6 @@ module wmu #(
   logic                        direct_grant;
   logic                        f1_item;
   logic                        f2_direct;
-  logic [DIRECT_DEPTH-1:0]       direct_queue_valid;
-  logic [DIRECT_DEPTH-1:0][32:0] direct_queue_line_address;
 
   wmu_direct_queue u_direct_queue (
     .clk                (clk),

@@ -47,6 +47,8 @@ module wmu_line_dir
   // direct path
   input  logic         direct_room,
   output logic         direct_load,
+  input  logic [DIRECT_DEPTH-1:0]       direct_queue_valid,
+  input  logic [DIRECT_DEPTH-1:0][32:0] direct_queue_line_address,
 
   // drain read of the byte-valid words
   output logic         drain_read,
@@ -171,6 +173,16 @@ module wmu_line_dir
   logic        push_second;
   logic [5:0]  push_first_line;
   logic        need_line;
+  logic        queue_match;
+
+  // a line with a write in the direct queue is not allocated until that write has left it, so a complete
+  // sector of the line can never be read ahead of the queued write
+  always_comb begin
+    queue_match = 1'b0;
+    for (int q = 0; q < DIRECT_DEPTH; q++) begin
+      queue_match = queue_match | (direct_queue_valid[q] & (direct_queue_line_address[q] == w1_address[34:2]));
+    end
+  end
 
   always_comb begin
     w1_sector  = w1_address[1:0];
@@ -182,7 +194,7 @@ module wmu_line_dir
 
     go_direct    = w1_write & ~line_hit & ~entry_match & w1_full;
     direct_load  = go_direct & direct_room;
-    need_line    = w1_write & ~line_hit & ~direct_load;
+    need_line    = w1_write & ~line_hit & ~direct_load & ~queue_match;
     allocate     = need_line & free_found_q;
     w2_free      = ~w2_valid | w2_done;
     w2_load      = w1_write & (line_hit | allocate) & w2_free;

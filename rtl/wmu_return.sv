@@ -213,8 +213,8 @@ module wmu_return
     head_data      = first_q[select].data;
     beat_waiting   = |head_valid;
     admit_beat     = beat_waiting & admit_ok;
-    admit_direct   = ~beat_waiting & admit_ok & direct_waiting;
-    admit_complete = ~beat_waiting & ~direct_waiting & admit_ok & complete_request;
+    admit_complete = ~beat_waiting & admit_ok & complete_request;
+    admit_direct   = ~beat_waiting & admit_ok & direct_waiting & ~complete_request;
     pop[0]         = admit_beat & ~select;
     pop[1]         = admit_beat & select;
     beat_in_f1     = admit_beat;

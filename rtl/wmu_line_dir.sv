@@ -173,16 +173,6 @@ module wmu_line_dir
   logic        push_second;
   logic [5:0]  push_first_line;
   logic        need_line;
-  logic        queue_match;
-
-  // a line with a write in the direct queue is not allocated until that write has left it, so a complete
-  // sector of the line can never be read ahead of the queued write
-  always_comb begin
-    queue_match = 1'b0;
-    for (int q = 0; q < DIRECT_DEPTH; q++) begin
-      queue_match = queue_match | (direct_queue_valid[q] & (direct_queue_line_address[q] == w1_address[34:2]));
-    end
-  end
 
   always_comb begin
     w1_sector  = w1_address[1:0];
@@ -194,7 +184,7 @@ module wmu_line_dir
 
     go_direct    = w1_write & ~line_hit & ~entry_match & w1_full;
     direct_load  = go_direct & direct_room;
-    need_line    = w1_write & ~line_hit & ~direct_load & ~queue_match;
+    need_line    = w1_write & ~line_hit & ~direct_load;
     allocate     = need_line & free_found_q;
     w2_free      = ~w2_valid | w2_done;
     w2_load      = w1_write & (line_hit | allocate) & w2_free;
@@ -597,7 +587,9 @@ module wmu_line_dir
 
   // drain choice
   // the front line is drained when no miss entry of it is live or requested
-  // and a miss entry is free; a line that needs its valid words read waits in
+  // and a miss entry is free, and while no direct write to it is queued, so
+  // that neither its complete sectors nor its fill pass that write; a line
+  // that needs its valid words read waits in
   // DRAIN_LOOK for a cycle with F1 free of beats, and is classified in DRAIN_READ
   // a line is never drained before its third cycle in the queue, which lets the
   // writes that follow its first one land before it is classified
@@ -609,6 +601,7 @@ module wmu_line_dir
   logic        drain_due;
   logic        drain_ready;
   logic        drain_look;
+  logic        front_queued_direct;
   logic        full_drain_q;
   localparam logic [6:0] FULL_WATERMARK = 7'd32;
   logic        job_room;
@@ -618,6 +611,10 @@ module wmu_line_dir
       front_select[i] = (front_line_q == 6'(i));
     end
     front_tag           = line_tag_q[front_line_q];
+    front_queued_direct = 1'b0;
+    for (int q = 0; q < DIRECT_DEPTH; q++) begin
+      front_queued_direct = front_queued_direct | (direct_queue_valid[q] & (direct_queue_line_address[q] == front_tag));
+    end
     front_fill          = line_fill_q[front_line_q] | (request_valid_q & (request_line_q == front_line_q));
     front_read          = line_read_q[front_line_q];
     watermark_effective = (drain_watermark > 7'd64) ? 7'd64 : drain_watermark;
@@ -626,7 +623,7 @@ module wmu_line_dir
     drain_due           = drain_settled & ((front_age >= {1'b0, merge_timeout}) | (queue_count_q >= watermark_effective)
                                            | ~free_found_q | (full_drain_q & (queue_count_q >= FULL_WATERMARK)));
     drain_ready         = (drain_state_q == DRAIN_IDLE) & front_valid_q & drain_due & ~front_fill & entry_free
-                        & (job_room | front_read | ~front_complete);
+                        & ~front_queued_direct & (job_room | front_read | ~front_complete);
     drain_quick         = drain_ready & ~front_read;
     drain_look          = drain_ready & front_read;
     drain_read          = (drain_state_q == DRAIN_LOOK) & job_room & ~beat_in_f1;

@@ -37,7 +37,7 @@ define report
 	  env INPUT_DB=$(1) REPORTS=$(BUILD)/reports $(OPENROAD) -log $(BUILD)/logs/report.log flow/report.tcl
 endef
 
-.PHONY: all synth floorplan global-place place cts global-route route eco final gds views check-routed ci-flow ci-function reset-x early check-floorplan picture clean bench model signoff scan-flush
+.PHONY: all synth floorplan global-place place cts global-route route eco final gds views check-routed ci-flow ci-function reset-x early check-floorplan picture clean bench model signoff scan-flush stream-sweep
 
 all: place
 
@@ -222,6 +222,10 @@ picture:
 
 bench:
 	signoff run signoff/wmu.toml --only design,bench --out build/signoff-bench
+
+# throughput of steady write streams at every watermark and direct share, outside CI
+stream-sweep:
+	sh scripts/stream_sweep/run.sh
 
 # what every landing must keep: the lock, the bench, its mutants and, from RTL freeze on, coverage
 ci-function:

@@ -156,9 +156,10 @@ a later run says so.
        line per cycle. A line stays in the directory while its miss entry is live, so rule 2 is a per-line check, and a
        write in W2 waits for a beat only while its line's entry is live.
      - ``workload`` prints 1,000 sectors in and 1,000 out per 1,000 cycles in its partial-write windows over lines of
-       one and of four dirty sectors, and fails when any of the four figures falls below 1,000. A
-       stream outside the bench keeps the rate with beats returned up to 12 cycles after their request. Both Murphi
-       models with the read flag and both drain courses pass.
+       one and of four dirty sectors, and fails when any of the four figures falls below 1,000. The project's stream
+       sweep (run 40) keeps the rate for partial writes at every watermark with beats offered up to 10 cycles after
+       their request, and 961 sectors per 1,000 cycles with 12. Both Murphi models with the read flag and both drain
+       courses pass.
    * - R19
      - ``rst_n`` falls within a cycle while traffic runs. The synchronizer's output falls at once and reaches the
        synchronous reset inputs, the clock-gate enables and the port gates between edges. Falling just before an edge,
@@ -294,6 +295,91 @@ a later run says so.
        marker, with a free site on either side, and routes their nets again (``ECO_MARKER_MOVES=1``, set for the
        grade and B0).
      - Run 38, the grade's rounds and sign-off's routing check.
+   * - R30
+     - Timeout 0. A partial write to line H, then one to line B, then a write to H in every cycle. Each drain of H finds
+       the next write to H in W2, allocates the miss entry and leaves H at the front with its old stamp, so H is due
+       again at once and its live entry blocks B. B is not requested in 3,000 cycles, and with a write to H in every
+       second cycle it is requested 157 to 724 cycles after its write.
+     - serious
+     - A drain that finds a write to the line in W2 takes the line off the front and queues it again at the tail with a
+       new stamp, in the same edge. The queue takes two lines in one edge.
+     - ``hot`` (writes to H in every cycle and every second cycle, timeouts 0 and 100): B is requested 9 and 108
+       cycles after its write. Passes. The pipeline model with the requeue (specification, "Protocol model").
+   * - R31
+     - Reset configuration (watermark 48) and a partial write to a line of its own in every cycle, beats taken within
+       12 cycles. Lines being written and queued lines need more than 64, and the drain runs only in cycles with no
+       free line, so a freed line stops it for a cycle: 817 sectors in and 818 out per 1,000 cycles.
+     - serious
+     - Once a write has found no free line, the front line is also due while 32 or more lines wait, until the queue is
+       next empty. A quiet directory still lets 63 lines wait, as the watermark cases of ``config`` require.
+     - ``workload`` window at the reset configuration: 1,000 and 1,000. Passes. Stream sweep of run 40.
+   * - R32
+     - Watermark 0, writes to lines of their own with 10% or 50% of them direct. A direct write leaves W1 only while the
+       merge register is empty, which the returning beats keep busy, so the crossbar stalls until the returns pause:
+       669 and 758 sectors in per 1,000 cycles.
+     - serious
+     - A two-entry direct queue between W1 and F1, which F1 takes after beats and complete sectors. A direct write
+       that finds the queue full is buffered as a complete sector, known from a per-sector flag without a byte-valid
+       read, and read through a queue of 16 complete jobs. The drain holds a line with a queued direct write.
+       Reviewed as an architecture change (rows R33 to R39).
+     - ``workload`` windows with 10% and 50% direct writes: 1,000 and 1,000. Passes. The mutant that removes the
+       direct queue from the fill request's rule 3 compare survives; it is equivalent, because the drain holds the
+       line, so no fill can be requested for it.
+   * - R33
+     - Reset configuration after a quiet period. Partial writes to new lines in every cycle fill the directory at
+       about cycle 64, and the first drained line is freed about one fill's life later, so W1 waits for a line. The
+       rule of R31 starts only after that wait, and again after every time the queue empties.
+     - serious
+     - None. The stall is listed in the specification's Limits, and the interface's rate statement holds once the
+       directory has filled. Arming the rule earlier drains lines that a quiet directory must let wait.
+     - The ``workload`` windows start 500 cycles into each stream, after the stall.
+   * - R34
+     - Partial writes in every cycle keep a beat in a return skid buffer in every cycle. A queued direct write, or a
+       complete job, waits as long as that lasts.
+     - serious
+     - None in the design. The fill path goes first (R5). Letting the waiting item take one admission in eight
+       delayed 48 beats streaming on both ports to 55 cycles and failed ``ports``. The wait ends when the requested
+       fills have returned, or when the job or direct queue is full and stops the drain or W1. Listed in the
+       specification's Limits.
+     - Not covered by a test.
+   * - R35
+     - A full-mask write to sector 0 of line X, then a partial write to sector 1 of X. With W1 holding a write to a
+       line with a queued direct write, the second write held the crossbar until the first left the queue.
+     - serious
+     - The drain holds the line instead, and W1 goes on.
+     - ``workload`` and ``random`` pass. No bench window measures this pattern.
+   * - R36
+     - A write to the line in W2 during the classification cycle lands at the classification edge on an EMPTY sector.
+       The text said "still in W2", which reads as a held write only, and a line left out of the queue would strand
+       the sector.
+     - minor
+     - The specification names both cases, a write landing at that edge or held, and a write loading W2 at it.
+     - Pipeline model's deadlock case (specification, "Protocol model").
+   * - R37
+     - Watermark 2 with a new line in every cycle leaves three lines waiting, a directory with a blocked front line
+       holds 64, and a partial write's second read adds one edge, not two. The interface said one, that the oldest
+       line is always drained, and two edges.
+     - minor
+     - The interface states the front line's third cycle, a drain as soon as nothing holds the front line, and one
+       edge.
+     - ``config`` watermark and timeout cases pass.
+   * - R38
+     - A sector completed by a partial write landing at its line's classification edge gets a fill, while the
+       interface said every complete sector is written without one.
+     - minor
+     - The interface names the case. A write with a zero mask is discarded in W1, which the interface now says.
+     - ``merge`` and ``cases`` pass.
+   * - R39
+     - A reset with a queued direct write and a waiting complete job. The specification's reset list named neither
+       queue.
+     - minor
+     - The list names the age queue, the full-directory state, the fill request candidate, the direct queue and the
+       job queue.
+     - ``reset`` (traffic at the reset edge). Passes.
+
+Rows R30 to R32 come from the testbench's checks of the hot line, the reset configuration and mixed streams, which
+failed on the RTL frozen at ``b3de2c5`` (run 40). Rows R33 to R39 come from a review of the changed drain and direct
+path, which worked its cases from the requirements, the specification and the interface specification alone.
 
 Rows R18 and R19 come from a second review of the plan, which worked its cases from the plan and the requirements. Four
 further cases of that review were worked through the RTL and the constraints and do not occur in them.

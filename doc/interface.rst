@@ -32,8 +32,9 @@ sender holds valid and its payload unchanged until the transfer.
        enables the load of the next request in the cycle of a transfer.
    * - ``fill_rsp_*``, ``l2_rd_*``
      - The slice sends. Both readies come from flops, and at most one of them is high in any cycle. A ready is given
-       only if the two skid buffers together will hold at most one beat after the edge. It goes to the port that
-       offers a beat, and the readies alternate when both ports offer one and when neither does.
+       only if the two skid buffers together will hold at most one beat after the edge. It goes to the port whose
+       valid is high in the cycle before the edge that loads it, so a port that keeps its valid high keeps its ready.
+       When both ports or neither offer a beat, it goes to the other port than the last ready given.
    * - ``l2_wr_*``
      - The block sends from flops. ``l2_bank_free`` is not registered. It may change in every cycle and directly enables
        the load of the next word in the cycle of a transfer.
@@ -412,17 +413,21 @@ Requests
    * - Op
      - Request
    * - 0
-     - Sector write. Any mask is legal. A write with a zero mask is accepted and has no effect.
+     - Sector write. Any mask is legal. A write with a zero mask is accepted and discarded.
    * - 1, 2
      - Reserved. Accepted and discarded.
    * - 3
      - Configuration packet. Address and mask are ignored.
 
 The block sustains one accepted sector write per cycle, with ``xbar_req_ready`` held high, and one sector leaving on
-``l2_wr`` per cycle while ``l2_bank_free`` stays high. This holds for direct writes and for partial writes that each
-write a sector once, when ``fill_req_ready`` stays high and the slice returns every beat within 12 cycles of its
-request's transfer. A write takes the direct path when all 32 mask bits are set and its line is neither buffered nor
-in a live miss entry.
+``l2_wr`` per cycle while ``l2_bank_free`` stays high. This holds at every legal timeout and watermark for direct writes
+and for partial writes that each write a sector once, when ``fill_req_ready`` stays high and the slice offers every
+beat within 10 cycles of its request's transfer, once the directory has filled for the first time after its queue was
+empty. It holds for a mix of the two with the losses that the specification's Limits section gives.
+
+A write takes the direct path when all 32 mask bits are set and its line is neither buffered nor in a live miss entry.
+It waits in a two-entry direct queue for an F1 cycle that no beat or complete sector takes, so the fill traffic does
+not hold the crossbar. When the queue is full, the write is buffered in the line buffer as a complete sector instead.
 
 .. list-table:: Latencies without stalls, in edges from the transfer
    :header-rows: 1
@@ -431,7 +436,7 @@ in a live miss entry.
    * - Path
      - ``l2_wr_valid`` or ``fill_req_valid`` from
    * - Direct write, accepted at ``a``
-     - ``a+3`` (``l2_wr_valid``)
+     - ``a+6`` (``l2_wr_valid``)
    * - Fill beat, accepted at ``e0``
      - ``e0+4`` (``l2_wr_valid``)
    * - Partial write with watermark 0, accepted at ``a``
@@ -441,8 +446,8 @@ in a live miss entry.
 
 The partial write lands in the line buffer at ``a+3``. Its line entered the age queue at ``a+2``, is classified at
 ``a+5`` from the sector states, and its miss entry is allocated at ``a+6``. The block drains up to one line per cycle.
-A line with a sector written more than once, or written with a full mask, has its byte-valid words read first, which
-adds at least two edges.
+A line with a sector written more than once with partial masks has its byte-valid words read first, which adds at
+least one edge. A sector that a full-mask write has made complete needs no read.
 
 Configuration registers
 -----------------------
@@ -468,7 +473,10 @@ listed here are ignored.
    * - Merge timeout
      - ``data[31:16]``
      - 1024
-     - A line is drained when its age in cycles reaches this value.
+     - A line is drained when its age in cycles reaches this value. A line's age is 1 in its first cycle in the
+       queue, so by a timeout ``T`` a front line queued at edge ``q`` is drained in the cycle that ends at
+       ``q+max(T,3)``, when nothing else holds it then (its own live miss entry, a drain in progress, a byte-valid
+       read or a queued direct write to it).
      - On the drain choice from the cycle after the packet leaves W1.
    * - Drain watermark
      - ``data[38:32]``
@@ -477,17 +485,23 @@ listed here are ignored.
        line from its third cycle in the queue.
      - On the drain choice from the cycle after the packet leaves W1.
 
-A directory with no free line always drains its oldest queued line, whatever the watermark. The drain policy is visible
-at the ports only through timing. With the longest timeout (65535) and watermark 127, 65 distinct partial lines still
-all reach ``l2_wr``, because the 65th forces a drain.
+The front line of the age queue is drained while at least the watermark's number of lines wait and it is in its third
+cycle or later, so a quiet directory lets up to 63 lines wait, and a stream of new lines keeps up to two more waiting
+than the watermark's number less one. A directory with no free line drains its front line as soon as nothing holds it. Once a write has found no
+free line, the front line is also drained while 32 or more lines wait, until the age queue is next empty, because a
+drained line is freed only when its sectors have been written and a directory that drains only when full takes one
+write in two cycles. The
+drain policy is visible at the ports only through timing. With the longest timeout (65535) and watermark 127, 65
+distinct partial lines still all reach ``l2_wr``, because the 65th forces a drain.
 
 Fills and returns
 -----------------
 
-A drained line with partial sectors gets one fill request. The slice returns each requested sector exactly once, on
-either return port, in any order and after any delay. The beat carries the bank's contents, data and check bits, as
-they were when the request transferred, and it may contain errors. A beat whose id is not a live entry, or whose sector
-is not wanted or has already been merged, is accepted and dropped, with no write and no pulse.
+A drained line with partial sectors gets one fill request. The slice returns each requested sector exactly once, and
+sends no other beat, on either return port, in any order and after any delay. The beat carries the bank's contents,
+data and check bits, as they were when the request transferred, and it may contain errors. A beat whose id is not a
+live entry, or whose sector is not wanted or has already been merged, is accepted and dropped, with no write and no
+pulse. A beat that arrives after its id has been allocated again is taken as the new entry's.
 
 A beat accepted at an edge reaches ``l2_wr_valid``, merged, within 7 cycles whenever ``l2_bank_free`` is held high.
 
@@ -500,8 +514,9 @@ transfer. Every transfer of sector ``S`` therefore equals the bank's contents of
 writes 1 to ``k`` to ``S`` in arrival order, for some ``k`` that never decreases from one transfer of ``S`` to the next.
 When all traffic has drained, the bank holds the bytes of every write, the last write winning.
 
-A complete sector (all 32 bytes written while buffered, or one write with all 32 mask bits set) is written without a
-fill. A partial sector is merged over its corrected beat. Check bits are always regenerated, and poisoned only as the
+A sector that a write with all 32 mask bits set has made complete, or that is found complete when its line's byte-valid
+words are read at the drain, is written without a fill. A sector completed by a partial write that lands at the edge of
+its line's classification from the states gets a fill, over which it is merged. A partial sector is merged over its corrected beat. Check bits are always regenerated, and poisoned only as the
 specification's ECC section states. For the same sector contents, ``l2_wr_check`` differs from the clean code only in a
 poisoned word, where it is the clean check byte XOR ``8'h03``.
 
@@ -570,9 +585,10 @@ A fill beat and a drain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The fill beat goes first. A drain that must read a line's byte-valid words does so only in a cycle in which no beat is
-in F1, and a complete-sector read takes F1 only when no beat waits at either port. A line whose sectors were each
-written once with a partial mask is drained without that read, in any cycle. A direct write waits in W1 while the merge
-register holds a sector and while the fill pipeline needs the free slots. The 7-cycle bound holds for every beat.
+in F1. A complete-sector read takes F1 only when neither return skid buffer holds a beat, and a queued direct write
+only when, in addition, no complete sector waits. A line whose sectors were each
+written once with a partial mask, or made complete by a full-mask write, is drained without that read, in any cycle.
+The 7-cycle bound holds for every beat.
 
 A configuration packet and traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -616,6 +632,9 @@ Full directory or miss table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write that needs a new line while all 64 are allocated waits in W1, and
-``xbar_req_ready`` falls once the skid buffer is full. The line at the front of the age queue is drained. A drain waits
-for a free miss entry, even for a line whose sectors are all complete, and waits while its line has a live entry. Both
-resolve because the slice returns every requested sector.
+``xbar_req_ready`` falls once the skid buffer is full. The line at the front of the age queue is drained, and lines
+are then drained down to 31 waiting, as the configuration section states. A drain waits for a free miss entry, even
+for a line whose sectors are all complete, and waits while its line has a live entry. Both resolve because the slice
+returns every requested sector. A line that is written in every cycle holds the lines behind it for at most one fill's
+life each time it reaches the front, because a drain that finds a write to the line in W2 queues the line again at the
+tail.

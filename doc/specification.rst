@@ -236,8 +236,9 @@ Directory and miss table
 ------------------------
 
 The line directory tracks the 64 lines of the line buffer, 128 bytes each. Each line has a valid bit, a 33-bit tag, a
-state for each of its four sectors and two flags. The read flag says that the line's byte-valid words must be read
-when it is drained. The fill flag says that a miss entry of the line is live.
+state and a complete flag for each of its four sectors, and two flags. The read flag says that the line's byte-valid
+words must be read when it is drained. The fill flag says that a miss entry of the line is live. A sector's complete
+flag says that a write with all 32 mask bits set has landed on it since it was last EMPTY.
 
 .. list-table::
    :header-rows: 1
@@ -319,30 +320,44 @@ need.
 
 Byte-valid bits are set through the macro's bit mask with no read. The first write to an EMPTY sector writes the
 sector's whole 32-bit valid field with its byte mask as the value. Later writes set only their own bits. Byte-valid
-words are never cleared. A write with all 32 mask bits set sets every valid bit, and there is no separate complete
-flag. A write that lands on a BUFFERED sector, or on an EMPTY sector with all 32 mask bits set, sets the line's read
-flag. A BUFFERED sector of a line whose read flag is clear was written once, with a partial mask, so its valid field
-is that write's mask and the sector needs a fill. Any other BUFFERED sector is judged complete only when its line is
-drained, from the valid bits read then.
+words are never cleared. A write with all 32 mask bits set sets every valid bit and the sector's complete flag. A write
+with a partial mask that lands on a BUFFERED sector whose complete flag is clear sets the line's read flag. In a line
+whose read flag is clear, a BUFFERED sector is therefore either complete, by its flag, or was written once with a
+partial mask, so its valid field is that write's mask and the sector needs a fill. Any other BUFFERED sector is judged
+complete only when its line is drained, from the valid bits read then.
 
 Direct, drain and complete paths
 --------------------------------
 
 **Direct path.** A write with all 32 mask bits set, to a line that is neither in the directory nor in a live miss entry,
-goes from W1 to the encoder register at ``a+2`` and to the ``l2_wr`` register at ``a+3``, past the write buffer when
-that is empty. It has lower priority than the fill pipeline and waits in W1 while F3 holds an item, while the encoder
-register cannot move, or while the slot reservation of the fill pipeline, counting the item in F1, leaves no room.
-With the bank free and no fill traffic the direct path carries one sector in and one out per cycle.
+goes from W1 into the direct queue at ``a+2``. The queue holds two writes in order. F1 takes its head in a cycle in
+which no beat waits, no complete sector waits and the slot reservation allows, and the write then passes F2 to F4
+with no line-buffer read, overlay or fold and retires no miss entry. Without other traffic ``l2_wr_valid`` rises at
+``a+6``. When the queue is full, the write allocates a line instead and is buffered as a complete sector.
+
+A later write to the line of a queued direct write is buffered as usual, but the drain holds that line while the
+direct write is queued, so neither a complete sector of the line nor its fill passes the queued write. A full-mask
+write to a line with a queued direct write joins the queue behind it, and waits in W1 while the queue is full. The
+direct queue lets the crossbar go on while beats hold F1, so with the bank free the direct and the fill traffic
+together carry one sector in and one out per cycle. A write with a zero mask is discarded in W1.
 
 **Drain.** Lines wait in an age queue in the order in which they entered it, and only the line at its front is
 drained. A line enters the queue at allocation, and again when a write to it loads W2 after the line has left the
-queue. Its age is counted from that edge with a 17-bit time stamp kept in the queue slot. The front line is due from
-its third cycle in the queue, once its age reaches the merge timeout, at least the drain watermark's number of lines
-wait in the queue (values above 64 act as 64), or the directory has no free line for the next allocation. The wait of
-three cycles lets the writes that follow a line's first write land before the line is classified.
+queue. Its age is counted from that edge with a 17-bit time stamp kept in the queue slot, and is 1 in its first cycle
+in the queue. The front line is due from its third cycle in the queue, once its age reaches the merge timeout, at least
+the drain watermark's number of lines wait in the queue (values above 64 act as 64), or the directory has no free line
+for the next allocation. The wait of three cycles lets the writes that follow a line's first write land before the
+line is classified.
 
-A due front line is drained when its fill flag is clear, no miss entry request for it is pending (rule 2), and a miss
-entry is free after the request of the drain before it. The drain then takes one of two courses.
+A line is freed only when its sectors have been written, about 12 cycles plus the fill latency after its drain. A
+directory that drains only when it has no free line therefore takes one write in two cycles: a freed line stops the
+drain for a cycle, the waiting write takes it, and the next drain starts a cycle later. Once a write has found no
+free line, the front line is also due while 32 or more lines wait, until the queue is next empty. The 33 lines that
+this leaves to lines being written and to free lines cover a fill latency of up to about 20 cycles at one write per
+cycle, and a quiet directory still lets up to 63 lines wait.
+
+A due front line is drained when its fill flag is clear, no miss entry request for it is pending (rule 2), no direct
+write to it is queued, and a miss entry is free after the request of the drain before it. The drain then takes one of two courses.
 
 .. list-table::
    :header-rows: 1
@@ -351,12 +366,13 @@ entry is free after the request of the drain before it. The drain then takes one
    * - Read flag
      - Drain steps
    * - clear
-     - Classification in the same cycle, from the sector states alone. Every BUFFERED sector becomes WANTED at the
-       edge ``c`` that ends the cycle, the line leaves the queue, and a miss entry is allocated at ``c+1`` for the
-       WANTED sectors. The next line can be drained in the next cycle.
+     - Classification in the same cycle, from the sector states and complete flags alone. At the edge ``c`` that ends
+       the cycle, a BUFFERED sector becomes COMPLETE_PENDING if its complete flag is set and WANTED otherwise, the line
+       leaves the queue, and a miss entry is allocated at ``c+1`` for the WANTED sectors. The next line can be drained
+       in the next cycle.
    * - set
-     - DRAIN_LOOK for one cycle or more. The valid words are read in a cycle in which no beat is in F1 and every
-       complete sector of the previous such drain has been read. Both byte-valid words of the line and its four
+     - DRAIN_LOOK for one cycle or more. The valid words are read in a cycle in which no beat is in F1 and the
+       complete-sector queue has room. Both byte-valid words of the line and its four
        sector states are captured at that edge ``d``. In DRAIN_READ, at ``d+1``, a sector that was BUFFERED at ``d``
        becomes COMPLETE_PENDING if all 32 valid bits are set and WANTED otherwise, the read flag is cleared, and the
        line leaves the queue. The miss entry is allocated at ``d+2``.
@@ -365,19 +381,25 @@ The drain classifies one line per cycle while the read flags are clear, so a str
 sector of its own, is drained as fast as it arrives. Writes to a line drained with a read wait in W2 through ``d``
 and ``d+1``, so the states and valid bits used at ``d+1`` are exact. A classification from the states alone does not
 hold W2. A write that lands at ``c`` on a sector being classified adds its bytes and valid bits, which the merge reads
-at F1, and one that lands on an EMPTY sector makes it BUFFERED. A write still in W2 at ``c`` or ``d+1`` keeps the
-line at the front of the queue, and the line is drained again after the write has landed.
+at F1, and one that lands on an EMPTY sector makes it BUFFERED. When a write to the line is in W2 in the cycle that
+ends at ``c`` or ``d+1``, whether it lands at that edge or is held, the line leaves the front and enters the queue
+again at the tail at that edge, with a new time stamp, so it is drained again after the write has landed and the lines
+behind it move up. A write to the line that loads W2 at that edge queues the line again in the same way, and when
+both do, the line enters the queue once. The queue takes two lines in one edge, the drained line first.
 
-**Complete sectors.** The COMPLETE_PENDING sectors of the last drained line form the complete job. A complete read
-takes the F1 slot in a cycle in which no beat waits at either return port and the slot reservation allows it. It reads
+**Complete sectors.** The COMPLETE_PENDING sectors of a drained line form a complete job, and up to 16 jobs wait in a
+queue in drain order. A drain that would add a job waits while the queue is full. A complete read takes the F1 slot
+in a cycle in which neither return skid buffer holds a beat and the slot reservation allows it, ahead of the direct
+queue. It reads
 the sector's four data macros, and the sector becomes EMPTY at the read edge ``r``. The sector then follows F2 and F3
 as a sector whose bytes are all buffered, with the same folds as a merge, and is written without a fill. Without
 stalls ``l2_wr_valid`` rises 4 edges after the classification edge.
 
 **Fill request.** The partial sectors of a drained line share one miss entry and one fill request, with a bit set in
 ``fill_req_sectors`` for each. The lowest-numbered live entry whose request has not been issued is loaded into a
-candidate register. It moves to the ``fill_req`` output register only while no item with its line address is in the
-complete job, F2, F3, the encoder register, either write-buffer entry or the ``l2_wr`` register (rule 3). Rule 2 holds
+candidate register. It moves to the ``fill_req`` output register only while its line has no COMPLETE_PENDING sector and
+no item with its line address is in the direct queue, F2, F3, the encoder register, either write-buffer entry or the
+``l2_wr`` register (rule 3). Rule 2 holds
 because a line with a live or requested entry is not drained. The ``fill_req`` register loads when it is empty or when
 ``fill_req_ready`` is high, and the entry samples ECC enable at the edge at which the request transfers.
 
@@ -402,7 +424,7 @@ Edges are counted from the edge ``e0`` at which the beat is accepted on ``fill_r
      - The cycle in which the head is admitted. A beat for an entry that is not live, or for a sector that is not
        wanted or already merged, is dropped here and issues no read. Otherwise the four data macros of the sector and
        the valid macro of its pair are addressed with the line index and capture the read at ``e1``, which closes the
-       sector.
+       sector. A direct write from the direct queue issues no read and enters F2 in the beat's register.
    * - F2
      - ``e1`` to ``e2``
      - Correction of the beat, overlay of every valid buffered byte, fold of a write in W2. The merge register loads at
@@ -422,13 +444,11 @@ Edges are counted from the edge ``e0`` at which the beat is accepted on ``fill_r
      - ``l2_wr`` register. ``l2_wr_valid`` is high until a cycle with ``l2_bank_free`` high.
 
 The table assumes that the beat is admitted at once and the write buffer is passed, so ``l2_wr_valid`` rises at
-``e4``. F1 and F2 never stall. An item (a beat or a complete read) is admitted to F1 only if at most four of the five
-slots from F3 to the ``l2_wr`` register are taken, counting the item in F2, so every item admitted has a slot. F1
-takes the beat whose head arrived first, and a complete read only when no beat waits.
+``e4``. F1 and F2 never stall. An item (a beat, a complete read or a direct write) is admitted to F1 only if at most
+four of the five slots from F3 to the ``l2_wr`` register are taken, counting the item in F2, so every item admitted
+has a slot. F1 takes the beat whose head arrived first, then a complete read, then the head of the direct queue.
 
-The return readies are registered and at most one is high in a cycle. A ready is given only if both skid buffers
-together will hold at most one beat after the edge. It goes to the port that offers a beat, and the readies alternate
-when both ports offer one and when neither does.
+The return readies follow the rule of the interface specification's Handshakes section.
 
 Merge window and merge loop
 ---------------------------
@@ -475,12 +495,35 @@ Limits
 The following limits of the design affect only timing. None of them breaks an ordering rule.
 
 * Only the front line of the age queue is drained. A front line with a live miss entry blocks the drain of every line
-  behind it until that entry retires.
+  behind it until that entry retires. A line drained while a write to it waits in W2 goes back to the tail, so a line
+  written in every cycle holds the lines behind it for at most one fill's life each time it reaches the front, and a
+  line behind it is requested at most about one fill's life after it is due (9 cycles after its write at timeout 0
+  and 108 at timeout 100 in the ``hot`` run, with beats offered 8 cycles after their request).
 * A front line whose read flag is set waits for a cycle with no beat in F1. While beats arrive in every cycle it
   holds the drain, and the stream of beats ends when the fills already requested have returned.
 * With one drained line for each sector written, a miss entry is live for about 12 cycles plus the fill latency,
-  counted from the transfer of the request to the transfer of its beat. The 24 entries sustain one merged sector per
-  cycle up to a fill latency of 12 cycles, and beyond it about 24 sectors per 12 cycles plus the latency.
+  counted from the transfer of the request to the transfer of its beat. At one beat per cycle on two ports the readies
+  take a beat up to 8 cycles after the slice offers it, so the 24 entries sustain one merged sector per cycle while the
+  slice offers every beat within 10 cycles of its request. With offers 12 cycles after the request a stream of
+  partial writes falls to 961 sectors per 1,000 cycles.
+* The rule that drains down to 32 waiting lines starts only when a write has found no free line. The first time the
+  directory fills after the queue has been empty, W1 therefore waits for a line until the first drained line is freed,
+  about one fill's life: a few cycles at the reset watermark and about 20 at a watermark of 64 or more. The bench
+  measures its windows after this.
+* A beat always goes first in F1, so a queued direct write or a complete sector waits for as long as a beat waits in
+  a return skid buffer in every cycle. That ends when the fills already requested have returned, or when the job queue
+  or the direct queue is full and the drain and W1 stop. A test that let the waiting item take one admission in eight
+  delayed 48 beats streaming on both ports to 55 cycles, against the rule that the fill path goes first, and was
+  dropped.
+* A cycle in which no beat, complete sector or queued direct write is ready to enter F1 leaves ``l2_wr`` idle, and
+  at a full input rate the lost cycle is not made up until the crossbar pauses. With direct and partial writes mixed
+  at random this happens when a ready goes to a port that has no beat while the other port offers one, and no direct
+  write has arrived for several cycles. A stream of half direct writes at watermark 0 lost up to one cycle in its
+  first 2,000 and one in the next 10,000, with each of four seeds (project's stream sweep, run 40).
+* With nine direct writes in ten and a watermark of 48 or more, most direct writes find the direct queue full and are
+  buffered. Their lines wait in the age queue behind partial lines that wait for the watermark, the directory fills
+  and the crossbar stalls: 973 to 1,000 sectors in and 958 to 999 out per 1,000 cycles (run 40). At watermark 16 or
+  less the same stream keeps 1,000 in and 997 to 1,000 out.
 * Only the lowest-numbered unrequested miss entry is a fill request candidate. While the rule 3 compare blocks it, no
   other entry issues its request.
 * A drain waits for a free miss entry even when every sector of its line is complete.
@@ -574,7 +617,9 @@ falls takes place and its effect is then cleared with the rest of the block's co
 length, even one between two edges, asserts ``rst_sync`` for at least two cycles. After power-on the outputs are
 unknown until ``rst_sync`` is first asserted, so ``clk`` must run while ``rst_n`` is low.
 
-Only control state is reset. A reset empties the directory, the miss table, the write buffer, the skid buffers and every
+Only control state is reset. A reset empties the directory with its age queue and full-directory state, the miss table
+with its fill request candidate, the direct queue, the complete-sector job queue, the write buffer, the skid buffers
+and every
 pipeline valid bit, and returns the configuration to its reset values. Data registers and macro contents are not reset,
 and buffered data is lost. ``rst_sync`` is ORed into the enable of every clock gate whose registers have a reset value,
 so that the reset reaches them while their gate would otherwise be closed.

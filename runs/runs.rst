@@ -67,6 +67,7 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 37    as 25               repair stage        n/a       n/a       n/a        0         3       n/a         n/a
 38    as 25               GDS, sign-off       +10.3     0         +7.9       0         0       11,618.6    56.6%
 39    as 15               A0 repair stage     n/a       n/a       n/a        n/a       0       n/a         n/a
+40    repaired            bench and sweep     n/a       n/a       n/a        n/a       n/a     n/a         n/a
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -108,6 +109,9 @@ stage's script had changed for B0 and the grade: ``eco.odb``, ``final.odb``, ``f
 with run 28's SHA-256 sums (``a7a8539e``, ``a5f7632e``, ``9d5e989a``, ``ab985c5a``), so A0 keeps its released
 databases. B0's run 36 ran before ``ECO_MARKER_MOVES`` was set for B0; the setting acts only after a round that leaves
 a router marker, which none of run 36's did, but B0 has not been rebuilt with it.
+
+Run 40 repaired the drain and the direct path of the RTL (``7140eba``) for the testbench's new hot-line and stream
+checks. It laid out nothing: its figures are the bench's and the project's stream sweep (``make stream-sweep``).
 
 CI times
 --------

@@ -15,13 +15,14 @@ pins.
 | 1.0 | `06a52b7` | `b4e2fbe` | 23 | A0 and B0 signed off |
 | 1.1 | `4fc355d` | `a8e7c01` | 24 | B0 rebuilt on copies of the clock tree's rules |
 | 1.2 | `0fe25ec` | `9488f46` | 33 | the 1.2 GHz grade added |
-| 1.3 | not yet made | | | B0 and the grade with 6 ps of hold at FF for flat timing at the top (runs 36 and 38) |
+| next | not yet made | | | the drain and direct path repaired (run 40), all three levels laid out again |
 
 ## Targets and results
 
 Sign-off's figures unless marked. Figures that rest on the register files' typical-only view are estimates. B0 and the
 grade are judged with 10 ps of hold uncertainty and 70 ps of maximum transition, and the grade at 833.3 ps with port
-budgets scaled by 15/16.
+budgets scaled by 15/16. The three layout columns are of the RTL frozen at `b3de2c5`. The RTL repaired since (run 40)
+has not yet been laid out through sign-off, so only the throughput row is of the current RTL.
 
 | Target | Specification | A0, run 24 | B0, run 36 | Grade, run 38 |
 |---|---|---|---|---|
@@ -35,24 +36,29 @@ budgets scaled by 15/16.
 | Static IR drop | 2% per rail | 1.20% | 1.20% | 1.26% |
 | ECO (own check) | at most 2% moved; outline, pins, macros, tree frozen | n/a | 2,547 added, 101 resized, 45 moved (0.06%); pass | n/a |
 | DRC, LVS, routing, equivalence, frozen | clean | pass | pass | pass |
-| Throughput, fill to L2 (bench) | 1,000 sectors in and out per 1,000 cycles; 7 cycles | 1000, 1000; 4 cycles | same RTL | same RTL |
+| Throughput (bench, slowest workload window), fill to L2 | 1,000 sectors in and out per 1,000 cycles; 7 cycles | 1,000, 1,000; 4 cycles with `7140eba` (run 40); 669, 673 with `b3de2c5` (not met) | same | same |
 
 ## Status
 
-Closed: the specification, protocol models, RTL (frozen at `b3de2c5`), testbench and reference model, the flow to GDS,
-releases 1.0 to 1.2, and the hand-off views of the three levels. B0 and the grade now keep at least 6 ps of hold in
-both modes at every corner for flat timing at the top: in runs 36 and 38 both gave SIGNOFF PASS and passed `make
-check-hold`. Their repair stage reads the constraints after the parasitics, which removed the 3.45 ps by which it read
-the grade's input hold better than sign-off (run 34). A0's repair stage, run again with the new script, gave run 28's
-databases byte for byte (run 39).
+Closed: the specification, protocol models, testbench and reference model, the flow to GDS, releases 1.0 to 1.2, and
+the hand-off views of the three levels for the RTL frozen at `b3de2c5`. B0 and the grade keep at least 6 ps of hold in
+both modes at every corner for flat timing at the top (runs 36 and 38).
 
-Open (review rows R23 to R29):
+The RTL was changed after its freeze for three defects that the testbench found (run 40, review rows R30 to R32): a
+line written in every cycle kept the front of the age queue, a full directory took one write in two cycles, and a
+direct write waited for an empty merge register. The bench passes whole on `7140eba`, mutants and coverage included,
+and the repaired drain and direct path was reviewed as an architecture change (rows R33 to R39).
 
-- Release 1.3 is not made: no `make signoff` from a fresh clone has run at the release commit, so the B0 and grade
-  columns come from runs 36 and 38, built in clones from run 33's databases, and the heavy lock taken inside
-  `flow/stage.sh` has not yet served a whole `make signoff`.
-- Utilization in A0's frozen outline: the grade 56.6% (pending `utilization-wmu_1200`), B0 54.5% (not checked by
-  `make signoff`).
+Open:
+
+- The repaired RTL has not been laid out through sign-off at any level. Its synthesized cell area is 14% larger than
+  the frozen RTL's (13,175.9 against 12,058.1 um2 with the register files), so the utilization of the frozen outline
+  will rise above 54%.
+- Throughput limits of the repaired RTL (specification, Limits): a stall the first time the directory fills, an idle
+  `l2_wr` cycle now and then in mixed streams, losses of up to 4% with nine direct writes in ten at watermarks of 48
+  and more, and a queued direct write that waits behind a steady stream of beats (rows R33 and R34).
+- Utilization in A0's frozen outline: the grade 56.6% (pending `utilization-wmu_1200`), B0 54.5% (pending
+  `utilization-wmu_b0`), both for the frozen RTL.
 - A0 keeps +2.6 ps of hold at FF; a top must time it flat at FF. A0's worst transition is 89.97 ps against 90.
 - B0 needed all three repair rounds in run 36. The detailed router can drop a net's wire without a marker, which the
   repair stage routes again (cause not traced). The grade's setup rests on extracted wires, 28.6 ps better than global
@@ -72,6 +78,7 @@ Run records, the run table and CI's times are in `runs/`.
 | `make signoff` | the three levels to GDS, `signoff run` on each and the own checks (`check-routed`, `check-hold`, `check-eco`, `scan-flush`, `reset-x`); hours, outside CI |
 | `make views`, `make views-b0` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), read back |
 | `make model`, `make bench` | the Murphi models (outside CI), the testbench through `signoff` |
+| `make stream-sweep` | steady write streams beyond the bench's windows, four seeds (outside CI) |
 
 Each flow stage writes its own database and is redone only when the content of its inputs changes. `build/` may be a
 link to a cache folder. `.ci/run` passed its six steps in 499 s in a fresh clone of `842c1de` with an empty `HOME`,

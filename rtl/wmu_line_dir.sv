@@ -252,7 +252,6 @@ module wmu_line_dir
   // through that edge so that the states captured there are exact
   logic [3:0]  front_buffered;
   logic [3:0]  front_full;
-  logic        front_complete;
   logic [3:0]  drain_buffered_q;
   logic [3:0]  drain_complete;
   logic [3:0]  drain_partial;
@@ -276,7 +275,6 @@ module wmu_line_dir
       drain_partial[s]  = (drain_classify & drain_buffered_q[s] & ~(&drain_field[s]))
                         | (drain_quick & front_buffered[s] & ~front_full[s]);
     end
-    front_complete = |(front_buffered & front_full);
   end
 
   always_ff @(posedge clk) begin
@@ -493,14 +491,21 @@ module wmu_line_dir
   end
 
   // a buffered sector that a full-mask write has landed on is complete
+  // a drain classifies every buffered sector of its line, so it clears the
+  // line's flags, but not that of an empty sector filled at the same edge
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       line_full_q <= '0;
     end else begin
       for (int i = 0; i < 64; i++) begin
+        logic [3:0][1:0] states;
+        states = line_state_q[i];
         for (int s = 0; s < 4; s++) begin
-          line_full_q[i][s] <= (line_state_next[i][s] == SECTOR_BUFFERED)
-                             & (line_full_q[i][s] | (w2_write & w2_full & w2_select[i] & (w2_sector == 2'(s))));
+          logic full_landing;
+          full_landing = w2_write & w2_full & w2_select[i] & (w2_sector == 2'(s));
+          line_full_q[i][s] <= (full_landing & (states[s] == SECTOR_EMPTY))
+                             | ((line_full_q[i][s] | (full_landing & (states[s] == SECTOR_BUFFERED)))
+                                & ~(drain_pop & front_select[i]));
         end
       end
     end
@@ -528,34 +533,41 @@ module wmu_line_dir
   // age queue, a line index and its queue time stamp per slot
   // stamps are one bit wider than the timeout, which keeps a line that waits
   // past the longest timeout from reading as young when the counter wraps
-  logic [63:0][5:0]  queue_line_q;
-  logic [63:0][16:0] queue_stamp_q;
-  logic [5:0]  queue_head_q;
-  logic [5:0]  queue_tail_q;
+  // the queue has two slots more than lines, so the two slots at the tail are
+  // always free and are written in every cycle; only the tail pointer waits
+  // for the drain's decision, which keeps it off the slot enables
+  localparam int QUEUE_SLOTS = 66;
+
+  logic [QUEUE_SLOTS-1:0][5:0]  queue_line_q;
+  logic [QUEUE_SLOTS-1:0][16:0] queue_stamp_q;
+  logic [6:0]  queue_head_q;
+  logic [6:0]  queue_tail_q;
   logic [6:0]  queue_count_q;
   logic [6:0]  queue_count_kept;
   logic [6:0]  queue_count_next;
-  logic [5:0]  queue_second;
-  logic [5:0]  queue_tail_second;
+  logic [6:0]  queue_second;
+  logic [6:0]  queue_tail_second;
+  logic [6:0]  queue_tail_third;
   logic        front_valid_q;
   logic [16:0] front_stamp_q;
+
+  function automatic logic [6:0] next_slot(input logic [6:0] slot);
+    return (slot == 7'(QUEUE_SLOTS - 1)) ? 7'd0 : slot + 7'd1;
+  endfunction
 
   always_comb begin
     queue_count_kept  = queue_count_q - {6'd0, drain_dequeue};
     queue_count_next  = queue_count_kept + {6'd0, push_first} + {6'd0, push_second};
-    queue_second      = queue_head_q + 6'd1;
-    queue_tail_second = queue_tail_q + 6'd1;
+    queue_second      = next_slot(queue_head_q);
+    queue_tail_second = next_slot(queue_tail_q);
+    queue_tail_third  = next_slot(queue_tail_second);
   end
 
   always_ff @(posedge clk) begin
-    if (push_first) begin
-      queue_line_q[queue_tail_q]  <= push_first_line;
-      queue_stamp_q[queue_tail_q] <= now_q;
-    end
-    if (push_second) begin
-      queue_line_q[queue_tail_second]  <= push_line;
-      queue_stamp_q[queue_tail_second] <= now_q;
-    end
+    queue_line_q[queue_tail_q]        <= push_first_line;
+    queue_stamp_q[queue_tail_q]       <= now_q;
+    queue_line_q[queue_tail_second]   <= push_line;
+    queue_stamp_q[queue_tail_second]  <= now_q;
   end
 
   always_ff @(posedge clk) begin
@@ -565,8 +577,14 @@ module wmu_line_dir
       queue_count_q <= '0;
       front_valid_q <= 1'b0;
     end else begin
-      queue_head_q  <= queue_head_q + {5'd0, drain_dequeue};
-      queue_tail_q  <= queue_tail_q + {5'd0, push_first} + {5'd0, push_second};
+      if (drain_dequeue) begin
+        queue_head_q <= queue_second;
+      end
+      if (push_second) begin
+        queue_tail_q <= queue_tail_third;
+      end else if (push_first) begin
+        queue_tail_q <= queue_tail_second;
+      end
       queue_count_q <= queue_count_next;
       front_valid_q <= (queue_count_next != 7'd0);
     end
@@ -586,10 +604,9 @@ module wmu_line_dir
   end
 
   // drain choice
-  // the front line is drained when no miss entry of it is live or requested
-  // and a miss entry is free, and while no direct write to it is queued, so
-  // that neither its complete sectors nor its fill pass that write; a line
-  // that needs its valid words read waits in
+  // the front line is drained when no miss entry of it is live or requested,
+  // a miss entry is free and the complete-sector queue has room; a line that
+  // needs its valid words read waits in
   // DRAIN_LOOK for a cycle with F1 free of beats, and is classified in DRAIN_READ
   // a line is never drained before its third cycle in the queue, which lets the
   // writes that follow its first one land before it is classified
@@ -601,7 +618,6 @@ module wmu_line_dir
   logic        drain_due;
   logic        drain_ready;
   logic        drain_look;
-  logic        front_queued_direct;
   logic        full_drain_q;
   localparam logic [6:0] FULL_WATERMARK = 7'd32;
   logic        job_room;
@@ -611,10 +627,6 @@ module wmu_line_dir
       front_select[i] = (front_line_q == 6'(i));
     end
     front_tag           = line_tag_q[front_line_q];
-    front_queued_direct = 1'b0;
-    for (int q = 0; q < DIRECT_DEPTH; q++) begin
-      front_queued_direct = front_queued_direct | (direct_queue_valid[q] & (direct_queue_line_address[q] == front_tag));
-    end
     front_fill          = line_fill_q[front_line_q] | (request_valid_q & (request_line_q == front_line_q));
     front_read          = line_read_q[front_line_q];
     watermark_effective = (drain_watermark > 7'd64) ? 7'd64 : drain_watermark;
@@ -622,8 +634,7 @@ module wmu_line_dir
     drain_settled       = (front_age >= 17'd3);
     drain_due           = drain_settled & ((front_age >= {1'b0, merge_timeout}) | (queue_count_q >= watermark_effective)
                                            | ~free_found_q | (full_drain_q & (queue_count_q >= FULL_WATERMARK)));
-    drain_ready         = (drain_state_q == DRAIN_IDLE) & front_valid_q & drain_due & ~front_fill & entry_free
-                        & ~front_queued_direct & (job_room | front_read | ~front_complete);
+    drain_ready         = (drain_state_q == DRAIN_IDLE) & front_valid_q & drain_due & ~front_fill & entry_free & job_room;
     drain_quick         = drain_ready & ~front_read;
     drain_look          = drain_ready & front_read;
     drain_read          = (drain_state_q == DRAIN_LOOK) & job_room & ~beat_in_f1;
@@ -670,56 +681,110 @@ module wmu_line_dir
   // complete sectors waiting for a free F1 slot, lines in drain order
   // a buffered full-mask write needs one F1 slot, and the slots come only
   // between beats, so the queue is deep enough to keep drains going behind it
+  // the head is held in registers of its own, with its tag, which keeps the
+  // queue's read and the tag lookup off the F1 paths
   localparam int JOB_DEPTH = 16;
+  localparam int BACK_DEPTH = JOB_DEPTH - 1;
 
-  logic [JOB_DEPTH-1:0][3:0] job_mask_q;
-  logic [JOB_DEPTH-1:0][5:0] job_line_q;
-  logic [$clog2(JOB_DEPTH)-1:0] job_head_q;
-  logic [$clog2(JOB_DEPTH)-1:0] job_tail_q;
-  logic [$clog2(JOB_DEPTH):0]   job_count_q;
+  logic        job_head_valid_q;
+  logic [5:0]  job_head_line_q;
+  logic [3:0]  job_head_mask_q;
+  logic [32:0] job_head_tag_q;
+  logic [BACK_DEPTH-1:0][3:0] back_mask_q;
+  logic [BACK_DEPTH-1:0][5:0] back_line_q;
+  logic [3:0]  back_head_q;
+  logic [3:0]  back_tail_q;
+  logic [4:0]  back_count_q;
+  logic [4:0]  job_count_q;
   logic        job_load;
   logic        job_pop;
-  logic [3:0]  job_head_mask;
+  logic        job_head_load;
+  logic        back_push;
+  logic        back_pop;
   logic [3:0]  job_left;
+  logic [5:0]  back_head_line;
+  logic        job_blocked;
+
+  function automatic logic [3:0] next_back(input logic [3:0] slot);
+    return (slot == 4'(BACK_DEPTH - 1)) ? 4'd0 : slot + 4'd1;
+  endfunction
 
   assign job_load = drain_pop & (|drain_complete);
-  assign job_room = (job_count_q < ($clog2(JOB_DEPTH)+1)'(JOB_DEPTH));
+  assign job_room = (job_count_q != 5'(JOB_DEPTH));
+
+  // a complete sector of a line with a queued direct write waits for it
+  always_comb begin
+    job_blocked = 1'b0;
+    for (int q = 0; q < DIRECT_DEPTH; q++) begin
+      job_blocked = job_blocked | (direct_queue_valid[q] & (direct_queue_line_address[q] == job_head_tag_q));
+    end
+  end
 
   always_comb begin
-    job_head_mask   = job_mask_q[job_head_q];
     complete_sector = 2'd0;
     for (int s = 3; s >= 0; s--) begin
-      if (job_head_mask[s]) begin
+      if (job_head_mask_q[s]) begin
         complete_sector = 2'(s);
       end
     end
-    complete_request          = (job_count_q != '0);
-    complete_line             = job_line_q[job_head_q];
-    complete_line_address     = line_tag_q[complete_line];
-    job_left                  = job_head_mask;
+    complete_request          = job_head_valid_q & ~job_blocked;
+    complete_line             = job_head_line_q;
+    complete_line_address     = job_head_tag_q;
+    job_left                  = job_head_mask_q;
     job_left[complete_sector] = 1'b0;
     job_pop                   = complete_grant & (job_left == 4'd0);
+    back_pop                  = job_pop & (back_count_q != 5'd0);
+    job_head_load             = (job_load & (~job_head_valid_q | (job_pop & (back_count_q == 5'd0)))) | back_pop;
+    back_push                 = job_load & ~(~job_head_valid_q | (job_pop & (back_count_q == 5'd0)));
+    back_head_line            = back_line_q[back_head_q];
   end
 
   always_ff @(posedge clk) begin
     if (rst_sync) begin
-      job_head_q  <= '0;
-      job_tail_q  <= '0;
-      job_count_q <= '0;
+      job_head_valid_q <= 1'b0;
+      job_head_mask_q  <= '0;
+      back_head_q      <= '0;
+      back_tail_q      <= '0;
+      back_count_q     <= '0;
+      job_count_q      <= '0;
     end else begin
-      job_head_q  <= job_head_q + {{($clog2(JOB_DEPTH)-1){1'b0}}, job_pop};
-      job_tail_q  <= job_tail_q + {{($clog2(JOB_DEPTH)-1){1'b0}}, job_load};
-      job_count_q <= job_count_q + {{$clog2(JOB_DEPTH){1'b0}}, job_load} - {{$clog2(JOB_DEPTH){1'b0}}, job_pop};
+      job_head_valid_q <= job_head_load | (job_head_valid_q & ~job_pop);
+      if (back_pop) begin
+        job_head_mask_q <= back_mask_q[back_head_q];
+      end else if (job_head_load) begin
+        job_head_mask_q <= drain_complete;
+      end else if (complete_grant) begin
+        job_head_mask_q <= job_left;
+      end
+      if (back_pop) begin
+        back_head_q <= next_back(back_head_q);
+      end
+      if (back_push) begin
+        back_tail_q <= next_back(back_tail_q);
+      end
+      back_count_q <= back_count_q + {4'd0, back_push} - {4'd0, back_pop};
+      job_count_q  <= job_count_q + {4'd0, job_load} - {4'd0, job_pop};
     end
   end
 
+  logic head_clk;
+
+  wmu_clock_gate u_gate_job_head (
+    .clk         (clk),
+    .enable      (job_head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    job_head_line_q <= back_pop ? back_head_line : front_line_q;
+    job_head_tag_q  <= back_pop ? line_tag_q[back_head_line] : front_tag;
+  end
+
   always_ff @(posedge clk) begin
-    if (job_load) begin
-      job_mask_q[job_tail_q] <= drain_complete;
-      job_line_q[job_tail_q] <= front_line_q;
-    end
-    if (complete_grant) begin
-      job_mask_q[job_head_q] <= job_left;
+    if (back_push) begin
+      back_mask_q[back_tail_q] <= drain_complete;
+      back_line_q[back_tail_q] <= front_line_q;
     end
   end
 

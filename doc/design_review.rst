@@ -320,11 +320,10 @@ a later run says so.
      - serious
      - A two-entry direct queue between W1 and F1, which F1 takes after beats and complete sectors. A direct write
        that finds the queue full is buffered as a complete sector, known from a per-sector flag without a byte-valid
-       read, and read through a queue of 16 complete jobs. The drain holds a line with a queued direct write.
-       Reviewed as an architecture change (rows R33 to R39).
-     - ``workload`` windows with 10% and 50% direct writes: 1,000 and 1,000. Passes. The mutant that removes the
-       direct queue from the fill request's rule 3 compare survives; it is equivalent, because the drain holds the
-       line, so no fill can be requested for it.
+       read, and read through a queue of 16 complete jobs. A complete sector of a line with a queued direct write
+       waits at F1. Reviewed as an architecture change (rows R33 to R39).
+     - ``workload`` windows with 10% and 50% direct writes: 1,000 and 1,000. Passes, and mutants pass with no
+       survivor.
    * - R33
      - Reset configuration after a quiet period. Partial writes to new lines in every cycle fill the directory at
        about cycle 64, and the first drained line is freed about one fill's life later, so W1 waits for a line. The
@@ -346,7 +345,8 @@ a later run says so.
      - A full-mask write to sector 0 of line X, then a partial write to sector 1 of X. With W1 holding a write to a
        line with a queued direct write, the second write held the crossbar until the first left the queue.
      - serious
-     - The drain holds the line instead, and W1 goes on.
+     - A complete sector of the line waits at F1 while the direct write is queued, and the fill request waits through
+       the rule 3 compare, so W1 goes on.
      - ``workload`` and ``random`` pass. No bench window measures this pattern.
    * - R36
      - A write to the line in W2 during the classification cycle lands at the classification edge on an EMPTY sector.

@@ -476,7 +476,7 @@ listed here are ignored.
      - A line is drained when its age in cycles reaches this value. A line's age is 1 in its first cycle in the
        queue, so by a timeout ``T`` a front line queued at edge ``q`` is drained in the cycle that ends at
        ``q+max(T,3)``, when nothing else holds it then (its own live miss entry, a drain in progress, a byte-valid
-       read or a queued direct write to it).
+       read or a full complete-sector queue).
      - On the drain choice from the cycle after the packet leaves W1.
    * - Drain watermark
      - ``data[38:32]``
@@ -585,8 +585,8 @@ A fill beat and a drain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The fill beat goes first. A drain that must read a line's byte-valid words does so only in a cycle in which no beat is
-in F1. A complete-sector read takes F1 only when neither return skid buffer holds a beat, and a queued direct write
-only when, in addition, no complete sector waits. A line whose sectors were each
+in F1. A complete-sector read takes F1 only when neither return skid buffer holds a beat and its line has no write in
+the direct queue, and a queued direct write only when, in addition, no such complete sector waits. A line whose sectors were each
 written once with a partial mask, or made complete by a full-mask write, is drained without that read, in any cycle.
 The 7-cycle bound holds for every beat.
 

@@ -335,8 +335,9 @@ which no beat waits, no complete sector waits and the slot reservation allows, a
 with no line-buffer read, overlay or fold and retires no miss entry. Without other traffic ``l2_wr_valid`` rises at
 ``a+6``. When the queue is full, the write allocates a line instead and is buffered as a complete sector.
 
-A later write to the line of a queued direct write is buffered as usual, but the drain holds that line while the
-direct write is queued, so neither a complete sector of the line nor its fill passes the queued write. A full-mask
+A later write to the line of a queued direct write is buffered as usual. A complete sector of that line waits at F1
+while the direct write is queued, and its fill request waits through the rule 3 compare, so neither passes the queued
+write. A full-mask
 write to a line with a queued direct write joins the queue behind it, and waits in W1 while the queue is full. The
 direct queue lets the crossbar go on while beats hold F1, so with the bank free the direct and the fill traffic
 together carry one sector in and one out per cycle. A write with a zero mask is discarded in W1.
@@ -356,8 +357,8 @@ free line, the front line is also due while 32 or more lines wait, until the que
 this leaves to lines being written and to free lines cover a fill latency of up to about 20 cycles at one write per
 cycle, and a quiet directory still lets up to 63 lines wait.
 
-A due front line is drained when its fill flag is clear, no miss entry request for it is pending (rule 2), no direct
-write to it is queued, and a miss entry is free after the request of the drain before it. The drain then takes one of two courses.
+A due front line is drained when its fill flag is clear, no miss entry request for it is pending (rule 2), the
+complete-sector queue has room, and a miss entry is free after the request of the drain before it. The drain then takes one of two courses.
 
 .. list-table::
    :header-rows: 1
@@ -388,9 +389,9 @@ behind it move up. A write to the line that loads W2 at that edge queues the lin
 both do, the line enters the queue once. The queue takes two lines in one edge, the drained line first.
 
 **Complete sectors.** The COMPLETE_PENDING sectors of a drained line form a complete job, and up to 16 jobs wait in a
-queue in drain order. A drain that would add a job waits while the queue is full. A complete read takes the F1 slot
-in a cycle in which neither return skid buffer holds a beat and the slot reservation allows it, ahead of the direct
-queue. It reads
+queue in drain order. Every drain waits while the queue is full. A complete read takes the F1 slot in a cycle in which
+neither return skid buffer holds a beat and the slot reservation allows it, ahead of the direct queue, unless its
+line has a write in the direct queue. It reads
 the sector's four data macros, and the sector becomes EMPTY at the read edge ``r``. The sector then follows F2 and F3
 as a sector whose bytes are all buffered, with the same folds as a merge, and is written without a fill. Without
 stalls ``l2_wr_valid`` rises 4 edges after the classification edge.
@@ -518,12 +519,12 @@ The following limits of the design affect only timing. None of them breaks an or
 * A cycle in which no beat, complete sector or queued direct write is ready to enter F1 leaves ``l2_wr`` idle, and
   at a full input rate the lost cycle is not made up until the crossbar pauses. With direct and partial writes mixed
   at random this happens when a ready goes to a port that has no beat while the other port offers one, and no direct
-  write has arrived for several cycles. A stream of half direct writes at watermark 0 lost up to one cycle in its
-  first 2,000 and one in the next 10,000, with each of four seeds (project's stream sweep, run 40).
+  write has arrived for several cycles. A stream of half direct writes at watermark 0 lost up to two cycles in its
+  first 2,000 and up to one in the next 10,000, with each of four seeds (project's stream sweep, run 40).
 * With nine direct writes in ten and a watermark of 48 or more, most direct writes find the direct queue full and are
   buffered. Their lines wait in the age queue behind partial lines that wait for the watermark, the directory fills
-  and the crossbar stalls: 973 to 1,000 sectors in and 958 to 999 out per 1,000 cycles (run 40). At watermark 16 or
-  less the same stream keeps 1,000 in and 997 to 1,000 out.
+  and the crossbar stalls: 973 to 1,000 sectors in and 963 to 992 out per 1,000 cycles (run 40). At watermark 16 or
+  less the same stream keeps 1,000 in and 996 to 1,000 out.
 * Only the lowest-numbered unrequested miss entry is a fill request candidate. While the rule 3 compare blocks it, no
   other entry issues its request.
 * A drain waits for a free miss entry even when every sector of its line is complete.

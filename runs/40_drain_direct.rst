@@ -64,7 +64,9 @@ With attempt 3, a stream of nine direct writes in ten kept the direct queue full
 went only while the queue was empty, blocked the drain (975 to 989 in at watermark 127). Complete jobs now go ahead of
 the direct queue. A first guard against a job passing an older queued write, in which W1 allocated no line for a line
 with a queued direct write, cost a crossbar cycle when a full-mask write to a sector was followed by a partial write to
-another sector of the line (review row R35), so the drain now holds such a line instead. A variant that also drained
+another sector of the line (review row R35). A second one held the drain of such a line, which put a compare of the
+front line's tag into the drain decision. Now the head of the job queue waits at F1 while its line has a queued
+direct write, and the fill request waits through its rule 3 compare. A variant that also drained
 lines holding only complete sectors from their third cycle changed nothing in the sweep and was dropped, and so was
 one that let a waiting job or direct write take one F1 admission in eight, which failed ``ports``:
 
@@ -80,10 +82,9 @@ because none adds to the work that is ready in such a cycle.
 Results
 -------
 
-``signoff run --only lock,design,bench,mutants,coverage`` on ``7140eba``: every bench run passes, coverage passes, and
-mutants pass with one survivor, the direct queue's compare in the fill request's rule 3 test. It is equivalent: the
-drain holds a line while a direct write to it is queued, so no fill can be requested for that line. The compare is
-kept because it does not rest on that rule. The hot-line checks give:
+``signoff run --only lock,design,bench,mutants,coverage`` on ``87400be``: every bench run passes, coverage passes, and
+mutants pass with no survivor. On ``68db6bf`` the direct queue's rule 3 compare survived, because W1 then kept any
+line with a queued direct write out of the directory. The hot-line checks give:
 
 .. code-block:: text
 
@@ -98,7 +99,7 @@ kept because it does not rest on that rule. The hot-line checks give:
 
    * - Window
      - ``b3de2c5``
-     - ``7140eba``
+     - ``87400be``
    * - Partial writes at the reset configuration
      - 817, 818
      - 1,000, 1,000
@@ -115,7 +116,7 @@ kept because it does not rest on that rule. The hot-line checks give:
      - 4
      - 4
 
-The sweep on ``7140eba``, worst window of four seeds (1,000 cycles after 500):
+The sweep on ``87400be``, worst window of four seeds (1,000 cycles after 500):
 
 .. list-table::
    :header-rows: 1
@@ -131,16 +132,16 @@ The sweep on ``7140eba``, worst window of four seeds (1,000 cycles after 500):
    * - 50% direct writes
      - 999 to 1,000 in and 998 to 1,000 out
    * - 90% direct writes, watermark 0 and 16
-     - 1,000 in, 997 to 1,000 out
+     - 1,000 in, 996 to 1,000 out
    * - 90% direct writes, watermark 48
      - 1,000 in, 981 to 992 out
    * - 90% direct writes, watermark 127
-     - 973 to 989 in, 958 to 978 out
+     - 973 to 984 in, 963 to 971 out
 
 Both figures of a row are the worst of its delays, 3 to 12 cycles, unless the row names them.
 
-Over twelve windows, half direct writes at watermark 0 lost up to one sector in the first two windows and one in the
-next ten, with each seed. With one ready per cycle the ports took beats up to 8 cycles after they were offered, so
+Over twelve windows, half direct writes at watermark 0 lost up to two sectors in the first two windows and up to one in
+the next ten, with each seed. With one ready per cycle the ports took beats up to 8 cycles after they were offered, so
 beats offered 7 cycles after their request were taken up to 15 cycles after it.
 
 Not done
@@ -150,4 +151,5 @@ The direct writes that find the queue full still enter the age queue and wait be
 which causes the losses at watermarks of 48 and more with nine direct writes in ten. Keeping them out of the age
 queue was not tried. The review of the change (rows R33 to R39 of the design review) left two serious rows without a
 design fix, the stall before the full-directory rule starts and the wait of a queued direct write behind a steady
-stream of beats, both listed in the specification's Limits. The layout of this RTL is run 41.
+stream of beats, both listed in the specification's Limits. Run 41 is the layout of ``68db6bf``, and run 42 that of
+``87400be``.

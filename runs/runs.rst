@@ -110,7 +110,7 @@ with run 28's SHA-256 sums (``a7a8539e``, ``a5f7632e``, ``9d5e989a``, ``ab985c5a
 databases. B0's run 36 ran before ``ECO_MARKER_MOVES`` was set for B0; the setting acts only after a round that leaves
 a router marker, which none of run 36's did, but B0 has not been rebuilt with it.
 
-Run 40 repaired the drain and the direct path of the RTL (``7140eba``) for the testbench's new hot-line and stream
+Run 40 repaired the drain and the direct path of the RTL (``87400be``) for the testbench's new hot-line and stream
 checks. It laid out nothing: its figures are the bench's and the project's stream sweep (``make stream-sweep``).
 
 CI times

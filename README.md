@@ -36,7 +36,7 @@ has not yet been laid out through sign-off, so only the throughput row is of the
 | Static IR drop | 2% per rail | 1.20% | 1.20% | 1.26% |
 | ECO (own check) | at most 2% moved; outline, pins, macros, tree frozen | n/a | 2,547 added, 101 resized, 45 moved (0.06%); pass | n/a |
 | DRC, LVS, routing, equivalence, frozen | clean | pass | pass | pass |
-| Throughput (bench, slowest workload window), fill to L2 | 1,000 sectors in and out per 1,000 cycles; 7 cycles | 1,000, 1,000; 4 cycles with `7140eba` (run 40); 669, 673 with `b3de2c5` (not met) | same | same |
+| Throughput (bench, slowest workload window), fill to L2 | 1,000 sectors in and out per 1,000 cycles; 7 cycles | 1,000, 1,000; 4 cycles with `87400be` (run 40); 669, 673 with `b3de2c5` (not met) | same | same |
 
 ## Status
 
@@ -46,7 +46,7 @@ both modes at every corner for flat timing at the top (runs 36 and 38).
 
 The RTL was changed after its freeze for three defects that the testbench found (run 40, review rows R30 to R32): a
 line written in every cycle kept the front of the age queue, a full directory took one write in two cycles, and a
-direct write waited for an empty merge register. The bench passes whole on `7140eba`, mutants and coverage included,
+direct write waited for an empty merge register. The bench passes whole on `87400be`, mutants and coverage included,
 and the repaired drain and direct path was reviewed as an architecture change (rows R33 to R39).
 
 Open:

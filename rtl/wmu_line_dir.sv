@@ -789,12 +789,15 @@ module wmu_line_dir
   end
 
   // lines with a complete sector not yet read hold back their fill requests
-  always_comb begin
+  // the flags are registered, a cycle late, which the compares of the fill
+  // path cover: a line's fill is picked no earlier than two edges after its
+  // drain, and a read sector is in F2 in the cycle after its read edge
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 64; i++) begin
       logic [3:0][1:0] states;
       states = line_state_q[i];
-      line_pending[i] = (states[0] == SECTOR_PENDING) | (states[1] == SECTOR_PENDING)
-                      | (states[2] == SECTOR_PENDING) | (states[3] == SECTOR_PENDING);
+      line_pending[i] <= (states[0] == SECTOR_PENDING) | (states[1] == SECTOR_PENDING)
+                       | (states[2] == SECTOR_PENDING) | (states[3] == SECTOR_PENDING);
     end
   end
 

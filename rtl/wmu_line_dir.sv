@@ -493,21 +493,29 @@ module wmu_line_dir
   // a buffered sector that a full-mask write has landed on is complete
   // a drain classifies every buffered sector of its line, so it clears the
   // line's flags, but not that of an empty sector filled at the same edge
+  logic [63:0][3:0] line_full_next;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      logic [3:0][1:0] states;
+      logic [3:0]      fulls;
+      states = line_state_q[i];
+      fulls  = line_full_q[i];
+      for (int s = 0; s < 4; s++) begin
+        logic full_landing;
+        full_landing = w2_write & w2_full & w2_select[i] & (w2_sector == 2'(s));
+        fulls[s]     = (full_landing & (states[s] == SECTOR_EMPTY))
+                     | ((fulls[s] | (full_landing & (states[s] == SECTOR_BUFFERED))) & ~(drain_pop & front_select[i]));
+      end
+      line_full_next[i] = fulls;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       line_full_q <= '0;
     end else begin
-      for (int i = 0; i < 64; i++) begin
-        logic [3:0][1:0] states;
-        states = line_state_q[i];
-        for (int s = 0; s < 4; s++) begin
-          logic full_landing;
-          full_landing = w2_write & w2_full & w2_select[i] & (w2_sector == 2'(s));
-          line_full_q[i][s] <= (full_landing & (states[s] == SECTOR_EMPTY))
-                             | ((line_full_q[i][s] | (full_landing & (states[s] == SECTOR_BUFFERED)))
-                                & ~(drain_pop & front_select[i]));
-        end
-      end
+      line_full_q <= line_full_next;
     end
   end
 

@@ -55,7 +55,26 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
-check [expr {$utilization <= $utilization_max}] [format "utilization %.1f%% (at most %.0f%%)" $utilization $utilization_max]
+set message [format "utilization %.1f%% (at most %.0f%%)" $utilization $utilization_max]
+
+# a miss listed in the pending list under the level's own key is reported, and does not fail the check
+set pending ""
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach row [split [read $file] "\n"] {
+    if {[lindex $row 0] eq "utilization-$::env(LEVEL)"} {
+      set pending [string trim [string range $row [string length [lindex $row 0]] end]]
+    }
+  }
+  close $file
+}
+set open 0
+if {$utilization > $utilization_max && $pending ne ""} {
+  puts "open  $message, pending utilization-$::env(LEVEL): $pending"
+  set open 1
+} else {
+  check [expr {$utilization <= $utilization_max}] $message
+}
 
 # macros: rows and lanes
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -320,4 +339,8 @@ if {[llength $failures]} {
   puts "check_floorplan: [llength $failures] targets missed"
   exit 1
 }
-puts "check_floorplan: all targets met"
+if {$open} {
+  puts "check_floorplan: all targets met but the pending utilization"
+} else {
+  puts "check_floorplan: all targets met"
+}

@@ -147,3 +147,9 @@ The aim is 20 minutes.
    * - ``bf0bb2f``
      - 507
      - no other work running
+   * - ``2054b1e``
+     - 861
+     - failed two steps (four-state reset simulation, the grade's floorplan check), beside run 43
+   * - ``ebe1373``
+     - 1,103
+     - beside run 43's detailed routing and the grade's placement

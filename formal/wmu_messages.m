@@ -5,6 +5,7 @@ const
   SECTOR_COUNT: 2;
   BYTE_COUNT: 2;
   QUEUE_DEPTH: 4;
+  DIRECT_DEPTH: 2;
   SKID_DEPTH: 2;
   WRITE_LIMIT: 4;
 
@@ -61,6 +62,13 @@ type
     beats: array [0..SKID_DEPTH-1] of beat_t;
   end;
 
+  -- a direct write keeps only its index, because its bytes all carry it
+  direct_write_t: record
+    line: line_t;
+    sector: sector_t;
+    index: write_index_t;
+  end;
+
   bank_write_t: record
     kind: kind_t;
     line: line_t;
@@ -83,6 +91,10 @@ var
     data: bytes_t;
   end;
   ports: array [port_t] of skid_t;
+  direct: record
+    count: 0..DIRECT_DEPTH;
+    items: array [0..DIRECT_DEPTH-1] of direct_write_t;
+  end;
   queue: record
     count: 0..QUEUE_DEPTH;
     items: array [0..QUEUE_DEPTH-1] of bank_write_t;
@@ -188,11 +200,17 @@ begin
   return false;
 end;
 
-function CompletePending(): boolean;
+function InDirectQueue(line: line_t): boolean;
 begin
-  return exists slot: slot_t do
-    directory[slot].valid
-    & (exists s: sector_t do directory[slot].state[s] = COMPLETE_PENDING endexists)
+  return exists i: 0..DIRECT_DEPTH-1 do
+    i < direct.count & direct.items[i].line = line
+  endexists;
+end;
+
+function InDirectQueueSector(line: line_t; sector: sector_t): boolean;
+begin
+  return exists i: 0..DIRECT_DEPTH-1 do
+    i < direct.count & direct.items[i].line = line & direct.items[i].sector = sector
   endexists;
 end;
 
@@ -207,6 +225,7 @@ end;
 function Quiescent(): boolean;
 begin
   return queue.count = 0
+    & direct.count = 0
     & !fill_request.valid
     & ports[0].count = 0
     & ports[1].count = 0
@@ -302,12 +321,13 @@ ruleset line: line_t; sector: sector_t; mask_code: 1..3 do
     end;
     placed := false;
 
-    if FullMask(mask) & !Buffered(line) & !LiveEntryFor(line) then
-      -- direct path
-      if queue.count < QUEUE_DEPTH then
-        Push(DIRECT, line, sector, data);
-        placed := true;
-      end;
+    -- a full write that finds the direct queue full is buffered like any other
+    if FullMask(mask) & !Buffered(line) & !LiveEntryFor(line) & direct.count < DIRECT_DEPTH then
+      direct.items[direct.count].line := line;
+      direct.items[direct.count].sector := sector;
+      direct.items[direct.count].index := index;
+      direct.count := direct.count + 1;
+      placed := true;
     else
       if !Buffered(line) then
         for free: slot_t do
@@ -357,9 +377,8 @@ ruleset line: line_t; sector: sector_t; mask_code: 1..3 do
 end;
 
 -- drain: complete sectors and one miss entry for the partial ones
--- a drain that may find a complete sector reads the valid words, and waits until the complete sectors of
--- the one before have all been read; a drain with no complete sector to find stands for the one without
--- a read, which may run while complete sectors wait; both take a free entry even when they need none
+-- a drain takes a free entry even when it needs none
+-- at most four complete sectors can wait here, so the 16-line job queue never fills and no drain waits for it
 
 ruleset slot: slot_t; e: entry_t do
   rule "drain"
@@ -368,10 +387,6 @@ ruleset slot: slot_t; e: entry_t do
     & (forall s: sector_t do directory[slot].state[s] != WANTED endforall)
     & !(exists other: entry_t do entries[other].live & entries[other].slot = slot endexists)
     & !entries[e].live
-    & (!CompletePending()
-       | (forall s: sector_t do
-            directory[slot].state[s] = BUFFERED -> !FullMask(directory[slot].byte_valid[s])
-          endforall))
   ==>
   var
     partial: boolean;
@@ -403,12 +418,34 @@ ruleset slot: slot_t; e: entry_t do
   end;
 end;
 
--- complete path
+-- F1 items without a beat, in any order: the direct queue head and a complete sector
+-- a complete sector waits while a direct write to its line is queued, because that write is older
+
+rule "direct write enters fill path"
+  direct.count > 0
+  & queue.count < QUEUE_DEPTH
+==>
+var
+  item: direct_write_t;
+  data: bytes_t;
+begin
+  item := direct.items[0];
+  for i: 0..DIRECT_DEPTH-2 do
+    direct.items[i] := direct.items[i+1];
+  end;
+  undefine direct.items[DIRECT_DEPTH-1];
+  direct.count := direct.count - 1;
+  for b: byte_t do
+    data[b] := item.index;
+  end;
+  Push(DIRECT, item.line, item.sector, data);
+end;
 
 ruleset slot: slot_t; sector: sector_t do
   rule "complete read"
     directory[slot].valid
     & directory[slot].state[sector] = COMPLETE_PENDING
+    & !InDirectQueue(directory[slot].tag)
     & queue.count < QUEUE_DEPTH
   ==>
   begin
@@ -429,7 +466,7 @@ ruleset slot: slot_t; sector: sector_t do
 end;
 
 -- fill request register load; rule 2 rests on the drain alone, and the rule 3 compare covers the
--- complete sectors of the line not yet read as well as the queue
+-- complete sectors of the line not yet read, the direct queue and the queue
 
 ruleset e: entry_t do
   rule "fill request load"
@@ -437,6 +474,7 @@ ruleset e: entry_t do
     & !entries[e].requested
     & !fill_request.valid
     & !InQueue(entries[e].line)
+    & !InDirectQueue(entries[e].line)
     & !LinePending(entries[e].line)
   ==>
   begin
@@ -595,6 +633,8 @@ begin
     undefine ports[port];
     ports[port].count := 0;
   end;
+  undefine direct;
+  direct.count := 0;
   undefine queue;
   queue.count := 0;
   for line: line_t do
@@ -627,7 +667,8 @@ invariant "fill sees every older write"
   forall e: entry_t do
     (entries[e].live & entries[e].requested) ->
       forall s: sector_t do
-        (entries[e].wanted[s] & !entries[e].merged[s]) -> !InQueueSector(entries[e].line, s)
+        (entries[e].wanted[s] & !entries[e].merged[s])
+          -> !(InQueueSector(entries[e].line, s) | InDirectQueueSector(entries[e].line, s))
       endforall
   endforall;
 

@@ -5,6 +5,7 @@ const
   OTHER_LIMIT: 3;
   SKID_DEPTH: 2;
   BUFFER_DEPTH: 2;
+  DIRECT_DEPTH: 2;
   EGRESS_SLOTS: 5;
   FILL_BOUND: 7;
   OTHER_OFFER: 7;
@@ -73,6 +74,13 @@ type
     age: age_t;
   end;
 
+  -- a direct write keeps only its index, because its bytes all carry it
+  direct_item_t: record
+    kind: kind_t;
+    sector: sector_t;
+    index: write_index_t;
+  end;
+
   entry_t: record
     live: boolean;
     wanted: sectors_t;
@@ -98,6 +106,7 @@ var
   line_read: boolean;
   free_found: boolean;
   state: array [sector_t] of sector_state_t;
+  known_complete: sectors_t;
   buffer_data: array [sector_t] of bytes_t;
   buffer_valid: array [sector_t] of mask_t;
 
@@ -110,7 +119,17 @@ var
     valid: boolean;
     wanted: sectors_t;
   end;
-  job: sectors_t;
+  line_pending: boolean;
+  direct: record
+    count: 0..DIRECT_DEPTH;
+    items: array [0..DIRECT_DEPTH-1] of direct_item_t;
+  end;
+
+  -- complete jobs flattened into sectors in drain order, lowest sector first within a drain
+  job: record
+    count: 0..SECTOR_COUNT;
+    sectors: array [0..SECTOR_COUNT-1] of sector_t;
+  end;
 
   entry: entry_t;
   candidate: boolean;
@@ -211,16 +230,6 @@ begin
   return exists s: sector_t do bits[s] endexists;
 end;
 
-function Lowest(bits: sectors_t): sector_t;
-begin
-  for s: sector_t do
-    if bits[s] then
-      return s;
-    end;
-  end;
-  return 0;
-end;
-
 function BufferCount(): 0..BUFFER_DEPTH;
 var
   result: 0..BUFFER_DEPTH;
@@ -251,6 +260,29 @@ begin
   return item.valid & item.kind != OTHER_LINE;
 end;
 
+-- items read from the line buffer, which W2 writes may join
+function FromBuffer(item: item_t): boolean;
+begin
+  return item.valid & (item.kind = MERGE | item.kind = COMPLETE);
+end;
+
+function InJob(sector: sector_t): boolean;
+begin
+  return exists i: 0..SECTOR_COUNT-1 do i < job.count & job.sectors[i] = sector endexists;
+end;
+
+function DirectFor(sector: sector_t): boolean;
+begin
+  return exists i: 0..DIRECT_DEPTH-1 do
+    i < direct.count & direct.items[i].kind = DIRECT & direct.items[i].sector = sector
+  endexists;
+end;
+
+function DirectQueued(): boolean;
+begin
+  return exists i: 0..DIRECT_DEPTH-1 do i < direct.count & direct.items[i].kind = DIRECT endexists;
+end;
+
 function Holds(item: item_t; sector: sector_t): boolean;
 begin
   return HoldsLine(item) & item.sector = sector;
@@ -259,14 +291,15 @@ end;
 -- a write for the sector between the drain and the bank
 function InFlight(sector: sector_t): boolean;
 begin
-  return job[sector] | Holds(f2, sector) | Holds(f3, sector) | Holds(f4, sector) | Holds(output, sector)
+  return InJob(sector) | DirectFor(sector)
+    | Holds(f2, sector) | Holds(f3, sector) | Holds(f4, sector) | Holds(output, sector)
     | (exists i: 0..BUFFER_DEPTH-1 do Holds(write_buffer[i], sector) endexists);
 end;
 
 function Quiescent(): boolean;
 begin
   return !head.valid & !w1.valid & !w2.valid & !allocated & drain.state = DRAIN_IDLE
-    & !request.valid & !AnySet(job) & !entry.live & !candidate & !fill_request & skid.count = 0
+    & !request.valid & job.count = 0 & direct.count = 0 & !entry.live & !candidate & !fill_request & skid.count = 0
     & !f2.valid & !f3.valid & !f4.valid & !output.valid & BufferCount() = 0
     & (forall s: sector_t do !slice[s].held endforall);
 end;
@@ -357,18 +390,21 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
     old_state: array [sector_t] of sector_state_t;
     old_data: array [sector_t] of bytes_t;
     old_valid: array [sector_t] of mask_t;
-    old_job: sectors_t;
+    old_known: sectors_t;
     old_allocated: boolean;
     old_queued: boolean;
 
     slots: slots_t;
     admit_ok: boolean;
     admit_beat: boolean;
+    admit_direct: boolean;
+    job_blocked: boolean;
+    complete_request: boolean;
     admit_complete: boolean;
     beat_merge: boolean;
     beat_sector: sector_t;
     complete_sector: sector_t;
-    f1_busy: boolean;
+    direct_head: direct_item_t;
 
     drain_ready: boolean;
     drain_quick: boolean;
@@ -376,6 +412,7 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
     reading: boolean;
     drain_pop: boolean;
     drain_dequeue: boolean;
+    front_requeue: boolean;
     complete: sectors_t;
     partial: sectors_t;
 
@@ -390,16 +427,17 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
     encoder_take: boolean;
     bypass: boolean;
     f3_move: boolean;
-    direct_room: boolean;
 
     line_hit: boolean;
     go_direct: boolean;
+    direct_room: boolean;
     allocate: boolean;
     w2_load: boolean;
     direct_load: boolean;
     first: boolean;
     w1_advance: boolean;
     requeue: boolean;
+    pushes: 0..2;
     release: boolean;
 
     blocked: boolean;
@@ -412,7 +450,6 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
     skid_head: beat_t;
     read_data: bytes_t;
     read_valid: mask_t;
-    new_item: item_t;
     s: sector_t;
     mask: mask_t;
   begin
@@ -428,15 +465,19 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
     old_state := state;
     old_data := buffer_data;
     old_valid := buffer_valid;
-    old_job := job;
+    old_known := known_complete;
     old_allocated := allocated;
     old_queued := queued;
 
-    -- F1 slot: a waiting beat first, then a complete sector
+    -- F1 slot: a waiting beat, then a complete sector, then the direct queue
+    -- a complete sector waits while a direct write to its line is queued, because that write is older
     slots := SlotsTaken();
     admit_ok := slots + (old_f2.valid ? 1 : 0) <= EGRESS_SLOTS - 1;
+    job_blocked := DirectQueued();
+    complete_request := job.count > 0 & !job_blocked;
     admit_beat := skid.count > 0 & admit_ok;
-    admit_complete := skid.count = 0 & admit_ok & AnySet(old_job);
+    admit_complete := skid.count = 0 & admit_ok & complete_request;
+    admit_direct := skid.count = 0 & admit_ok & direct.count > 0 & !complete_request;
     beat_merge := false;
     if admit_beat then
       skid_head := skid.beats[0];
@@ -446,23 +487,27 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
         beat_merge := old_entry.wanted[beat_sector] & !old_entry.merged[beat_sector];
       end;
     end;
-    if admit_complete then
-      complete_sector := Lowest(old_job);
+    if admit_direct then
+      direct_head := direct.items[0];
     end;
-    f1_busy := admit_beat | admit_complete;
+    if admit_complete then
+      complete_sector := job.sectors[0];
+    end;
 
     -- drain: a line with its read flag clear is classified from its states at once, any other
     -- line waits for F1 free of beats, reads its valid words at edge d and is classified at d+1
+    -- at most two complete sectors wait here, so the wait for room in the job queue is left out
     drain_ready := drain.state = DRAIN_IDLE & drain_go & !old_entry.live & !request.valid;
     drain_quick := drain_ready & !line_read;
-    drain_read := drain.state = DRAIN_LOOK & !AnySet(old_job) & !admit_beat;
+    drain_read := drain.state = DRAIN_LOOK & !admit_beat;
     reading := drain.state = DRAIN_READ;
     drain_pop := drain_quick | reading;
     for x: sector_t do
       complete[x] := false;
       partial[x] := false;
       if drain_quick then
-        partial[x] := old_state[x] = BUFFERED;
+        complete[x] := old_state[x] = BUFFERED & old_known[x];
+        partial[x] := old_state[x] = BUFFERED & !old_known[x];
       elsif reading then
         if drain.buffered[x] then
           complete[x] := FullMask(drain.field[x]);
@@ -478,12 +523,15 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
     join_f3 := false;
     if old_w2.valid then
       hold := (admit_beat & old_entry.live) | (admit_complete & complete_sector = old_w2.sector) | drain_read | reading;
-      join_f2 := old_f2.valid & old_f2.sector = old_w2.sector;
-      join_f3 := old_f3.valid & old_f3.sector = old_w2.sector;
+      join_f2 := FromBuffer(old_f2) & old_f2.sector = old_w2.sector;
+      join_f3 := FromBuffer(old_f3) & old_f3.sector = old_w2.sector;
     end;
     w2_write := old_w2.valid & !join_f2 & !join_f3 & !hold;
     w2_done := old_w2.valid & (join_f2 | join_f3 | !hold);
-    drain_dequeue := drain_pop & !old_w2.valid;
+
+    -- a write still in W2 lands after the classification, so the drained line goes back to the tail
+    drain_dequeue := drain_pop;
+    front_requeue := drain_pop & old_w2.valid;
 
     -- egress
     count := BufferCount();
@@ -491,8 +539,6 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
     encoder_take := old_f4.valid & (count != BUFFER_DEPTH | output_free);
     bypass := count = 0 & output_free;
     f3_move := old_f3.valid & (!old_f4.valid | encoder_take);
-    direct_room := !old_f3.valid & (!old_f4.valid | count != BUFFER_DEPTH)
-      & slots + (old_f2.valid ? 1 : 0) + (f1_busy ? 1 : 0) <= EGRESS_SLOTS - 1;
 
     -- W1 decision
     line_hit := false;
@@ -501,23 +547,34 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
     w2_load := false;
     direct_load := false;
     first := false;
+    direct_room := direct.count < DIRECT_DEPTH;
     if old_w1.valid then
       line_hit := old_w1.hit | old_w1.forward;
       if old_w1.other_line then
+        -- another line waits here while the direct queue is full, where the RTL would give it a directory line
         go_direct := true;
+        direct_load := direct_room;
       else
         go_direct := !line_hit & !old_w1.entry_match & FullMask(old_w1.mask);
-        allocate := !line_hit & !go_direct & free_found;
+        direct_load := go_direct & direct_room;
+        allocate := !line_hit & !direct_load & free_found;
         w2_load := (line_hit | allocate) & (!old_w2.valid | w2_done);
         first := !line_hit;
         if line_hit then
           first := old_state[old_w1.sector] = EMPTY & !(w2_write & old_w2.sector = old_w1.sector);
         end;
       end;
-      direct_load := go_direct & direct_room;
     end;
     w1_advance := !old_w1.valid | w2_load | direct_load;
-    requeue := w2_load & line_hit & (!old_queued | drain_dequeue);
+    requeue := w2_load & line_hit & (!old_queued | drain_dequeue) & !front_requeue;
+
+    -- the line is queued at most once
+    pushes := 0;
+    if allocate | requeue then pushes := pushes + 1; end;
+    if front_requeue then pushes := pushes + 1; end;
+    if pushes = 2 | (pushes = 1 & old_queued & !drain_dequeue) then
+      error "line queued twice";
+    end;
 
     -- a line is kept while anything may still name it
     release := old_allocated & !old_queued
@@ -525,12 +582,13 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
       & !(old_w1.valid & old_w1.hit)
       & !(old_head.valid & !old_head.other_line & old_allocated)
       & !(old_w2.valid | (old_w1.valid & old_w1.forward))
-      & !old_f2.valid & !old_f3.valid
+      & !FromBuffer(old_f2) & !FromBuffer(old_f3)
       & !old_entry.live;
 
-    -- fill request candidate, rule 3 compare
-    blocked := AnySet(old_job) | old_f2.valid | old_f3.valid | HoldsLine(old_f4) | HoldsLine(old_output)
-      | (exists i: 0..BUFFER_DEPTH-1 do HoldsLine(old_buffer[i]) endexists);
+    -- fill request candidate, rule 3 compare with the pending flag a cycle late
+    blocked := line_pending | HoldsLine(old_f2) | HoldsLine(old_f3) | HoldsLine(old_f4) | HoldsLine(old_output)
+      | (exists i: 0..BUFFER_DEPTH-1 do HoldsLine(old_buffer[i]) endexists)
+      | DirectQueued();
     candidate_take := candidate & !blocked & (!fill_request | fill_ready);
     candidate_load := old_entry.live & !old_entry.requested & (!candidate | candidate_take);
     transfer := fill_request & fill_ready;
@@ -576,28 +634,12 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
       write_buffer[BufferCount()] := old_f4;
     end;
 
-    -- encoder register: the merge register first, then the direct path
-    if f3_move & direct_load then
-      error "direct write and merge register loaded the encoder together";
-    end;
+    -- encoder register, loaded from the merge register only
     if f3_move then
       f4 := old_f3;
       if join_f3 then
         Fold(f4.data, old_w2);
       end;
-    elsif direct_load then
-      f4.valid := true;
-      if old_w1.other_line then
-        f4.kind := OTHER_LINE;
-        undefine f4.sector;
-        undefine f4.data;
-      else
-        f4.kind := DIRECT;
-        f4.sector := old_w1.sector;
-        f4.data := WriteData(old_w1.index);
-      end;
-      f4.timed := false;
-      undefine f4.age;
     elsif encoder_take then
       Release(f4);
     end;
@@ -642,6 +684,19 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
       else
         undefine f2.age;
       end;
+    elsif admit_direct then
+      -- no line-buffer read and no overlay
+      f2.valid := true;
+      f2.kind := direct_head.kind;
+      if direct_head.kind = DIRECT then
+        f2.sector := direct_head.sector;
+        f2.data := WriteData(direct_head.index);
+      else
+        undefine f2.sector;
+        undefine f2.data;
+      end;
+      f2.timed := false;
+      undefine f2.age;
     elsif admit_complete then
       if old_state[complete_sector] != COMPLETE_PENDING then
         error "complete read of a sector that is not pending";
@@ -658,6 +713,25 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
       undefine f2.age;
     else
       Release(f2);
+    end;
+
+    -- direct queue
+    if admit_direct then
+      for i: 0..DIRECT_DEPTH-2 do
+        direct.items[i] := direct.items[i+1];
+      end;
+      undefine direct.items[DIRECT_DEPTH-1];
+      direct.count := direct.count - 1;
+    end;
+    if direct_load then
+      if old_w1.other_line then
+        direct.items[direct.count].kind := OTHER_LINE;
+      else
+        direct.items[direct.count].kind := DIRECT;
+        direct.items[direct.count].sector := old_w1.sector;
+        direct.items[direct.count].index := old_w1.index;
+      end;
+      direct.count := direct.count + 1;
     end;
 
     -- return skid buffer; the ready is registered and given only if at most one beat waits after the edge
@@ -723,10 +797,22 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
     else
       undefine request.wanted;
     end;
-    if drain_pop & AnySet(complete) then
-      job := complete;
-    elsif admit_complete then
-      job[complete_sector] := false;
+    if admit_complete then
+      for i: 0..SECTOR_COUNT-2 do
+        if i + 1 < job.count then
+          job.sectors[i] := job.sectors[i+1];
+        else
+          undefine job.sectors[i];
+        end;
+      end;
+      undefine job.sectors[SECTOR_COUNT-1];
+      job.count := job.count - 1;
+    end;
+    for x: sector_t do
+      if complete[x] then
+        job.sectors[job.count] := x;
+        job.count := job.count + 1;
+      end;
     end;
     if drain_read then
       drain.state := DRAIN_READ;
@@ -747,15 +833,15 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
       drain.state := DRAIN_LOOK;
     end;
 
-    -- read flag: a write landing on a buffered sector, or on an empty one with a full mask
-    if w2_write & (old_state[old_w2.sector] = BUFFERED
-                   | (old_state[old_w2.sector] = EMPTY & FullMask(old_w2.mask))) then
+    -- read flag: a partial write landing on a buffered sector that is not known complete
+    if w2_write & !FullMask(old_w2.mask) & old_state[old_w2.sector] = BUFFERED & !old_known[old_w2.sector] then
       line_read := true;
     elsif reading then
       line_read := false;
     end;
 
     -- sector states
+    line_pending := exists x: sector_t do old_state[x] = COMPLETE_PENDING endexists;
     for x: sector_t do
       if beat_merge & beat_sector = x then
         state[x] := EMPTY;
@@ -768,6 +854,8 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
       elsif admit_complete & complete_sector = x then
         state[x] := EMPTY;
       end;
+      known_complete[x] := state[x] = BUFFERED
+        & (old_known[x] | (w2_write & old_w2.sector = x & FullMask(old_w2.mask)));
     end;
 
     -- line valid, age queue and free line
@@ -779,7 +867,7 @@ ruleset offer: offer_t; beat: 0..SECTOR_COUNT; bank_free: boolean; fill_ready: b
     elsif release then
       allocated := false;
     end;
-    if allocate | requeue then
+    if pushes > 0 then
       queued := true;
     elsif drain_dequeue then
       queued := false;
@@ -925,12 +1013,17 @@ begin
     undefine slice[s];
     slice[s].held := false;
     order[s] := 0;
-    job[s] := false;
+    known_complete[s] := false;
   end;
+  undefine direct;
+  direct.count := 0;
+  undefine job;
+  job.count := 0;
   undefine drain;
   drain.state := DRAIN_IDLE;
   undefine request;
   request.valid := false;
+  line_pending := false;
   undefine entry;
   entry.live := false;
   candidate := false;
@@ -964,9 +1057,14 @@ invariant "directory and miss entry agree"
 invariant "a live miss entry keeps its line"
   entry.live -> allocated;
 
-invariant "complete job matches the directory"
+invariant "complete jobs match the directory"
   forall s: sector_t do
-    job[s] -> (allocated & state[s] = COMPLETE_PENDING)
+    InJob(s) = (allocated & state[s] = COMPLETE_PENDING)
+  endforall;
+
+invariant "a known-complete sector has every byte valid"
+  forall s: sector_t do
+    known_complete[s] -> (allocated & state[s] = BUFFERED & forall b: byte_t do buffer_valid[s][b] endforall)
   endforall;
 
 invariant "drained bank holds the last write of every byte"

@@ -144,6 +144,12 @@ Over twelve windows, half direct writes at watermark 0 lost up to two sectors in
 the next ten, with each seed. With one ready per cycle the ports took beats up to 8 cycles after they were offered, so
 beats offered 7 cycles after their request were taken up to 15 cycles after it.
 
+Both protocol models were brought to these rules and pass ``formal/run.sh`` (message model 3,661,143 states in 130 s,
+pipeline model 6,647,690 states in 173 s). With the requeue taken out the pipeline model deadlocks in 12 edges, and
+with the wait of a complete sector behind a queued direct write taken out the message model writes a sector out of
+order in 8 steps. The pipeline model is too small to hold a direct write in the queue while its line drains, so only
+the message model, which has no timing, checks that wait.
+
 Not done
 --------
 

@@ -33,7 +33,26 @@ the compare of the front line's tag out of the drain. Run 42 took that RTL throu
 
 Its worst path ran from the fill request candidate's line index through that line's sector states. ``bcd594b``
 registers the flag of a line with an unread complete sector, a cycle late, which the fill pipeline's compares cover.
-Run 43 is ``make signoff`` from a fresh clone of ``bcd594b``.
+Run 43 is ``make signoff`` from a fresh clone of ``bcd594b``. Its A0 reached the repair stage after detailed routing,
+which stopped:
+
+.. code-block:: text
+
+   after timing repair, slow: setup -14.1 ps, TNS -27.8 ps, hold 25.2 ps
+   eco: before, slow: setup -27.4 ps (TNS -62.3), hold 13.7 ps (TNS 0.0), hold with test controls free 13.7 ps, pins over the slew limit 9
+   eco: before, fast: setup 183.5 ps (TNS 0.0), hold 5.6 ps (TNS 0.0), hold with test controls free 5.6 ps, pins over the slew limit 5
+   eco: cells added 8, removed 0, resized 0, swapped to the other Vt 0, moved 0 (0.000% of 96068 cells), moved without a new master 0
+   router iteration 0: 65 markers, 65 not in the stage's input, at 368 s
+   [ERROR DRT-1231] Pin u_line_dir.line_full_q\[17\]$_SDFF_PP0_/SI does not have access point
+   Error: eco.tcl, 861 DRT-1231
+
+The detailed route itself left no router violation. The repair stage's first round split four clock nets (8 buffers)
+and routed the changed nets again, and the router then found no access point for the scan input of a complete-flag
+register that the round had not moved and that has no neighbour within 0.2 um in its row. The cause was not traced in
+this run, so A0 has no final database, and B0 and A0's sign-off did not run. The grade went on beside it.
+
+The RTL of run 43 differs from ``ebe1373`` only in how the complete flags are written (a combinational block, which
+Icarus elaborates), which gives the same logic.
 
 .. list-table:: A0 after placement, the flow's report (figures.txt)
    :header-rows: 1
@@ -46,24 +65,27 @@ Run 43 is ``make signoff`` from a fresh clone of ``bcd594b``.
    * - Setup WNS at SS, placement / global route
      - -302.0 / -344.1 ps
      - -53.0 / -68.8 ps
-     -
+     - -55.8 / -83.5 ps
    * - Setup TNS at SS, placement
      - -670.8 ns
      - -13.5 ns
-     -
+     - -4.0 ns
    * - Hold WNS, placement
      - +8.6 ps
      - +8.9 ps
-     -
+     - +8.8 ps
    * - Cells, flops
      - 78,722, 11,693
      - 77,848, 11,780
-     -
+     - 77,819, 11,844
    * - Cell area, utilization
      - 11,077.8 um2, 54.7%
      - 10,990.0 um2, 54.4%
-     -
+     - 11,023.7 um2, 54.5%
    * - SLVT share
      - 6.2%
      - 3.7%
-     -
+     - 5.6%
+
+The figures are the flow's report after detailed placement, with the global route's slack beside it. The project's
+floorplan check read 53.2% at global placement in run 43 and in CI, against 54%.

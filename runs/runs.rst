@@ -68,6 +68,9 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 38    as 25               GDS, sign-off       +10.3     0         +7.9       0         0       11,618.6    56.6%
 39    as 15               A0 repair stage     n/a       n/a       n/a        n/a       0       n/a         n/a
 40    repaired            bench and sweep     n/a       n/a       n/a        n/a       n/a     n/a         n/a
+41    repaired            detailed placement  -302.0    -670.8    +8.6       n/a       n/a     11,077.8    54.7%
+42    repaired            global route        -68.8     -45.8     +8.9       0         n/a     10,990.0    54.4%
+43    repaired            A0 repair stage     -27.4     -0.062    +5.6       0         65      n/a         n/a
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -112,6 +115,10 @@ a router marker, which none of run 36's did, but B0 has not been rebuilt with it
 
 Run 40 repaired the drain and the direct path of the RTL (``87400be``) for the testbench's new hot-line and stream
 checks. It laid out nothing: its figures are the bench's and the project's stream sweep (``make stream-sweep``).
+Runs 41 to 43 laid out the repaired RTL at A0. Run 41 (``68db6bf``) was stopped at detailed placement, run 42
+(``87400be``) ran to global route, and run 43 (``bcd594b``, ``make signoff`` from a fresh clone) stopped in the repair
+stage after detailed routing, on a pin without an access point; its slack and hold are those before the repair, and
+its DRC figure is the router's markers in the stage's first routing pass.
 
 CI times
 --------

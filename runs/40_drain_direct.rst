@@ -116,7 +116,8 @@ line with a queued direct write out of the directory. The hot-line checks give:
      - 4
      - 4
 
-The sweep on ``87400be``, worst window of four seeds (1,000 cycles after 500):
+The sweep on ``87400be``, and with the same figures on ``ebe1373``, worst window of four seeds (1,000 cycles after
+500):
 
 .. list-table::
    :header-rows: 1

@@ -37,7 +37,7 @@ define report
 	  env INPUT_DB=$(1) REPORTS=$(BUILD)/reports $(OPENROAD) -log $(BUILD)/logs/report.log flow/report.tcl
 endef
 
-.PHONY: all synth floorplan global-place place cts global-route route eco final gds views check-routed ci-flow ci-function reset-x early check-floorplan picture clean bench model signoff scan-flush stream-sweep
+.PHONY: all synth floorplan global-place place cts global-route route trunk eco final gds views check-routed ci-flow ci-function reset-x early check-floorplan picture clean bench model signoff scan-flush stream-sweep
 
 all: place
 
@@ -96,8 +96,12 @@ ECO_END_ITER ?= 30
 ECO_THREADS ?= $(DRT_THREADS)
 ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=2 ECO_AREA=150 ECO_CLOCK_SLEW=60 DRT_END_ITER=$(ECO_END_ITER)
 
-eco: route
-	$(call stage,eco,$(BUILD)/detail_route.odb,$(ECO_THREADS),$(ECO_SETTINGS),flow/vt_plan.tcl)
+# the tree's non-default rules limited to the clock's routing layers, for every routing session after the first
+trunk: route
+	$(call stage,trunk,$(BUILD)/detail_route.odb)
+
+eco: trunk
+	$(call stage,eco,$(BUILD)/trunk.odb,$(ECO_THREADS),$(ECO_SETTINGS),flow/vt_plan.tcl)
 
 final: eco
 	$(call stage,final,$(BUILD)/eco.odb,$(ROUTE_THREADS))

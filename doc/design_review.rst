@@ -208,9 +208,11 @@ a later run says so.
        from a database, so every session after the first holds the tree's pin access to the rule's full spacing, and
        the stage's marker check, the router's standalone check, applies no non-default spacing, so the round passed.
      - serious
-     - B0's copies of the tree's rules keep the double spacing on M4 to M7, where the clock routes, and the LEF's rule
-       below, so pin access keeps the default rule that the taper gave it in A0. The repair stage judges the
-       router's own markers against those kept in its input and stops when its last round leaves a new one.
+     - Copies of the tree's rules keep the double spacing on M4 to M7, where the clock routes, and the LEF's rule
+       below, so pin access keeps the default rule that the taper gave it. B0 made them from run 24 on. Since run 44
+       the flow makes them right after detailed routing, so A0's repair stage, the grade and B0 route on them. The
+       repair stage judges the router's own markers against those kept in its input and stops when its last round
+       leaves a new one.
      - Run 24 (release 1.1): B0's rounds left no router marker. The stage stopped on a copy of B0 with a trunk piece
        moved 2 nm toward a VSS via stack, 46 nm against the rule's 48 nm.
    * - R23

@@ -821,6 +821,13 @@ tried first and broke the kit's rule that metal be rectangular where they met vi
 "Repair stage on the routed layout"). The own clock check reads the transition at every load of every clock net, the
 tree's own buffers and clock gates included.
 
+The tree builder gives the eleven nets from ``clk`` to the two stages below each root buffer one of two non-default
+rules with double spacing on every layer. The detailed router tapers such a net to the default rule at its pins, but
+it reads no taper back from a database, so every later routing session would hold each pin access on M1 to M3 to 36 nm,
+which a cell pin beside a rail cannot give. Right after detailed routing the flow therefore gives these nets copies of
+the two rules that keep the double spacing on M4 to M7, where the clock routes, and take the LEF's width and spacing on
+M1 to M3 (``make trunk``). The repair stage, B0 and the grade all route on the copies.
+
 Power grid
 ----------
 
@@ -1091,13 +1098,10 @@ least 6 ps of hold. B0's hold margin is 8 ps on top of the 10 ps (section Hold m
 splits clock nets nor takes hold buffers out, because it may not change the clock tree and needs its hold buffers.
 The fill, database, DEF, netlist, SPEF and GDS are then written in ``build/b0``.
 
-Ahead of the rounds, B0 gives the tree's eleven clock nets copies of the tree builder's two non-default rules that
-keep the double spacing on M4 to M7, where the clock routes, and take the LEF's width and spacing on M1 to M3. The
-router tapers a non-default net to the default rule at its pins, but it reads no taper back from a database, so in
-every later session the tree's own rules hold each pin access to 36 nm, which a cell pin beside a rail cannot give.
-A round is clean only when it leaves no timing or slew miss and no router marker that the stage's input did not
-hold, compared by type, layer, nets and place. The stage stops with an error when its last round leaves such a
-marker, because sign-off holds a non-default net to the LEF's spacing and would not see it.
+B0's rounds route on A0's copies of the clock tree's non-default rules (section Clock tree). A round is clean only
+when it leaves no timing or slew miss and no router marker that the stage's input did not hold, compared by type,
+layer, nets and place. The stage stops with an error when its last round leaves such a marker, because sign-off holds
+a non-default net to the LEF's spacing and would not see it.
 
 Setup must stay clean in both modes, hold must pass at SS and FF with 10 ps, and hold buffers must stay under 10% of
 cell area. ``signoff run signoff/wmu_b0.toml`` proves B0's netlist equivalent to A0's synthesized one and compares

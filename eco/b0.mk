@@ -1,6 +1,5 @@
-# B0 stepping: the tree's rules limited to the clock's routing layers, repair rounds on A0's final database with
-# B0's constraints, then B0's own final stage and GDS in $(B0_BUILD). A0's RTL, constraints and flow are not
-# touched.
+# B0 stepping: repair rounds on A0's final database with B0's constraints, then B0's own final stage and GDS in
+# $(B0_BUILD). A0's RTL, constraints and flow are not touched.
 
 B0_SDC = eco/func_b0.sdc
 B0_SHIFT_SDC = eco/shift_b0.sdc
@@ -35,15 +34,12 @@ define b0_stage
 	  openroad -exit -no_init -threads $(B0_THREADS) -log $(B0_BUILD)/logs/$(1).log $(3)
 endef
 
-.PHONY: b0 b0-trunk b0-eco b0-final b0-gds views-b0
+.PHONY: b0 b0-eco b0-final b0-gds views-b0
 
 b0: b0-gds
 
-b0-trunk: $(A0_STAGE)
-	$(call b0_stage,trunk,$(A0_DB),eco/trunk_rule.tcl,$(B0_BUILD)/reports)
-
-b0-eco: b0-trunk
-	$(call b0_stage,eco,$(B0_BUILD)/trunk.odb,flow/eco.tcl,$(B0_BUILD)/reports,$(B0_ECO_ENV))
+b0-eco: $(A0_STAGE)
+	$(call b0_stage,eco,$(A0_DB),flow/eco.tcl,$(B0_BUILD)/reports,$(B0_ECO_ENV))
 
 b0-final: b0-eco
 	$(call b0_stage,final,$(B0_BUILD)/eco.odb,flow/final.tcl,$(B0_BUILD)/reports)

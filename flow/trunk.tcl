@@ -4,11 +4,11 @@ set tech [ord::get_db_tech]
 set reports $::env(REPORTS)
 
 # The router tapers a net with a non-default rule to the default rule at each pin, but it reads no taper
-# back from a database. An ECO's routing session therefore holds the tree's pin access on M1 to M3 to the
-# rule's double spacing of 36 nm, which an access 18 to 27 nm from a rail cannot meet. B0's copy of each
-# rule keeps the double spacing on the clock's routing layers and takes the LEF's width and spacing below
-# them, so that pin access keeps the default rule in every session. Every layer keeps an entry, because the
-# router's writer stops on a net piece whose layer has none.
+# back from a database. Every later routing session therefore holds the tree's pin access on M1 to M3 to the
+# rule's double spacing of 36 nm, which an access 18 to 27 nm from a rail cannot meet. The copy of each rule
+# made here keeps the double spacing on the clock's routing layers and takes the LEF's width and spacing below
+# them, so that pin access keeps the default rule in the repair stage and in B0. Every layer keeps an entry,
+# because the router's writer stops on a net piece whose layer has none.
 set nm [expr {[$tech getDbUnitsPerMicron] / 1000.0}]
 set low [[$tech findLayer $::env(MIN_CLOCK_ROUTING_LAYER)] getRoutingLevel]
 set high [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]

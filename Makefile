@@ -90,11 +90,15 @@ route: global-route
 # routed again. The round reads sign-off's own extraction, so its hold margin covers only the rerouted nets.
 # In A0 it also takes out up to 150 um2 of the hold buffers that their endpoints can spare, which the outline's
 # utilization needs (specification, "Floorplan"), and splits the clock nets with a load over 60 ps, so that B0's 70 ps
-# holds on the clock with room for its own routing (specification, "Clock tree").
+# holds on the clock with room for its own routing (specification, "Clock tree"). A cell at a router marker
+# that a round leaves is moved in the next, as in the grade and B0, and a third repair round gives the second
+# round's markers that move (run 44's trial on run 43's layout: an M3 short to a VDD via stack kept through
+# every iteration of the last round).
 ECO_HOLD_MARGIN ?= 3
 ECO_END_ITER ?= 30
 ECO_THREADS ?= $(DRT_THREADS)
-ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=2 ECO_AREA=150 ECO_CLOCK_SLEW=60 DRT_END_ITER=$(ECO_END_ITER)
+ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MARKER_MOVES=1 ECO_ROUNDS=3 ECO_AREA=150 ECO_CLOCK_SLEW=60 \
+  DRT_END_ITER=$(ECO_END_ITER)
 
 # the tree's non-default rules limited to the clock's routing layers, for every routing session after the first
 trunk: route

@@ -775,11 +775,16 @@ module wmu_line_dir
     end
   end
 
+  // The line and tag registers load whenever the head is empty or leaves, so the gate's enable does not wait
+  // for the drain's classification. A value loaded without a job is never read, because the head stays invalid.
   logic head_clk;
+  logic head_open;
+
+  assign head_open = ~job_head_valid_q | job_pop;
 
   wmu_clock_gate u_gate_job_head (
     .clk         (clk),
-    .enable      (job_head_load),
+    .enable      (head_open),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );

@@ -214,7 +214,8 @@ a later run says so.
        repair stage judges the router's own markers against those kept in its input and stops when its last round
        leaves a new one.
      - Run 24 (release 1.1): B0's rounds left no router marker. The stage stopped on a copy of B0 with a trunk piece
-       moved 2 nm toward a VSS via stack, 46 nm against the rule's 48 nm.
+       moved 2 nm toward a VSS via stack, 46 nm against the rule's 48 nm. Run 44: A0's clock round on the copies
+       found 18 markers and cleared them, where run 43's, on the tree's own rules, found 65 and stopped.
    * - R23
      - In the 1.2 GHz grade a clock gate's enable is checked at the gate's own clock, about 45 ps ahead of its
        registers' after common-path pessimism, and the skid buffer's gate ``u_ingress.u_gate_first`` at the west edge

@@ -71,6 +71,7 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 41    repaired            detailed placement  -302.0    -670.8    +8.6       n/a       n/a     11,077.8    54.7%
 42    repaired            global route        -68.8     -45.8     +8.9       0         n/a     10,990.0    54.4%
 43    repaired            A0 repair stage     -27.4     -0.062    +5.6       0         65      n/a         n/a
+44    repaired            A0 repair stage     -32.4     -0.065    +3.1       0         0       11,021.8    54.5%
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -118,7 +119,11 @@ checks. It laid out nothing: its figures are the bench's and the project's strea
 Runs 41 to 43 laid out the repaired RTL at A0. Run 41 (``68db6bf``) was stopped at detailed placement, run 42
 (``87400be``) ran to global route, and run 43 (``bcd594b``, ``make signoff`` from a fresh clone) stopped in the repair
 stage after detailed routing, on a pin without an access point; its slack and hold are those before the repair, and
-its DRC figure is the router's markers in the stage's first routing pass.
+its DRC figure is the router's markers in the stage's first routing pass. Run 44 (``ebe1373`` through the flow of
+``5bafdb0``) routed A0 again with the clock tree's rule copies in the flow; its figures are the repair stage's own
+after its third round, whose router markers cleared, and its area and utilization are those of detailed placement.
+Its fourth round stopped in setup repair. Run 45 (``0fd5e47``) is ``make signoff`` from a fresh clone with an empty
+build folder, begun after run 44.
 
 CI times
 --------

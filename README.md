@@ -52,9 +52,13 @@ and the repaired drain and direct path was reviewed as an architecture change (r
 Open:
 
 - The repaired RTL has not been laid out through sign-off at any level. Its synthesized cell area is 14% larger than
-  the frozen RTL's (13,175.9 against 12,058.1 um2 with the register files). A0 in run 43 reached 54.5% at detailed
-  placement, -27.4 ps of setup at SS after detailed routing, and stopped in the repair stage on a scan pin that the
-  router found no access point for (runs 41 to 43). The grade's placement is over 54% (pending).
+  the frozen RTL's (13,175.9 against 12,058.1 um2 with the register files). In run 44, A0 of `ebe1373` reached 54.5%
+  at detailed placement and routed clean, and its repair stage ended at -32.4 ps of setup at SS on the enable of the
+  job-queue head's clock gate, then stopped in a fourth round on `RSZ-0074` (runs 41 to 44). `0fd5e47` takes the
+  drain's result out of that enable; its layout (run 45) has not finished. The grade's placement is over 54%
+  (pending), and its global route began its repair at -172.1 ps before that change.
+- One mutant of the draw survives (`'w2_write & w2_full'` stuck at 0 in `u_line_dir`, a full-mask write that does
+  not set its sector's complete flag), within the mutants check's bar.
 - Throughput limits of the repaired RTL (specification, Limits): a stall the first time the directory fills, an idle
   `l2_wr` cycle now and then in mixed streams, losses of up to 4% with nine direct writes in ten at watermarks of 48
   and more, and a queued direct write that waits behind a steady stream of beats (rows R33 and R34).

@@ -325,8 +325,9 @@ a later run says so.
        that finds the queue full is buffered as a complete sector, known from a per-sector flag without a byte-valid
        read, and read through a queue of 16 complete jobs. A complete sector of a line with a queued direct write
        waits at F1. Reviewed as an architecture change (rows R33 to R39).
-     - ``workload`` windows with 10% and 50% direct writes: 1,000 and 1,000. Passes, and mutants pass with no
-       survivor.
+     - ``workload`` windows with 10% and 50% direct writes: 1,000 and 1,000. Passes. Mutants passed with no
+       survivor on ``87400be``. From ``ebe1373`` on, a complete flag that a full-mask write never sets survives the
+       locked bench, and the extra bench ``tests/wmu_complete_flag_tb.sv`` catches it (run 44).
    * - R33
      - Reset configuration after a quiet period. Partial writes to new lines in every cycle fill the directory at
        about cycle 64, and the first drained line is freed about one fill's life later, so W1 waits for a line. The

@@ -76,7 +76,7 @@ Clock, reset, test and status
      - none
      - two-flop synchronizer
      - n/a
-          - Reset, active low, taken asynchronously. The block enters and leaves reset at clock edges.
+     - Reset, active low, taken asynchronously. The block enters and leaves reset at clock edges.
    * - ``scan_en``
      - in
      - 1

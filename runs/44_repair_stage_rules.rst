@@ -132,8 +132,13 @@ Not run or not met
 - A0 has no final database, GDS or sign-off from this run, and B0 did not run. The grade stopped in global route.
 - Mutant 27 of the draw (``'w2_write & w2_full'`` stuck at 0 in ``line_full_next``) has survived since ``ebe1373``,
   whose rewrite of the complete flags changed the draw: ``mutants.csv`` of CI's clone of ``ebe1373`` and of
-  ``0fd5e47`` list it. Run 40's result of no survivor holds for ``87400be`` only. The mutants check passes within
-  its bar.
+  ``0fd5e47`` list it. Run 40's result of no survivor holds for ``87400be`` only. The mutant switches the flag off for
+  one directory line (44), which a test reaches only with every line in use. An extra bench of the sign-off
+  configurations, ``tests/wmu_complete_flag_tb.sv``, written from the specification, fills all 64 lines with a
+  partial and then a full-mask write to each sector and fails on any fill request for them, and checks single
+  lines with the full-mask write over a partial sector and into an empty one. It failed on the RTL with the term
+  tied to 0 (``fill request for sectors 0001, expected none because every written sector is complete``), and
+  ``make ci-function`` then caught 30 of 30 and 20 of 20 mutants. The locked bench alone catches 29 of the 30.
 - ``RSZ-0074`` in a late repair round is open.
 - The picture (``44_routed.png``, M6 and M7) is of the database after repair round 3.
 

@@ -45,3 +45,10 @@ reason = "in shift mode scan_mode holds the synchronized reset inactive, so rst_
 synth = "build/flow/orfs/results/asap7/wmu/base/1_2_yosys.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
+
+# a full-mask write sets its sector's complete flag on every directory line, which only the port-level
+# fill requests show
+[[extra_bench]]
+top = "wmu_complete_flag_tb"
+files = ["tests/wmu_complete_flag_tb.sv"]
+plusargs = ["+seed=1"]

@@ -50,3 +50,10 @@ keep = ["ports", "pins", "pin_order", "outline"]
 synth = "build/wmu_1200/orfs/results/asap7/wmu/base/1_2_yosys.v"
 odb = "build/wmu_1200/final.odb"
 gds = "build/wmu_1200/final.gds"
+
+# a full-mask write sets its sector's complete flag on every directory line, which only the port-level
+# fill requests show
+[[extra_bench]]
+top = "wmu_complete_flag_tb"
+files = ["tests/wmu_complete_flag_tb.sv"]
+plusargs = ["+seed=1"]

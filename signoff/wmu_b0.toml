@@ -52,3 +52,10 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 synth = "build/flow/orfs/results/asap7/wmu/base/1_2_yosys.v"
 odb = "build/b0/final.odb"
 gds = "build/b0/final.gds"
+
+# a full-mask write sets its sector's complete flag on every directory line, which only the port-level
+# fill requests show
+[[extra_bench]]
+top = "wmu_complete_flag_tb"
+files = ["tests/wmu_complete_flag_tb.sv"]
+plusargs = ["+seed=1"]

@@ -57,8 +57,9 @@ Open:
   job-queue head's clock gate, then stopped in a fourth round on `RSZ-0074` (runs 41 to 44). `0fd5e47` takes the
   drain's result out of that enable; its layout (run 45) has not finished. The grade's placement is over 54%
   (pending), and its global route began its repair at -172.1 ps before that change.
-- One mutant of the draw survives (`'w2_write & w2_full'` stuck at 0 in `u_line_dir`, a full-mask write that does
-  not set its sector's complete flag), within the mutants check's bar.
+- One mutant of the draw (`'w2_write & w2_full'` stuck at 0 in `u_line_dir`, a full-mask write that does not set
+  its sector's complete flag) survives the locked bench, within the mutants check's bar. The extra bench
+  `tests/wmu_complete_flag_tb.sv` catches it, but an extra bench does not count at a release (run 44).
 - Throughput limits of the repaired RTL (specification, Limits): a stall the first time the directory fills, an idle
   `l2_wr` cycle now and then in mixed streams, losses of up to 4% with nine direct writes in ten at watermarks of 48
   and more, and a queued direct write that waits behind a steady stream of beats (rows R33 and R34).

@@ -165,3 +165,7 @@ The aim is 20 minutes.
    * - ``ebe1373``
      - 1,103
      - beside run 43's detailed routing and the grade's placement
+   * - ``49fe5e5``
+     - 1,248
+     - beside run 45's placement and clock trees and a ``make ci-function`` run; floorplan check 53.2% for A0 and
+       54.8% for the grade (open, pending)

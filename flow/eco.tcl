@@ -509,8 +509,17 @@ if {$part eq "repair"} {
       repair_design -slew_margin $slew_margin
       set_case_analysis 0 $test_controls
     }
+    # Rebuffering builds each net's tree from the global routes restored from the routed guides, and on a net
+    # rerouted in an earlier round these can miss a pin (RSZ-0074, run 44's fourth round). Setup repair is then
+    # done again without rebuffering.
     step "setup repair" {
-      repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+      if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal} message]} {
+        if {![string match *RSZ-0074* $message]} {
+          error $message
+        }
+        note "setup repair stopped on RSZ-0074, repeated without rebuffering"
+        repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering
+      }
       # the 1.2 GHz grade's threshold-voltage plan, as in the tree and global route stages; a swap keeps the
       # footprint and the pins, so the cell's wires stay
       if {[info exists ::env(ECO_SLVT_SLACK)]} {

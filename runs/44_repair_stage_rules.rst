@@ -114,8 +114,13 @@ Round 4 stopped in setup repair on a net whose global route, restored from the r
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_line_dir.drain_line\[0\]$_DFF_P_/QN'
    and net '_009385_' at grid (76665, 65265): found route to 1 pins, expected 2
 
-The stage's comment records the same fault for ``repair_design``. The cause in round 4 was not traced, and A0 has no
-final database from this run.
+The stage's comment records the same fault for ``repair_design``. A session of round 4's repair part on round 3's
+database and SPEF repeated the stop exactly. Rebuffering builds a net's tree from the global routes that the stage
+restores from the routed guides, and the three guides' boxes of ``_009385_`` did not join its driver to both loads in
+the router's reading. The same part with ``-skip_buffering`` ran through: sizing and Vt swaps took the stage's
+estimate from -32.4 to -17.4 ps, with no buffer added. The stage now repeats setup repair without rebuffering when it
+stops on ``RSZ-0074``, and that session, rerun with the change, gave the same -17.4 ps and wrote its database. Why the
+restored route misses the pin was not traced. A0 has no final database from this run.
 
 RTL change
 ----------
@@ -139,7 +144,7 @@ Not run or not met
   lines with the full-mask write over a partial sector and into an empty one. It failed on the RTL with the term
   tied to 0 (``fill request for sectors 0001, expected none because every written sector is complete``), and
   ``make ci-function`` then caught 30 of 30 and 20 of 20 mutants. The locked bench alone catches 29 of the 30.
-- ``RSZ-0074`` in a late repair round is open.
+- Why the restored global route of a rerouted net misses a pin (``RSZ-0074``) is open.
 - The picture (``44_routed.png``, M6 and M7) is of the database after repair round 3.
 
 .. image:: 44_routed.png

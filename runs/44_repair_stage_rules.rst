@@ -116,8 +116,8 @@ Round 4 stopped in setup repair on a net whose global route, restored from the r
 
 The stage's comment records the same fault for ``repair_design``. A session of round 4's repair part on round 3's
 database and SPEF repeated the stop exactly. Rebuffering builds a net's tree from the global routes that the stage
-restores from the routed guides, and the three guides' boxes of ``_009385_`` did not join its driver to both loads in
-the router's reading. The same part with ``-skip_buffering`` ran through: sizing and Vt swaps took the stage's
+restores from the routed guides, and the route restored for ``_009385_`` reached one of the two pins that the tree
+expected. The same part with ``-skip_buffering`` ran through: sizing and Vt swaps took the stage's
 estimate from -32.4 to -17.4 ps, with no buffer added. The stage now repeats setup repair without rebuffering when it
 stops on ``RSZ-0074``, and that session, rerun with the change, gave the same -17.4 ps and wrote its database. Why the
 restored route misses the pin was not traced. A0 has no final database from this run.

@@ -131,6 +131,33 @@ invalid. The head's valid and mask flops still take the drain's result, on the u
 arrival. ``make ci-function`` (lock, design, bench, mutants, coverage) passed on it in 198 s, and the four-state reset
 simulation passed. The gate opens in more cycles, which costs some clock power on 39 flops.
 
+Run 45
+------
+
+Run 45 is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of ``0fd5e47`` with an empty build folder. The
+job-queue head's gate left the worst paths. A0's worst path now runs from ``u_line_dir.drain_line[0]`` to the line
+states (24 stages), with the same 54.5% utilization:
+
+.. list-table:: A0 of ``ebe1373`` (run 44) and of ``0fd5e47`` (run 45), setup at SS
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Run 44
+     - Run 45
+   * - Detailed placement
+     - -27.7 ps
+     - -27.6 ps
+   * - Global route, before and after repair
+     - -49.5 / -36.8 ps
+     - -58.1 / -12.1 ps
+   * - Global route, hold at FF (estimate)
+     - +5.8 ps
+     - -1.7 ps
+
+The hold figure is the global route stage's estimate, which the repair stage on the routed layout repairs. Run 45's
+detailed routing, repair stage, sign-off, B0 and the grade had not finished when this record was written.
+
 Not run or not met
 ------------------
 

@@ -55,9 +55,9 @@ Open:
   the frozen RTL's (13,175.9 against 12,058.1 um2 with the register files). In run 44, A0 of `ebe1373` reached 54.5%
   at detailed placement and routed clean, and its repair stage ended at -32.4 ps of setup at SS on the enable of the
   job-queue head's clock gate, then stopped in a fourth round on `RSZ-0074`, after which the stage now repeats setup
-  repair without rebuffering (runs 41 to 44). `0fd5e47` takes the drain's result out of that enable; its layout (run
-  45) has not finished. The grade's placement is over 54% (pending), and its global route began its repair at -172.1
-  ps before that change.
+  repair without rebuffering (runs 41 to 44). `0fd5e47` takes the drain's result out of that enable. Its layout (run
+  45) reached -12.1 ps at SS after global route's repair, against run 44's -36.8 ps, and has not finished. The grade's
+  placement is over 54% (pending), and its global route began its repair at -172.1 ps before that change.
 - One mutant of the draw (`'w2_write & w2_full'` stuck at 0 in `u_line_dir`, a full-mask write that does not set
   its sector's complete flag) survives the locked bench, within the mutants check's bar. The extra bench
   `tests/wmu_complete_flag_tb.sv` catches it, but an extra bench does not count at a release (run 44).

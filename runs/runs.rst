@@ -172,3 +172,6 @@ The aim is 20 minutes.
      - 1,248
      - beside run 45's placement and clock trees and a ``make ci-function`` run; floorplan check 53.2% for A0 and
        54.8% for the grade (open, pending)
+   * - ``92635c3``
+     - 1,315
+     - beside run 45's detailed routing and the grade's tree, with the extra bench in the mutants and coverage checks

@@ -154,9 +154,12 @@ states (24 stages), with the same 54.5% utilization:
    * - Global route, hold at FF (estimate)
      - +5.8 ps
      - -1.7 ps
+   * - Detailed route (0 markers), on the repair stage's extraction: setup SS, hold FF, slew pins
+     - -40.0 ps, +4.2 ps, 5
+     - -2.6 ps, -8.4 ps, 10
 
-The hold figure is the global route stage's estimate, which the repair stage on the routed layout repairs. Run 45's
-detailed routing, repair stage, sign-off, B0 and the grade had not finished when this record was written.
+The repair stage on the routed layout repairs the hold and slew misses. Run 45's repair stage, sign-off, B0 and the
+grade had not finished when this record was written.
 
 Not run or not met
 ------------------

@@ -72,7 +72,7 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 42    repaired            global route        -68.8     -45.8     +8.9       0         n/a     10,990.0    54.4%
 43    repaired            A0 repair stage     -27.4     -0.062    +5.6       0         65      n/a         n/a
 44    repaired            A0 repair stage     -32.4     -0.065    +3.1       0         0       11,021.8    54.5%
-45    job-head gate       global route        -12.1     -0.055    -1.7       0         n/a     11,005.8    54.5%
+45    job-head gate       detailed route      -2.6      -0.006    -8.4       0         0       11,005.8    54.5%
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -124,9 +124,9 @@ its DRC figure is the router's markers in the stage's first routing pass. Run 44
 ``5bafdb0``) routed A0 again with the clock tree's rule copies in the flow; its figures are the repair stage's own
 after its third round, whose router markers cleared, and its area and utilization are those of detailed placement.
 Its fourth round stopped in setup repair. Run 45 (``0fd5e47``) is ``make signoff`` from a fresh clone with an empty
-build folder, begun after run 44. Its row gives A0 after global route's repair (hold is the estimate at FF), and its
-area and utilization are those of detailed placement. A0's detailed routing and the grade's tree were running when
-this table was last written, and nothing of run 45 has reached sign-off.
+build folder, begun after run 44. Its row gives A0 after detailed routing, as the repair stage read it on its own
+extraction before its first round, and its area and utilization are those of detailed placement. A0's repair stage
+and the grade's tree were running when this table was last written, and nothing of run 45 has reached sign-off.
 
 CI times
 --------

@@ -56,8 +56,9 @@ Open:
   at detailed placement and routed clean, and its repair stage ended at -32.4 ps of setup at SS on the enable of the
   job-queue head's clock gate, then stopped in a fourth round on `RSZ-0074`, after which the stage now repeats setup
   repair without rebuffering (runs 41 to 44). `0fd5e47` takes the drain's result out of that enable. Its layout (run
-  45) reached -12.1 ps at SS after global route's repair, against run 44's -36.8 ps, and has not finished. The grade's
-  placement is over 54% (pending), and its global route began its repair at -172.1 ps before that change.
+  45) routed with no marker at -2.6 ps of setup at SS and -8.4 ps of hold at FF before its repair stage (run 44: -40.0
+  ps and +4.2 ps), and has not finished. The grade's placement is over 54% (pending), and its global route began its
+  repair at -172.1 ps before that change.
 - One mutant of the draw (`'w2_write & w2_full'` stuck at 0 in `u_line_dir`, a full-mask write that does not set
   its sector's complete flag) survives the locked bench, within the mutants check's bar. The extra bench
   `tests/wmu_complete_flag_tb.sv` catches it, but an extra bench does not count at a release (run 44).

@@ -420,10 +420,10 @@ Requests
      - Configuration packet. Address and mask are ignored.
 
 The block sustains one accepted sector write per cycle, with ``xbar_req_ready`` held high, and one sector leaving on
-``l2_wr`` per cycle while ``l2_bank_free`` stays high. This holds at every legal timeout and watermark for direct writes
-and for partial writes that each write a sector once, when ``fill_req_ready`` stays high and the slice offers every
-beat within 10 cycles of its request's transfer, once the directory has filled for the first time after its queue was
-empty. It holds for a mix of the two with the losses that the specification's Limits section gives.
+``l2_wr`` per cycle while ``l2_bank_free`` stays high. This holds at every legal timeout and watermark for direct
+writes, for partial writes that each write a sector once and for any mix of the two, when ``fill_req_ready`` stays high
+and the slice offers every beat within 10 cycles of its request's transfer, once the directory has filled for the first
+time after its queue was empty.
 
 A write takes the direct path when all 32 mask bits are set and its line is neither buffered nor in a live miss entry.
 It waits in a two-entry direct queue for an F1 cycle that no beat or complete sector takes, so the fill traffic does

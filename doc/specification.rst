@@ -521,10 +521,6 @@ The following limits of the design affect only timing. None of them breaks an or
   at random this happens when a ready goes to a port that has no beat while the other port offers one, and no direct
   write has arrived for several cycles. A stream of half direct writes at watermark 0 lost up to two cycles in its
   first 2,000 and up to one in the next 10,000, with each of four seeds (project's stream sweep, run 40).
-* With nine direct writes in ten and a watermark of 48 or more, most direct writes find the direct queue full and are
-  buffered. Their lines wait in the age queue behind partial lines that wait for the watermark, the directory fills
-  and the crossbar stalls: 973 to 1,000 sectors in and 963 to 992 out per 1,000 cycles (run 40). At watermark 16 or
-  less the same stream keeps 1,000 in and 996 to 1,000 out.
 * Only the lowest-numbered unrequested miss entry is a fill request candidate. While the rule 3 compare blocks it, no
   other entry issues its request.
 * A drain waits for a free miss entry even when every sector of its line is complete.

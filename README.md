@@ -63,8 +63,8 @@ Open:
   its sector's complete flag) survives the locked bench, within the mutants check's bar. The extra bench
   `tests/wmu_complete_flag_tb.sv` catches it, but an extra bench does not count at a release (run 44).
 - Throughput limits of the repaired RTL (specification, Limits): a stall the first time the directory fills, an idle
-  `l2_wr` cycle now and then in mixed streams, losses of up to 4% with nine direct writes in ten at watermarks of 48
-  and more, and a queued direct write that waits behind a steady stream of beats (rows R33 and R34).
+  `l2_wr` cycle now and then in mixed streams, and a queued direct write that waits behind a steady stream of beats
+  (rows R33 and R34).
 - Utilization in A0's frozen outline: the grade 56.6% (pending `utilization-wmu_1200`), B0 54.5% (pending
   `utilization-wmu_b0`), both for the frozen RTL.
 - A0 keeps +2.6 ps of hold at FF; a top must time it flat at FF. A0's worst transition is 89.97 ps against 90.

@@ -739,7 +739,10 @@ if {$part eq "repair"} {
 # With 100 markers or fewer the router stays on the guides of the marked nets, and an iteration that
 # clears nothing widens to 9 windows round each marker, so the costs change every iteration.
 # Routing stops once every marker left was in the stage's input already, else it runs
-# the whole schedule.
+# the whole schedule. The first iteration leaves its markers on its own window edges, which are also edges
+# of an unshifted 21-gcell window, so the second iteration is shifted by half a window. The other order
+# is kept for a second session (ECO_SHIFT_LAST) after DRT-1231: a marker window can take in a pin but not
+# its access point, and the router then stops (run 46's A0 round 2).
 if {$part eq "route"} {
   read_db $::env(ECO_PLACED)
   set_thread_count $::env(THREADS)
@@ -773,10 +776,13 @@ if {$part eq "route"} {
   # ripup: 0 nets in markers, 1 all nets, 2 nets near markers, 3 unrouted nets only
   set schedule {
     {42 0 3 8 0 8 0.95 3 1}
-    {21 0 8 8 32 16 0.95 0 0} {21 -10 8 16 32 24 0.95 0 0}
+    {21 -10 8 8 32 16 0.95 0 0} {21 0 8 16 32 24 0.95 0 0}
     {7 0 8 32 32 32 0.95 0 0} {7 -3 8 32 32 80 0.95 0 0} {7 -5 8 8 32 80 0.95 2 0}
     {7 0 8 64 64 80 0.95 0 0} {7 -3 8 8 32 400 0.95 2 0} {7 -1 8 16 32 24 0.95 0 0}
     {7 -2 8 32 32 32 0.95 0 0} {7 -4 8 32 32 80 0.95 0 0} {7 -6 8 64 64 80 0.95 0 0}
+  }
+  if {[info exists ::env(ECO_SHIFT_LAST)]} {
+    set schedule [lreplace $schedule 1 2 {21 0 8 8 32 16 0.95 0 0} {21 -10 8 16 32 24 0.95 0 0}]
   }
   set last [expr {min($::env(DRT_END_ITER), [llength $schedule] - 1)}]
   # reports of an earlier round
@@ -940,7 +946,14 @@ foreach kind $kinds {
     set first_repair 0
   }
   run_part repair $log.repair.log [dict merge $settings $round_settings [dict create ECO_SPEF $spef ECO_PLACED $output.placed.odb]]
-  run_part route $log.routing.log [dict merge $settings [dict create ECO_PLACED $output.placed.odb]]
+  if {[catch {run_part route $log.routing.log [dict merge $settings [dict create ECO_PLACED $output.placed.odb]]} message]} {
+    if {[catch {exec grep -q {DRT-1231} $log.routing.log}]} {
+      error $message
+    }
+    lappend lines "round $round: the router stopped on DRT-1231 ([exec grep -m1 {DRT-1231} $log.routing.log]), routed again with the shifted window last"
+    puts "eco: [lindex $lines end]"
+    run_part route $log.routing_shift.log [dict merge $settings [dict create ECO_PLACED $output.placed.odb ECO_SHIFT_LAST 1]]
+  }
   if {[dict get $passed ECO_OPEN_NETS] > 0} {
     lappend lines "round $round: [dict get $passed ECO_OPEN_NETS] nets left without a wire, routed in a session of their own"
     puts "eco: [lindex $lines end]"

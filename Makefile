@@ -98,7 +98,7 @@ ECO_HOLD_MARGIN ?= 3
 ECO_END_ITER ?= 30
 ECO_THREADS ?= $(DRT_THREADS)
 ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MARKER_MOVES=1 ECO_ROUNDS=3 ECO_AREA=150 ECO_CLOCK_SLEW=60 \
-  DRT_END_ITER=$(ECO_END_ITER)
+  ECO_SDC_ON_WIRES=1 DRT_END_ITER=$(ECO_END_ITER)
 
 # the tree's non-default rules limited to the clock's routing layers, for every routing session after the first
 trunk: route

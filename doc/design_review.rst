@@ -274,10 +274,11 @@ a later run says so.
      - serious (grade)
      - B0 and the grade read the constraints after the parasitics, as sign-off does (``ECO_SDC_ON_WIRES``). One
        register still serves both corners in the stage, where sign-off picks one at each corner alone, which moved
-       the FF launch by 0.22 ps on the grade and 0.12 ps on B0; the margin covers it. A0 keeps the released order,
-       which read A0's input hold at FF 0.7 ps worse than sign-off on run 24's layout.
+       the FF launch by 0.22 ps on the grade and 0.12 ps on B0; the margin covers it. A0 reads them after the
+       parasitics too: in the former order its pick launched the inputs 4.7 ps late at FF on run 46's layout, and
+       sign-off found 1.4 ps of hold missing on ``l2_rd_data``.
      - Run 34: run 33's layouts timed in the stage's order and in sign-off's, on sign-off's SPEF. Runs 36 and 38:
-       the stage's last reading equals sign-off's to 0.1 ps.
+       the stage's last reading equals sign-off's to 0.1 ps. Run 46: A0 in both orders.
    * - R28
      - A repair round's routed nets read less hold than their estimates. In B0's run 36 the first two rounds each
        ended at +4.6 ps, 3.4 ps under the 8 ps that hold repair had reached on estimates (the second at the input

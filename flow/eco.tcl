@@ -55,7 +55,8 @@ proc read_design {db} {
 # The port budgets count from the register whose clock arrival is nearest the mean (at_mean_arrival), which
 # the SDC picks from the arrivals that it finds when it is read. Read before the parasitics, it ranked the
 # registers without wires, and at FF the pick launched the inputs 3.45 ps later than sign-off's, which reads
-# the SPEF first (run 34). ECO_SDC_ON_WIRES=1 reads it after them; A0 keeps its released order.
+# the SPEF first (run 34). ECO_SDC_ON_WIRES=1 reads it after them, at every level. Without it A0's inputs were
+# launched 4.7 ps late at FF, and sign-off found 1.4 ps of hold missing on them (run 46).
 proc read_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)

@@ -73,6 +73,9 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 43    repaired            A0 repair stage     -27.4     -0.062    +5.6       0         65      n/a         n/a
 44    repaired            A0 repair stage     -32.4     -0.065    +3.1       0         0       11,021.8    54.5%
 45    job-head gate       detailed route      -2.6      -0.006    -8.4       0         0       11,005.8    54.5%
+46    as 45               A0 sign-off         +2.9      0         +3.4       0         0       12,084.8    58.3%
+46B0  as 45               B0 ECO, sign-off    n/a       n/a       n/a        0         0       n/a         59.1%
+46G   as 45               global route        -40.7     -10.8     +5.6       0         n/a     n/a         n/a
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -127,6 +130,12 @@ Its fourth round stopped in setup repair. Run 45 (``0fd5e47``) is ``make signoff
 build folder, begun after run 44. Its row gives A0 after detailed routing, as the repair stage read it on its own
 extraction before its first round, and its area and utilization are those of detailed placement. A0's repair stage
 and the grade's tree were running when this table was last written, and nothing of run 45 has reached sign-off.
+
+Run 46 is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of ``fd85de0`` on run 45's build folder, whose
+stages up to the trunk stage were found up to date, with A0's repair stage run again after ``96d40d3`` and
+``fbb6007``. Its A0 row is sign-off's (SIGNOFF PASS), with utilization from ``make check-routed`` (not met, pending).
+B0 failed sign-off on one pin over the 70 ps slew limit; its row gives only the floorplan check. The grade was
+stopped after global route; its row is that stage's figures after repair. Record: "Run 46".
 
 CI times
 --------

@@ -1,5 +1,7 @@
 name,figure,value
-wmu,bench_cycles,10748
+wmu,bench_cycles,14370
+wmu,bench_direct_egress_sectors_per_kcycle,1000
+wmu,bench_direct_ingress_sectors_per_kcycle,1000
 wmu,bench_egress_sectors_per_kcycle,1000
 wmu,bench_fill_to_l2_max_cycles,4
 wmu,bench_ingress_sectors_per_kcycle,1000
@@ -7,19 +9,25 @@ wmu,bench_merged_dense_egress_sectors_per_kcycle,1000
 wmu,bench_merged_dense_ingress_sectors_per_kcycle,1000
 wmu,bench_merged_egress_sectors_per_kcycle,1000
 wmu,bench_merged_ingress_sectors_per_kcycle,1000
-wmu,cell_area_um2,10801
+wmu,bench_mixed_10_egress_sectors_per_kcycle,1000
+wmu,bench_mixed_10_ingress_sectors_per_kcycle,1000
+wmu,bench_mixed_50_egress_sectors_per_kcycle,1000
+wmu,bench_mixed_50_ingress_sectors_per_kcycle,1000
+wmu,bench_reset_config_egress_sectors_per_kcycle,1000
+wmu,bench_reset_config_ingress_sectors_per_kcycle,1000
+wmu,cell_area_um2,12084.8
 wmu,core_area_um2,28219.3
 wmu,die_area_um2,29115.1
 wmu,excepted_endpoints,16
 wmu,exceptions,8
-wmu,hold_slack_ns,0.002648
+wmu,hold_slack_ns,0.003363
 wmu,max_delays_ns,10.8889
 wmu,period_ns,0.8889
-wmu,power_mw,169.061
-wmu,setup_slack_ns,0.005722
-wmu,synth_cells,60318
-wmu,timed_endpoints,50054
-wmu,wire_length_um,535387
+wmu,power_mw,175.765
+wmu,setup_slack_ns,0.002943
+wmu,synth_cells,70048
+wmu,timed_endpoints,54540
+wmu,wire_length_um,606268
 wmu_1200,bench_cycles,10748
 wmu_1200,bench_egress_sectors_per_kcycle,1000
 wmu_1200,bench_fill_to_l2_max_cycles,4
@@ -41,7 +49,9 @@ wmu_1200,setup_slack_ns,0.010291
 wmu_1200,synth_cells,60318
 wmu_1200,timed_endpoints,50002
 wmu_1200,wire_length_um,545939
-wmu_b0,bench_cycles,10748
+wmu_b0,bench_cycles,14370
+wmu_b0,bench_direct_egress_sectors_per_kcycle,1000
+wmu_b0,bench_direct_ingress_sectors_per_kcycle,1000
 wmu_b0,bench_egress_sectors_per_kcycle,1000
 wmu_b0,bench_fill_to_l2_max_cycles,4
 wmu_b0,bench_ingress_sectors_per_kcycle,1000
@@ -49,16 +59,22 @@ wmu_b0,bench_merged_dense_egress_sectors_per_kcycle,1000
 wmu_b0,bench_merged_dense_ingress_sectors_per_kcycle,1000
 wmu_b0,bench_merged_egress_sectors_per_kcycle,1000
 wmu_b0,bench_merged_ingress_sectors_per_kcycle,1000
-wmu_b0,cell_area_um2,11007.2
+wmu_b0,bench_mixed_10_egress_sectors_per_kcycle,1000
+wmu_b0,bench_mixed_10_ingress_sectors_per_kcycle,1000
+wmu_b0,bench_mixed_50_egress_sectors_per_kcycle,1000
+wmu_b0,bench_mixed_50_ingress_sectors_per_kcycle,1000
+wmu_b0,bench_reset_config_egress_sectors_per_kcycle,1000
+wmu_b0,bench_reset_config_ingress_sectors_per_kcycle,1000
+wmu_b0,cell_area_um2,12317.6
 wmu_b0,core_area_um2,28219.3
 wmu_b0,die_area_um2,29115.1
 wmu_b0,excepted_endpoints,16
 wmu_b0,exceptions,8
-wmu_b0,hold_slack_ns,0.008027
+wmu_b0,hold_slack_ns,0.008006
 wmu_b0,max_delays_ns,10.8889
 wmu_b0,period_ns,0.8889
-wmu_b0,power_mw,169.332
-wmu_b0,setup_slack_ns,0.003902
-wmu_b0,synth_cells,60318
-wmu_b0,timed_endpoints,50054
-wmu_b0,wire_length_um,536864
+wmu_b0,power_mw,176.123
+wmu_b0,setup_slack_ns,0.002506
+wmu_b0,synth_cells,70048
+wmu_b0,timed_endpoints,54540
+wmu_b0,wire_length_um,607020

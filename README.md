@@ -51,14 +51,13 @@ and the repaired drain and direct path was reviewed as an architecture change (r
 
 Open:
 
-- The repaired RTL has not been laid out through sign-off at any level. Its synthesized cell area is 14% larger than
-  the frozen RTL's (13,175.9 against 12,058.1 um2 with the register files). In run 44, A0 of `ebe1373` reached 54.5%
-  at detailed placement and routed clean, and its repair stage ended at -32.4 ps of setup at SS on the enable of the
-  job-queue head's clock gate, then stopped in a fourth round on `RSZ-0074`, after which the stage now repeats setup
-  repair without rebuffering (runs 41 to 44). `0fd5e47` takes the drain's result out of that enable. Its layout (run
-  45) routed with no marker at -2.6 ps of setup at SS and -8.4 ps of hold at FF before its repair stage (run 44: -40.0
-  ps and +4.2 ps), and has not finished. The grade's placement is over 54% (pending), and its global route began its
-  repair at -172.1 ps before that change.
+- Run 46 (`make signoff` from a fresh clone of `fd85de0`, with the repair stage of `fbb6007`) laid out the repaired
+  RTL. A0 gives SIGNOFF PASS: setup +2.9 / +116.2 / +164.3 ps and hold +16.1 / +8.2 / +3.4 ps at SS / TT / FF, worst
+  transition 86.8 ps, IR 1.25%, insertion 313.9 ps and skew 52.7 ps at SS, hold buffers 4.23%, SLVT 9.88%, and its
+  utilization is 58.3% in the frozen outline (not met, pending `utilization-wmu`). B0 fails sign-off on one pin at
+  70.21 ps against 70 ps (pending), with setup +2.5 ps and hold +8.0 ps at FF, and 59.1% utilization (pending). The
+  grade was stopped after global route at -40.7 ps of setup at SS, on the age compare and drain choice into the
+  line states. The table above is still of the frozen RTL; run 46's record has the new figures.
 - One mutant of the draw (`'w2_write & w2_full'` stuck at 0 in `u_line_dir`, a full-mask write that does not set
   its sector's complete flag) survives the locked bench, within the mutants check's bar. The extra bench
   `tests/wmu_complete_flag_tb.sv` catches it, but an extra bench does not count at a release (run 44).

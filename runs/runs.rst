@@ -184,3 +184,6 @@ The aim is 20 minutes.
    * - ``92635c3``
      - 1,315
      - beside run 45's detailed routing and the grade's tree, with the extra bench in the mutants and coverage checks
+   * - ``fbb6007``
+     - 948
+     - beside run 46's B0 sign-off

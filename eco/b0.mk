@@ -19,9 +19,10 @@ B0_HOLD_MARGIN ?= 8
 
 # Later rounds catch what only the routed wires show: slew after the first round, and setup after the second,
 # whose slew buffers on a long net read 7.7 ps faster on estimates than routed. B0 neither splits clock nets
-# nor removes hold buffers, since its clock tree is frozen.
+# nor removes hold buffers, since its clock tree is frozen. A pin that slew repair leaves over the limit on its
+# extracted wire has its driver swapped to SLVT (run 46 left one such pin through all three rounds).
 B0_ECO_ENV = ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) ECO_HOLD_TARGET=6 ECO_SDC_ON_WIRES=1 ECO_MARKER_MOVES=1 ECO_ROUNDS=3 \
-  DRT_END_ITER=$(ECO_END_ITER)
+  ECO_SLEW_SWAP=1 DRT_END_ITER=$(ECO_END_ITER)
 
 # the flow's settings that B0's stages read, less the two that B0 sets itself
 B0_SETTINGS = $(filter-out SDC_FILE THREADS,$(FLOW_SETTINGS))

@@ -175,7 +175,8 @@ proc new_markers {markers kept} {
 }
 
 # defaults
-foreach {name value} {ECO_ROUNDS 1 ECO_AREA 0 ECO_CLOCK_SLEW 0 ECO_REPAIR 1 ECO_SDC_ON_WIRES 0 ECO_HOLD_TARGET 0} {
+foreach {name value} {ECO_ROUNDS 1 ECO_AREA 0 ECO_CLOCK_SLEW 0 ECO_REPAIR 1 ECO_SDC_ON_WIRES 0 ECO_HOLD_TARGET 0
+                      ECO_SLEW_SWAP 0} {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
@@ -509,6 +510,36 @@ if {$part eq "repair"} {
       unset_case_analysis $test_controls
       repair_design -slew_margin $slew_margin
       set_case_analysis 0 $test_controls
+    }
+    # repair_design buffers a net by its placement estimate, so a net whose routed wire detours stays over the
+    # limit on its extracted wire (B0's _123233_/C in run 46, 18 um from its driver and 42 um of wire). The
+    # driver of such a pin takes its SLVT twin, which keeps the footprint and the wire.
+    if {$::env(ECO_SLEW_SWAP)} {
+      step "slew driver swap" {
+        unset_case_analysis $test_controls
+        set report $reports/eco_slew_round$::env(ECO_ROUND)_swap.rpt
+        report_check_types -max_slew -violators > $report
+        set file [open $report]
+        set text [read $file]
+        close $file
+        set drivers {}
+        foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+          set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
+          if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
+            continue
+          }
+          set inst [$driver getInst]
+          set twin [[ord::get_db] findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
+          if {[string match *_L [[$inst getMaster] getName]] && $twin ne "NULL" && ![$inst isDoNotTouch]} {
+            dict set drivers [$inst getName] [list $inst $twin]
+          }
+        }
+        dict for {name pair} $drivers {
+          [lindex $pair 0] swapMaster [lindex $pair 1]
+        }
+        set_case_analysis 0 $test_controls
+        note "drivers of pins still over the slew limit swapped to SLVT: [dict size $drivers]"
+      }
     }
     # Rebuffering builds each net's tree from the global routes restored from the routed guides, and on a net
     # rerouted in an earlier round these can miss a pin (RSZ-0074, run 44's fourth round). Setup repair is then

@@ -17,9 +17,10 @@ GRADE_GRT = GRT_SETUP_MARGIN=12 GRT_HOLD_MARGIN=10 GRT_SLEW_MARGIN=15 GRT_SLVT_S
 # the 6 ps that flat timing at the top needs, the 1.3 ps that the rerouted nets of the grade's repair round took
 # (run 33) and the 0.2 ps by which one register serving both corners moves the port budgets at FF (run 34). A
 # round that leaves less than 6 ps at either corner is followed by another. A cell at a router marker that a round
-# leaves is moved in the next (runs 35 and 37).
+# leaves is moved in the next (runs 35 and 37). A pin that slew repair leaves over the 70 ps limit on its extracted
+# wire has its driver swapped to SLVT, as in B0.
 GRADE_ECO = ECO_HOLD_MARGIN=8 ECO_HOLD_TARGET=6 ECO_SDC_ON_WIRES=1 ECO_MARKER_MOVES=1 ECO_ROUNDS=2 ECO_AREA=150 \
-  ECO_CLOCK_SLEW=60 DRT_END_ITER=$(ECO_END_ITER) ECO_SLVT_SLACK=10 SLVT_SHARE=20
+  ECO_CLOCK_SLEW=60 DRT_END_ITER=$(ECO_END_ITER) ECO_SLVT_SLACK=10 SLVT_SHARE=20 ECO_SLEW_SWAP=1
 
 GRADE = LEVEL=wmu_1200 BUILD=$(GRADE_BUILD) SDC_FILE=grade/func.sdc SHIFT_SDC_FILE=grade/shift.sdc \
   ABC_CLOCK_PERIOD_IN_PS=833.3 CTS_MARGINS="$(GRADE_CTS)" GRT_MARGINS="$(GRADE_GRT)" \

@@ -176,7 +176,7 @@ proc new_markers {markers kept} {
 
 # defaults
 foreach {name value} {ECO_ROUNDS 1 ECO_AREA 0 ECO_CLOCK_SLEW 0 ECO_REPAIR 1 ECO_SDC_ON_WIRES 0 ECO_HOLD_TARGET 0
-                      ECO_SLEW_SWAP 0} {
+                      ECO_SLEW_SWAP 0 ECO_SKEW_ROOM 0} {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
@@ -382,6 +382,101 @@ if {$part eq "repair"} {
   # loads' slew comes mostly from the wire. B0 may not do this, since it adds a clock buffer.
   set joined [dict create]
   set emptied {}
+
+  # Useful skew at the tree's padding buffers (1.2 GHz grade). The tree stage pads an early group of registers
+  # up to the latest one, and a group that launches the drain choice then starts its paths 30 ps late (run 46's
+  # grade: three padded groups launched 245 of the 265 failing paths at placement). A padding buffer whose
+  # registers launch a path short of setup, while their own inputs can spare its delay and the setup margin, is
+  # taken out, and its registers join the net above it. Its earliest register must stay within ECO_SKEW_ROOM of
+  # the latest clock pin. All the removals are chosen on the timing as read, and hold is repaired in the later
+  # rounds.
+  if {$::env(ECO_SKEW_ROOM) > 0} {
+    step "padding removal" {
+      set arrivals [dict create]
+      set latest 0.0
+      foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        set pins [expr {[regexp {^(SDF|DFF)} $name] ? {CLK} : ([[$inst getMaster] isBlock] ? {rclk wclk} : {})}]
+        foreach pin $pins {
+          set arrival [get_property [sta::find_pin [$inst getName]/$pin] arrival_max_rise]
+          if {[string is double -strict $arrival]} {
+            dict set arrivals [$inst getName]/$pin $arrival
+            set latest [expr {max($latest, $arrival)}]
+          }
+        }
+      }
+      set chosen {}
+      foreach pad [$block getInsts] {
+        if {![string match clkpad_* [$pad getName]]} {
+          continue
+        }
+        set output [[$pad findITerm Y] getNet]
+        set clocks {}
+        set inputs {}
+        set earliest 1e9
+        set flops_only 1
+        foreach iterm [$output getITerms] {
+          set inst [$iterm getInst]
+          if {$inst eq $pad} {
+            continue
+          }
+          if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            set flops_only 0
+            break
+          }
+          lappend clocks [sta::find_pin [$inst getName]/CLK]
+          set earliest [expr {min($earliest, [dict get $arrivals [$inst getName]/CLK])}]
+          foreach data [$inst getITerms] {
+            if {[$data isInputSignal] && [[$data getMTerm] getName] ne "CLK"} {
+              lappend inputs [sta::find_pin [$inst getName]/[[$data getMTerm] getName]]
+            }
+          }
+        }
+        if {!$flops_only || ![llength $clocks]} {
+          continue
+        }
+        set delay [expr {[get_property [sta::find_pin [$pad getName]/Y] arrival_max_rise]
+          - [get_property [sta::find_pin [$pad getName]/A] arrival_max_rise]}]
+        set launch [find_timing_paths -from $clocks -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+        set launch [expr {[llength $launch] ? [get_property [lindex $launch 0] slack] : 1e9}]
+        set capture [find_timing_paths -to $inputs -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+        set capture [expr {[llength $capture] ? [get_property [lindex $capture 0] slack] : 1e9}]
+        if {$launch < 0 && $capture - $delay >= 5 && $latest - ($earliest - $delay) <= $::env(ECO_SKEW_ROOM)} {
+          lappend chosen [list $pad [format "%s %.1f ps, launch %.1f, capture %.1f" [$pad getName] $delay $launch $capture]]
+        }
+      }
+      foreach entry $chosen {
+        set pad [lindex $entry 0]
+        set input [[$pad findITerm A] getNet]
+        set output [[$pad findITerm Y] getNet]
+        foreach object [list $input $output $pad] {
+          $object setDoNotTouch false
+        }
+        set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $pad ? [continue] : $iterm}}]
+        foreach iterm [concat $loads [list [$pad findITerm A] [$pad findITerm Y]]] {
+          $iterm disconnect
+        }
+        set held [lsearch -all -inline -not -exact $held $pad]
+        set held [lsearch -all -inline -not -exact $held $output]
+        set tree_cells [lsearch -all -inline -not -exact $tree_cells $pad]
+        odb::dbInst_destroy $pad
+        foreach iterm $loads {
+          $iterm connect $input
+        }
+        $input setDoNotTouch true
+        dict set joined [string map {\\ {}} [$input getName]] 1
+        lappend emptied $output
+      }
+      note "padding buffers removed: [expr {[llength $chosen] ? [join [lmap entry $chosen {lindex $entry 1}] {; }] : {none}}]"
+      if {[llength $chosen]} {
+        filter_spef $::env(ECO_SPEF) $::env(ECO_SPEF).kept $joined
+        estimate_parasitics -placement
+        read_parasitics $::env(ECO_SPEF).kept
+        file delete $::env(ECO_SPEF).kept
+      }
+    }
+  }
+
   if {$::env(ECO_CLOCK_SLEW) > 0} {
     step "clock net split" {
       set split {}
@@ -954,7 +1049,7 @@ proc run_part {name log settings} {
 
 # The clock split has a round of its own, so that repair reads the routed and extracted clock. Repair on
 # estimates of the split nets misread their arrivals and left hold misses after routing.
-set kinds [expr {$::env(ECO_CLOCK_SLEW) > 0 ? {clock} : {}}]
+set kinds [expr {$::env(ECO_CLOCK_SLEW) > 0 || $::env(ECO_SKEW_ROOM) > 0 ? {clock} : {}}]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   lappend kinds repair
 }
@@ -974,7 +1069,8 @@ foreach kind $kinds {
   if {$kind eq "clock"} {
     set round_settings [dict create ECO_AREA 0 ECO_REPAIR 0]
   } else {
-    set round_settings [dict create ECO_AREA [expr {$first_repair ? $::env(ECO_AREA) : 0}] ECO_CLOCK_SLEW 0 ECO_REPAIR 1]
+    set round_settings [dict create ECO_AREA [expr {$first_repair ? $::env(ECO_AREA) : 0}] ECO_CLOCK_SLEW 0 ECO_SKEW_ROOM 0 \
+      ECO_REPAIR 1]
     set first_repair 0
   }
   run_part repair $log.repair.log [dict merge $settings $round_settings [dict create ECO_SPEF $spef ECO_PLACED $output.placed.odb]]

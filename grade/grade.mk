@@ -18,9 +18,11 @@ GRADE_GRT = GRT_SETUP_MARGIN=12 GRT_HOLD_MARGIN=10 GRT_SLEW_MARGIN=15 GRT_SLVT_S
 # (run 33) and the 0.2 ps by which one register serving both corners moves the port budgets at FF (run 34). A
 # round that leaves less than 6 ps at either corner is followed by another. A cell at a router marker that a round
 # leaves is moved in the next (runs 35 and 37). A pin that slew repair leaves over the 70 ps limit on its extracted
-# wire has its driver swapped to SLVT, as in B0.
+# wire has its driver swapped to SLVT, as in B0. The clock round takes out a padding buffer of the tree whose
+# registers launch a path short of setup, if their own inputs can spare its delay and their clock stays within
+# 70 ps of the latest clock pin, 10 ps inside the 80 ps skew limit (specification, "1.2 GHz speed grade").
 GRADE_ECO = ECO_HOLD_MARGIN=8 ECO_HOLD_TARGET=6 ECO_SDC_ON_WIRES=1 ECO_MARKER_MOVES=1 ECO_ROUNDS=2 ECO_AREA=150 \
-  ECO_CLOCK_SLEW=60 DRT_END_ITER=$(ECO_END_ITER) ECO_SLVT_SLACK=10 SLVT_SHARE=20 ECO_SLEW_SWAP=1
+  ECO_CLOCK_SLEW=60 DRT_END_ITER=$(ECO_END_ITER) ECO_SLVT_SLACK=10 SLVT_SHARE=20 ECO_SLEW_SWAP=1 ECO_SKEW_ROOM=70
 
 GRADE = LEVEL=wmu_1200 BUILD=$(GRADE_BUILD) SDC_FILE=grade/func.sdc SHIFT_SDC_FILE=grade/shift.sdc \
   ABC_CLOCK_PERIOD_IN_PS=833.3 CTS_MARGINS="$(GRADE_CTS)" GRT_MARGINS="$(GRADE_GRT)" \

@@ -60,7 +60,9 @@ The plan's estimate is about 11,000 flops and 50,000 placed cells.
 
 The RTL was frozen at commit ``b3de2c5``, after the changes for R18 and R19 of the design review. From then on an RTL
 change needs a reason from a report, a review or a failing test, and the outline was fixed from the first full pass
-(see Floorplan).
+(see Floorplan). After the freeze, the drain choice, the forced drain of a full directory and the direct path were
+changed for three faults that the testbench showed at the ports (review rows R30 to R32). A0, B0 and the 1.2 GHz grade
+are laid out from the changed RTL in the frozen outline.
 
 Size
 ~~~~
@@ -1178,7 +1180,7 @@ run: B0's clock trunk on the tree's own rule").
 1.2 GHz speed grade
 -------------------
 
-``wmu_1200`` is the frozen RTL (``b3de2c5``, MISS_ENTRIES 24) implemented at 833.3 ps (1.2 GHz) at SS, 0.63 V, 100 C
+``wmu_1200`` is A0's RTL (MISS_ENTRIES 24) implemented at 833.3 ps (1.2 GHz) at SS, 0.63 V, 100 C
 with 5% OCV, for a GPU whose slices run at 1.2 GHz and keep A0's slot. It keeps A0's function, testbench, reference
 model, register files, outline (208.98 x 139.32 um), pins with their positions and layers, modes, 16 scan chains and
 clock gating, and A0's targets for insertion delay, skew, hold buffers, SLVT share and IR drop. From B0 it takes 10 ps

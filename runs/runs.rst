@@ -187,3 +187,6 @@ The aim is 20 minutes.
    * - ``fbb6007``
      - 948
      - beside run 46's B0 sign-off
+   * - ``f46030c``
+     - 979
+     - beside run 47's B0 repair stage

@@ -89,7 +89,7 @@ Run records, the run table and CI's times are in `runs/`.
 
 Each flow stage writes its own database and is redone only when the content of its inputs changes. `build/` may be a
 link to a cache folder. `.ci/run` passed its six steps in 979 s in a fresh clone of `f46030c` with an empty `HOME`,
-beside a `make signoff` run, against an aim of 20 minutes.
+beside run 47's B0 repair stage, against an aim of 20 minutes.
 
 ## Tools
 

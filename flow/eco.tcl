@@ -174,6 +174,33 @@ proc new_markers {markers kept} {
   }
 }
 
+# repair_design buffers a net by its placement estimate, so a net whose routed wire detours stays over the slew
+# limit on its extracted wire (B0's _123233_/C in run 46, 18 um from its driver and 42 um of wire). The driver of
+# such a pin takes its SLVT twin, which keeps the footprint and the wire.
+proc swap_slew_drivers {report} {
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set drivers {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+    set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set twin [[ord::get_db] findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
+    if {[string match *_L [[$inst getMaster] getName]] && $twin ne "NULL" && ![$inst isDoNotTouch]} {
+      dict set drivers [$inst getName] [list $inst $twin]
+    }
+  }
+  dict for {name pair} $drivers {
+    [lindex $pair 0] swapMaster [lindex $pair 1]
+  }
+  note "drivers of pins over the slew limit swapped to SLVT: [dict size $drivers][expr {[dict size $drivers] ? " ([join [dict keys $drivers] {, }])" : {}}]"
+  return [dict size $drivers]
+}
+
 # defaults
 foreach {name value} {ECO_ROUNDS 1 ECO_AREA 0 ECO_CLOCK_SLEW 0 ECO_REPAIR 1 ECO_SDC_ON_WIRES 0 ECO_HOLD_TARGET 0
                       ECO_SLEW_SWAP 0 ECO_SKEW_ROOM 0} {
@@ -206,7 +233,21 @@ if {$part eq "timing"} {
     read_constraints
   }
   note_port_reference
-  puts "eco-pass: ECO_CLEAN [report_slacks after]"
+  set clean [report_slacks after]
+  # The round's own routing can leave a pin over the slew limit (B0's _107234_/A at 71.06 ps after the third
+  # round of run 47). A swap needs no new wire, so it is made here on the routed database, and the round is
+  # timed again.
+  if {$::env(ECO_SLEW_SWAP)} {
+    set controls [get_ports {scan_en scan_mode}]
+    unset_case_analysis $controls
+    set swapped [swap_slew_drivers $::env(REPORTS)/eco_slew_round$::env(ECO_ROUND)_routed_swap.rpt]
+    set_case_analysis 0 $controls
+    if {$swapped} {
+      write_db $::env(ECO_DB)
+      set clean [report_slacks swapped]
+    }
+  }
+  puts "eco-pass: ECO_CLEAN $clean"
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $::env(REPORTS)/eco_setup.rpt
   report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $::env(REPORTS)/eco_hold.rpt
   puts "part peak memory: [peak_memory_mb] MB"
@@ -606,34 +647,11 @@ if {$part eq "repair"} {
       repair_design -slew_margin $slew_margin
       set_case_analysis 0 $test_controls
     }
-    # repair_design buffers a net by its placement estimate, so a net whose routed wire detours stays over the
-    # limit on its extracted wire (B0's _123233_/C in run 46, 18 um from its driver and 42 um of wire). The
-    # driver of such a pin takes its SLVT twin, which keeps the footprint and the wire.
     if {$::env(ECO_SLEW_SWAP)} {
       step "slew driver swap" {
         unset_case_analysis $test_controls
-        set report $reports/eco_slew_round$::env(ECO_ROUND)_swap.rpt
-        report_check_types -max_slew -violators > $report
-        set file [open $report]
-        set text [read $file]
-        close $file
-        set drivers {}
-        foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
-          set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
-          if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
-            continue
-          }
-          set inst [$driver getInst]
-          set twin [[ord::get_db] findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
-          if {[string match *_L [[$inst getMaster] getName]] && $twin ne "NULL" && ![$inst isDoNotTouch]} {
-            dict set drivers [$inst getName] [list $inst $twin]
-          }
-        }
-        dict for {name pair} $drivers {
-          [lindex $pair 0] swapMaster [lindex $pair 1]
-        }
+        swap_slew_drivers $reports/eco_slew_round$::env(ECO_ROUND)_swap.rpt
         set_case_analysis 0 $test_controls
-        note "drivers of pins still over the slew limit swapped to SLVT: [dict size $drivers]"
       }
     }
     # Rebuffering builds each net's tree from the global routes restored from the routed guides, and on a net

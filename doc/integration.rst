@@ -8,21 +8,20 @@ obstructs every layer from M1 to M9 over the whole outline, so the top routes no
 the level ``wmu``. Stepping B0 (``wmu_b0``) is a hold and transition ECO on A0's routed database, with the same
 outline, pins, macros and clock tree.
 
-Every figure names the run it comes from. A0 is signed off on the layout that runs 21 to 24 built (run records
-"Clean checkout with the repair stage", "Release run of both levels", "Release 1.0 run of both levels" and "Release
-1.1 run: B0's clock trunk on the tree's own rule"). Release 1.0 is run 23, which rebuilt both levels from one clean
-checkout to the same figures as run 22. Release 1.1 is run 24, which rebuilt A0 to run 23's databases and built B0
-again with its copies of the clock tree's rules. Releases 1.1 and 1.2 deliver B0 as run 24 built it. Run 36 (run
-record "B0 with 6 ps of hold at FF for flat timing") built B0 again with 6 ps of hold kept for flat timing at the top,
-and its figures below are the candidate for release 1.3, which is not yet made. The ports, their widths and their
-protocols are given in the Paihia-WMU interface specification.
+Every figure names the run it comes from. A0 is signed off on the layout of run 46 (run record "Run 46: A0 of the
+repaired RTL signed off, B0 one slew pin short"), which carries the RTL changed after the freeze for the drain and the
+direct path. Releases 1.0 to 1.2 (runs 23, 24 and 33) delivered the layout of the RTL frozen earlier, which run 21
+first built and each release run rebuilt to the same figures, and releases 1.1 and 1.2 delivered B0 as run 24 built
+it. No release carries run 46's layout yet. The ports, their widths and their protocols are given in the Paihia-WMU
+interface specification.
 
 Pins
 ----
 
 Pins are placed by the flow's pin script on the routing tracks of their layer (offset 0.012 um, pitch 0.048 um) and
-touch the die edge. Each pin is 0.24 um deep and 0.024 um wide. Positions are pin centres, measured on run 16's
-database, and the pin script places them in the same way on every layout of the frozen floorplan.
+touch the die edge. Each pin is 0.24 um deep and 0.024 um wide. Positions are pin centres as measured on run 16's
+database. The pin script places them in the same way on every layout of the frozen floorplan, and run 46's abstract
+has every edge's pins at the same count and span.
 
 .. list-table::
    :header-rows: 1
@@ -90,21 +89,22 @@ are 350 ps of insertion delay and 80 ps of skew at each corner (specification, s
    :widths: 16 42 42
 
    * - Corner
-     - Mean arrival at the port registers, sign-off of run 21
-     - Earliest and latest sink, extracted, without derate, run 21
+     - Mean arrival at the port registers, sign-off of run 46
+     - Earliest and latest sink, extracted, without derate, run 46
    * - SS
-     - 289.9
-     - 262.9 to 319.1
+     - 287.7
+     - 261.2 to 313.9
    * - TT
-     - 224.1
-     - 202.0 to 247.4
+     - 222.6
+     - 202.4 to 243.3
    * - FF
-     - 188.3
-     - 168.8 to 209.4
+     - 187.1
+     - 170.0 to 204.7
 
-The mean arrival is sign-off's, with its 5% derates, over the registers at the ports. The sink range is that of the own
-clock check (``make check-routed``) over every flop and register file clock pin on the extracted layout, without
-derate. Run 21's layout is A0's signed-off layout. The figures change with B0, whose views give its own.
+The mean arrival is sign-off's, with its 5% derates, over the 2,393 registers at the ports. The sink range is that of
+the own clock check (``make check-routed``) over every flop and register file clock pin on the extracted layout
+(11,880 sinks in run 46), without derate. Run 46's layout is A0's signed-off layout. The figures change with B0, whose
+views give its own.
 
 Port budgets
 ------------
@@ -143,8 +143,8 @@ The delays are the top's share of the period. An input must reach its pin within
 arrival, and an output delay is the time that the top takes from the pin to its capturing register. Minimum delays are
 0, so an input must not change before the mean arrival. In shift mode every port has 5,000 ps in and out against
 ``scan_clk``. ``rst_n`` has no port delay. Each input is taken as driven by a ``BUFx4f_ASAP7_75t_L`` and each output
-as loaded with 4 fF, at a maximum transition of 90 ps (70 ps in B0). In run 21 the registers at the ports lay within 31.6 ps of the
-mean arrival at SS.
+as loaded with 4 fF, at a maximum transition of 90 ps (70 ps in B0). In run 46 the registers at the ports lay within
+31.3 ps of the mean arrival at SS, 23.7 ps at TT and 19.8 ps at FF (sign-off).
 
 Supply
 ------
@@ -194,8 +194,8 @@ wide.
      - 4
      - 9.213
 
-These are the straps of run 19's and run 21's layouts, which share the grid. The static drop inside the block is 1.20%
-on VDD and 1.14% on VSS in run 21, so the top has the rest of the chip's budget above the M9 pins.
+These are the straps of run 46's abstract, the same as those of runs 19 and 21, since the grid script and the outline
+have not changed.
 
 The top must land its supply on every M9 strap, at points no more than 35 um apart along it. A strap carries up to
 about 7 mA, 50 uA per um of its length, and at 0.5 ohm/um its drop between landings 35 um apart stays within 4 mV of
@@ -204,9 +204,9 @@ the top's own budget.
 The block takes the whole 2% of static drop (14 mV of 0.70 V at TT). It is spent below the M9 pins, in the rails, the
 via stacks and the register files' stripes, because sign-off feeds each net over the block's M9 pins and the block is
 one level. None of it is left for the top. The drop in the top's grid above the pins, including the drop along the M9
-straps between the top's landings, is the top's own budget. In run 21 the block dropped 1.20% on VDD and 1.14% on
-VSS at 169.1 mW of workload power at TT, worst at the byte-valid register files. Run 16's earlier grid dropped 3.88% and
-5.31%. Of the workload power, the register files take about 133 mW.
+straps between the top's landings, is the top's own budget. In run 46 the block dropped 1.23% on VDD and 1.25% on
+VSS at 175.8 mW of workload power at TT, worst at a clock buffer over lane 2 for VDD and one over lane 3 for VSS. Of
+that power, the register files take about 133 mW.
 
 Test and modes
 --------------
@@ -235,10 +235,11 @@ Test and modes
      - 5 ns in and out
 
 The block has full scan in 16 chains, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by
-location after placement, so their members follow the layout. Run 16's chains hold 669 or 670 flops each, 10,707 in
-all. The scan flops have an inverting output only, so a chain inverts when its count of flops and inverters is odd, and
-the scan flush of each netlist gives every chain's length and inverters. The five flops of the reset synchronizer and
-the register files are in no chain, and memory test is out of scope.
+location after placement, so their members follow the layout. Run 46's chains hold 11,839 flops, 740 in each chain
+but chain 0, which holds 739, and no inverter. The scan flops have an inverting output only, so a chain inverts when
+its count of flops and inverters is odd (in run 46, chain 0 alone), and the scan flush of each netlist gives every
+chain's length and inverters. The five flops of the reset synchronizer and the register files are in no chain, and
+memory test is out of scope.
 
 ``scan_en`` shifts every scan flop and asserts the test enable of every clock gate. ``scan_mode`` holds the
 synchronized reset inactive, so that shift reaches every flop. Both are held constant by case analysis in each mode,
@@ -306,9 +307,9 @@ entries, and ``rst_n`` has a setup arc only, from the bound on its path to the s
 A top timed flat has been seen to read hold inside a block 4 to 6 ps worse than the block timed alone (the sign-off
 command's notes on closing, "asap7, at 20,000 cells and more"). B0 and the grade keep at least 6 ps of hold at SS, TT
 and FF in both modes for that reason: +8.0 ps at FF in B0 (run 36) and +7.9 ps in the grade (run 38), at
-sign-off with 10 ps of hold uncertainty. A0 has taped out with +2.6 ps at FF (run 24) and is not changed. The models
-hold no path inside the block, so a top that uses A0 must time hold at FF flat, with A0's netlist and SPEF (review
-row R26).
+sign-off with 10 ps of hold uncertainty. A0 keeps no such margin, and its sign-off read +3.4 ps of hold at FF in
+run 46, with 5 ps of hold uncertainty. The models hold no path inside the block, so a top that uses A0 must time hold
+at FF flat, with A0's netlist and SPEF (review row R26).
 
 The models are made in func mode. In shift mode the timer passes no clock edge through a clock gate whose test enable
 is held at 1, so a shift model would leave out the gated registers' arcs. The func models hold the arcs of
@@ -318,9 +319,9 @@ The SDC files are the block's own constraints. They source the sign-off command'
 ``at_mean_arrival`` finds the reference pin on the loaded layout, so they are read with the block's database and
 parasitics.
 
-A0's views of runs 22 and 23 come from the signed-off layout, which run 21 first built and run 24 rebuilt unchanged. Their models read clock tree paths of
-244.3 to 309.7 ps at SS, 189.5 to 241.5 ps at TT and 159.7 to 205.5 ps at FF, and a worst clock to output of 627.2,
-472.3 and 386.0 ps. Views of earlier runs are superseded.
+A0's views are written from run 46's database, the signed-off layout. Their models read clock tree paths of 242.5 to
+304.9 ps at SS, 189.5 to 237.6 ps at TT and 160.5 to 200.8 ps at FF, and a worst clock to output of 615.2, 455.5 and
+365.6 ps. They replace the views of runs 22 and 23, which came from the layout of the RTL frozen earlier.
 
 Steppings A0 and B0
 -------------------
@@ -407,16 +408,16 @@ A0's frozen outline.
      - as above
      - A0's (sign-off's frozen check compares ports, pins, pin order and outline with A0's routed database)
    * - Mean clock arrival at the port registers at SS, port skew
-     - run 24's layout
+     - 287.7 ps, 31.3 ps (run 46)
      - 296.6 ps, 23.7 ps
    * - Insertion and skew at SS (own check)
-     - 319.1 and 56.3 ps
+     - 313.9 and 52.7 ps (run 46)
      - 325.4 and 49.1 ps
    * - Setup and hold at SS, TT and FF
-     - run 24's, above
+     - setup +2.9, +116.2 and +164.3 ps, hold +16.1, +8.2 and +3.4 ps (run 46)
      - setup +10.3, +110.7 and +156.6 ps, hold +26.4, +14.5 and +7.9 ps
    * - Worst transition, IR drop
-     - 89.97 ps, 1.20%
+     - 86.8 ps, 1.25% at 175.8 mW (run 46)
      - 65.8 ps, 1.26% at 179.2 mW
 
 A top floorplanned and routed against A0's abstract keeps its layout for the grade, since outline, pins and grid

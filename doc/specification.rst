@@ -1094,6 +1094,10 @@ and resized cells placed among the locked unchanged ones, and only their nets ro
 run, each on the routed and extracted result of the one before, until a round leaves no timing or slew miss and at
 least 6 ps of hold. B0's hold margin is 8 ps on top of the 10 ps (section Hold margin for flat timing). B0 neither
 splits clock nets nor takes hold buffers out, because it may not change the clock tree and needs its hold buffers.
+Slew repair buffers a net by its placement estimate, so a net that the router detoured can stay over 70 ps on its
+extracted wire, and a round's own routing can take a net over it. The driver of such a pin takes its SLVT twin, after
+slew repair and again on the routed result of each round, which is then timed again. The twin has the same footprint
+and pins, so no wire changes.
 The fill, database, DEF, netlist, SPEF and GDS are then written in ``build/b0``.
 
 B0's rounds route on A0's copies of the clock tree's non-default rules (section Clock tree). A round is clean only
@@ -1278,6 +1282,13 @@ misses 10 ps after the tree's repairs and the gate's registers launch with two b
 the gate gets one more padding buffer, so that it and its registers are clocked about one step later, ending at most
 10 ps after the latest group. The floorplan, macros, pins and grid are A0's.
 
+The tree stage pads each early group of registers to within one step of the latest, and some of those groups launch
+the line directory's drain choice. The repair stage's first round, on the routed and extracted tree, therefore takes
+out a padding buffer whose registers launch a path short of setup, if their own inputs can spare the buffer's delay
+and 5 ps, and if the earliest of them stays within 70 ps of the latest clock pin, 10 ps inside the skew limit. The
+registers then hang on the net above the buffer, about 29 ps earlier at SS, and hold on the paths that they launch is
+repaired in the next rounds.
+
 The routed grade met setup with these settings alone: sign-off read +10.3 ps at SS on run 28's layout, whose extracted
 wires came out 28.6 ps better than global routing had estimated. The repair stage on the routed layout uses an 8 ps
 hold margin with the constraints read over the wires (section Hold margin for flat timing). Releases 1.2 and
@@ -1291,36 +1302,33 @@ net's cells beside it with a free site on either side (runs 35 and 38).
 Results
 ~~~~~~~
 
-Release 1.2 (run 33) built the grade from a clean checkout beside A0 and B0, with +1.3 ps of hold at FF. Run 38 built
-it again from the same detailed route database with the 6 ps hold floor (section Hold margin for flat timing). Sign-off
-passed both with the grade's locked limits, and the project's own checks passed them except for utilization, which
-is measured in A0's frozen outline. The figures are run 38's.
+Run 47 is the grade of the RTL changed after the freeze. It misses the period: the repair stage's own timing on the
+extracted wires ends at -31.4 ps of setup at SS (TNS -3.54 ns), with +7.7 ps of hold at FF and no pin over 70 ps, and
+sign-off has not been run on it. The limiting paths start at the line directory's ``drain_line`` and
+``front_stamp_q`` registers and run through the age compare and the drain choice into ``line_state_q``, ``back_line_q``
+and ``back_mask_q`` (run record "Runs 47 and 48"). The own checks passed the tree, hold buffers and SLVT share.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Item
+   * - Item, run 47
      - SS
      - TT
      - FF
-   * - func setup (ps)
-     - +10.3
-     - +110.7
-     - +156.6
-   * - hold, with 10 ps of uncertainty, both modes (ps)
-     - +26.4
-     - +14.5
-     - +7.9
-   * - worst transition (ps, limit 70)
-     - 65.8
-     - 58.2
-     - 59.6
+   * - func setup, the stage's own timing (ps)
+     - -31.4
+     - not read
+     - +160.7
+   * - hold, with 10 ps of uncertainty, func (ps)
+     - +25.6
+     - not read
+     - +7.7
    * - insertion / skew (ps)
-     - 325.4 / 49.1
-     - 252.9 / 40.8
-     - 213.5 / 36.6
+     - 339.1 / 56.8
+     - 263.0 / 47.3
+     - 221.4 / 42.2
 
-SLVT cells are 10.64% of 88,589, hold buffers 7.60% of the cell area, and IR drop 1.26% on VDD at 179.2 mW. The cells,
-taps and register files fill 56.6% of the core, against the outline target of 54%, because the grade keeps A0's
-outline for its slot.
+SLVT cells are 14.79% of 102,934, hold buffers 7.48% of the cell area, and the cells, taps and register files fill
+62.7% of A0's core, against the outline target of 54%. The grade of the RTL frozen at ``b3de2c5`` passed sign-off in
+release 1.2 (run 33) and again in run 38, with +10.3 ps of setup at SS and +7.9 ps of hold at FF.

@@ -76,6 +76,8 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 46    as 45               A0 sign-off         +2.9      0         +3.4       0         0       12,084.8    58.3%
 46B0  as 45               B0 ECO, sign-off    n/a       n/a       n/a        0         0       n/a         59.1%
 46G   as 45               global route        -40.7     -10.8     +5.6       0         n/a     n/a         n/a
+47B0  as 45               B0 repair stage     +2.1      0         +8.0       0         0       n/a         n/a
+47G   as 45               repair, own checks  -31.4     -3.54     +7.7       0         0       13,332.1    62.7%
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -136,6 +138,12 @@ stages up to the trunk stage were found up to date, with A0's repair stage run a
 ``fbb6007``. Its A0 row is sign-off's (SIGNOFF PASS), with utilization from ``make check-routed`` (not met, pending).
 B0 failed sign-off on one pin over the 70 ps slew limit; its row gives only the floorplan check. The grade was
 stopped after global route; its row is that stage's figures after repair. Record: "Run 46".
+
+Run 47 built B0 again on run 46's A0 databases with the slew driver swap of ``815e9f4``; its row is the repair stage's
+own timing after its third round, and it was stopped before sign-off on one pin over 70 ps that the round's own
+routing made. The grade's part of run 47 (``f46030c``) routed run 46's global route database and ran the repair stage
+with the padding buffer removal, the final stage and the project's own checks; its row is the stage's own timing, and
+its area and utilization are ``make grade-check-routed``'s. Sign-off was not run on it. Record: "Runs 47 and 48".
 
 CI times
 --------

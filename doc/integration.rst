@@ -306,7 +306,7 @@ entries, and ``rst_n`` has a setup arc only, from the bound on its path to the s
 
 A top timed flat has been seen to read hold inside a block 4 to 6 ps worse than the block timed alone (the sign-off
 command's notes on closing, "asap7, at 20,000 cells and more"). B0 and the grade keep at least 6 ps of hold at SS, TT
-and FF in both modes for that reason: +8.0 ps at FF in B0 (run 36) and +7.9 ps in the grade (run 38), at
+and FF in both modes for that reason: +8.0 ps at FF in B0 (run 48) and +7.9 ps in the grade (run 38, RTL frozen earlier), at
 sign-off with 10 ps of hold uncertainty. A0 keeps no such margin, and its sign-off read +3.4 ps of hold at FF in
 run 46, with 5 ps of hold uncertainty. The models hold no path inside the block, so a top that uses A0 must time hold
 at FF flat, with A0's netlist and SPEF (review row R26).
@@ -360,7 +360,11 @@ Steppings A0 and B0
 
 B0's abstract has the same size, pins, supply pins and obstructions as A0's, so a top floorplanned, routed and
 gridded against A0 keeps its layout for B0. B0's netlist, models, SPEF and GDS are new, and the top must be timed with
-B0's models. Run 36 built B0 from A0's signed-off layout in three repair rounds, with 6 ps of hold kept for flat timing
+B0's models. Run 48 (run record "Runs 47 and 48") built B0 from run 46's A0 layout of the changed RTL in two repair
+rounds: 2,852 cells added, 118 resized and 56 moved. Sign-off passed it with setup +0.7, +115.9 and +163.9 ps and hold
++21.6, +12.6 and +8.0 ps at SS, TT and FF, a worst transition of 67.4 ps and 1.31% of IR drop, and its views read
+clock tree paths of 242.4 to 304.5 ps at SS, 189.4 to 237.3 ps at TT and 160.4 to 200.6 ps at FF, and a worst clock
+to output of 613.4, 454.0 and 364.3 ps. The rest of this paragraph is of the RTL frozen earlier. Run 36 built B0 from A0's signed-off layout in three repair rounds, with 6 ps of hold kept for flat timing
 at the top: 2,547 cells added (1,088 hold buffers, the rest slew and wire buffers), 101 resized and 45 moved, with the
 clock tree's cells and connections as A0 built them. Sign-off read setup +3.9, +114.0 and +170.0 ps and hold +24.6,
 +14.1 and +8.0 ps at SS, TT and FF, a worst transition of 66.5 ps and 1.20% of IR drop. The mean clock arrival at the
@@ -374,7 +378,10 @@ at TT and 159.6 to 205.4 ps at FF, and a worst clock to output of 628.3, 473.1 a
 Speed grade ``wmu_1200``
 ------------------------
 
-The 1.2 GHz grade is the same RTL in the same slot, built at 833.3 ps (specification, "1.2 GHz speed grade"). Release
+The 1.2 GHz grade is the same RTL in the same slot, built at 833.3 ps (specification, "1.2 GHz speed grade"). The grade
+of the changed RTL (run 47, run record "Runs 47 and 48") misses the period by 31.4 ps at SS in its repair stage, has
+not been through sign-off and has no views, so it is not handed off. The rest of this section is of the grade of the
+RTL frozen earlier. Release
 1.2 (run 33, run record "Release 1.2 run: A0, B0 and the 1.2 GHz grade from one checkout") built it from a clean
 checkout beside A0 and B0, and sign-off passed it with its locked limits. Run 38 (run record "1.2 GHz grade with 6 ps of
 hold at FF for flat timing") built it again from run 33's detailed route database with 6 ps of hold kept for flat

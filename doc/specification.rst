@@ -1181,6 +1181,11 @@ at SS, TT and FF in both modes. Releases 1.0 and 1.1 (runs 22 to 24) repaired ho
 to 27 nm from the VDD rail against the tree's 36 nm, which its marker check could not see (run record "Release 1.1
 run: B0's clock trunk on the tree's own rule").
 
+The figures above are of the RTL frozen at ``b3de2c5``. On run 46's A0 layout of the changed RTL, B0 (run 48) stopped
+after two rounds, with one driver swapped for slew after repair in the second and five on the routed result of the
+first. Sign-off passed it with setup +0.7, +115.9 and +163.9 ps and hold +21.6, +12.6 and +8.0 ps at SS, TT and FF,
+a worst transition of 67.4 ps, 2,852 cells added, 118 resized and 56 moved (run record "Runs 47 and 48").
+
 1.2 GHz speed grade
 -------------------
 

@@ -5,7 +5,9 @@ Both runs start from run 46's build folder, whose A0 databases are signed off an
 ``make signoff-b0 A0_STAGE=`` in a clone of ``815e9f4``, stopped before its sign-off, and the grade's
 ``make grade-route`` and ``make grade-signoff-level`` in a clone of ``f46030c`` from run 46's global route database.
 B0's stage started with the script of ``815e9f4`` and its later parts ran that of ``f46030c``, whose change acts
-only where ``ECO_SKEW_ROOM`` is set, which B0 does not set. Run 48 is B0 again, in a clone of ``83763af``.
+only where ``ECO_SKEW_ROOM`` is set, which B0 does not set. Run 48 is B0 again, in a clone of ``83763af``, with
+``make signoff-b0 A0_STAGE= SIGNOFF_FLAGS=--record``, and its sign-off was run a second time at ``8e0091e`` after the
+pending rows for B0's slew pin were taken out.
 
 B0: a detoured net and a rerouted one
 -------------------------------------
@@ -68,6 +70,54 @@ and hold +8.0 ps at FF as before. Run 47's B0 was stopped before sign-off, and r
      - 18
      - 0
      - 0
+
+B0 in run 48
+------------
+
+Run 48 repeated run 47's first round. Its timing part then swapped five drivers on the routed database
+(``wire43829``, ``_118049_``, ``_071070_``, ``wire43663`` and ``_070390_``), which took the pins over 70 ps at SS from
+15 to 2. The second round's slew repair buffered the last two, and it ended with setup +0.7 ps at SS, hold +8.0 ps at
+FF and no pin over the limit, so the stage stopped after two rounds (2,793 s)::
+
+   eco: after, slow: setup 0.7 ps (TNS 0.0), hold 21.6 ps (TNS 0.0), hold with test controls free 21.6 ps, pins over the slew limit 0
+   eco: after, fast: setup 163.5 ps (TNS 0.0), hold 8.0 ps (TNS 0.0), hold with test controls free 8.0 ps, pins over the slew limit 0
+   rounds: 2, the last without a timing or slew miss
+
+Its first sign-off run failed only because nothing failed under the two pending rows for run 46's slew pin::
+
+   fail pending/slew/func/SS: nothing fails under the pending row wmu_b0:electrical:slew/func/SS: remove the row
+
+With the rows taken out, sign-off gave ``SIGNOFF PASS wmu_b0: 29 passed``, and ``make check-eco``, ``check-routed``
+(but for the pending utilization), ``check-hold`` and the scan flush passed.
+
+.. list-table:: B0, run 48
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Setup at SS / TT / FF
+     - +0.7 / +115.9 / +163.9 ps
+   * - Hold at SS / TT / FF, both modes
+     - +21.6 / +12.6 / +8.0 ps
+   * - Worst transition
+     - 67.4 ps at ``place21132/A`` (limit 70)
+   * - Static IR drop, VDD / VSS
+     - 1.23% / 1.31% at 176.1 mW
+   * - Insertion, skew at SS, TT, FF (own check)
+     - 313.5 and 52.4, 243.0 and 40.7, 204.4 and 34.6 ps
+   * - Hold buffers, SLVT share (own check)
+     - 4.75%, 9.70%
+   * - ECO (``check-eco``)
+     - 2,852 added, 118 resized, 56 moved (0.06%)
+   * - Utilization (own check)
+     - 59.1% (not met, pending)
+
+B0's views (``make views-b0``) read clock tree paths of 242.4 to 304.5 ps at SS, 189.4 to 237.3 ps at TT and 160.4 to
+200.6 ps at FF, and a worst clock to output of 613.4, 454.0 and 364.3 ps. Setup at SS is thin at +0.7 ps.
+
+.. image:: 48_b0_routed.png
+   :alt: Run 48's B0, wires on M6 and M7
 
 1.2 GHz grade: padding buffers on the drain choice
 --------------------------------------------------

@@ -78,6 +78,7 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 46G   as 45               global route        -40.7     -10.8     +5.6       0         n/a     n/a         n/a
 47B0  as 45               B0 repair stage     +2.1      0         +8.0       0         0       n/a         n/a
 47G   as 45               repair, own checks  -31.4     -3.54     +7.7       0         0       13,332.1    62.7%
+48B0  as 45               B0 ECO, sign-off    +0.7      0         +8.0       0         0       12,316.0    59.1%
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -143,7 +144,9 @@ Run 47 built B0 again on run 46's A0 databases with the slew driver swap of ``81
 own timing after its third round, and it was stopped before sign-off on one pin over 70 ps that the round's own
 routing made. The grade's part of run 47 (``f46030c``) routed run 46's global route database and ran the repair stage
 with the padding buffer removal, the final stage and the project's own checks; its row is the stage's own timing, and
-its area and utilization are ``make grade-check-routed``'s. Sign-off was not run on it. Record: "Runs 47 and 48".
+its area and utilization are ``make grade-check-routed``'s. Sign-off was not run on it. Run 48 (``83763af``) built B0
+again with the swap also made on each round's routed result; its row is sign-off's (SIGNOFF PASS, from its second
+sign-off run at ``8e0091e``), with utilization from ``make check-routed``. Record: "Runs 47 and 48".
 
 CI times
 --------

@@ -65,16 +65,16 @@ wmu_b0,bench_mixed_50_egress_sectors_per_kcycle,1000
 wmu_b0,bench_mixed_50_ingress_sectors_per_kcycle,1000
 wmu_b0,bench_reset_config_egress_sectors_per_kcycle,1000
 wmu_b0,bench_reset_config_ingress_sectors_per_kcycle,1000
-wmu_b0,cell_area_um2,12317.6
+wmu_b0,cell_area_um2,12316
 wmu_b0,core_area_um2,28219.3
 wmu_b0,die_area_um2,29115.1
 wmu_b0,excepted_endpoints,16
 wmu_b0,exceptions,8
-wmu_b0,hold_slack_ns,0.008006
+wmu_b0,hold_slack_ns,0.007986
 wmu_b0,max_delays_ns,10.8889
 wmu_b0,period_ns,0.8889
-wmu_b0,power_mw,176.123
-wmu_b0,setup_slack_ns,0.002506
+wmu_b0,power_mw,176.122
+wmu_b0,setup_slack_ns,0.000701
 wmu_b0,synth_cells,70048
 wmu_b0,timed_endpoints,54540
-wmu_b0,wire_length_um,607020
+wmu_b0,wire_length_um,606997

@@ -5,10 +5,9 @@ crossbar as masked 32-byte sector writes, one per cycle, collects partial sector
 completes them with SEC-DED corrected fill data from DRAM or read data from the L2 bank, regenerates the (72,64) Hsiao
 check bits and writes the merged sectors to the slice's 288-bit data-bank port. It is implemented flat in ASAP7 with
 18 `fakeregfile_64x64` register files, in three levels: A0 (`wmu`) at 1.125 GHz, stepping B0 (`wmu_b0`), a hold and
-transition ECO on A0's routed database, and the 1.2 GHz grade (`wmu_1200`), the same frozen RTL in A0's outline and
-pins.
+transition ECO on A0's routed database, and the 1.2 GHz grade (`wmu_1200`), the same RTL in A0's outline and pins.
 
-![Routed wmu: the two rows of register files (green), the cell area (tinted), wires on M6 and M7 and the M9 straps](runs/routed.png)
+![Routed wmu of run 46: the two rows of register files (green), the cell area (tinted), wires on M6 and M7 and the M9 straps](runs/46_routed.png)
 
 | Release | Commit | Figures | Run | Levels |
 |---|---|---|---|---|
@@ -21,55 +20,58 @@ pins.
 
 Sign-off's figures unless marked. Figures that rest on the register files' typical-only view are estimates. B0 and the
 grade are judged with 10 ps of hold uncertainty and 70 ps of maximum transition, and the grade at 833.3 ps with port
-budgets scaled by 15/16. The three layout columns are of the RTL frozen at `b3de2c5`. The RTL repaired since (run 40)
-has not yet been laid out through sign-off, so only the throughput row is of the current RTL.
+budgets scaled by 15/16. All three columns are of the RTL changed after the freeze for the drain and direct path
+(run 40). A0 and B0 are signed off. The grade is not: its repair stage ends 31.4 ps short of the period, and sign-off
+has not been run on it, so its column gives the stage's own timing and the project's own checks.
 
-| Target | Specification | A0, run 24 | B0, run 36 | Grade, run 38 |
+| Target | Specification | A0, run 46 | B0, run 48 | Grade, run 47 |
 |---|---|---|---|---|
-| Setup at SS / TT / FF | slack >= 0 at 888.9 ps (grade 833.3 ps) | +5.7 / +115.0 / +170.3 ps | +3.9 / +114.0 / +170.0 ps | +10.3 / +110.7 / +156.6 ps |
-| Hold at SS / TT / FF, both modes | slack >= 0; B0 and grade at least 6 ps (own check) | +16.4 / +7.4 / +2.6 ps | +24.6 / +14.1 / +8.0 ps | +26.4 / +14.5 / +7.9 ps |
-| Max transition | 90 ps (B0, grade 70 ps), clock nets included | 89.97 ps | 66.5 ps | 65.8 ps |
-| Insertion, skew at SS (own check) | 350 ps, 80 ps | 319.1, 56.3 ps | 318.5, 55.9 ps | 325.4, 49.1 ps |
-| Hold buffers (own check) | under 10% of cell area | 4.98% | 5.61% | 7.60% |
-| SLVT share (own check) | at most 25% of cells | 8.93% | 8.76% | 10.64% |
-| Utilization (own check) | 54% in a 1.5:1 outline | 53.7% of 208.98 x 139.32 um | 54.5%, A0's outline (not met) | 56.6%, A0's outline (not met, pending) |
-| Static IR drop | 2% per rail | 1.20% | 1.20% | 1.26% |
-| ECO (own check) | at most 2% moved; outline, pins, macros, tree frozen | n/a | 2,547 added, 101 resized, 45 moved (0.06%); pass | n/a |
-| DRC, LVS, routing, equivalence, frozen | clean | pass | pass | pass |
-| Throughput (bench, slowest workload window), fill to L2 | 1,000 sectors in and out per 1,000 cycles; 7 cycles | 1,000, 1,000; 4 cycles with `87400be` (run 40); 669, 673 with `b3de2c5` (not met) | same | same |
+| Sign-off | SIGNOFF PASS | PASS | PASS | not run |
+| Setup at SS / TT / FF | slack >= 0 at 888.9 ps (grade 833.3 ps) | +2.9 / +116.2 / +164.3 ps | +0.7 / +115.9 / +163.9 ps | -31.4 ps at SS, +160.7 ps at FF (not met, pending) |
+| Hold at SS / TT / FF, both modes | slack >= 0; B0 and grade at least 6 ps (own check) | +16.1 / +8.2 / +3.4 ps | +21.6 / +12.6 / +8.0 ps | +25.6 ps at SS, +7.7 ps at FF |
+| Max transition | 90 ps (B0, grade 70 ps), clock nets included | 86.8 ps | 67.4 ps | no pin over 70 ps |
+| Insertion, skew at SS (own check) | 350 ps, 80 ps | 313.9, 52.7 ps | 313.5, 52.4 ps | 339.1, 56.8 ps |
+| Hold buffers (own check) | under 10% of cell area | 4.23% | 4.75% | 7.48% |
+| SLVT share (own check) | at most 25% of cells | 9.88% | 9.70% | 14.79% |
+| Utilization (own check) | 54% in a 1.5:1 outline | 58.3% of 208.98 x 139.32 um (not met, pending) | 59.1% (not met, pending) | 62.7% (not met, pending) |
+| Static IR drop | 2% per rail | 1.23% VDD, 1.25% VSS | 1.23% VDD, 1.31% VSS | not run |
+| ECO (own check) | at most 2% moved; outline, pins, macros, tree frozen | n/a | 2,852 added, 118 resized, 56 moved (0.06%); pass | n/a |
+| DRC, LVS, routing, equivalence, frozen | clean | pass | pass | not run |
+| Throughput (bench, slowest workload window), fill to L2 | 1,000 sectors in and out per 1,000 cycles; 7 cycles | 1,000, 1,000 in every window; 4 cycles | same | same RTL |
 
 ## Status
 
-Closed: the specification, protocol models, testbench and reference model, the flow to GDS, releases 1.0 to 1.2, and
-the hand-off views of the three levels for the RTL frozen at `b3de2c5`. B0 and the grade keep at least 6 ps of hold in
-both modes at every corner for flat timing at the top (runs 36 and 38).
+Closed: the specification, protocol models, testbench and reference model, the flow to GDS, releases 1.0 to 1.2 of the
+RTL frozen at `b3de2c5`, and their hand-off views.
 
 The RTL was changed after its freeze for three defects that the testbench found (run 40, review rows R30 to R32): a
 line written in every cycle kept the front of the age queue, a full directory took one write in two cycles, and a
-direct write waited for an empty merge register. The bench passes whole on `87400be`, mutants and coverage included,
-and the repaired drain and direct path was reviewed as an architecture change (rows R33 to R39).
+direct write waited for an empty merge register. The locked bench passes whole on the changed RTL, mutants and
+coverage included, and the changed drain and direct path was reviewed as an architecture change (rows R33 to R39).
+A0 of the changed RTL passed sign-off in run 46 and B0 in run 48, on run 46's A0 databases. Their hand-off views
+(`make views`, `make views-b0`) were written from those databases. The next release is not yet made, and no single
+`make signoff` from a clean checkout has yet built all three levels of the changed RTL.
 
 Open:
 
-- Run 46 (`make signoff` from a fresh clone of `fd85de0`, with the repair stage of `fbb6007`) laid out the repaired
-  RTL. A0 gives SIGNOFF PASS: setup +2.9 / +116.2 / +164.3 ps and hold +16.1 / +8.2 / +3.4 ps at SS / TT / FF, worst
-  transition 86.8 ps, IR 1.25%, insertion 313.9 ps and skew 52.7 ps at SS, hold buffers 4.23%, SLVT 9.88%, and its
-  utilization is 58.3% in the frozen outline (not met, pending `utilization-wmu`). B0 fails sign-off on one pin at
-  70.21 ps against 70 ps (pending), with setup +2.5 ps and hold +8.0 ps at FF, and 59.1% utilization (pending). The
-  grade was stopped after global route at -40.7 ps of setup at SS, on the age compare and drain choice into the
-  line states. The table above is still of the frozen RTL; run 46's record has the new figures.
+- The 1.2 GHz grade of the changed RTL misses the period. Run 47's repair stage ends at -31.4 ps of setup at SS (TNS
+  -3.54 ns) on paths from `drain_line` and `front_stamp_q` through the age compare and the drain choice, after
+  padding removal at the tree and the threshold-voltage plan (pending `wmu_1200:slack:setup/func/SS`). Sign-off, the
+  hold floor check and the views were not run on it. It is the first attempt on the changed RTL; the tree's padding
+  and the line directory's placement are the physical means left, and a next RTL revision would time the front
+  line's age a cycle ahead.
+- Utilization in A0's frozen outline is not met: A0 58.3%, B0 59.1% and the grade 62.7% (pending rows), because the
+  changed RTL has more cells and the outline and pins are kept for the slice.
 - One mutant of the draw (`'w2_write & w2_full'` stuck at 0 in `u_line_dir`, a full-mask write that does not set
   its sector's complete flag) survives the locked bench, within the mutants check's bar. The extra bench
   `tests/wmu_complete_flag_tb.sv` catches it, but an extra bench does not count at a release (run 44).
-- Throughput limits of the repaired RTL (specification, Limits): a stall the first time the directory fills, an idle
+- Throughput limits of the changed RTL (specification, Limits): a stall the first time the directory fills, an idle
   `l2_wr` cycle now and then in mixed streams, and a queued direct write that waits behind a steady stream of beats
   (rows R33 and R34).
-- Utilization in A0's frozen outline: the grade 56.6% (pending `utilization-wmu_1200`), B0 54.5% (pending
-  `utilization-wmu_b0`), both for the frozen RTL.
-- A0 keeps +2.6 ps of hold at FF; a top must time it flat at FF. A0's worst transition is 89.97 ps against 90.
-- B0 needed all three repair rounds in run 36. The detailed router can drop a net's wire without a marker, which the
-  repair stage routes again (cause not traced). The grade's setup rests on extracted wires, 28.6 ps better than global
-  routing.
+- A0 keeps +3.4 ps of hold at FF (run 46); a top must time it flat at FF. B0 keeps +0.7 ps of setup at SS (run 48).
+- The detailed router can drop a net's wire without a marker, which the repair stage routes again (cause not traced).
+  Setup repair can stop on RSZ-0074 on a net rerouted in an earlier round, and is then repeated without rebuffering
+  (cause not traced).
 - `make check-hold` reads sign-off's SPEF and Liberty copies from its output folder, so it runs after sign-off.
 
 Run records, the run table and CI's times are in `runs/`.

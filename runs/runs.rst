@@ -201,3 +201,6 @@ The aim is 20 minutes.
    * - ``f46030c``
      - 979
      - beside run 47's B0 repair stage
+   * - ``946163b``
+     - 854
+     - no other work running

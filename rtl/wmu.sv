@@ -77,33 +77,33 @@ module wmu #(
   logic        w1_full;
   logic        w1_leave;
   logic        ecc_enable;
-  logic [15:0] merge_timeout;
-  logic [6:0]  drain_watermark;
+  logic [15:0] merge_timeout_next;
+  logic [6:0]  drain_watermark_next;
 
   wmu_ingress u_ingress (
-    .clk               (clk),
-    .rst_sync          (rst_sync),
-    .rst_gate          (rst_gate),
-    .scan_en           (scan_en),
-    .xbar_req_valid    (xbar_req_valid),
-    .xbar_req_ready    (xbar_req_ready),
-    .xbar_req_op       (xbar_req_op),
-    .xbar_req_addr     (xbar_req_addr),
-    .xbar_req_mask     (xbar_req_mask),
-    .xbar_req_data     (xbar_req_data),
-    .head_valid        (head_valid),
-    .head_line_address (head_line_address),
-    .w1_advance        (w1_advance),
-    .w1_valid          (w1_valid),
-    .w1_address        (w1_address),
-    .w1_mask           (w1_mask),
-    .w1_data           (w1_data),
-    .w1_write          (w1_write),
-    .w1_full           (w1_full),
-    .w1_leave          (w1_leave),
-    .ecc_enable        (ecc_enable),
-    .merge_timeout     (merge_timeout),
-    .drain_watermark   (drain_watermark)
+    .clk                  (clk),
+    .rst_sync             (rst_sync),
+    .rst_gate             (rst_gate),
+    .scan_en              (scan_en),
+    .xbar_req_valid       (xbar_req_valid),
+    .xbar_req_ready       (xbar_req_ready),
+    .xbar_req_op          (xbar_req_op),
+    .xbar_req_addr        (xbar_req_addr),
+    .xbar_req_mask        (xbar_req_mask),
+    .xbar_req_data        (xbar_req_data),
+    .head_valid           (head_valid),
+    .head_line_address    (head_line_address),
+    .w1_advance           (w1_advance),
+    .w1_valid             (w1_valid),
+    .w1_address           (w1_address),
+    .w1_mask              (w1_mask),
+    .w1_data              (w1_data),
+    .w1_write             (w1_write),
+    .w1_full              (w1_full),
+    .w1_leave             (w1_leave),
+    .ecc_enable           (ecc_enable),
+    .merge_timeout_next   (merge_timeout_next),
+    .drain_watermark_next (drain_watermark_next)
   );
 
   // line directory
@@ -187,8 +187,8 @@ module wmu #(
     .w1_full               (w1_full),
     .w1_address            (w1_address),
     .w1_leave              (w1_leave),
-    .merge_timeout         (merge_timeout),
-    .drain_watermark       (drain_watermark),
+    .merge_timeout_next    (merge_timeout_next),
+    .drain_watermark_next  (drain_watermark_next),
     .entry_match           (entry_match),
     .entry_free            (entry_free),
     .entry_release         (entry_release),

@@ -28,8 +28,8 @@ module wmu_ingress
   input  logic         w1_leave,
 
   output logic         ecc_enable,
-  output logic [15:0]  merge_timeout,
-  output logic [6:0]   drain_watermark
+  output logic [15:0]  merge_timeout_next,
+  output logic [6:0]   drain_watermark_next
 );
 
   logic       ready_q;
@@ -164,7 +164,9 @@ module wmu_ingress
   end
 
   assign ecc_enable      = ecc_enable_q;
-  assign merge_timeout   = merge_timeout_q;
-  assign drain_watermark = drain_watermark_q;
+  // the drain choice is made a cycle ahead, so it takes the values that the
+  // registers will hold after this edge
+  assign merge_timeout_next   = config_write ? w1_q.data[31:16] : merge_timeout_q;
+  assign drain_watermark_next = config_write ? w1_q.data[38:32] : drain_watermark_q;
 
 endmodule

@@ -17,8 +17,9 @@ module wmu_line_dir
   input  logic [34:0]  w1_address,
   output logic         w1_leave,
 
-  input  logic [15:0]  merge_timeout,
-  input  logic [6:0]   drain_watermark,
+  // configuration as it will stand in the next cycle
+  input  logic [15:0]  merge_timeout_next,
+  input  logic [6:0]   drain_watermark_next,
 
   // miss table
   input  logic         entry_match,
@@ -125,6 +126,8 @@ module wmu_line_dir
   // free line for the next allocation, one cycle ahead
   logic [5:0]  free_line_q;
   logic        free_found_q;
+  logic [5:0]  free_line_next;
+  logic        free_found_next;
   logic [63:0] free_select;
   logic [5:0]  free_first;
   logic        free_first_found;
@@ -232,16 +235,18 @@ module wmu_line_dir
     end
   end
 
+  always_comb begin
+    free_found_next = allocate ? free_second_found : free_first_found;
+    free_line_next  = allocate ? free_second : free_first;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       free_found_q <= 1'b0;
       free_line_q  <= '0;
-    end else if (allocate) begin
-      free_found_q <= free_second_found;
-      free_line_q  <= free_second;
     end else begin
-      free_found_q <= free_first_found;
-      free_line_q  <= free_first;
+      free_found_q <= free_found_next;
+      free_line_q  <= free_line_next;
     end
   end
 
@@ -413,17 +418,25 @@ module wmu_line_dir
   // a line keeps its place while its miss entry is live, so rule 2 is a check
   // of the line's own flag; an entry is released at most once a cycle, after
   // the transfer of its last merged sector
+  logic [63:0] line_fill_next;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      if (allocate_entry & (allocate_line == 6'(i))) begin
+        line_fill_next[i] = 1'b1;
+      end else if (entry_release & (entry_release_line == 6'(i))) begin
+        line_fill_next[i] = 1'b0;
+      end else begin
+        line_fill_next[i] = line_fill_q[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       line_fill_q <= '0;
     end else begin
-      for (int i = 0; i < 64; i++) begin
-        if (allocate_entry & (allocate_line == 6'(i))) begin
-          line_fill_q[i] <= 1'b1;
-        end else if (entry_release & (entry_release_line == 6'(i))) begin
-          line_fill_q[i] <= 1'b0;
-        end
-      end
+      line_fill_q <= line_fill_next;
     end
   end
 
@@ -441,17 +454,25 @@ module wmu_line_dir
     landing_read   = w2_write & ~w2_full & (landing_state == SECTOR_BUFFERED) & ~landing_fulls[w2_sector];
   end
 
+  logic [63:0] line_read_next;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      if (landing_read & w2_select[i]) begin
+        line_read_next[i] = 1'b1;
+      end else if (drain_classify & front_select[i]) begin
+        line_read_next[i] = 1'b0;
+      end else begin
+        line_read_next[i] = line_read_q[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       line_read_q <= '0;
     end else begin
-      for (int i = 0; i < 64; i++) begin
-        if (landing_read & w2_select[i]) begin
-          line_read_q[i] <= 1'b1;
-        end else if (drain_classify & front_select[i]) begin
-          line_read_q[i] <= 1'b0;
-        end
-      end
+      line_read_q <= line_read_next;
     end
   end
 
@@ -556,7 +577,6 @@ module wmu_line_dir
   logic [6:0]  queue_second;
   logic [6:0]  queue_tail_second;
   logic [6:0]  queue_tail_third;
-  logic        front_valid_q;
   logic [16:0] front_stamp_q;
 
   function automatic logic [6:0] next_slot(input logic [6:0] slot);
@@ -583,7 +603,6 @@ module wmu_line_dir
       queue_head_q  <= '0;
       queue_tail_q  <= '0;
       queue_count_q <= '0;
-      front_valid_q <= 1'b0;
     end else begin
       if (drain_dequeue) begin
         queue_head_q <= queue_second;
@@ -594,7 +613,6 @@ module wmu_line_dir
         queue_tail_q <= queue_tail_second;
       end
       queue_count_q <= queue_count_next;
-      front_valid_q <= (queue_count_next != 7'd0);
     end
   end
 
@@ -618,36 +636,69 @@ module wmu_line_dir
   // DRAIN_LOOK for a cycle with F1 free of beats, and is classified in DRAIN_READ
   // a line is never drained before its third cycle in the queue, which lets the
   // writes that follow its first one land before it is classified
-  logic [6:0]  watermark_effective;
-  logic [16:0] front_age;
-  logic        front_fill;
-  logic        front_read;
-  logic        drain_settled;
-  logic        drain_due;
+  localparam logic [6:0] FULL_WATERMARK = 7'd32;
+
+  logic        due_q;
+  logic        front_fill_q;
+  logic        front_read_q;
   logic        drain_ready;
   logic        drain_look;
   logic        full_drain_q;
-  localparam logic [6:0] FULL_WATERMARK = 7'd32;
+  logic        full_drain_next;
   logic        job_room;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
       front_select[i] = (front_line_q == 6'(i));
     end
-    front_tag           = line_tag_q[front_line_q];
-    front_fill          = line_fill_q[front_line_q] | (request_valid_q & (request_line_q == front_line_q));
-    front_read          = line_read_q[front_line_q];
-    watermark_effective = (drain_watermark > 7'd64) ? 7'd64 : drain_watermark;
-    front_age           = now_q - front_stamp_q;
-    drain_settled       = (front_age >= 17'd3);
-    drain_due           = drain_settled & ((front_age >= {1'b0, merge_timeout}) | (queue_count_q >= watermark_effective)
-                                           | ~free_found_q | (full_drain_q & (queue_count_q >= FULL_WATERMARK)));
-    drain_ready         = (drain_state_q == DRAIN_IDLE) & front_valid_q & drain_due & ~front_fill & entry_free & job_room;
-    drain_quick         = drain_ready & ~front_read;
-    drain_look          = drain_ready & front_read;
-    drain_read          = (drain_state_q == DRAIN_LOOK) & job_room & ~beat_in_f1;
-    drain_pop           = drain_quick | drain_classify;
-    drain_line          = front_line_q;
+    front_tag   = line_tag_q[front_line_q];
+    drain_ready = (drain_state_q == DRAIN_IDLE) & due_q & ~front_fill_q & entry_free & job_room;
+    drain_quick = drain_ready & ~front_read_q;
+    drain_look  = drain_ready & front_read_q;
+    drain_read  = (drain_state_q == DRAIN_LOOK) & job_room & ~beat_in_f1;
+    drain_pop   = drain_quick | drain_classify;
+    drain_line  = front_line_q;
+  end
+
+  // the front's age, its fill and read flags and the queue's fill level are
+  // judged a cycle ahead, for the front that the queue will hold then, so the
+  // drain starts from flops; a front loaded into an empty queue is in its
+  // first cycle and is never due, so its flags are not needed
+  logic [16:0] now_next;
+  logic [5:0]  second_line;
+  logic [16:0] front_age_next;
+  logic [16:0] second_age_next;
+  logic [6:0]  watermark_next;
+  logic        crowded_next;
+  logic        front_due_next;
+  logic        second_due_next;
+  logic        due_next;
+
+  always_comb begin
+    now_next        = now_q + 17'd1;
+    second_line     = queue_line_q[queue_second];
+    front_age_next  = now_next - front_stamp_q;
+    second_age_next = now_next - queue_stamp_q[queue_second];
+    watermark_next  = (drain_watermark_next > 7'd64) ? 7'd64 : drain_watermark_next;
+    full_drain_next = (need_line & ~free_found_q) | (full_drain_q & (queue_count_next != 7'd0));
+    crowded_next    = (queue_count_next >= watermark_next) | ~free_found_next
+                    | (full_drain_next & (queue_count_next >= FULL_WATERMARK));
+    front_due_next  = (front_age_next >= 17'd3) & ((front_age_next >= {1'b0, merge_timeout_next}) | crowded_next);
+    second_due_next = (second_age_next >= 17'd3) & ((second_age_next >= {1'b0, merge_timeout_next}) | crowded_next);
+    due_next        = (queue_count_kept != 7'd0) & (drain_dequeue ? second_due_next : front_due_next);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      due_q <= 1'b0;
+    end else begin
+      due_q <= due_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    front_fill_q <= drain_dequeue ? line_fill_next[second_line] : line_fill_next[front_line_q];
+    front_read_q <= drain_dequeue ? line_read_next[second_line] : line_read_next[front_line_q];
   end
 
   always_ff @(posedge clk) begin
@@ -682,7 +733,7 @@ module wmu_line_dir
     if (rst_sync) begin
       full_drain_q <= 1'b0;
     end else begin
-      full_drain_q <= (need_line & ~free_found_q) | (full_drain_q & (queue_count_next != 7'd0));
+      full_drain_q <= full_drain_next;
     end
   end
 
@@ -819,7 +870,7 @@ module wmu_line_dir
     if (rst_sync) begin
       now_q <= '0;
     end else begin
-      now_q <= now_q + 17'd1;
+      now_q <= now_next;
     end
   end
 

@@ -97,7 +97,7 @@ module wmu_line_dir
   logic        drain_pop;
   logic        drain_quick;
   logic        drain_dequeue;
-  logic [5:0]  front_line_q;
+  logic [5:0]  front_line;
   logic [63:0] front_select;
   logic [32:0] front_tag;
 
@@ -199,15 +199,15 @@ module wmu_line_dir
     w2_load_first       = ~line_hit | ((hit_state == SECTOR_EMPTY) & ~same_sector_landing);
 
     // a line popped by the drain at this edge must be queued again, once
-    requeue   = w2_load & line_hit & (~hit_queued | (drain_dequeue & (front_line_q == hit_line)))
-              & ~(front_requeue & (front_line_q == hit_line));
+    requeue   = w2_load & line_hit & (~hit_queued | (drain_dequeue & (front_line == hit_line)))
+              & ~(front_requeue & (front_line == hit_line));
     push      = allocate | requeue;
     push_line = allocate ? free_line_q : hit_line;
 
     // the drained front line goes ahead of the line that W1 queues at the same edge
     push_first      = front_requeue | push;
     push_second     = front_requeue & push;
-    push_first_line = front_requeue ? front_line_q : push_line;
+    push_first_line = front_requeue ? front_line : push_line;
   end
 
   // a line allocated by a write that stays in W1 is a hit for it from then on
@@ -255,13 +255,12 @@ module wmu_line_dir
   // is classified from its states alone; any other line is classified from
   // the valid words read at the previous edge, with writes to it held in W2
   // through that edge so that the states captured there are exact
-  logic [3:0]  front_buffered;
-  logic [3:0]  front_full;
+  logic [3:0]  front_buffered_q;
+  logic [3:0]  front_full_q;
   logic [3:0]  drain_buffered_q;
   logic [3:0]  drain_complete;
   logic [3:0]  drain_partial;
   logic [3:0][31:0] drain_field;
-  logic [3:0][1:0]  front_states;
   logic        drain_classify;
 
   assign drain_field[0] = valid_word_low[31:0];
@@ -270,26 +269,23 @@ module wmu_line_dir
   assign drain_field[3] = valid_word_high[63:32];
 
   always_comb begin
-    front_states   = line_state_q[front_line_q];
-    front_full     = line_full_q[front_line_q];
     drain_classify = (drain_state_q == DRAIN_READ);
     for (int s = 0; s < 4; s++) begin
-      front_buffered[s] = (front_states[s] == SECTOR_BUFFERED);
       drain_complete[s] = (drain_classify & drain_buffered_q[s] & (&drain_field[s]))
-                        | (drain_quick & front_buffered[s] & front_full[s]);
+                        | (drain_quick & front_buffered_q[s] & front_full_q[s]);
       drain_partial[s]  = (drain_classify & drain_buffered_q[s] & ~(&drain_field[s]))
-                        | (drain_quick & front_buffered[s] & ~front_full[s]);
+                        | (drain_quick & front_buffered_q[s] & ~front_full_q[s]);
     end
   end
 
   always_ff @(posedge clk) begin
-    drain_buffered_q <= front_buffered;
+    drain_buffered_q <= front_buffered_q;
   end
 
   // a write still in W2 for the drained line lands after the classification,
   // so the line is queued again at the tail and drained once more from there
   assign drain_dequeue = drain_pop;
-  assign front_requeue = drain_pop & w2_valid & (w2_line == front_line_q);
+  assign front_requeue = drain_pop & w2_valid & (w2_line == front_line);
   assign drain_hold    = drain_classify;
 
   // miss entry request, one edge after the classification
@@ -319,7 +315,7 @@ module wmu_line_dir
 
   always_ff @(posedge request_clk) begin
     request_wanted_q  <= drain_partial;
-    request_line_q    <= front_line_q;
+    request_line_q    <= front_line;
     request_address_q <= front_tag;
   end
 
@@ -559,75 +555,63 @@ module wmu_line_dir
     assign line_tag_q[i] = tag_q;
   end
 
-  // age queue, a line index and its queue time stamp per slot
+  // age queue, oldest line in slot 0, a line index and its queue time stamp per slot
+  // the queue moves up a slot on each drain, so the front line and the line
+  // behind it are read from slots 0 and 1 without a multiplexer
   // stamps are one bit wider than the timeout, which keeps a line that waits
   // past the longest timeout from reading as young when the counter wraps
-  // the queue has two slots more than lines, so the two slots at the tail are
-  // always free and are written in every cycle; only the tail pointer waits
-  // for the drain's decision, which keeps it off the slot enables
-  localparam int QUEUE_SLOTS = 66;
-
-  logic [QUEUE_SLOTS-1:0][5:0]  queue_line_q;
-  logic [QUEUE_SLOTS-1:0][16:0] queue_stamp_q;
-  logic [6:0]  queue_head_q;
-  logic [6:0]  queue_tail_q;
+  logic [63:0][5:0]  queue_line_q;
+  logic [63:0][16:0] queue_stamp_q;
+  logic [63:0][5:0]  queue_line_next;
+  logic [63:0][16:0] queue_stamp_next;
   logic [6:0]  queue_count_q;
   logic [6:0]  queue_count_kept;
   logic [6:0]  queue_count_next;
-  logic [6:0]  queue_second;
-  logic [6:0]  queue_tail_second;
-  logic [6:0]  queue_tail_third;
-  logic [16:0] front_stamp_q;
-
-  function automatic logic [6:0] next_slot(input logic [6:0] slot);
-    return (slot == 7'(QUEUE_SLOTS - 1)) ? 7'd0 : slot + 7'd1;
-  endfunction
+  logic [16:0] front_stamp;
+  logic [5:0]  second_line;
+  logic [16:0] second_stamp;
 
   always_comb begin
-    queue_count_kept  = queue_count_q - {6'd0, drain_dequeue};
-    queue_count_next  = queue_count_kept + {6'd0, push_first} + {6'd0, push_second};
-    queue_second      = next_slot(queue_head_q);
-    queue_tail_second = next_slot(queue_tail_q);
-    queue_tail_third  = next_slot(queue_tail_second);
+    queue_count_kept = queue_count_q - {6'd0, drain_dequeue};
+    queue_count_next = queue_count_kept + {6'd0, push_first} + {6'd0, push_second};
+    for (int k = 0; k < 64; k++) begin
+      logic first_here;
+      logic second_here;
+      first_here  = push_first & (drain_dequeue ? (queue_count_q == 7'(k + 1)) : (queue_count_q == 7'(k)));
+      second_here = push_second & (drain_dequeue ? (queue_count_q == 7'(k)) : (queue_count_q == 7'(k - 1)));
+      if (first_here) begin
+        queue_line_next[k]  = push_first_line;
+        queue_stamp_next[k] = now_q;
+      end else if (second_here) begin
+        queue_line_next[k]  = push_line;
+        queue_stamp_next[k] = now_q;
+      end else if (drain_dequeue & (k < 63)) begin
+        queue_line_next[k]  = queue_line_q[(k + 1) % 64];
+        queue_stamp_next[k] = queue_stamp_q[(k + 1) % 64];
+      end else begin
+        queue_line_next[k]  = queue_line_q[k];
+        queue_stamp_next[k] = queue_stamp_q[k];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    queue_line_q[queue_tail_q]        <= push_first_line;
-    queue_stamp_q[queue_tail_q]       <= now_q;
-    queue_line_q[queue_tail_second]   <= push_line;
-    queue_stamp_q[queue_tail_second]  <= now_q;
+    queue_line_q  <= queue_line_next;
+    queue_stamp_q <= queue_stamp_next;
   end
 
   always_ff @(posedge clk) begin
     if (rst_sync) begin
-      queue_head_q  <= '0;
-      queue_tail_q  <= '0;
       queue_count_q <= '0;
     end else begin
-      if (drain_dequeue) begin
-        queue_head_q <= queue_second;
-      end
-      if (push_second) begin
-        queue_tail_q <= queue_tail_third;
-      end else if (push_first) begin
-        queue_tail_q <= queue_tail_second;
-      end
       queue_count_q <= queue_count_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_count_kept == 7'd0) begin
-      front_line_q  <= push_first_line;
-      front_stamp_q <= now_q;
-    end else if (drain_dequeue) begin
-      front_line_q  <= queue_line_q[queue_second];
-      front_stamp_q <= queue_stamp_q[queue_second];
-    end else begin
-      front_line_q  <= queue_line_q[queue_head_q];
-      front_stamp_q <= queue_stamp_q[queue_head_q];
-    end
-  end
+  assign front_line   = queue_line_q[0];
+  assign front_stamp  = queue_stamp_q[0];
+  assign second_line  = queue_line_q[1];
+  assign second_stamp = queue_stamp_q[1];
 
   // drain choice
   // the front line is drained when no miss entry of it is live or requested,
@@ -649,15 +633,15 @@ module wmu_line_dir
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      front_select[i] = (front_line_q == 6'(i));
+      front_select[i] = (front_line == 6'(i));
     end
-    front_tag   = line_tag_q[front_line_q];
+    front_tag   = line_tag_q[front_line];
     drain_ready = (drain_state_q == DRAIN_IDLE) & due_q & ~front_fill_q & entry_free & job_room;
     drain_quick = drain_ready & ~front_read_q;
     drain_look  = drain_ready & front_read_q;
     drain_read  = (drain_state_q == DRAIN_LOOK) & job_room & ~beat_in_f1;
     drain_pop   = drain_quick | drain_classify;
-    drain_line  = front_line_q;
+    drain_line  = front_line;
   end
 
   // the front's age, its fill and read flags and the queue's fill level are
@@ -665,7 +649,6 @@ module wmu_line_dir
   // drain starts from flops; a front loaded into an empty queue is in its
   // first cycle and is never due, so its flags are not needed
   logic [16:0] now_next;
-  logic [5:0]  second_line;
   logic [16:0] front_age_next;
   logic [16:0] second_age_next;
   logic [6:0]  watermark_next;
@@ -676,9 +659,8 @@ module wmu_line_dir
 
   always_comb begin
     now_next        = now_q + 17'd1;
-    second_line     = queue_line_q[queue_second];
-    front_age_next  = now_next - front_stamp_q;
-    second_age_next = now_next - queue_stamp_q[queue_second];
+    front_age_next  = now_next - front_stamp;
+    second_age_next = now_next - second_stamp;
     watermark_next  = (drain_watermark_next > 7'd64) ? 7'd64 : drain_watermark_next;
     full_drain_next = (need_line & ~free_found_q) | (full_drain_q & (queue_count_next != 7'd0));
     crowded_next    = (queue_count_next >= watermark_next) | ~free_found_next
@@ -697,8 +679,40 @@ module wmu_line_dir
   end
 
   always_ff @(posedge clk) begin
-    front_fill_q <= drain_dequeue ? line_fill_next[second_line] : line_fill_next[front_line_q];
-    front_read_q <= drain_dequeue ? line_read_next[second_line] : line_read_next[front_line_q];
+    front_fill_q <= drain_dequeue ? line_fill_next[second_line] : line_fill_next[front_line];
+    front_read_q <= drain_dequeue ? line_read_next[second_line] : line_read_next[front_line];
+  end
+
+  // sector states of the next front: a line that is not drained at this edge
+  // changes a buffered or complete sector only by the write landing from W2
+  logic [1:0][5:0]       ahead_line;
+  logic [1:0][3:0][1:0]  ahead_states;
+  logic [1:0][3:0]       ahead_fulls;
+  logic [1:0][3:0]       ahead_buffered;
+  logic [1:0][3:0]       ahead_full;
+
+  always_comb begin
+    ahead_line[0] = front_line;
+    ahead_line[1] = second_line;
+    for (int f = 0; f < 2; f++) begin
+      ahead_states[f] = line_state_q[ahead_line[f]];
+      ahead_fulls[f]  = line_full_q[ahead_line[f]];
+      for (int s = 0; s < 4; s++) begin
+        logic landing;
+        logic empty;
+        logic buffered;
+        landing              = w2_write & (w2_line == ahead_line[f]) & (w2_sector == 2'(s));
+        empty                = (ahead_states[f][s] == SECTOR_EMPTY);
+        buffered             = (ahead_states[f][s] == SECTOR_BUFFERED);
+        ahead_buffered[f][s] = buffered | (landing & empty);
+        ahead_full[f][s]     = ahead_fulls[f][s] | (landing & w2_full & (empty | buffered));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    front_buffered_q <= drain_dequeue ? ahead_buffered[1] : ahead_buffered[0];
+    front_full_q     <= drain_dequeue ? ahead_full[1] : ahead_full[0];
   end
 
   always_ff @(posedge clk) begin
@@ -841,14 +855,14 @@ module wmu_line_dir
   );
 
   always_ff @(posedge head_clk) begin
-    job_head_line_q <= back_pop ? back_head_line : front_line_q;
+    job_head_line_q <= back_pop ? back_head_line : front_line;
     job_head_tag_q  <= back_pop ? line_tag_q[back_head_line] : front_tag;
   end
 
   always_ff @(posedge clk) begin
     if (back_push) begin
       back_mask_q[back_tail_q] <= drain_complete;
-      back_line_q[back_tail_q] <= front_line_q;
+      back_line_q[back_tail_q] <= front_line;
     end
   end
 

@@ -683,36 +683,37 @@ module wmu_line_dir
     front_read_q <= drain_dequeue ? line_read_next[second_line] : line_read_next[front_line];
   end
 
-  // sector states of the next front: a line that is not drained at this edge
+  // sector flags of the next front: a line that is not drained at this edge
   // changes a buffered or complete sector only by the write landing from W2
-  logic [1:0][5:0]       ahead_line;
-  logic [1:0][3:0][1:0]  ahead_states;
-  logic [1:0][3:0]       ahead_fulls;
-  logic [1:0][3:0]       ahead_buffered;
-  logic [1:0][3:0]       ahead_full;
+  function automatic logic [7:0] flags_ahead(input logic [3:0][1:0] states, input logic [3:0] fulls,
+                                             input logic [3:0] landing, input logic landing_full);
+    logic [3:0] buffered;
+    logic [3:0] full;
+    for (int s = 0; s < 4; s++) begin
+      logic empty;
+      empty       = (states[s] == SECTOR_EMPTY);
+      buffered[s] = (states[s] == SECTOR_BUFFERED) | (landing[s] & empty);
+      full[s]     = fulls[s] | (landing[s] & landing_full & (empty | (states[s] == SECTOR_BUFFERED)));
+    end
+    return {full, buffered};
+  endfunction
+
+  logic [3:0] front_landing;
+  logic [3:0] second_landing;
+  logic [7:0] front_flags_next;
+  logic [7:0] second_flags_next;
 
   always_comb begin
-    ahead_line[0] = front_line;
-    ahead_line[1] = second_line;
-    for (int f = 0; f < 2; f++) begin
-      ahead_states[f] = line_state_q[ahead_line[f]];
-      ahead_fulls[f]  = line_full_q[ahead_line[f]];
-      for (int s = 0; s < 4; s++) begin
-        logic landing;
-        logic empty;
-        logic buffered;
-        landing              = w2_write & (w2_line == ahead_line[f]) & (w2_sector == 2'(s));
-        empty                = (ahead_states[f][s] == SECTOR_EMPTY);
-        buffered             = (ahead_states[f][s] == SECTOR_BUFFERED);
-        ahead_buffered[f][s] = buffered | (landing & empty);
-        ahead_full[f][s]     = ahead_fulls[f][s] | (landing & w2_full & (empty | buffered));
-      end
+    for (int s = 0; s < 4; s++) begin
+      front_landing[s]  = w2_write & (w2_line == front_line) & (w2_sector == 2'(s));
+      second_landing[s] = w2_write & (w2_line == second_line) & (w2_sector == 2'(s));
     end
+    front_flags_next  = flags_ahead(line_state_q[front_line], line_full_q[front_line], front_landing, w2_full);
+    second_flags_next = flags_ahead(line_state_q[second_line], line_full_q[second_line], second_landing, w2_full);
   end
 
   always_ff @(posedge clk) begin
-    front_buffered_q <= drain_dequeue ? ahead_buffered[1] : ahead_buffered[0];
-    front_full_q     <= drain_dequeue ? ahead_full[1] : ahead_full[0];
+    {front_full_q, front_buffered_q} <= drain_dequeue ? second_flags_next : front_flags_next;
   end
 
   always_ff @(posedge clk) begin

@@ -414,25 +414,17 @@ module wmu_line_dir
   // a line keeps its place while its miss entry is live, so rule 2 is a check
   // of the line's own flag; an entry is released at most once a cycle, after
   // the transfer of its last merged sector
-  logic [63:0] line_fill_next;
-
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      if (allocate_entry & (allocate_line == 6'(i))) begin
-        line_fill_next[i] = 1'b1;
-      end else if (entry_release & (entry_release_line == 6'(i))) begin
-        line_fill_next[i] = 1'b0;
-      end else begin
-        line_fill_next[i] = line_fill_q[i];
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       line_fill_q <= '0;
     end else begin
-      line_fill_q <= line_fill_next;
+      for (int i = 0; i < 64; i++) begin
+        if (allocate_entry & (allocate_line == 6'(i))) begin
+          line_fill_q[i] <= 1'b1;
+        end else if (entry_release & (entry_release_line == 6'(i))) begin
+          line_fill_q[i] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -450,25 +442,17 @@ module wmu_line_dir
     landing_read   = w2_write & ~w2_full & (landing_state == SECTOR_BUFFERED) & ~landing_fulls[w2_sector];
   end
 
-  logic [63:0] line_read_next;
-
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      if (landing_read & w2_select[i]) begin
-        line_read_next[i] = 1'b1;
-      end else if (drain_classify & front_select[i]) begin
-        line_read_next[i] = 1'b0;
-      end else begin
-        line_read_next[i] = line_read_q[i];
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       line_read_q <= '0;
     end else begin
-      line_read_q <= line_read_next;
+      for (int i = 0; i < 64; i++) begin
+        if (landing_read & w2_select[i]) begin
+          line_read_q[i] <= 1'b1;
+        end else if (drain_classify & front_select[i]) begin
+          line_read_q[i] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -557,7 +541,9 @@ module wmu_line_dir
 
   // age queue, oldest line in slot 0, a line index and its queue time stamp per slot
   // the queue moves up a slot on each drain, so the front line and the line
-  // behind it are read from slots 0 and 1 without a multiplexer
+  // behind it are read from slots 0 and 1 without a multiplexer; the two
+  // slots behind the last line are free and are written in every cycle, and
+  // only the count waits for the pushes
   // stamps are one bit wider than the timeout, which keeps a line that waits
   // past the longest timeout from reading as young when the counter wraps
   logic [63:0][5:0]  queue_line_q;
@@ -577,8 +563,8 @@ module wmu_line_dir
     for (int k = 0; k < 64; k++) begin
       logic first_here;
       logic second_here;
-      first_here  = push_first & (drain_dequeue ? (queue_count_q == 7'(k + 1)) : (queue_count_q == 7'(k)));
-      second_here = push_second & (drain_dequeue ? (queue_count_q == 7'(k)) : (queue_count_q == 7'(k - 1)));
+      first_here  = drain_dequeue ? (queue_count_q == 7'(k + 1)) : (queue_count_q == 7'(k));
+      second_here = drain_dequeue ? (queue_count_q == 7'(k)) : (queue_count_q == 7'(k - 1));
       if (first_here) begin
         queue_line_next[k]  = push_first_line;
         queue_stamp_next[k] = now_q;
@@ -649,6 +635,10 @@ module wmu_line_dir
   // drain starts from flops; a front loaded into an empty queue is in its
   // first cycle and is never due, so its flags are not needed
   logic [16:0] now_next;
+  logic [3:0]  level_select;
+  logic [3:0]  level_crowded;
+  logic [3:0]  level_full;
+  logic [3:0]  level_busy;
   logic [16:0] front_age_next;
   logic [16:0] second_age_next;
   logic [6:0]  watermark_next;
@@ -657,14 +647,30 @@ module wmu_line_dir
   logic        second_due_next;
   logic        due_next;
 
+  // queue lengths after this edge, one less than the count to two more, are
+  // compared before the drain and the pushes pick one
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      logic [7:0] level;
+      level            = {1'b0, queue_count_q} + 8'(d) - 8'd1;
+      level_crowded[d] = (level >= {1'b0, watermark_next});
+      level_full[d]    = (level >= {1'b0, FULL_WATERMARK});
+      level_busy[d]    = (level != 8'd0);
+    end
+    level_select[0] = drain_dequeue & ~push_first;
+    level_select[1] = (drain_dequeue & push_first & ~push_second) | (~drain_dequeue & ~push_first);
+    level_select[2] = (drain_dequeue & push_second) | (~drain_dequeue & push_first & ~push_second);
+    level_select[3] = ~drain_dequeue & push_second;
+  end
+
   always_comb begin
     now_next        = now_q + 17'd1;
     front_age_next  = now_next - front_stamp;
     second_age_next = now_next - second_stamp;
     watermark_next  = (drain_watermark_next > 7'd64) ? 7'd64 : drain_watermark_next;
-    full_drain_next = (need_line & ~free_found_q) | (full_drain_q & (queue_count_next != 7'd0));
-    crowded_next    = (queue_count_next >= watermark_next) | ~free_found_next
-                    | (full_drain_next & (queue_count_next >= FULL_WATERMARK));
+    full_drain_next = (need_line & ~free_found_q) | (full_drain_q & |(level_select & level_busy));
+    crowded_next    = |(level_select & level_crowded) | ~free_found_next
+                    | (full_drain_next & |(level_select & level_full));
     front_due_next  = (front_age_next >= 17'd3) & ((front_age_next >= {1'b0, merge_timeout_next}) | crowded_next);
     second_due_next = (second_age_next >= 17'd3) & ((second_age_next >= {1'b0, merge_timeout_next}) | crowded_next);
     due_next        = (queue_count_kept != 7'd0) & (drain_dequeue ? second_due_next : front_due_next);
@@ -678,10 +684,6 @@ module wmu_line_dir
     end
   end
 
-  always_ff @(posedge clk) begin
-    front_fill_q <= drain_dequeue ? line_fill_next[second_line] : line_fill_next[front_line];
-    front_read_q <= drain_dequeue ? line_read_next[second_line] : line_read_next[front_line];
-  end
 
   // sector flags of the next front: a line that is not drained at this edge
   // changes a buffered or complete sector only by the write landing from W2
@@ -698,22 +700,52 @@ module wmu_line_dir
     return {full, buffered};
   endfunction
 
+  logic [3:0][1:0] front_states;
+  logic [3:0][1:0] second_states;
   logic [3:0] front_landing;
   logic [3:0] second_landing;
+  logic [3:0] front_reread;
+  logic [3:0] second_reread;
   logic [7:0] front_flags_next;
   logic [7:0] second_flags_next;
 
+  // a partial write landing on a buffered sector that is not complete sets the read flag
   always_comb begin
+    front_states  = line_state_q[front_line];
+    second_states = line_state_q[second_line];
     for (int s = 0; s < 4; s++) begin
       front_landing[s]  = w2_write & (w2_line == front_line) & (w2_sector == 2'(s));
       second_landing[s] = w2_write & (w2_line == second_line) & (w2_sector == 2'(s));
+      front_reread[s]   = front_landing[s] & ~w2_full & (front_states[s] == SECTOR_BUFFERED);
+      second_reread[s]  = second_landing[s] & ~w2_full & (second_states[s] == SECTOR_BUFFERED);
     end
-    front_flags_next  = flags_ahead(line_state_q[front_line], line_full_q[front_line], front_landing, w2_full);
-    second_flags_next = flags_ahead(line_state_q[second_line], line_full_q[second_line], second_landing, w2_full);
+    front_flags_next  = flags_ahead(front_states, line_full_q[front_line], front_landing, w2_full);
+    second_flags_next = flags_ahead(second_states, line_full_q[second_line], second_landing, w2_full);
   end
 
   always_ff @(posedge clk) begin
     {front_full_q, front_buffered_q} <= drain_dequeue ? second_flags_next : front_flags_next;
+  end
+
+  // fill and read flags of the next front, with the late release and landing
+  // terms applied after the lookup
+  logic front_fill_next;
+  logic second_fill_next;
+  logic front_read_next;
+  logic second_read_next;
+
+  always_comb begin
+    front_fill_next  = (line_fill_q[front_line] & ~(entry_release & (entry_release_line == front_line)))
+                     | (allocate_entry & (allocate_line == front_line));
+    second_fill_next = (line_fill_q[second_line] & ~(entry_release & (entry_release_line == second_line)))
+                     | (allocate_entry & (allocate_line == second_line));
+    front_read_next  = line_read_q[front_line] | |(front_reread & ~line_full_q[front_line]);
+    second_read_next = line_read_q[second_line] | |(second_reread & ~line_full_q[second_line]);
+  end
+
+  always_ff @(posedge clk) begin
+    front_fill_q <= drain_dequeue ? second_fill_next : front_fill_next;
+    front_read_q <= drain_dequeue ? second_read_next : front_read_next;
   end
 
   always_ff @(posedge clk) begin

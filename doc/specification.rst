@@ -350,7 +350,9 @@ queue. Its age is counted from that edge with a 17-bit time stamp kept in the qu
 in the queue. The front line is due from its third cycle in the queue, once its age reaches the merge timeout, at least
 the drain watermark's number of lines wait in the queue (values above 64 act as 64), or the directory has no free line
 for the next allocation. The wait of three cycles lets the writes that follow a line's first write land before the
-line is classified.
+line is classified. The queue holds its oldest line in the first of 64 slots and moves up one slot on each drain. The
+due test and the front line's fill, read, buffered and complete flags are registered in the cycle before, for the line
+that will then be at the front, so the drain starts from registers.
 
 A line is freed only when its sectors have been written, about 12 cycles plus the fill latency after its drain. A
 directory that drains only when it has no free line therefore takes one write in two cycles: a freed line stops the

@@ -1,0 +1,158 @@
+Run 49: the drain decided from registers
+=======================================
+
+Runs 46 and 47 showed that the RTL changed after the freeze misses two targets that the frozen RTL met: A0's
+utilization (58.3% against 54%) and the grade's period (-31.4 ps at SS in the repair stage). The limiting paths of
+both ran through the line directory's drain: from the front line's index and time stamp through the age compare,
+the lookups of the front line's fill, read, buffered and complete flags, the drain decision, and then the updates of
+the sector states, the job queue and the age queue, all in one cycle. The grade's worst path had 29 cells and 704 ps
+of cell and wire delay at SS (run record "Runs 47 and 48").
+
+The change keeps every cycle at the ports and moves the decision's inputs into registers:
+
+* ``1d0dbf2``: the due test (age against the timeout, queue length against the watermark, free line, full-directory
+  rule) and the front line's fill and read flags are computed in the cycle before, for the line that the queue will
+  hold at its front, and registered (``due_q``, ``front_fill_q``, ``front_read_q``). The ingress hands the line
+  directory the timeout and watermark that its registers will hold after the edge.
+* ``5d9bc1e``, ``44ac2f4``: the age queue holds its oldest line in slot 0 and moves up a slot on each drain, so the
+  front line and the line behind it are registers. The 66-slot ring with head and tail pointers, and its two read
+  ports, are gone. The front line's buffered and complete flags are registered a cycle ahead, corrected for the write
+  that lands from W2 at that edge, so a drain without a byte-valid read classifies from registers.
+* ``f91031a``: the late terms (the miss table's release, the landing write's own read flag, and W1's pushes) are
+  applied after the lookups, and the four queue lengths that one edge can leave are compared with the watermark
+  before the drain and the pushes pick one. The two free slots behind the last line are written in every cycle.
+
+Verification
+------------
+
+Each step was simulated with the locked bench's twelve runs, and with the ``random`` and ``hot`` runs at seeds 4 to
+13, against the RTL of ``95dbdf3``, with a trace of every port (and of the drain's pop) at every rising edge. The
+traces are identical in every run, so the change is invisible at the ports in these runs. A trace comparison with one
+deliberate error in the read-flag term showed differences in five of six runs tried. The four-state reset simulation
+passes. ``make ci-function`` at ``f91031a`` passed lock, design, bench (15 items), coverage (100% of lines and branches)
+and mutants, with three survivors that the change brought in. Each changes the drain in a one-cycle window that no
+locked bench run reaches:
+
+* ``config_write`` stuck at 0 in the next timeout of ``wmu_ingress``: a new timeout reaches the drain a cycle late.
+* ``front_reread[3]`` stuck at 0 in ``front_read_next``: a partial write landing on a buffered sector of the next
+  front in the cycle before its drain does not set the front's read flag for that drain.
+* ``states[s] == SECTOR_EMPTY`` stuck at 1 in ``flags_ahead``: a write landing on a WANTED or COMPLETE_PENDING sector
+  of the next front reads as making it buffered.
+
+Placement
+---------
+
+``make place`` and ``make grade-place`` in a fresh clone, after each step, against run 46's placement of the same
+outline, pins and flow. Slacks are at SS with placement parasitics and ideal clocks, from the flow's report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Placement
+     - A0 WNS / TNS
+     - A0 cells, utilization
+     - Grade WNS / TNS
+     - Grade cells, utilization
+   * - run 46 (``95dbdf3``'s RTL)
+     - -27.6 ps / -3.42 ns
+     - 11,005.8 um2, 54.5%
+     - -160.1 ps / -102.6 ns
+     - 11,542.4 um2, 56.4%
+   * - ``1d0dbf2``
+     - -187.1 ps / -9.06 ns
+     - 11,161.1 um2, 55.0%
+     - -328.7 ps / -144.5 ns
+     - 11,756.8 um2, 57.1%
+   * - ``5d9bc1e``
+     - -44.4 ps / -10.9 ns
+     - 11,075.2 um2, 54.7%
+     - -153.7 ps / -115.4 ns
+     - 11,682.5 um2, 56.9%
+   * - ``f91031a``
+     - -19.6 ps / -0.21 ns
+     - 11,024.2 um2, 54.5%
+     - -120.8 ps / -65.4 ns
+     - 11,573.4 um2, 56.5%
+
+The first step alone made things worse: its new paths went from the ring's head pointer through the 66-way read of
+the slot behind the front and a 64-way lookup into the new registers. At ``f91031a`` the line directory's drain paths
+have left the worst lists. A0's worst paths are the return unit's lookup into F2 and the miss table's candidate:
+
+.. code-block:: text
+
+   start unit -> end unit                   endpoints   worst ps  stages  worst path
+   u_return -> u_return                            4      -19.6      19  u_return.lookup_id[6]$_DFF_P_/QN -> u_return.f2_line_address[4]$_DFF_P_/D
+   u_miss_table -> u_miss_table                   16      -12.0      21  u_miss_table.candidate_index_q[1]$_DFF_P_/QN -> u_miss_table.entry_requested_q[5]$_SDFFE_PP0P_/D
+   u_return -> u_line_dir                          7       -7.6      22  u_return.count_q[0]$_SDFF_PP0_/QN -> u_line_dir.due_q$_SDFF_PP0_/D
+
+The grade's worst paths start at the beat's miss-table lookup in F1 and reach the W2 hold for a write that meets the
+beat's read, and from there the line states, the queue count and the ingress; about half of their delay is wire
+buffering between the north and south bands. The front line's tag lookup into the miss-entry request and the job
+queue's head follows at -89.6 ps.
+
+.. code-block:: text
+
+   u_return.lookup_id -> u_line_dir.line_full_q                                          240     -120.8     -14534.0
+   u_return.lookup_id -> u_line_dir.line_state_q                                         512     -113.9     -35305.8
+   u_return.lookup_id -> u_line_buffer.u_data                                             27     -110.9       -894.4
+   u_line_dir.drain_line -> u_line_dir.complete_line_address                              33      -89.6      -1847.9
+
+Cell area
+---------
+
+``scripts/area_by_kind.tcl`` sorts the cells of a database by kind. Run 46's A0, after placement and as signed off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind (um2)
+     - run 46, placed
+     - run 46, final
+     - ``f91031a``, placed
+   * - registers and clock gates
+     - 4,348.0
+     - 4,351.9
+     - 4,321.3
+   * - synthesized logic
+     - 5,195.6
+     - 5,199.9
+     - 5,194.0
+   * - placement buffers (``place``, ``load_slew``, ``wire``)
+     - 1,365.3
+     - 1,465.5
+     - 1,412.1
+   * - port buffers
+     - 96.9
+     - 96.9
+     - 96.8
+   * - clock tree, with the gates' clones
+     - 0
+     - 444.1
+     - 0
+   * - hold buffers
+     - 0
+     - 511.0
+     - 0
+   * - repair buffers (``rebuffer``, ``clone``)
+     - 0
+     - 15.4
+     - 0
+   * - total, without taps
+     - 11,005.8
+     - 12,084.8
+     - 11,024.2
+
+Run 46 grew by 1,079 um2 from placement to sign-off, and 955.1 um2 of that are the clock tree with its gates' clones
+(444.1 um2) and the hold buffers (511.0 um2); timing repair after placement added little. At ``f91031a`` the 11,771
+registers with their clock gates and the placement's buffers fill 5,733.4 um2 before the tree. The change of this run therefore
+mends the setup paths but leaves A0 near 54.5% at placement, where the RTL frozen at ``b3de2c5`` had room for the tree
+and the hold buffers inside 54%. The utilization rows stay in the pending list.
+
+Status
+------
+
+A0 and the grade of ``f91031a`` were started through the tree, routing and the repair stage in a fresh clone, with
+B0 to follow on A0's routed database. Nothing of this run has been routed or has reached sign-off when this record
+was written, and the three new mutants have no test yet.

@@ -21,8 +21,9 @@ transition ECO on A0's routed database, and the 1.2 GHz grade (`wmu_1200`), the 
 Sign-off's figures unless marked. Figures that rest on the register files' typical-only view are estimates. B0 and the
 grade are judged with 10 ps of hold uncertainty and 70 ps of maximum transition, and the grade at 833.3 ps with port
 budgets scaled by 15/16. All three columns are of the RTL changed after the freeze for the drain and direct path
-(run 40). A0 and B0 are signed off. The grade is not: its repair stage ends 31.4 ps short of the period, and sign-off
-has not been run on it, so its column gives the stage's own timing and the project's own checks.
+(run 40). A0 and B0 pass sign-off but are not signed off, because both miss the utilization target of the project's
+own floorplan check. The grade is not signed off either: its repair stage ends 31.4 ps short of the period, and
+sign-off has not been run on it, so its column gives the stage's own timing and the project's own checks.
 
 | Target | Specification | A0, run 46 | B0, run 48 | Grade, run 47 |
 |---|---|---|---|---|
@@ -51,6 +52,11 @@ coverage included, and the changed drain and direct path was reviewed as an arch
 A0 of the changed RTL passed sign-off in run 46 and B0 in run 48, on run 46's A0 databases. Their hand-off views
 (`make views`, `make views-b0`) were written from those databases. The next release is not yet made, and no single
 `make signoff` from a clean checkout has yet built all three levels of the changed RTL.
+
+The RTL in this checkout decides the drain from registers (run 49, from `f91031a`), with the same cycles at every port
+in the bench's runs. It has been placed at A0 (-19.6 ps at SS, 54.5%) and in the grade (-120.8 ps, 56.5%), but not
+routed, so the table's three columns are of the RTL before it (`95dbdf3`). Three mutants that it brought in survive
+the locked bench (run 49).
 
 Open:
 

@@ -39,6 +39,18 @@ locked bench run reaches:
 * ``states[s] == SECTOR_EMPTY`` stuck at 1 in ``flags_ahead``: a write landing on a WANTED or COMPLETE_PENDING sector
   of the next front reads as making it buffered.
 
+The extra bench ``tests/wmu_drain_timing_tb.sv`` was written from the interface specification for these windows. It
+checks the exact edge of ``fill_req_valid`` for a line drained by age at timeouts 0 to 37, and after a packet changes
+the timeout or watermark while a line waits (the drain in the cycle that ends at the later of ``p+3`` and
+``q+max(T,3)``), ``fill_req_sectors`` when a second partial write to a buffered sector lands one to three edges before
+its line's drain, with the line at the front or behind another, and the fill of a line drained again while one of its
+complete sectors waits behind a busy bank, with every ``l2_wr`` transfer held to a bank model. It passes on the RTL
+(79 cases, about 4,500 cycles) and failed on each of the three survivors, on each bit of ``front_reread`` and
+``second_reread``, and on the same stuck condition in the next watermark. The same condition stuck at 1 in the
+complete-flag term alone passed, because that term counts only for a sector already read as buffered. With both extra
+benches, ``signoff run --only design,bench,mutants`` caught every mutant of the draw, and the locked bench alone
+caught 26 of 30, the check's bar.
+
 Placement
 ---------
 
@@ -154,5 +166,4 @@ Status
 ------
 
 A0 and the grade of ``f91031a`` were started through the tree, routing and the repair stage in a fresh clone, with
-B0 to follow on A0's routed database. Nothing of this run has been routed or has reached sign-off when this record
-was written, and the three new mutants have no test yet.
+B0 to follow on A0's routed database. Nothing of this run had been routed or had reached sign-off when this record was written.

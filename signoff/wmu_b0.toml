@@ -59,3 +59,10 @@ gds = "build/b0/final.gds"
 top = "wmu_complete_flag_tb"
 files = ["tests/wmu_complete_flag_tb.sv"]
 plusargs = ["+seed=1"]
+
+# the drain's exact edges after a timeout or watermark change, and its classification when a write lands in
+# the cycle before it, which the locked bench's runs do not reach
+[[extra_bench]]
+top = "wmu_drain_timing_tb"
+files = ["tests/wmu_drain_timing_tb.sv"]
+plusargs = ["+seed=1"]

@@ -55,8 +55,7 @@ A0 of the changed RTL passed sign-off in run 46 and B0 in run 48, on run 46's A0
 
 The RTL in this checkout decides the drain from registers (run 49, from `f91031a`), with the same cycles at every port
 in the bench's runs. It has been placed at A0 (-19.6 ps at SS, 54.5%) and in the grade (-120.8 ps, 56.5%), but not
-routed, so the table's three columns are of the RTL before it (`95dbdf3`). Three mutants that it brought in survive
-the locked bench (run 49).
+routed, so the table's three columns are of the RTL before it (`95dbdf3`).
 
 Open:
 
@@ -68,9 +67,12 @@ Open:
   line's age a cycle ahead.
 - Utilization in A0's frozen outline is not met: A0 58.3%, B0 59.1% and the grade 62.7% (pending rows), because the
   changed RTL has more cells and the outline and pins are kept for the slice.
-- One mutant of the draw (`'w2_write & w2_full'` stuck at 0 in `u_line_dir`, a full-mask write that does not set
-  its sector's complete flag) survives the locked bench, within the mutants check's bar. The extra bench
-  `tests/wmu_complete_flag_tb.sv` catches it, but an extra bench does not count at a release (run 44).
+- Four mutants of the draw survive the locked bench alone, 26 of 30 caught, which is the mutants check's bar: a
+  full-mask write that does not set its sector's complete flag (`'w2_write & w2_full'` stuck at 0 in `u_line_dir`,
+  run 44), and three that change the drain decided a cycle ahead in a one-cycle window (a new timeout a cycle late,
+  a read flag not set for a partial write landing just before its line's drain, a write landing on a waiting
+  complete sector read as buffered; run 49). The extra benches `tests/wmu_complete_flag_tb.sv` and
+  `tests/wmu_drain_timing_tb.sv` catch all four, but an extra bench does not count at a release.
 - Throughput limits of the changed RTL (specification, Limits): a stall the first time the directory fills, an idle
   `l2_wr` cycle now and then in mixed streams, and a queued direct write that waits behind a steady stream of beats
   (rows R33 and R34).

@@ -166,4 +166,5 @@ Status
 ------
 
 A0 and the grade of ``f91031a`` were started through the tree, routing and the repair stage in a fresh clone, with
-B0 to follow on A0's routed database. Nothing of this run had been routed or had reached sign-off when this record was written.
+B0 to follow on A0's routed database. Nothing of this run had been routed or had reached sign-off when this record
+was written.

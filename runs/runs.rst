@@ -210,3 +210,6 @@ The aim is 20 minutes.
    * - ``946163b``
      - 854
      - no other work running
+   * - ``fa0095d``
+     - 1,168
+     - beside run 49's A0 and grade tree stages and a mutants run

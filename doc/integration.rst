@@ -8,12 +8,9 @@ obstructs every layer from M1 to M9 over the whole outline, so the top routes no
 the level ``wmu``. Stepping B0 (``wmu_b0``) is a hold and transition ECO on A0's routed database, with the same
 outline, pins, macros and clock tree.
 
-Every figure names the run it comes from. A0 is signed off on the layout of run 46 (run record "Run 46: A0 of the
-repaired RTL signed off, B0 one slew pin short"), which carries the RTL changed after the freeze for the drain and the
-direct path. Releases 1.0 to 1.2 (runs 23, 24 and 33) delivered the layout of the RTL frozen earlier, which run 21
-first built and each release run rebuilt to the same figures, and releases 1.1 and 1.2 delivered B0 as run 24 built
-it. No release carries run 46's layout yet. The ports, their widths and their protocols are given in the Paihia-WMU
-interface specification.
+Every figure names the run it comes from. A0's figures are of the layout of run 46 (run record "Run 46: A0 of the
+repaired RTL signed off, B0 one slew pin short"), B0's of run 48 and the 1.2 GHz grade's of run 47 (run record
+"Runs 47 and 48"). The ports, their widths and their protocols are given in the Paihia-WMU interface specification.
 
 Pins
 ----
@@ -103,7 +100,7 @@ are 350 ps of insertion delay and 80 ps of skew at each corner (specification, s
 
 The mean arrival is sign-off's, with its 5% derates, over the 2,393 registers at the ports. The sink range is that of
 the own clock check (``make check-routed``) over every flop and register file clock pin on the extracted layout
-(11,880 sinks in run 46), without derate. Run 46's layout is A0's signed-off layout. The figures change with B0, whose
+(11,880 sinks in run 46), without derate. Run 46's layout passed A0's sign-off. The figures change with B0, whose
 views give its own.
 
 Port budgets
@@ -194,8 +191,7 @@ wide.
      - 4
      - 9.213
 
-These are the straps of run 46's abstract, the same as those of runs 19 and 21, since the grid script and the outline
-have not changed.
+These are the straps of run 46's abstract.
 
 The top must land its supply on every M9 strap, at points no more than 35 um apart along it. A strap carries up to
 about 7 mA, 50 uA per um of its length, and at 0.5 ohm/um its drop between landings 35 um apart stays within 4 mV of
@@ -306,10 +302,10 @@ entries, and ``rst_n`` has a setup arc only, from the bound on its path to the s
 
 A top timed flat has been seen to read hold inside a block 4 to 6 ps worse than the block timed alone (the sign-off
 command's notes on closing, "asap7, at 20,000 cells and more"). B0 and the grade keep at least 6 ps of hold at SS, TT
-and FF in both modes for that reason: +8.0 ps at FF in B0 (run 48) and +7.9 ps in the grade (run 38, RTL frozen earlier), at
-sign-off with 10 ps of hold uncertainty. A0 keeps no such margin, and its sign-off read +3.4 ps of hold at FF in
-run 46, with 5 ps of hold uncertainty. The models hold no path inside the block, so a top that uses A0 must time hold
-at FF flat, with A0's netlist and SPEF (review row R26).
+and FF in both modes for that reason. With 10 ps of hold uncertainty, B0's sign-off read +8.0 ps at FF (run 48), and the
+grade's repair stage +7.7 ps on its own extraction (run 47), which sign-off has not judged. A0 keeps no such margin, and
+its sign-off read +3.4 ps of hold at FF in run 46, with 5 ps of hold uncertainty. The models hold no path inside the
+block, so a top that uses A0 must time hold at FF flat, with A0's netlist and SPEF (review row R26).
 
 The models are made in func mode. In shift mode the timer passes no clock edge through a clock gate whose test enable
 is held at 1, so a shift model would leave out the gated registers' arcs. The func models hold the arcs of
@@ -319,9 +315,9 @@ The SDC files are the block's own constraints. They source the sign-off command'
 ``at_mean_arrival`` finds the reference pin on the loaded layout, so they are read with the block's database and
 parasitics.
 
-A0's views are written from run 46's database, the signed-off layout. Their models read clock tree paths of 242.5 to
+A0's views are written from run 46's database, which passed sign-off. Their models read clock tree paths of 242.5 to
 304.9 ps at SS, 189.5 to 237.6 ps at TT and 160.5 to 200.8 ps at FF, and a worst clock to output of 615.2, 455.5 and
-365.6 ps. They replace the views of runs 22 and 23, which came from the layout of the RTL frozen earlier.
+365.6 ps.
 
 Steppings A0 and B0
 -------------------
@@ -358,36 +354,25 @@ Steppings A0 and B0
      - under 10% of cell area
      - under 10% of cell area
 
-B0's abstract has the same size, pins, supply pins and obstructions as A0's, so a top floorplanned, routed and
-gridded against A0 keeps its layout for B0. B0's netlist, models, SPEF and GDS are new, and the top must be timed with
-B0's models. Run 48 (run record "Runs 47 and 48") built B0 from run 46's A0 layout of the changed RTL in two repair
-rounds: 2,852 cells added, 118 resized and 56 moved. Sign-off passed it with setup +0.7, +115.9 and +163.9 ps and hold
-+21.6, +12.6 and +8.0 ps at SS, TT and FF, a worst transition of 67.4 ps and 1.31% of IR drop, and its views read
-clock tree paths of 242.4 to 304.5 ps at SS, 189.4 to 237.3 ps at TT and 160.4 to 200.6 ps at FF, and a worst clock
-to output of 613.4, 454.0 and 364.3 ps. The rest of this paragraph is of the RTL frozen earlier. Run 36 built B0 from A0's signed-off layout in three repair rounds, with 6 ps of hold kept for flat timing
-at the top: 2,547 cells added (1,088 hold buffers, the rest slew and wire buffers), 101 resized and 45 moved, with the
-clock tree's cells and connections as A0 built them. Sign-off read setup +3.9, +114.0 and +170.0 ps and hold +24.6,
-+14.1 and +8.0 ps at SS, TT and FF, a worst transition of 66.5 ps and 1.20% of IR drop. The mean clock arrival at the
-port registers (289.6 ps at SS) and the port skew (31.5 ps) are within 0.3 ps of A0's, and the worst clock-net load
-reads 58.2 ps at SS against A0's 58.6 ps. Both steppings are signed off. B0's database
-and DEF give the tree's eleven clock nets the rules ``CTS_NDR_0_M4_M7`` and ``CTS_NDR_1_M4_M7``, with double spacing on
-M4 to M7 and the LEF's rule below, where A0's carry the tree builder's ``CTS_NDR_0`` and ``CTS_NDR_1``. No router marker
-is left in either database. B0's views of run 36 read clock tree paths of 244.0 to 309.1 ps at SS, 189.3 to 241.8 ps
-at TT and 159.6 to 205.4 ps at FF, and a worst clock to output of 628.3, 473.1 and 386.6 ps.
+B0's abstract has the same size, pins, supply pins and obstructions as A0's, so a top floorplanned, routed and gridded
+against A0 keeps its layout for B0. B0's netlist, models, SPEF and GDS are new, and the top must be timed with B0's
+models. Run 48 (run record "Runs 47 and 48") built B0 from run 46's A0 layout in two repair rounds: 2,852 cells added,
+118 resized and 56 moved. Sign-off passed it with setup +0.7, +115.9 and +163.9 ps and hold +21.6, +12.6 and +8.0 ps at
+SS, TT and FF, a worst transition of 67.4 ps and 1.31% of IR drop, and its views read clock tree paths of 242.4 to 304.5
+ps at SS, 189.4 to 237.3 ps at TT and 160.4 to 200.6 ps at FF, and a worst clock to output of 613.4, 454.0 and 364.3 ps.
+Both steppings pass sign-off with no router marker left in either database, but miss the 54% utilization target of the
+project's own floorplan check, A0 at 58.3% (run 46) and B0 at 59.1% (run 48). In both databases the tree's eleven clock
+nets carry the rules ``CTS_NDR_0_M4_M7`` and ``CTS_NDR_1_M4_M7``, copies of the tree builder's ``CTS_NDR_0`` and
+``CTS_NDR_1`` with double spacing on M4 to M7 and the LEF's rule below (specification, section Clock tree).
 
 Speed grade ``wmu_1200``
 ------------------------
 
-The 1.2 GHz grade is the same RTL in the same slot, built at 833.3 ps (specification, "1.2 GHz speed grade"). The grade
-of the changed RTL (run 47, run record "Runs 47 and 48") misses the period by 31.4 ps at SS in its repair stage, has
-not been through sign-off and has no views, so it is not handed off. The rest of this section is of the grade of the
-RTL frozen earlier. Release
-1.2 (run 33, run record "Release 1.2 run: A0, B0 and the 1.2 GHz grade from one checkout") built it from a clean
-checkout beside A0 and B0, and sign-off passed it with its locked limits. Run 38 (run record "1.2 GHz grade with 6 ps of
-hold at FF for flat timing") built it again from run 33's detailed route database with 6 ps of hold kept for flat
-timing at the top, and sign-off passed it; its figures below are the candidate for release 1.3, which is not yet made.
-The project's own floorplan check fails the grade on utilization alone, 56.6% of A0's core, because its cells go into
-A0's frozen outline.
+The 1.2 GHz grade is the same RTL in the same slot, built at 833.3 ps (specification, "1.2 GHz speed grade"). Its
+layout of run 47 (run record "Runs 47 and 48") misses the period by 31.4 ps at SS in its repair stage, has not been
+through sign-off and has no views, so the grade is not handed off. Its cells go into A0's outline and fill 62.7% of
+A0's core, against the 54% target. The grade's column gives the repair stage's own timing and the project's own
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -416,22 +401,20 @@ A0's frozen outline.
      - A0's (sign-off's frozen check compares ports, pins, pin order and outline with A0's routed database)
    * - Mean clock arrival at the port registers at SS, port skew
      - 287.7 ps, 31.3 ps (run 46)
-     - 296.6 ps, 23.7 ps
+     - not read, since sign-off was not run
    * - Insertion and skew at SS (own check)
      - 313.9 and 52.7 ps (run 46)
-     - 325.4 and 49.1 ps
+     - 339.1 and 56.8 ps (run 47)
    * - Setup and hold at SS, TT and FF
      - setup +2.9, +116.2 and +164.3 ps, hold +16.1, +8.2 and +3.4 ps (run 46)
-     - setup +10.3, +110.7 and +156.6 ps, hold +26.4, +14.5 and +7.9 ps
+     - setup -31.4 and +160.7 ps, hold +25.6 and +7.7 ps, at SS and FF (run 47), TT not read
    * - Worst transition, IR drop
      - 86.8 ps, 1.25% at 175.8 mW (run 46)
-     - 65.8 ps, 1.26% at 179.2 mW
+     - no pin over 70 ps (run 47), IR drop not measured
 
 A top floorplanned and routed against A0's abstract keeps its layout for the grade, since outline, pins and grid
 straps are A0's. The netlist, SPEF and timing models are the grade's own, and the top must be timed with them and with
 the budgets above. The grade's cells are placed and routed anew, so nothing inside the block matches A0's.
 ``make grade-views`` writes the grade's views into ``build/wmu_1200/views`` with the same files and names as A0's, so
-a top selects the grade by the folder it reads. The grade's models of run 38 read clock tree paths of 258.9 to 317.5
-ps at SS, 199.9 to 247.7 ps at TT and 167.8 to 209.8 ps at FF, and a worst clock to output of 651.0, 484.4 and 391.3
-ps, within 0.2 ps of run 33's. The grade's clock arrives 4 to 8 ps later than A0's at the latest sink and its outputs up to 24 ps later at SS, so
-a top that moves from A0 to the grade must be timed again with the grade's models and budgets.
+a top selects the grade by the folder it reads. A top that moves from A0 to the grade must be timed again with the
+grade's models and budgets.

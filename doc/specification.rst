@@ -10,9 +10,9 @@ read-modify-write described in "Методика оптимизации и оц�
 VII), moved out of the bank pipeline into a unit of its own.
 
 The block accepts one sector write and delivers one merged sector per cycle, which is 36 GB/s each way at 1.125 GHz. It
-is implemented flat as one level, ``wmu``, in ASAP7 at 888.9 ps at the SS corner (0.63 V, 100 C), with about 76,000
-placed cells (the plan's 50,000 corrected under Size) and 18 ``fakeregfile_64x64`` macros. There are no partitions, because the 256-bit datapath crosses every unit. The
-B0 stepping, ``wmu_b0``, is an ECO on the routed ``wmu`` database.
+is implemented flat as one level, ``wmu``, in ASAP7 at 888.9 ps at the SS corner (0.63 V, 100 C), with 70,048
+synthesized cells (run 46) and 18 ``fakeregfile_64x64`` macros. There are no partitions, because the 256-bit datapath
+crosses every unit. The B0 stepping, ``wmu_b0``, is an ECO on the routed ``wmu`` database.
 
 Structure
 ---------
@@ -60,136 +60,57 @@ The plan's estimate is about 11,000 flops and 50,000 placed cells.
 
 The RTL was frozen at commit ``b3de2c5``, after the changes for R18 and R19 of the design review. From then on an RTL
 change needs a reason from a report, a review or a failing test, and the outline was fixed from the first full pass
-(see Floorplan). After the freeze, the drain choice, the forced drain of a full directory and the direct path were
-changed for three faults that the testbench showed at the ports (review rows R30 to R32). A0, B0 and the 1.2 GHz grade
-are laid out from the changed RTL in the frozen outline.
+(see Floorplan).
 
 Size
 ~~~~
 
-The plan's estimate of 50,000 cells was low. Run 16 synthesized the frozen RTL to 60,318 cells and routed 76,331,
-21% and 53% above the estimate, both counted without taps, fill and register files. These counts replace the estimate
-as the size of the block. The block keeps its whole function with MISS_ENTRIES at its floor of 24, and no spare cells
-are placed. The 10,712 flops are close to the plan's 11,000, so the excess lies in the logic around them and in the
-cells that the flow adds.
+The plan's estimate of 50,000 cells was low. Run 46 synthesized the block to 70,048 cells, 40% above the estimate, and
+its routed layout holds 12,084.8 um² of cells, both counted without taps, fill and register files. These figures
+replace the estimate as the size of the block. The block keeps its whole function with MISS_ENTRIES at its floor of
+24, and no spare cells are placed. Run 46's 11,844 flops, 11,839 in the scan chains and five in the reset
+synchronizer, are 8% above the plan's 11,000, so most of the excess lies in the logic around them and in the cells that
+the flow adds.
 
-The table counts run 16's synthesized netlist and its routed database by cell class and, for cells that the flow
-inserts, by the name prefix the flow gives them. Areas are the LEF cell sizes.
+The table sorts run 46's cells by kind after placement and on the final routed layout (run record "Run 49: the drain
+decided from registers"). Areas are the LEF cell sizes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 52 24 24
 
-   * - Class
-     - Synthesized cells
-     - Synthesized area (um²)
-     - Routed cells
-     - Routed area (um²)
-   * - Flops
-     - 10,712
-     - 3,123.8
-     - 5
-     - 1.7
-   * - Scan flops
+   * - Kind
+     - Placed (um²)
+     - Routed (um²)
+   * - Registers and clock gates
+     - 4,348.0
+     - 4,351.9
+   * - Synthesized logic
+     - 5,195.6
+     - 5,199.9
+   * - Placement buffers (``place``, ``load_slew``, ``wire``)
+     - 1,365.3
+     - 1,465.5
+   * - Port buffers
+     - 96.9
+     - 96.9
+   * - Clock tree, with the clock gates' clones
      - 0
+     - 444.1
+   * - Hold buffers
      - 0
-     - 10,707
-     - 3,902.7
-   * - Clock gates
-     - 110
-     - 30.5
-     - 110
-     - 33.6
-   * - Clock gates cloned by the clock tree stage
-     - 0
-     - 0
-     - 506
-     - 153.6
-   * - Combinational logic
-     - 38,783
-     - 4,154.6
-     - 38,783
-     - 4,175.2
-   * - Inverters
-     - 5,703
-     - 249.7
-     - 5,703
-     - 268.7
-   * - Buffers from synthesis
-     - 5,008
-     - 371.6
-     - 341
-     - 24.9
-   * - Tie cells
-     - 2
-     - 0.1
-     - 4
-     - 0.2
-   * - Port buffers (``input``, ``output``)
-     - 0
-     - 0
-     - 1,325
-     - 96.7
-   * - Timing-driven placement buffers (``place``)
-     - 0
-     - 0
-     - 9,683
-     - 953.1
-   * - Design repair buffers (``load_slew``, ``wire``)
-     - 0
-     - 0
-     - 1,602
-     - 291.0
+     - 511.0
    * - Timing repair buffers (``rebuffer``, ``clone``)
      - 0
-     - 0
-     - 41
-     - 3.3
-   * - Hold buffers (``hold``)
-     - 0
-     - 0
-     - 5,124
-     - 380.6
-   * - Clock tree buffers (``clkbuf``)
-     - 0
-     - 0
-     - 635
-     - 115.7
-   * - Clock balancing buffers (``clkpad``)
-     - 0
-     - 0
-     - 1,331
-     - 135.8
-   * - Clock tree dummy loads (``clkload``)
-     - 0
-     - 0
-     - 431
-     - 48.0
+     - 15.4
    * - Cells
-     - 60,318
-     - 7,930.2
-     - 76,331
-     - 10,584.9
-   * - Taps
-     - 0
-     - 0
-     - 5,088
-     - 148.4
-   * - Fill
-     - 0
-     - 0
-     - 430,642
-     - 12,192.0
-   * - Register files
-     - 18
-     - 4,213.4
-     - 18
-     - 4,213.4
+     - 11,005.8
+     - 12,084.8
 
-Scan replacement turns every flop into a scan flop except the five of the reset synchronizer. Synthesis puts 5,008
-buffers on high-fanout nets, and 341 of them reach the routed database. The others are removed by the buffering of
-timing-driven placement, which inserts its own. The clock tree stage clones the clock gates over groups of registers.
-The routed counts are those of run 16's final database, and its final netlist gives the same.
+Scan replacement turns every flop into a scan flop except the five of the reset synchronizer. Most of the buffers that
+synthesis puts on high-fanout nets are removed by the buffering of timing-driven placement, which inserts its own. The
+clock tree stage clones the clock gates over groups of registers. The tree and the hold buffers make up 955.1 um² of
+the 1,079 um² that the layout gains after placement.
 
 Interfaces
 ----------
@@ -362,7 +283,8 @@ this leaves to lines being written and to free lines cover a fill latency of up 
 cycle, and a quiet directory still lets up to 63 lines wait.
 
 A due front line is drained when its fill flag is clear, no miss entry request for it is pending (rule 2), the
-complete-sector queue has room, and a miss entry is free after the request of the drain before it. The drain then takes one of two courses.
+complete-sector queue has room, and a miss entry is free after the request of the drain before it.
+The drain then takes one of two courses.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +394,8 @@ every fold.
 
 Because the macro returns an unknown word when it is read and written at the same address at one edge, a write to
 the sector whose landing edge would be ``e1`` waits in W2 and joins at F2. A write to the other sector of the pair waits
-the same way, because the pair shares the valid macro, and lands at ``e2``. A write that left W1 at ``e1`` or earlier found
+the same way, because the pair shares the valid macro, and lands at ``e2``.
+A write that left W1 at ``e1`` or earlier found
 the sector WANTED, and it either landed before ``e1`` and was read, or joins the merge. A write that leaves W1 after
 ``e1`` finds the sector EMPTY and is a first write. It joins the merge if it reaches W2 while F2 or F3 holds the
 sector, and otherwise lands as a new partial write. The sector is then BUFFERED again and reaches ``l2_wr`` after the
@@ -517,9 +440,7 @@ The following limits of the design affect only timing. None of them breaks an or
   measures its windows after this.
 * A beat always goes first in F1, so a queued direct write or a complete sector waits for as long as a beat waits in
   a return skid buffer in every cycle. That ends when the fills already requested have returned, or when the job queue
-  or the direct queue is full and the drain and W1 stop. A test that let the waiting item take one admission in eight
-  delayed 48 beats streaming on both ports to 55 cycles, against the rule that the fill path goes first, and was
-  dropped.
+  or the direct queue is full and the drain and W1 stop.
 * A cycle in which no beat, complete sector or queued direct write is ready to enter F1 leaves ``l2_wr`` idle, and
   at a full input rate the lost cycle is not made up until the crossbar pauses. With direct and partial writes mixed
   at random this happens when a ready goes to a port that has no beat while the other port offers one, and no direct
@@ -704,9 +625,9 @@ that settle its output.
 After global placement the flops are stitched by location into 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, by the
 project's own odb script, about 690 flops a chain by the plan's estimate. ``scan_out`` is tied low in the RTL until
 stitching. Clock gates are instantiated through ``wmu_clock_gate``, one for each register group with a common enable,
-110 in all at MISS_ENTRIES 24. Each gate's test enable is ``scan_en``, which opens every gate during shift. ``scan_mode`` holds
-``rst_sync`` inactive so that shift reaches every flop. The macros are not in the chains, and memory test is out of
-scope. A scan shift simulation flushes every chain.
+110 in all at MISS_ENTRIES 24. Each gate's test enable is ``scan_en``, which opens every gate during shift.
+``scan_mode`` holds ``rst_sync`` inactive so that shift reaches every flop. The macros are not in the chains, and
+memory test is out of scope. A scan shift simulation flushes every chain.
 
 The scan flush simulates the gate-level netlist with cell models made from the LVT and SLVT libraries at SS, and the
 register files by their simulation model. Each chain is traced in the netlist from ``scan_out[k]`` back to
@@ -722,7 +643,7 @@ Floorplan
 The outline is a 1.5:1 rectangle with 54% utilization, counting cells, taps and macros over the core area on the routed
 layout. It was fixed at RTL freeze from the first full pass (run record "First full pass"), taken at global route,
 where the set of cells is final. Scan, the clock tree, design repair and 7,142 hold buffers had added 12% to the placed
-cell area, more than the plan's estimate. The frozen RTL synthesizes 736 cells more than that of the first pass.
+cell area, more than the plan's estimate.
 
 .. list-table::
    :header-rows: 1
@@ -746,9 +667,10 @@ cell area, more than the plan's estimate. The frozen RTL synthesizes 736 cells m
      - 208.98 x 139.32 um (29,115.1 um²)
 
 The row count is even, so that the core stays exactly 1.5:1 on whole sites. The first pass's content fills this core
-to 53.7%. The first outline, 204.12 x 136.08 um, was sized from the plan's estimate and held it at 56.3%. Run 19 filled
-it to 54.2%, with the hold buffers of the tree stage's margin, and the repair stage on the routed layout now takes out
-150 um² of hold buffers that their endpoints can spare. Run 21 fills the core to 53.7%.
+to 53.7%. The hold buffers of the tree stage's margin took it to 54.2% in run 19, so the repair stage on the routed
+layout takes out 150 um² of hold buffers that their endpoints can spare. The cells, taps and register files fill 58.3%
+of the core in A0 (run 46), 59.1% in B0 (run 48) and 62.7% in the 1.2 GHz grade (run 47), so no level meets the
+target.
 
 The datapath is sliced by Hsiao word. Word ``w`` of every sector forms lane ``w``, and lane 0 lies at the west. The
 macros stand in two rows across the middle of the core. The north row holds sectors 0 and 1 and the south row sectors 2
@@ -1014,8 +936,8 @@ Hold margin for flat timing
 The GPU top times the block flat, with its netlist and SPEF. The sign-off command's notes on closing (section "asap7,
 at 20,000 cells and more") report that flat timing read hold inside a block 4 to 6 ps worse than the block timed
 alone. B0 and the 1.2 GHz grade therefore keep at least 6 ps of hold slack at SS, TT and FF in both modes, over their
-10 ps of hold uncertainty, on sign-off's extraction. A0 has taped out with +2.6 ps at FF, and the integration notes
-ask the top to time A0's hold flat at FF.
+10 ps of hold uncertainty, on sign-off's extraction. A0's sign-off reads +3.4 ps at FF (run 46), and the
+integration notes ask the top to time A0's hold flat at FF.
 
 .. list-table:: Hold margin of the repair stage, B0 and grade
    :header-rows: 1
@@ -1114,79 +1036,31 @@ counts the instances moved against the 2% limit, checks that every macro is wher
 added, removed, resized and moved. The stage's report gives the hold and transition slacks before and after each
 round. A0 keeps local density near the average, so that the ECO's cells legalize with few moves.
 
-Read with B0's constraints, A0's signed-off layout has 2,025 pins over 70 ps at SS and 73 at FF, and misses hold at FF
-by 3.1 ps. No clock-net load is over 58.6 ps, because A0 builds the tree for B0's limit (section Clock tree). The
-rounds of run 36 took the layout as follows, on the stage's own extraction, which sign-off's reading equals:
+Read with B0's constraints on the stage's own extraction, A0's final layout of run 46 has 2,463 pins over 70 ps at SS
+and misses hold at FF by 1.9 ps. The clock nets need no repair, because A0 builds the tree for B0's limit (section
+Clock tree). In run 48 the stage stopped after two rounds, with five drivers swapped for slew on the routed result of
+the first and one after repair in the second. Sign-off passed B0 with 29 checks (run record "Runs 47 and 48").
 
-.. list-table:: B0 repair rounds, run 36
+.. list-table:: B0, run 48
    :header-rows: 1
-   :widths: 12 9 9 9 9 10 12 10 10 10
+   :widths: 40 60
 
-   * - After
-     - Setup SS (ps)
-     - Hold SS (ps)
-     - Hold FF (ps)
-     - Pins over 70 ps, SS
-     - Added
-     - Resized (Vt swaps)
-     - Moved
-     - Nets routed
-     - Router markers left
-   * - A0
-     - +5.7
-     - +9.9
-     - -3.1
-     - 2,025
-     -
-     -
-     -
-     -
-     - 0
-   * - round 1
-     - -1.1
-     - +24.6
-     - +4.6
-     - 5
-     - 2,437
-     - 90 (3)
-     - 42
-     - 4,387
-     - 0
-   * - round 2
-     - -6.9
-     - +24.6
-     - +4.6
-     - 0
-     - 107
-     - 4 (3)
-     - 3
-     - 204
-     - 0
-   * - round 3
-     - +3.9
-     - +24.6
-     - +8.0
-     - 0
-     - 3
-     - 0 (1)
-     - 0
-     - 7
-     - 0
-
-Setup at FF stays near +170 ps and the worst clock-net load at 58.2 ps throughout. Most of the added cells are slew
-buffers on long nets, and 1,088 are hold buffers, most of them at the register-file inputs in the room that A0 left
-beside them. Hold repair reached 8 ps on estimates in every round, and the routed wires of the first two rounds took
-3.4 ps of it. The second round's slew buffers left setup 6.9 ps short at SS on the routed wires, which the third round
-repaired. Sign-off then passed B0 with 29 checks: setup +3.9, +114.0 and +170.0 ps and hold +24.6, +14.1 and +8.0 ps
-at SS, TT and FF in both modes. Releases 1.0 and 1.1 (runs 22 to 24) repaired hold to 3 ps over the 10 ps and left
-+2.9 ps at FF. Release 1.0's third round also left three spacing markers on the clock trunk, M1 and M2 pin access 18
-to 27 nm from the VDD rail against the tree's 36 nm, which its marker check could not see (run record "Release 1.1
-run: B0's clock trunk on the tree's own rule").
-
-The figures above are of the RTL frozen at ``b3de2c5``. On run 46's A0 layout of the changed RTL, B0 (run 48) stopped
-after two rounds, with one driver swapped for slew after repair in the second and five on the routed result of the
-first. Sign-off passed it with setup +0.7, +115.9 and +163.9 ps and hold +21.6, +12.6 and +8.0 ps at SS, TT and FF,
-a worst transition of 67.4 ps, 2,852 cells added, 118 resized and 56 moved (run record "Runs 47 and 48").
+   * - Figure
+     - Value
+   * - Setup at SS, TT and FF
+     - +0.7, +115.9 and +163.9 ps
+   * - Hold at SS, TT and FF, both modes
+     - +21.6, +12.6 and +8.0 ps
+   * - Worst transition
+     - 67.4 ps
+   * - Static IR drop, VDD and VSS
+     - 1.23% and 1.31% at 176.1 mW
+   * - Insertion and skew at SS, TT and FF (own check)
+     - 313.5 and 52.4, 243.0 and 40.7, 204.4 and 34.6 ps
+   * - Hold buffers, SLVT share (own check)
+     - 4.75% of cell area, 9.70% of cells
+   * - ECO (``make check-eco``)
+     - 2,852 cells added, 118 resized, 56 moved (0.06%)
 
 1.2 GHz speed grade
 -------------------
@@ -1198,7 +1072,7 @@ clock gating, and A0's targets for insertion delay, skew, hold buffers, SLVT sha
 of hold uncertainty and 70 ps of maximum transition on every net, clock nets included. The grade is built in
 ``build/wmu_1200`` by the same flow as A0 (``make grade-TARGET``) with its own constraints, ``grade/func.sdc`` and
 ``grade/shift.sdc``, and is judged by ``signoff/wmu_1200.toml``, whose ``[frozen]`` table holds its pins, pin order,
-ports and outline to A0's routed database. A0 and B0 are built as before and do not read the grade's settings.
+ports and outline to A0's routed database. A0 and B0 do not read the grade's settings.
 
 Budgets
 ~~~~~~~
@@ -1296,24 +1170,21 @@ and 5 ps, and if the earliest of them stays within 70 ps of the latest clock pin
 registers then hang on the net above the buffer, about 29 ps earlier at SS, and hold on the paths that they launch is
 repaired in the next rounds.
 
-The routed grade met setup with these settings alone: sign-off read +10.3 ps at SS on run 28's layout, whose extracted
-wires came out 28.6 ps better than global routing had estimated. The repair stage on the routed layout uses an 8 ps
-hold margin with the constraints read over the wires (section Hold margin for flat timing). Releases 1.2 and
-earlier used 6 ps with A0's reading order, in which the stage read the input paths from ``l2_rd_data`` 3.45 ps better
-at FF than sign-off. In the grade's first repair round the detailed router took up the wire of ``l2_wr_data[27]``, which
-the round had not changed, and left the net open without a marker; the stage now routes any net left without a wire in
-a routing session of its own and stops if one is still open (run 32). A router marker that a round leaves between a
+The repair stage on the routed layout uses an 8 ps hold margin with the constraints read over the wires (section Hold
+margin for flat timing). It routes any net left without a wire in a routing session of its own and stops if one is still
+open, because in a first repair round of the grade the detailed router took up the wire of ``l2_wr_data[27]``, which the
+round had not changed, and left the net open without a marker (run 32). A router marker that a round leaves between a
 net and a cell's own shapes, which no unchanged cell could give way to, is taken away in the next round by moving the
 net's cells beside it with a free site on either side (runs 35 and 38).
 
 Results
 ~~~~~~~
 
-Run 47 is the grade of the RTL changed after the freeze. It misses the period: the repair stage's own timing on the
-extracted wires ends at -31.4 ps of setup at SS (TNS -3.54 ns), with +7.7 ps of hold at FF and no pin over 70 ps, and
-sign-off has not been run on it. The limiting paths start at the line directory's ``drain_line`` and
-``front_stamp_q`` registers and run through the age compare and the drain choice into ``line_state_q``, ``back_line_q``
-and ``back_mask_q`` (run record "Runs 47 and 48"). The own checks passed the tree, hold buffers and SLVT share.
+The grade misses the period in run 47. The repair stage's own timing on the extracted wires ends at -31.4 ps of setup at
+SS (TNS -3.54 ns), with +7.7 ps of hold at FF and no pin over 70 ps, and sign-off has not been run on it. The limiting
+paths start at the line directory's ``drain_line`` and ``front_stamp_q`` registers and run through the age compare and
+the drain choice into ``line_state_q``, ``back_line_q`` and ``back_mask_q`` (run record "Runs 47 and 48"). The own
+checks passed the tree, hold buffers and SLVT share.
 
 .. list-table::
    :header-rows: 1
@@ -1337,5 +1208,4 @@ and ``back_mask_q`` (run record "Runs 47 and 48"). The own checks passed the tre
      - 221.4 / 42.2
 
 SLVT cells are 14.79% of 102,934, hold buffers 7.48% of the cell area, and the cells, taps and register files fill
-62.7% of A0's core, against the outline target of 54%. The grade of the RTL frozen at ``b3de2c5`` passed sign-off in
-release 1.2 (run 33) and again in run 38, with +10.3 ps of setup at SS and +7.9 ps of hold at FF.
+62.7% of A0's core, against the outline target of 54%.

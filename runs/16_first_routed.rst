@@ -118,6 +118,10 @@ and core 1.500:1, and every floorplan and scan target met. Insertion fell from 3
 232.5 ps extracted, since the platform's estimate puts 51 ohm/um on clock wires that now run on M4 to M7. Skew rose
 from 27.3 to 53.8 ps, as the balancing was done on the estimate.
 
+Synthesis gave 60,318 cells in 7,930.2 um², 10,712 flops among them, counted like the routed cells without taps,
+fill and register files. Of the 5,008 buffers that it put on high-fanout nets, 341 reached the routed database,
+because timing-driven placement removed the others and inserted 9,683 of its own.
+
 The flow's own timing after extraction (one RC model, both corners) read setup +117.7 ps at SS and hold -15.0 ps at SS
 and -25.7 ps at FF, on the same register-file inputs that sign-off finds 4.5 ps short. The two disagree by 21 ps on
 these paths, which was not traced in this run. Sign-off's extraction script sets a resistance on each cut layer

@@ -113,6 +113,7 @@ Sign-off against the stage
 The stage's last reading, +3.9 ps of setup at SS and +8.0 ps of hold at FF, equals sign-off's. The worst data
 transition is 66.5 ps at SS (``place21277/A``) against 70, the clock-pin slew 43.5 ps, port skew 31.5 ps, IR drop
 1.20% at 169.3 mW, and utilization 54.5% (54.3% in run 24).
+Sign-off's mean clock arrival at the port registers is 289.6 ps at SS. It and the port skew are within 0.3 ps of A0's.
 
 B0 against A0 (``make check-eco``): 2,547 cells added (1,088 of them hold buffers, the rest slew and wire buffers:
 2,129 ``BUFx2``, 245 ``BUFx3`` and 173 larger), 101 resized, 45 moved, none removed; hold buffers 617.2 um² of

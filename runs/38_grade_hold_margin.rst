@@ -110,6 +110,7 @@ The stage's last reading, +10.3 ps of setup at SS and +7.9 ps of hold at FF, equ
 had read hold at FF 3.4 ps better. Shift setup is +4,483.4 ps at SS. The worst data transition is 65.8, 58.2 and
 59.6 ps at SS, TT and FF against 70, the clock-pin slew 44.2 ps, port skew 23.7 ps, and IR drop 1.26% on VDD at
 179.2 mW.
+Sign-off's mean clock arrival at the port registers is 296.6 ps at SS.
 
 .. list-table:: Own checks
    :header-rows: 1

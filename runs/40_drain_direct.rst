@@ -14,6 +14,8 @@ direct writes (``workload``). On the RTL frozen at ``b3de2c5`` all three failed:
    FIGURE mixed_10_ingress_sectors_per_kcycle 669
    FIGURE mixed_50_ingress_sectors_per_kcycle 758
 
+The three faults are rows R30 to R32 of the design review, and the RTL was changed after the freeze for them.
+
 Causes
 ------
 

@@ -158,9 +158,9 @@ Cell area
 
 Run 46 grew by 1,079 um2 from placement to sign-off, and 955.1 um2 of that are the clock tree with its gates' clones
 (444.1 um2) and the hold buffers (511.0 um2); timing repair after placement added little. At ``f91031a`` the 11,771
-registers with their clock gates and the placement's buffers fill 5,733.4 um2 before the tree. The change of this run therefore
-mends the setup paths but leaves A0 near 54.5% at placement, where the RTL frozen at ``b3de2c5`` had room for the tree
-and the hold buffers inside 54%. The utilization rows stay in the pending list.
+registers with their clock gates and the placement's buffers fill 5,733.4 um2 before the tree. The change of this run
+therefore mends the setup paths but leaves A0 near 54.5% at placement, where the RTL frozen at ``b3de2c5`` had room
+for the tree and the hold buffers inside 54%. The utilization rows stay in the pending list.
 
 Status
 ------

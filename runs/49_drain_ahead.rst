@@ -1,5 +1,5 @@
 Run 49: the drain decided from registers
-=======================================
+========================================
 
 Runs 46 and 47 showed that the RTL changed after the freeze misses two targets that the frozen RTL met: A0's
 utilization (58.3% against 54%) and the grade's period (-31.4 ps at SS in the repair stage). The limiting paths of

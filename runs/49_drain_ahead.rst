@@ -162,6 +162,50 @@ registers with their clock gates and the placement's buffers fill 5,733.4 um2 be
 therefore mends the setup paths but leaves A0 near 54.5% at placement, where the RTL frozen at ``b3de2c5`` had room
 for the tree and the hold buffers inside 54%. The utilization rows stay in the pending list.
 
+A0 after the tree and global route
+----------------------------------
+
+A0 of ``f91031a`` went through the tree and global route stages. After the tree's repair it read +5.3 ps of setup and
++27.3 ps of hold at SS (run 46: -6.1 ps and +29.7 ps), and global route ended its repair at -17.6 ps (TNS -0.11 ns)
+at SS and +5.4 ps of hold at FF (run 46: -12.1 ps, -0.06 ns, -1.7 ps), with no overflow. The cell area at global route
+is 12,416.2 um2, 186.4 um2 more than run 46's at the same stage, so this layout will not meet 54% either:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - At global route (um2)
+     - run 46
+     - run 49
+   * - clock tree and gate clones
+     - 443.2 (2,133 and 530 cells)
+     - 540.9 (2,761 and 652 cells)
+   * - hold buffers
+     - 659.1
+     - 712.9
+   * - placement buffers
+     - 1,464.1
+     - 1,536.7
+   * - registers, gates and logic
+     - 9,551.8
+     - 9,522.9
+   * - port and repair buffers
+     - 111.7
+     - 103.0
+
+The tree's balancing added 1,532 buffers against run 46's 918, because its latest group ended at 355.1 ps before
+balancing against 343.5 ps, and every group is padded to within a buffer of the latest. Two findings for the next
+attempt on utilization came out of this stage:
+
+* The hold repair of the tree stage put 9,540 buffers (699.8 um2) into this layout, 4,450 of them (324.4 um2) on scan
+  shift paths into scan inputs and 4,859 (354.2 um2) on functional paths. The same repair, run again with the same
+  15 ps margin on the stage's own result with those buffers taken out, needed 3,769 buffers (274.9 um2) to reach
+  +15.0 ps at SS. The cause of the difference has not been traced.
+* In that repeat, the library's hold buffers (``HB1xp67`` to ``HB4xp67``, excluded with every ``xp`` cell by the
+  platform's don't-use list) gave the repair ``HB4xp67``, about 50 ps for 0.102 um2 against 19 ps for 0.073 um2 of
+  ``BUFx2``, and 1,616 cells (164.6 um2). It left one scan enable input 11.1 ps short in test mode, which ``BUFx2``
+  repaired, so a second pass with ``BUFx2`` would be needed.
+
 Status
 ------
 

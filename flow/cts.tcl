@@ -386,7 +386,13 @@ if {[info exists ::env(CTS_SKEW_SLACK)]} {
 # that thousands of endpoints missed it was stopped after 50 minutes, so its margin stays smaller. This one
 # covers both gaps: placement estimates read hold 5 ps better than global routing (run 19), and global
 # routing 8 ps better than sign-off (run 16).
+# The library's hold buffers give about twice the delay of a BUFx2 for their area (HB4xp67: about 50 ps
+# in 0.102 um2 at SS, against 19 ps in 0.073 um2), so they are allowed for hold repair alone. They drive
+# little, and a second pass with the usual buffers takes the pins that they could not mend (run 49).
 unset_case_analysis $test_controls
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 20
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 20
 set_case_analysis 0 $test_controls
 global_connect

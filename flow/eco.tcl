@@ -595,7 +595,7 @@ if {$part eq "repair"} {
       unset_case_analysis $test_controls
       set candidates {}
       foreach inst [$block getInsts] {
-        if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+        if {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
           lappend candidates [list [spare_hold [$inst getName]] [$inst getName]]
         }
       }
@@ -674,7 +674,11 @@ if {$part eq "repair"} {
       }
     }
     step "hold repair" {
+      # the library's hold buffers first, as in the tree and global route stages
       unset_case_analysis $test_controls
+      unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+      repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+      set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
       repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
       # Repair can stop short of the margin (RSZ-0064). A buffer is then put at each pin still short,
       # and kept only while its setup slack and the worst setup slack stay at 5 ps or more.

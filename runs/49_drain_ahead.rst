@@ -206,9 +206,43 @@ attempt on utilization came out of this stage:
   ``BUFx2``, and 1,616 cells (164.6 um2). It left one scan enable input 11.1 ps short in test mode, which ``BUFx2``
   repaired, so a second pass with ``BUFx2`` would be needed.
 
+Hold repair with the library's hold cells
+-----------------------------------------
+
+``020c46a`` lets the hold repair of the tree, global route and repair stages use ``HB1xp67`` to ``HB4xp67`` first and
+``BUFx2`` after them. A trial on run 49's placement, with the same scripts but for their comments, gave at global
+route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - A0 at global route
+     - run 49
+     - ``020c46a`` trial
+   * - setup after the stage's repair, SS (ps / ns)
+     - -17.6 / -0.11
+     - -16.7 / -0.69
+   * - hold after the stage's repair, SS / FF (ps)
+     - +25.4 / +5.4
+     - +28.2 / +4.8
+   * - hold buffers (um2, cells)
+     - 712.9, 9,716
+     - 572.8, 5,627
+   * - cell area (um2), utilization
+     - 12,416.2, 59.5%
+     - 12,271.2, 59.0%
+
+The hold cells save 140.1 um2, half a point of utilization, and cost setup TNS that the repair stage must take back.
+
 Status
 ------
 
-A0 and the grade of ``f91031a`` were started through the tree, routing and the repair stage in a fresh clone, with
-B0 to follow on A0's routed database. Nothing of this run had been routed or had reached sign-off when this record
-was written.
+Run 49's A0 was routed with no router violation, and its repair stage was stopped in favour of the hold cells. Its
+grade ended the tree stage at -38.8 ps of setup at SS (TNS -0.47 ns) against run 46's -31.3 ps (TNS -1.72 ns), with
+the same design area (17,547 against 17,536 um2 with the register files and taps). The grade's worst paths after the
+tree run from the return port's skid count through the F1 admission and the W2 hold into the enables of the
+ingress skid buffer's clock gates, which are clocked a level above their registers; the drain is no longer among
+them. Its global route stage was left to finish. A0 and the grade of ``f91031a`` with the hold
+cells of ``020c46a`` were then started from the tree stage in a fresh clone on run 49's placement. Nothing of this
+run had reached sign-off when this record was written.

@@ -79,8 +79,9 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 47B0  as 45               B0 repair stage     +2.1      0         +8.0       0         0       n/a         n/a
 47G   as 45               repair, own checks  -31.4     -3.54     +7.7       0         0       13,332.1    62.7%
 48B0  as 45               B0 ECO, sign-off    +0.7      0         +8.0       0         0       12,316.0    59.1%
-49    drain ahead         detailed placement  -19.6     -0.206    +8.6       n/a       n/a     11,024.2    54.5%
-49G   as 49               detailed placement  -120.8    -65.4     +3.7       n/a       n/a     11,573.4    56.5%
+49    drain ahead         global route        -17.6     -0.111    +5.4       0         n/a     12,416.2    59.5%
+49G   as 49               clock tree          -38.8     -0.471    -15.7      n/a       n/a     13,185.2    62.2%
+50T   as 49, hold cells   global route        -16.7     -0.693    +4.8       0         n/a     12,271.2    59.0%
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -150,9 +151,11 @@ its area and utilization are ``make grade-check-routed``'s. Sign-off was not run
 again with the swap also made on each round's routed result; its row is sign-off's (SIGNOFF PASS, from its second
 sign-off run at ``8e0091e``), with utilization from ``make check-routed``. Record: "Runs 47 and 48".
 
-Run 49 (``f91031a``) decides the drain from registers, with the same cycles at the ports as before. Its rows are
-``make place`` and ``make grade-place`` in a fresh clone, the flow's report after detailed placement with placement
-parasitics, from the third of three placements (one after each RTL step). Record: "Run 49".
+Run 49 (``f91031a``) decides the drain from registers, with the same cycles at the ports as before. Its placement
+figures, from ``make place`` and ``make grade-place`` in a fresh clone after each of three RTL steps, are in its
+record. Its A0 row is the global route stage's own timing after repair, and its grade row the tree stage's, with the
+design area of each stage's log less the register files and taps. Row 50T is a trial of the hold cells of
+``020c46a`` on run 49's placement, with those scripts but for their comments. Record: "Run 49".
 
 CI times
 --------

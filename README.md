@@ -54,8 +54,9 @@ A0 of the changed RTL passed sign-off in run 46 and B0 in run 48, on run 46's A0
 `make signoff` from a clean checkout has yet built all three levels of the changed RTL.
 
 The RTL in this checkout decides the drain from registers (run 49, from `f91031a`), with the same cycles at every port
-in the bench's runs. It has been placed at A0 (-19.6 ps at SS, 54.5%) and in the grade (-120.8 ps, 56.5%), but not
-routed, so the table's three columns are of the RTL before it (`95dbdf3`).
+in the bench's runs, and hold repair uses the library's hold cells (`020c46a`). Neither has reached sign-off: A0 of
+run 49 ended global route at -17.6 ps of setup at SS with 59.5% utilization, and the hold cells took that to 59.0% in
+a trial, so the table's three columns are of the RTL and scripts before them (`95dbdf3`).
 
 Open:
 

@@ -243,6 +243,6 @@ grade ended the tree stage at -38.8 ps of setup at SS (TNS -0.47 ns) against run
 the same design area (17,547 against 17,536 um2 with the register files and taps). The grade's worst paths after the
 tree run from the return port's skid count through the F1 admission and the W2 hold into the enables of the
 ingress skid buffer's clock gates, which are clocked a level above their registers; the drain is no longer among
-them. Its global route stage was left to finish. A0 and the grade of ``f91031a`` with the hold
+them. Its global route stage was stopped before its end. A0 and the grade of ``f91031a`` with the hold
 cells of ``020c46a`` were then started from the tree stage in a fresh clone on run 49's placement. Nothing of this
 run had reached sign-off when this record was written.

@@ -216,3 +216,6 @@ The aim is 20 minutes.
    * - ``fa0095d``
      - 1,168
      - beside run 49's A0 and grade tree stages and a mutants run
+   * - ``f89dcd6``
+     - 1,139
+     - beside run 50's A0 and grade tree stages, with the drain-timing extra bench in the mutants and coverage checks

@@ -235,6 +235,51 @@ route:
 
 The hold cells save 140.1 um2, half a point of utilization, and cost setup TNS that the repair stage must take back.
 
+Run 50: A0 with the hold cells
+------------------------------
+
+Run 50 is A0 of ``f91031a`` with the scripts of ``020c46a`` (``make gds`` in a fresh clone on run 49's placement),
+and ``make signoff-level SIGNOFF_FLAGS=--record`` on it. Stage times: tree 659 s, global route 905 s, detailed route
+2,232 s with no router violation, repair stage 2,792 s in three rounds, final 129 s. The repair stage ended at +4.9 ps
+of setup at SS with no negative slack, +17.4 ps of hold at SS and +3.2 ps at FF, no pin over the slew limit, and a
+worst clock-net slew of 73.2 ps on its estimates; its hold buffer removal took out 1,481 of 5,627 buffers (150.1 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - A0, final (um2)
+     - run 46
+     - run 50
+   * - hold buffers
+     - 511.0
+     - 428.7
+   * - clock tree and gate clones
+     - 444.1
+     - 544.4
+   * - placement buffers
+     - 1,465.5
+     - 1,531.8
+   * - cells, utilization
+     - 12,084.8, 58.3%
+     - 12,133.0, 58.5%
+
+Sign-off did not pass. Slack (42 items), electrical, parasitics, corners, LVS, DRC, IR drop, grid, macros, placement,
+power, bench, coverage and mutants passed, and structure, crossings, equivalence, the RTL comparison and gate-level
+simulation failed on one cause:
+
+.. code-block:: text
+
+   fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": u_line_dir.gen_line[35].u_gate_line.u_icg_clone5.CLK
+   fail clocks: 2 of 11771 registers' clocks and edges differ from the synthesised netlist: u_line_dir.gen_line[35].tag_q[18], u_line_dir.gen_line[35].tag_q[19]
+   fail final/test=random,seed=1: fails from seed2, ones: BENCH FAIL: 373 errors in random
+
+The clock pin of one clone of a line's tag clock gate has no net in the tree stage's own database already, so two tag
+registers are unclocked, and the gate-level runs fail from random and all-ones starts. Run 46's tree stage, with the
+same script but for the hold repair, left no such pin. The cause in the tree stage (cloning, balancing or the tree
+builder) has not been traced, and the RTL comparison's 131 undecided registers were not separated from it. The
+project's own checks after sign-off had not finished when this record was written.
+
 Status
 ------
 
@@ -244,5 +289,5 @@ the same design area (17,547 against 17,536 um2 with the register files and taps
 tree run from the return port's skid count through the F1 admission and the W2 hold into the enables of the
 ingress skid buffer's clock gates, which are clocked a level above their registers; the drain is no longer among
 them. Its global route stage was stopped before its end. A0 and the grade of ``f91031a`` with the hold
-cells of ``020c46a`` were then started from the tree stage in a fresh clone on run 49's placement. Nothing of this
-run had reached sign-off when this record was written.
+cells of ``020c46a`` were then started from the tree stage in a fresh clone on run 49's placement (run 50). The grade
+of run 50 was in its tree stage when this record was written.

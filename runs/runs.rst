@@ -82,6 +82,7 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 49    drain ahead         global route        -17.6     -0.111    +5.4       0         n/a     12,416.2    59.5%
 49G   as 49               clock tree          -38.8     -0.471    -15.7      n/a       n/a     13,185.2    62.2%
 50T   as 49, hold cells   global route        -16.7     -0.693    +4.8       0         n/a     12,271.2    59.0%
+50    as 49, hold cells   A0 sign-off (fail)  +4.9      0         +3.2       0         0       12,133.0    58.5%
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -155,7 +156,10 @@ Run 49 (``f91031a``) decides the drain from registers, with the same cycles at t
 figures, from ``make place`` and ``make grade-place`` in a fresh clone after each of three RTL steps, are in its
 record. Its A0 row is the global route stage's own timing after repair, and its grade row the tree stage's, with the
 design area of each stage's log less the register files and taps. Row 50T is a trial of the hold cells of
-``020c46a`` on run 49's placement, with those scripts but for their comments. Record: "Run 49".
+``020c46a`` on run 49's placement, with those scripts but for their comments. Run 50 is A0 with those scripts,
+``make gds`` and sign-off in a fresh clone on run 49's placement; its slacks are the repair stage's own, its area that
+of the final database, and sign-off failed on one clock gate clone whose clock pin the tree stage left undriven.
+Record: "Run 49".
 
 CI times
 --------

@@ -54,9 +54,10 @@ A0 of the changed RTL passed sign-off in run 46 and B0 in run 48, on run 46's A0
 `make signoff` from a clean checkout has yet built all three levels of the changed RTL.
 
 The RTL in this checkout decides the drain from registers (run 49, from `f91031a`), with the same cycles at every port
-in the bench's runs, and hold repair uses the library's hold cells (`020c46a`). Neither has reached sign-off: A0 of
-run 49 ended global route at -17.6 ps of setup at SS with 59.5% utilization, and the hold cells took that to 59.0% in
-a trial, so the table's three columns are of the RTL and scripts before them (`95dbdf3`).
+in the bench's runs, and hold repair uses the library's hold cells (`020c46a`). A0 with both (run 50) ended its
+repair stage at +4.9 ps of setup at SS with 58.5% utilization, but failed sign-off: the tree stage left the clock pin
+of one clock gate clone undriven (cause not traced). The table's three columns are therefore of the RTL and scripts
+before them (`95dbdf3`).
 
 Open:
 

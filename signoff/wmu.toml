@@ -59,3 +59,10 @@ plusargs = ["+seed=1"]
 top = "wmu_drain_timing_tb"
 files = ["tests/wmu_drain_timing_tb.sv"]
 plusargs = ["+seed=1"]
+
+# beats waiting on both return ports behind a busy bank, whose merged sectors must reach l2_wr in the order the
+# beats arrived, which no run of the locked bench shows
+[[extra_bench]]
+top = "wmu_return_order_tb"
+files = ["tests/wmu_return_order_tb.sv"]
+plusargs = ["+seed=1"]

@@ -74,7 +74,10 @@ Open:
   run 44), and three that change the drain decided a cycle ahead in a one-cycle window (a new timeout a cycle late,
   a read flag not set for a partial write landing just before its line's drain, a write landing on a waiting
   complete sector read as buffered; run 49). The extra benches `tests/wmu_complete_flag_tb.sv` and
-  `tests/wmu_drain_timing_tb.sv` catch all four, but an extra bench does not count at a release.
+  `tests/wmu_drain_timing_tb.sv` catch all four, but an extra bench does not count at a release. The extra bench
+  `tests/wmu_return_order_tb.sv` checks that beats waiting on both return ports reach `l2_wr` in arrival order,
+  because a one-line fault outside the draw that makes F1 take the later of two such beats passes the locked bench
+  alone.
 - Throughput limits of the changed RTL (specification, Limits): a stall the first time the directory fills, an idle
   `l2_wr` cycle now and then in mixed streams, and a queued direct write that waits behind a steady stream of beats
   (rows R33 and R34).

@@ -223,3 +223,7 @@ The aim is 20 minutes.
    * - ``f89dcd6``
      - 1,139
      - beside run 50's A0 and grade tree stages, with the drain-timing extra bench in the mutants and coverage checks
+   * - ``0f117e5``
+     - 1,407
+     - no other work running, on a new machine, with the return-order extra bench in the mutants and coverage checks;
+       over the aim, the two flows' global placement taking 760 s and 824 s side by side (cause not traced)

@@ -108,6 +108,11 @@ foreach gate $gates {
 global_connect
 puts "clock gates: [llength $gates], clones added: $clones"
 
+# The tree builder keeps one clock gate sink for each location, so a clone standing at the same point as
+# another gate's clone was left without a clock (run 50). The clones are legalized before the tree is
+# built, which gives every gate a site of its own.
+detailed_placement
+
 # Tree. An LVT tree came out at 350 to 475 ps of insertion at SS, so the tree is built of SLVT buffers.
 # It is built on the clock net alone, so the gated nets get no subtree and each gate is a sink.
 set_wire_rc -clock -layer M5

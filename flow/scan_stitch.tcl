@@ -17,16 +17,54 @@ puts "scan flops: $count in $chains chains"
 
 # Flops are dealt by x into equal stripes, one a chain. Each chain climbs the west half of its stripe and
 # comes down the east half, row band by row band, so both its ends lie at its pins on the south edge.
+# Along that path the flops of one clock group follow each other: the registers of one clock gate within
+# one CTS_GATE_TILE square, which the tree stage drives from one gate clone, or the ungated registers of
+# that square. Neighbours on one leaf of the tree need no hold buffer in shift, while half of the
+# neighbours on different leaves did (run 51).
 set band [expr {round(2.16 * $dbu)}]
-proc serpentine {members upward} {
+set tile [expr {round($::env(CTS_GATE_TILE) * $dbu)}]
+
+proc clock_group {inst x y} {
+  global tile
+  set gate clk
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [[$iterm getInst] getName]
+    }
+  }
+  return "$gate [expr {$x / $tile}] [expr {$y / $tile}]"
+}
+
+proc path_key {x y upward} {
   global band
-  set keyed {}
+  set row [expr {$y / $band}]
+  return [list [expr {$upward ? $row : -$row}] [expr {$row % 2 ? -$x : $x}]]
+}
+
+proc serpentine {members upward} {
+  set sum_x [dict create]
+  set sum_y [dict create]
+  set count [dict create]
+  set grouped {}
   foreach member $members {
     lassign $member inst x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $inst [expr {$upward ? $row : -$row}] $along]
+    set group [clock_group $inst $x $y]
+    dict incr sum_x $group $x
+    dict incr sum_y $group $y
+    dict incr count $group
+    lappend grouped [list $inst $group {*}[path_key $x $y $upward]]
   }
+  set keyed {}
+  foreach entry $grouped {
+    lassign $entry inst group row along
+    set size [dict get $count $group]
+    lassign [path_key [expr {[dict get $sum_x $group] / $size}] [expr {[dict get $sum_y $group] / $size}] $upward] \
+      group_row group_along
+    lappend keyed [list $inst $group_row $group_along $group $row $along]
+  }
+  set keyed [lsort -integer -index 5 $keyed]
+  set keyed [lsort -integer -index 4 $keyed]
+  set keyed [lsort -index 3 $keyed]
   set keyed [lsort -integer -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
   return [lmap entry $keyed {lindex $entry 0}]

@@ -19,10 +19,10 @@ global_connect
 
 # Buffer sizing. The repair buffers the scan enable's 11,800 loads with BUFx10 and BUFx12f cells, and many
 # placement buffers are larger than their loads need, which together took about 330 um2 (run 51). Each
-# buffer is given the smallest size that keeps every slew on its nets within the repair's 81 ps and, off the
+# buffer is given the smallest size that keeps every slew on its nets within the repair's margin and, off the
 # scan enable, leaves its path 100 ps of setup slack. Drivers are sized before their loads, so a load is
-# judged with its final input slew.
-set slew_limit [expr {90.0 * 0.9}]
+# judged with its final input slew. The limit is the constraints' own, 90 ps in A0 and 70 ps in the grade.
+set slew_limit [expr {[sta::max_slew_check_limit] * 0.9}]
 set slack_floor 100.0
 set buffer_sizes [lmap name {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} {
   [ord::get_db] findMaster ${name}_ASAP7_75t_L

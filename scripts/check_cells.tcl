@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
   if {[string match *_SL $name]} {
     incr slvt
   }
-  if {[regexp {^(eco_)?hold} [$inst getName]] && [string match BUF* $name]} {
+  if {[regexp {^(eco_)?hold} [$inst getName]] && [regexp {^(BUF|HB)} $name]} {
     incr hold
     set hold_area [expr {$hold_area + $area}]
   }

@@ -227,7 +227,7 @@ proc loads {net} {
     }
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       set output [$inst findITerm Y]
       if {[$output getNet] ne "NULL"} {
         lappend found {*}[loads [$output getNet]]

@@ -65,15 +65,15 @@ change needs a reason from a report, a review or a failing test, and the outline
 Size
 ~~~~
 
-The plan's estimate of 50,000 cells was low. Run 46 synthesized the block to 70,048 cells, 40% above the estimate, and
-its routed layout holds 12,084.8 um² of cells, both counted without taps, fill and register files. These figures
+The plan's estimate of 50,000 cells was low. Run 51 synthesized the block to 69,656 cells, 39% above the estimate, and
+its routed layout holds 11,833.0 um² of cells, both counted without taps, fill and register files. These figures
 replace the estimate as the size of the block. The block keeps its whole function with MISS_ENTRIES at its floor of
-24, and no spare cells are placed. Run 46's 11,844 flops, 11,839 in the scan chains and five in the reset
-synchronizer, are 8% above the plan's 11,000, so most of the excess lies in the logic around them and in the cells that
+24, and no spare cells are placed. Run 51's 11,771 flops, 11,766 in the scan chains and five in the reset
+synchronizer, are 7% above the plan's 11,000, so most of the excess lies in the logic around them and in the cells that
 the flow adds.
 
-The table sorts run 46's cells by kind after placement and on the final routed layout (run record "Run 49: the drain
-decided from registers"). Areas are the LEF cell sizes.
+The table sorts run 51's cells by kind after placement and on the final routed layout (run record "Run 51"). Areas are
+the LEF cell sizes.
 
 .. list-table::
    :header-rows: 1
@@ -83,34 +83,37 @@ decided from registers"). Areas are the LEF cell sizes.
      - Placed (um²)
      - Routed (um²)
    * - Registers and clock gates
-     - 4,348.0
-     - 4,351.9
+     - 4,321.3
+     - 4,324.7
    * - Synthesized logic
-     - 5,195.6
-     - 5,199.9
+     - 5,194.0
+     - 5,197.8
    * - Placement buffers (``place``, ``load_slew``, ``wire``)
-     - 1,365.3
-     - 1,465.5
+     - 1,120.0
+     - 1,569.3
    * - Port buffers
-     - 96.9
-     - 96.9
+     - 96.7
+     - 96.7
    * - Clock tree, with the clock gates' clones
      - 0
-     - 444.1
+     - 470.8
    * - Hold buffers
      - 0
-     - 511.0
+     - 165.5
    * - Timing repair buffers (``rebuffer``, ``clone``)
      - 0
-     - 15.4
+     - 8.3
    * - Cells
-     - 11,005.8
-     - 12,084.8
+     - 10,732.0
+     - 11,833.0
 
 Scan replacement turns every flop into a scan flop except the five of the reset synchronizer. Most of the buffers that
-synthesis puts on high-fanout nets are removed by the buffering of timing-driven placement, which inserts its own. The
-clock tree stage clones the clock gates over groups of registers. The tree and the hold buffers make up 955.1 um² of
-the 1,079 um² that the layout gains after placement.
+synthesis puts on high-fanout nets are removed by the buffering of timing-driven placement, which inserts its own.
+The repair at placement then sizes each buffer of the scan enable's tree, and each placement buffer with over 100 ps
+of setup slack, to the smallest size that keeps its slews within the repair's margin. The global route stage's slew
+repair, on the routed parasitics, adds most of the placement buffers' growth to the routed layout. The clock tree stage
+clones the clock gates over groups of registers. Hold buffers are few because the scan chains follow the tree's clock
+groups (see Test) and the repair stage takes out those that their endpoints can spare.
 
 Interfaces
 ----------
@@ -623,8 +626,12 @@ The block has full scan. Every flop except the five flops of ``wmu_reset_sync`` 
 floorplanning. They stay plain and out of the chains, so that no chain passes through the synchronizer or the flops
 that settle its output.
 After global placement the flops are stitched by location into 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, by the
-project's own odb script, about 690 flops a chain by the plan's estimate. ``scan_out`` is tied low in the RTL until
-stitching. Clock gates are instantiated through ``wmu_clock_gate``, one for each register group with a common enable,
+project's own odb script, about 690 flops a chain by the plan's estimate. Each chain takes an equal stripe of the core
+by x, climbs its west half and comes down its east half, so that both ends lie at its pins on the south edge. Along
+that path the flops of one clock group follow each other: the registers of one clock gate within one square of the
+tree stage's gate tile, which one gate clone drives, or the ungated flops of that square. Neighbours on one leaf of
+the tree need no hold buffer in shift, so this order keeps most of the shift paths off the hold repair. ``scan_out``
+is tied low in the RTL until stitching. Clock gates are instantiated through ``wmu_clock_gate``, one for each register group with a common enable,
 110 in all at MISS_ENTRIES 24. Each gate's test enable is ``scan_en``, which opens every gate during shift.
 ``scan_mode`` holds ``rst_sync`` inactive so that shift reaches every flop. The macros are not in the chains, and
 memory test is out of scope. A scan shift simulation flushes every chain.
@@ -714,8 +721,9 @@ estimated on M5 and routed on M4 to M7.
 
 Clock gates stand at the leaves of the tree. Before the tree is built, each gate of the netlist is cloned into one gate
 for each group of at most 24 of its registers within a 20 um tile, sized by its load (ICGx2 up to 6 registers, ICGx3 up
-to 12, ICGx5 above) and placed at the middle of its registers, which it drives directly. A gate is then one more sink of
-the tree, and a gated register is clocked one stage after a leaf buffer, as an ungated one is. With the gates higher up,
+to 12, ICGx5 above) and placed at the middle of its registers, which it drives directly. The clones are legalized
+before the tree is built, because the tree builder keeps one gate sink for each location and leaves a second gate at
+the same point without a clock. A gate is then one more sink of the tree, and a gated register is clocked one stage after a leaf buffer, as an ungated one is. With the gates higher up,
 each gated net got a subtree of its own, the gated branches ended two or three stages deeper than the ungated ones, and
 insertion at SS was 423 ps (run record "Clock gates at the leaves"). After the tree, each leaf group (the registers
 that one tree buffer drives, or one gate's clock pin) whose latest arrival is early is delayed by buffers put between it

@@ -83,6 +83,8 @@ Run   RTL                 Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Ove
 49G   as 49               clock tree          -38.8     -0.471    -15.7      n/a       n/a     13,185.2    62.2%
 50T   as 49, hold cells   global route        -16.7     -0.693    +4.8       0         n/a     12,271.2    59.0%
 50    as 49, hold cells   A0 sign-off (fail)  +4.9      0         +3.2       0         0       12,133.0    58.5%
+51T   as 49, clone fix    clock tree          +4.3      0         +11.7      n/a       n/a     11,863.4    57.5%
+51    as 49, chains       A0 sign-off         +4.8      0         +3.2       0         0       11,833.0    57.4%
 ====  ==================  ==================  ========  ========  =========  ========  ======  ==========  ===========
 
 Stage times of run 06 on eight threads, in seconds: synthesis 147, floorplan 6, macros 7, pins 6, taps
@@ -160,6 +162,12 @@ design area of each stage's log less the register files and taps. Row 50T is a t
 ``make gds`` and sign-off in a fresh clone on run 49's placement; its slacks are the repair stage's own, its area that
 of the final database, and sign-off failed on one clock gate clone whose clock pin the tree stage left undriven.
 Record: "Run 49".
+
+Run 51 rebuilt A0 of the same RTL on this machine. Row 51T is the tree stage with the clone fix of ``c855c79`` and
+the chains by clock group of ``352a5c3``, with the stage's own figures after its repair (hold the worst of SS and FF).
+Run 51 is A0 with those and the buffer sizing of ``9a119c4`` and ``345b751``, ``make gds`` and
+``signoff run --record`` in the main build folder; its slacks and hold are sign-off's, its area and utilization
+``make check-routed``'s. Record: "Run 51".
 
 CI times
 --------

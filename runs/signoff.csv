@@ -15,19 +15,19 @@ wmu,bench_mixed_50_egress_sectors_per_kcycle,1000
 wmu,bench_mixed_50_ingress_sectors_per_kcycle,1000
 wmu,bench_reset_config_egress_sectors_per_kcycle,1000
 wmu,bench_reset_config_ingress_sectors_per_kcycle,1000
-wmu,cell_area_um2,12084.8
+wmu,cell_area_um2,11833
 wmu,core_area_um2,28219.3
 wmu,die_area_um2,29115.1
 wmu,excepted_endpoints,16
 wmu,exceptions,8
-wmu,hold_slack_ns,0.003363
+wmu,hold_slack_ns,0.003173
 wmu,max_delays_ns,10.8889
 wmu,period_ns,0.8889
-wmu,power_mw,175.765
-wmu,setup_slack_ns,0.002943
-wmu,synth_cells,70048
-wmu,timed_endpoints,54540
-wmu,wire_length_um,606268
+wmu,power_mw,174.736
+wmu,setup_slack_ns,0.004791
+wmu,synth_cells,69656
+wmu,timed_endpoints,54492
+wmu,wire_length_um,620036
 wmu_1200,bench_cycles,10748
 wmu_1200,bench_egress_sectors_per_kcycle,1000
 wmu_1200,bench_fill_to_l2_max_cycles,4

@@ -235,3 +235,7 @@ The aim is 20 minutes.
      - 1,407
      - no other work running, on a new machine, with the return-order extra bench in the mutants and coverage checks;
        over the aim, the two flows' global placement taking 760 s and 824 s side by side (cause not traced)
+   * - ``bd360d7``
+     - 1,486
+     - the last three minutes of run 51's sign-off at its start, then no other work; over the aim, the two flows' global
+       placement taking 812 s and 881 s side by side and the two early runs about 100 s each

@@ -111,8 +111,8 @@ Run records, the run table and CI's times are in `runs/`.
 | `make stream-sweep` | steady write streams beyond the bench's windows, four seeds (outside CI) |
 
 Each flow stage writes its own database and is redone only when the content of its inputs changes. `build/` may be a
-link to a cache folder. `.ci/run` passed its six steps in 1,407 s in a fresh clone of `0f117e5` with an empty
-`HOME` and no other work running, over the aim of 20 minutes.
+link to a cache folder. `.ci/run` passed its six steps in 1,486 s in a fresh clone of `bd360d7` with an empty
+`HOME`, over the aim of 20 minutes: the two flows' global placement took 812 s and 881 s side by side.
 
 ## Tools
 
